@@ -145,7 +145,7 @@ Each bank's translation table maps its 512 logical lines (496 to 511 unused) to 
    * - 15:11
      - check bits c4 to c0
 
-The eleven data bits d10 to d0 (entry bits 10:0) take the Hamming positions 3, 5, 6, 7, 9, 10, 11, 12, 13, 14 and 15 in that order, from d0 to d10. Check bit ck (k = 0 to 3, entry bit 11+k) is the exclusive OR of the data bits whose position has bit k set. c4 (entry bit 15) makes the exclusive OR of all sixteen bits zero. On a read, a nonzero overall parity with a syndrome that names a data or check position is a single error and is corrected. A zero overall parity with a nonzero syndrome, or a syndrome that names no position, is a double error and is uncorrectable. An entry whose valid bit is 0 is treated as uncorrectable.
+The eleven data bits d10 to d0 (entry bits 10:0) take the Hamming positions 3, 5, 6, 7, 9, 10, 11, 12, 13, 14 and 15 in that order, from d0 to d10. Check bit ck (k = 0 to 3, entry bit 11+k) is the exclusive OR of the data bits whose position has bit k set. c4 (entry bit 15) makes the exclusive OR of all sixteen bits zero. On a read, a nonzero overall parity with a syndrome that names a data or check position is a single error and is corrected. A zero overall parity with a nonzero syndrome is a double error and is uncorrectable. An entry whose valid bit is 0 is treated as uncorrectable.
 
 Fault-log entries
 -----------------
@@ -456,7 +456,7 @@ Counters are 32 bits, wrap at 2^32, count events in clk_core and are cleared by 
 Error injection
 ---------------
 
-Write injection corrupts the next accepted host write. A write of 1 to INJ_CTRL[0] arms it. The next write request that is accepted afterwards stores its codeword with INJ_WRITE_VALUE XORed into each symbol chosen by INJ_WRITE_MASK, and the arm then clears. The stored errors are seen by later reads and by the scrubber like any upset, and are corrected by a scrub write-back or overwritten by the next host write.
+Write injection corrupts the next accepted host write. A write of 1 to INJ_CTRL[0] arms it. The next write request that is accepted afterwards, other than an address error, stores its codeword with INJ_WRITE_VALUE XORed into each symbol chosen by INJ_WRITE_MASK, and the arm then clears. The arm is held in clk_core, so a core reset clears it and a configuration reset does not. A write whose table entry is uncorrectable also uses it up. The stored errors are seen by later reads and by the scrubber like any upset, and are corrected by a scrub write-back or overwritten by the next host write.
 
 Read injection corrupts every read of the data macros of bank INJ_CTRL[3], at the row INJ_CTRL[20:12] or, with INJ_CTRL[2] set, at every row, as long as INJ_CTRL[1] is set. INJ_READ_VALUE is XORed into each symbol chosen by INJ_READ_MASK as the data leaves the macros, before the syndromes are formed, so host reads, scrub reads, remap copies and BIST reads all see it, and a write-back cannot remove it. It emulates a weak row or a stuck column. BIST compares after the injection, so a read injection makes the corrupted macros fail BIST.
 
@@ -474,7 +474,7 @@ Each bank's scrubber reads one physical row every SCRUB_INTERVAL cycles, in a cy
 
 The fault-log entry of a row counts the symbols corrected there outside the positions already reported as column faults. An uncorrectable scrub read sets the count to 63. Each bank counts, for each of the 72 positions, the rows of the current pass with an error in that position. At the end of a pass, each position whose count reaches COLUMN_THRESHOLD and that is not yet reported is reported once in COLUMN_FAULT, sets IRQ_STATUS[2] and is left out of the row counts from then on. When a pass reports a new position, the bank's row counts are all set to zero before the next pass starts.
 
-When the scrubber reaches a row whose count, as it stood before this visit, is at or above REMAP_THRESHOLD and whose owner is a logical line L, it reads table entry L. If the entry does not map L to that row, the remap is refused and IRQ_STATUS[4] set. Otherwise the row is copied to the next unused spare of the bank: the port closes, the copy read waits until no accepted request of the bank has yet to reach its data-macro access, the line is read, corrected if it can be (an uncorrectable line is copied as stored), written to the spare and read back. If the read back shows errors outside the reported positions, the spare's log entry becomes owner 510 (retired) and the next spare is tried. Otherwise table entry L is rewritten to the spare with moved set, the old row's log entry becomes owner 510 with count 0, the spare's log entry becomes owner L with count 0, IRQ_STATUS[5] is set and the port reopens. When no spare is left, IRQ_STATUS[3] is set once and no more remaps are tried in that bank until the next initialization. Rows with owner 510 or 511 are neither counted nor copied.
+When the scrubber reaches a row whose count, as it stood before this visit, is at or above REMAP_THRESHOLD and whose owner is a logical line L, it reads table entry L. If the entry does not map L to that row, the remap is refused and IRQ_STATUS[4] set. Otherwise the row is copied to the next unused spare of the bank: the port closes, the copy read waits until no accepted request of the bank has yet to reach its data-macro access, the line is read, corrected if it can be (an uncorrectable line is copied as stored), written to the spare and read back. If the word read back differs from the word written in any symbol outside the reported positions, the spare's log entry becomes owner 510 (retired) and the next spare is tried. Otherwise table entry L is rewritten to the spare with moved set, the old row's log entry becomes owner 510 with count 0, the spare's log entry becomes owner L with count 0, IRQ_STATUS[5] is set and the port reopens. When no spare is left, IRQ_STATUS[3] is set once and no more remaps are tried in that bank until the next initialization. Every initialization restarts the scrub pointers, the per-position counters, COLUMN_FAULT and SPARES, because the memory contents and the spare rows start afresh. Rows with owner 510 or 511 are neither counted nor copied.
 
 A fault-log entry with a parity error is repaired: the scrubber searches the bank's table for the entry that maps to the row and rewrites the log entry with that line as owner, or 511 if none maps there, and count 0. IRQ_STATUS[6] is set.
 
