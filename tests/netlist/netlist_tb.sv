@@ -1,0 +1,925 @@
+`timescale 1ns/1ps
+
+module netlist_tb;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h018;
+  localparam logic [11:0] REG_BIST_CTRL = 12'h024;
+  localparam logic [11:0] REG_BIST_STATUS = 12'h028;
+  localparam logic [11:0] REG_BIST_FAIL_MAP = 12'h02C;
+  localparam logic [11:0] REG_BIST_FAIL_SELECT = 12'h030;
+  localparam logic [11:0] REG_BIST_FAIL_ADDR = 12'h034;
+  localparam logic [31:0] ID_VALUE = 32'h5352_0100;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1535_2001;
+  localparam logic [3:0]  IR_IDCODE = 4'b0010;
+  localparam logic [3:0]  IR_BIST_CTRL = 4'b1000;
+  localparam logic [3:0]  IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0]  IR_SCAN_SETUP = 4'b1010;
+  localparam logic [3:0]  IR_BYPASS = 4'b1111;
+  localparam int          STATUS_BITS = 222;
+  localparam int          MACROS = 22;
+  localparam int          CHAINS = 8;
+
+  // ports
+  logic         clk_core = 1'b0;
+  logic         por_n = 1'b1;
+  logic         rst_core_n = 1'b0;
+  logic         req_valid = 1'b0;
+  logic         req_ready;
+  logic         req_write = 1'b0;
+  logic [9:0]   req_addr = '0;
+  logic [7:0]   req_tag = '0;
+  logic [511:0] req_wdata = '0;
+  logic         rsp_valid;
+  logic         rsp_ready = 1'b1;
+  logic         rsp_write;
+  logic [7:0]   rsp_tag;
+  logic [511:0] rsp_rdata;
+  logic         rsp_corrected;
+  logic         rsp_uncorrectable;
+  logic         rsp_addr_err;
+  logic         rst_cfg_n = 1'b0;
+  logic         s_axi_awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr = '0;
+  logic         s_axi_wvalid = 1'b0;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr = '0;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         irq;
+  logic         sts_ready;
+  logic         sts_bist_done;
+  logic         sts_bist_fail;
+  logic         cfg_phase;
+  logic         tck = 1'b0;
+  logic         tms = 1'b1;
+  logic         tdi = 1'b0;
+  logic         trst_n = 1'b1;
+  logic         tdo;
+  logic         tdo_en;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  sru dut (.*);
+
+  // run settings
+  string  test_name = "x";
+  real    core_half_period = 4.0;
+  real    drive_delay = 1.0;
+  longint cycle = 0;
+  longint cycle_limit = 60000;
+  int     error_count = 0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cycle_limit=%d", cycle_limit));
+  end
+
+  // clocks; the tck edges stay off the clk_core grid
+  initial begin
+    #0.1;
+    forever begin
+      #(core_half_period);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #17.3;
+    forever begin
+      #25.0;
+      tck = ~tck;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    cycle++;
+  end
+
+  function automatic void fail(input string message);
+    error_count++;
+    $error("cycle %0d: %s", cycle, message);
+    if (error_count >= 30) begin
+      $display("NETLIST FAIL %s: too many errors", test_name);
+      $finish;
+    end
+  endfunction
+
+  task automatic note(input string message);
+    $display("[%0t ns, cycle %0d] %s", $realtime / 1000.0, cycle, message);
+  endtask
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) begin
+      fail(message);
+    end
+  endtask
+
+  task automatic step(input int count = 1);
+    repeat (count) @(posedge clk_core);
+    #(drive_delay);
+  endtask
+
+  initial begin
+    wait (cycle >= cycle_limit);
+    fail($sformatf("run %s still going after %0d cycles", test_name, cycle_limit));
+    $display("NETLIST FAIL %s", test_name);
+    $finish;
+  end
+
+  // control outputs, sampled mid-cycle once the resets have acted
+  bit known_check = 1'b0;
+  bit in_test_mode = 1'b0;
+  bit reported [string];
+
+  function automatic void known(input logic value, input string name);
+    if ($isunknown(value) && !reported.exists(name)) begin
+      reported[name] = 1'b1;
+      fail($sformatf("%s is %b after reset", name, value));
+    end
+  endfunction
+
+  // in test mode the outputs show whatever the chains hold, unknown bits included
+  always @(negedge clk_core) begin
+    if (known_check && !in_test_mode) begin
+      known(req_ready, "req_ready");
+      known(rsp_valid, "rsp_valid");
+      known(rsp_write, "rsp_write");
+      known(rsp_corrected, "rsp_corrected");
+      known(rsp_uncorrectable, "rsp_uncorrectable");
+      known(rsp_addr_err, "rsp_addr_err");
+      known(s_axi_awready, "s_axi_awready");
+      known(s_axi_wready, "s_axi_wready");
+      known(s_axi_bvalid, "s_axi_bvalid");
+      known(s_axi_arready, "s_axi_arready");
+      known(s_axi_rvalid, "s_axi_rvalid");
+      known(irq, "irq");
+      known(sts_ready, "sts_ready");
+      known(sts_bist_done, "sts_bist_done");
+      known(sts_bist_fail, "sts_bist_fail");
+      known(cfg_phase, "cfg_phase");
+      known(tdo_en, "tdo_en");
+      if (scan_out !== 8'h00 && !reported.exists("scan_out")) begin
+        reported["scan_out"] = 1'b1;
+        fail($sformatf("scan_out is %b outside test mode", scan_out));
+      end
+    end
+  end
+
+  // resets, with falling edges so that edge-triggered models reset too
+  task automatic startup();
+    por_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    trst_n = 1'b0;
+    step(4);
+    known_check = 1'b1;
+    note("resets asserted, control outputs checked from here");
+    step(2);
+    por_n = 1'b1;
+    step(3);
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    #41.0;
+    trst_n = 1'b1;
+    tap_move(1'b0);
+    wait_ready(1000, "initialization after power-on");
+  endtask
+
+  task automatic wait_ready(input int limit, input string what);
+    longint start;
+    start = cycle;
+    while (sts_ready !== 1'b1) begin
+      step();
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: sts_ready not high after %0d cycles", what, limit));
+        return;
+      end
+    end
+    note($sformatf("%s: sts_ready high after %0d cycles", what, cycle - start));
+  endtask
+
+  // configuration port, launched and sampled on the clk_core edges that are clk_cfg edges
+  int     axi_limit = 4000;
+  longint axi_write_cycle = 0;
+
+  task automatic cfg_edge();
+    do begin
+      @(negedge clk_core);
+    end while (cfg_phase !== 1'b1);
+    @(posedge clk_core);
+    #(drive_delay);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
+    bit address_taken;
+    bit data_taken;
+    bit response_taken;
+    bit address_now;
+    bit data_now;
+    longint start;
+    cfg_edge();
+    start = cycle;
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    response_taken = 1'b0;
+    while (!response_taken) begin
+      do begin
+        @(negedge clk_core);
+      end while (cfg_phase !== 1'b1);
+      address_now = s_axi_awvalid && s_axi_awready === 1'b1;
+      data_now = s_axi_wvalid && s_axi_wready === 1'b1;
+      response_taken = address_taken && data_taken && s_axi_bvalid === 1'b1;
+      if (response_taken) begin
+        check(s_axi_bresp === 2'b00, $sformatf("write of 0x%03x answered %b", address, s_axi_bresp));
+      end
+      @(posedge clk_core);
+      #(drive_delay);
+      if (address_now) begin
+        address_taken = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (data_now) begin
+        data_taken = 1'b1;
+        s_axi_wvalid = 1'b0;
+        axi_write_cycle = cycle;
+      end
+      if (cycle - start > axi_limit) begin
+        fail($sformatf("AXI4-Lite write of 0x%03x not completed in %0d cycles", address, axi_limit));
+        break;
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    bit address_taken;
+    bit data_taken;
+    bit address_now;
+    longint start;
+    cfg_edge();
+    start = cycle;
+    data = 'x;
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    while (!data_taken) begin
+      do begin
+        @(negedge clk_core);
+      end while (cfg_phase !== 1'b1);
+      address_now = s_axi_arvalid && s_axi_arready === 1'b1;
+      data_taken = address_taken && s_axi_rvalid === 1'b1;
+      if (data_taken) begin
+        data = s_axi_rdata;
+        check(s_axi_rresp === 2'b00, $sformatf("read of 0x%03x answered %b", address, s_axi_rresp));
+      end
+      @(posedge clk_core);
+      #(drive_delay);
+      if (address_now) begin
+        address_taken = 1'b1;
+        s_axi_arvalid = 1'b0;
+      end
+      if (cycle - start > axi_limit) begin
+        fail($sformatf("AXI4-Lite read of 0x%03x not completed in %0d cycles", address, axi_limit));
+        break;
+      end
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] wanted, input logic [31:0] mask);
+    logic [31:0] value;
+    axi_read(address, value);
+    check((value & mask) === (wanted & mask),
+          $sformatf("register 0x%03x reads 0x%08x, expected 0x%08x under mask 0x%08x", address, value, wanted, mask));
+  endtask
+
+  // request and response ports; rsp_ready stays high
+  typedef struct {
+    logic [7:0]   tag;
+    logic         write;
+    logic [511:0] rdata;
+    logic [2:0]   flags;
+  } response_t;
+
+  response_t responses [$];
+  bit        outstanding [256];
+
+  // in test mode the port carries whatever was shifted in
+  always @(negedge clk_core) begin
+    response_t response;
+    if (rsp_valid === 1'b1 && rsp_ready === 1'b1 && !in_test_mode) begin
+      if ($isunknown(rsp_tag) || !outstanding[rsp_tag]) begin
+        fail($sformatf("response with tag %0d answers no request", rsp_tag));
+      end else begin
+        outstanding[rsp_tag] = 1'b0;
+      end
+      response.tag = rsp_tag;
+      response.write = rsp_write;
+      response.rdata = rsp_rdata;
+      response.flags = {rsp_corrected, rsp_uncorrectable, rsp_addr_err};
+      responses.push_back(response);
+    end
+  end
+
+  // presented just after a rising edge, so that no edge takes it before req_ready is seen
+  task automatic request(input bit write, input logic [9:0] address, input logic [511:0] data, input logic [7:0] tag);
+    longint start;
+    step();
+    start = cycle;
+    req_valid = 1'b1;
+    req_write = write;
+    req_addr = address;
+    req_wdata = data;
+    req_tag = tag;
+    do begin
+      @(negedge clk_core);
+      if (cycle - start > 2000) begin
+        fail($sformatf("request to line address %0d not taken in 2000 cycles", address));
+        break;
+      end
+    end while (req_ready !== 1'b1);
+    @(posedge clk_core);
+    outstanding[tag] = 1'b1;
+    #(drive_delay);
+    req_valid = 1'b0;
+  endtask
+
+  task automatic response(input logic [7:0] tag, output response_t taken);
+    longint start;
+    start = cycle;
+    while (responses.size() == 0) begin
+      step();
+      if (cycle - start > 200) begin
+        fail($sformatf("no response to tag %0d in 200 cycles", tag));
+        taken.tag = 'x;
+        return;
+      end
+    end
+    taken = responses.pop_front();
+    check(taken.tag === tag, $sformatf("response carries tag %0d, expected %0d", taken.tag, tag));
+  endtask
+
+  task automatic read_line(input logic [9:0] address, input logic [511:0] wanted, input string what);
+    response_t taken;
+    request(1'b0, address, '0, 8'(address));
+    response(8'(address), taken);
+    check(taken.write === 1'b0 && taken.flags === 3'b000 && taken.rdata === wanted,
+          $sformatf("%s: read of address %0d answered with write %b, flags %b and %s data", what, address, taken.write,
+                    taken.flags, taken.rdata === wanted ? "the expected" : "other"));
+  endtask
+
+  task automatic write_line(input logic [9:0] address, input logic [511:0] data);
+    response_t taken;
+    request(1'b1, address, data, 8'(address));
+    response(8'(address), taken);
+    check(taken.write === 1'b1 && taken.flags === 3'b000 && taken.rdata === '0,
+          $sformatf("write of address %0d answered with write %b, flags %b", address, taken.write, taken.flags));
+  endtask
+
+  // test access port, with a model of its controller
+  typedef enum int {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input bit mode);
+    case (state)
+      TEST_LOGIC_RESET: return mode ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    return mode ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        return mode ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       return mode ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         return mode ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         return mode ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         return mode ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         return mode ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        return mode ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        return mode ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       return mode ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         return mode ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         return mode ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         return mode ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         return mode ? UPDATE_IR : SHIFT_IR;
+      default:          return mode ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  tap_state_t tap_state = TEST_LOGIC_RESET;
+  realtime    tck_fall = 0;
+  longint     tap_update_cycle = 0;
+
+  always @(posedge tck or negedge trst_n or negedge por_n) begin
+    if (trst_n !== 1'b1 || por_n !== 1'b1) begin
+      tap_state <= TEST_LOGIC_RESET;
+    end else begin
+      tap_state <= tap_next(tap_state, tms);
+    end
+  end
+
+  always @(negedge tck) begin
+    tck_fall = $realtime;
+  end
+
+  always @(tdo or tdo_en) begin
+    if (trst_n === 1'b1 && por_n === 1'b1 && !(tck === 1'b0 && $realtime == tck_fall)) begin
+      fail($sformatf("tdo or tdo_en changed at %0t ps, away from a falling edge of tck", $realtime));
+    end
+  end
+
+  always @(negedge tck) begin
+    #1;
+    if (trst_n === 1'b1 && por_n === 1'b1 && tdo_en !== (tap_state == SHIFT_DR || tap_state == SHIFT_IR)) begin
+      fail($sformatf("tdo_en is %b in %s; it must be high in Shift-IR and Shift-DR alone", tdo_en, tap_state.name()));
+    end
+  end
+
+  task automatic tap_clock(input bit mode, input bit data_in, output logic data_out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+    if (tap_state == UPDATE_DR || tap_state == UPDATE_IR) begin
+      tap_update_cycle = cycle;
+    end
+  endtask
+
+  task automatic tap_move(input bit mode);
+    logic unused;
+    tap_clock(mode, 1'b0, unused);
+  endtask
+
+  // from and back to Run-Test/Idle
+  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tap_clock(i == 3, code[i], captured[i]);
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_ir(code, captured);
+    check(captured === 4'b0101, $sformatf("instruction register captured %b, expected 0101", captured));
+  endtask
+
+  task automatic tap_dr(input int length, input logic [255:0] data_in, output logic [255:0] data_out);
+    data_out = '0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < length; i++) begin
+      tap_clock(i == length - 1, data_in[i], data_out[i]);
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic tap_reset_by_tms();
+    repeat (5) tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic expect_idcode(input string what);
+    logic [255:0] out;
+    tap_dr(32, '0, out);
+    check(out[31:0] === IDCODE_VALUE, $sformatf("%s: IDCODE reads 0x%08x, expected 0x%08x", what, out[31:0], IDCODE_VALUE));
+  endtask
+
+  // x: every control output known from reset on
+  task automatic run_x();
+    logic [31:0] value;
+    logic [511:0] line;
+    startup();
+    axi_read(REG_ID, value);
+    check(value === ID_VALUE, $sformatf("ID reads 0x%08x, expected 0x%08x", value, ID_VALUE));
+    expect_register(REG_STATUS, 32'h1, 32'h1F);
+    line = {16{32'hA5C3_0F96}};
+    write_line(10'd42, line);
+    read_line(10'd42, line, "line written after reset");
+    read_line(10'd43, '0, "line not written since reset");
+    expect_idcode("after reset");
+    note("ID, STATUS, a line written and read, IDCODE");
+    step(300);
+    note("end of run");
+  endtask
+
+  // bist: one run from AXI4-Lite and one from the TAP
+  int          stuck_index = -1;
+  int          stuck_address = 0;
+  logic [21:0] fail_map_wanted;
+
+  function automatic logic [255:0] status_wanted();
+    logic [255:0] wanted;
+    wanted = '0;
+    wanted[0] = 1'b1;
+    wanted[1] = stuck_index >= 0;
+    wanted[23:2] = fail_map_wanted;
+    if (stuck_index >= 0) begin
+      wanted[24 + 9 * stuck_index +: 9] = 9'(stuck_address);
+    end
+    return wanted;
+  endfunction
+
+  longint done_cycle = 0;
+  int     ready_rises = 0;
+  int     port_rises = 0;
+
+  always @(posedge sts_bist_done) begin
+    done_cycle = cycle;
+  end
+
+  always @(posedge sts_ready) begin
+    ready_rises++;
+  end
+
+  always @(posedge req_ready) begin
+    port_rises++;
+  end
+
+  // the port stays closed from the start until the initialization after the run has ended
+  task automatic check_closed(input int ready_before, input int port_before, input string origin);
+    check(ready_rises - ready_before == 1 && port_rises - port_before == 1,
+          $sformatf("BIST from %s: sts_ready rose %0d times and req_ready %0d times from the start to the end of the initialization, once expected",
+                    origin, ready_rises - ready_before, port_rises - port_before));
+  endtask
+
+  // done stays high from the run before until the start is taken
+  task automatic wait_bist_done(input longint start, output int cycles);
+    while (done_cycle <= start && cycle - start <= 6000) begin
+      step();
+    end
+    while (sts_bist_done !== 1'b1) begin
+      step();
+      if (cycle - start > 6000) begin
+        fail("sts_bist_done not high 6,000 cycles after the start");
+        break;
+      end
+    end
+    cycles = int'(done_cycle - start);
+  endtask
+
+  task automatic check_bist_result(input string origin);
+    logic [255:0] out;
+    logic [255:0] wanted;
+    wanted = status_wanted();
+    check(sts_bist_fail === (stuck_index >= 0), $sformatf("BIST from %s: sts_bist_fail is %b", origin, sts_bist_fail));
+    expect_register(REG_BIST_STATUS, {29'd0, 1'b0, stuck_index >= 0, 1'b1}, 32'h7);
+    expect_register(REG_BIST_FAIL_MAP, {10'd0, fail_map_wanted}, 32'hFFFF_FFFF);
+    if (stuck_index >= 0) begin
+      axi_write(REG_BIST_FAIL_SELECT, 32'(stuck_index));
+      expect_register(REG_BIST_FAIL_ADDR, 32'(stuck_address), 32'h1FF);
+    end
+    tap_instruction(IR_BIST_STATUS);
+    tap_dr(STATUS_BITS, '0, out);
+    check(out[STATUS_BITS-1:0] === wanted[STATUS_BITS-1:0],
+          $sformatf("BIST from %s: BIST_STATUS through the TAP reads done %b, fail %b, map %06x, wanted done 1, fail %b, map %06x",
+                    origin, out[0], out[1], out[23:2], wanted[1], wanted[23:2]));
+    for (int m = 0; m < MACROS; m++) begin
+      check(out[24 + 9 * m +: 9] === wanted[24 + 9 * m +: 9],
+            $sformatf("BIST from %s: first failing address of macro %0d reads %0d through the TAP, wanted %0d",
+                      origin, m, out[24 + 9 * m +: 9], wanted[24 + 9 * m +: 9]));
+    end
+    note($sformatf("BIST from %s: the TAP reads done %b, fail %b, map %06x%s", origin, out[0], out[1], out[23:2],
+                   stuck_index >= 0 ? $sformatf(", first failing address of macro %0d %0d", stuck_index, out[24 + 9 * stuck_index +: 9]) : ""));
+  endtask
+
+  // each capture reads nothing before done, and the whole result with it
+  task automatic watch_bist_by_tap(input longint start);
+    logic [255:0] out;
+    logic [255:0] wanted;
+    int captures;
+    wanted = status_wanted();
+    tap_instruction(IR_BIST_STATUS);
+    captures = 0;
+    out = '0;
+    while (out[0] !== 1'b1 && cycle - start < 6000) begin
+      tap_dr(24, '0, out);
+      captures++;
+      check(out[23:0] === 24'd0 || out[23:0] === wanted[23:0],
+            $sformatf("BIST_STATUS capture %0d through the TAP reads done %b, fail %b, map %06x", captures, out[0], out[1], out[23:2]));
+    end
+    check(out[0] === 1'b1, "BIST_STATUS through the TAP shows no done 6,000 cycles after the start");
+    check(sts_bist_done === 1'b1, "BIST_STATUS through the TAP shows done before sts_bist_done");
+    note($sformatf("%0d captures of BIST_STATUS before done", captures));
+  endtask
+
+  task automatic run_bist();
+    logic [255:0] out;
+    longint start;
+    int cycles;
+    int ready_before;
+    int port_before;
+    void'($value$plusargs("stuck_index=%d", stuck_index));
+    void'($value$plusargs("stuck_address=%d", stuck_address));
+    fail_map_wanted = '0;
+    if (stuck_index >= 0) begin
+      fail_map_wanted[stuck_index] = 1'b1;
+      note($sformatf("macro %0d reads one stuck bit at address %0d", stuck_index, stuck_address));
+    end
+    startup();
+
+    ready_before = ready_rises;
+    port_before = port_rises;
+    axi_write(REG_BIST_CTRL, 32'h1);
+    start = axi_write_cycle;
+    step(20);
+    check(sts_ready === 1'b0 && req_ready === 1'b0, "port still in service 20 cycles after a BIST start from AXI4-Lite");
+    expect_register(REG_BIST_STATUS, 32'h4, 32'h7);
+    watch_bist_by_tap(start);
+    wait_bist_done(start, cycles);
+    note($sformatf("BIST from AXI4-Lite: done after %0d cycles", cycles));
+    check(cycles < 6000, $sformatf("BIST from AXI4-Lite took %0d cycles", cycles));
+    wait_ready(1000, "initialization after BIST from AXI4-Lite");
+    check_bist_result("AXI4-Lite");
+    check_closed(ready_before, port_before, "AXI4-Lite");
+    read_line(10'd7, '0, "after BIST from AXI4-Lite");
+
+    tap_instruction(IR_BIST_CTRL);
+    ready_before = ready_rises;
+    port_before = port_rises;
+    tap_dr(1, 256'h1, out);
+    start = tap_update_cycle;
+    step(20);
+    check(sts_ready === 1'b0 && req_ready === 1'b0, "port still in service 20 cycles after a BIST start from the TAP");
+    wait_bist_done(start, cycles);
+    note($sformatf("BIST from the TAP: done after %0d cycles", cycles));
+    check(cycles < 6000, $sformatf("BIST from the TAP took %0d cycles", cycles));
+    wait_ready(1000, "initialization after BIST from the TAP");
+    check_bist_result("the TAP");
+    check_closed(ready_before, port_before, "the TAP");
+    read_line(10'd8, '0, "after BIST from the TAP");
+  endtask
+
+  // tap: instructions, registers and tdo timing
+  task automatic run_tap();
+    logic [255:0] out;
+    logic [255:0] pattern;
+    logic [3:0] bypass_codes [4];
+    longint start;
+    int cycles;
+    bypass_codes = '{IR_BYPASS, 4'b0000, 4'b0111, 4'b1100};
+    startup();
+
+    expect_idcode("after trst_n, without an instruction scan");
+    tap_instruction(IR_IDCODE);
+    expect_idcode("IDCODE instruction");
+
+    // bypass delays tdi by one bit, and unused codes select it too
+    pattern = {8{32'h9E37_79B9}};
+    foreach (pattern[i]) begin
+      pattern[i] = pattern[i] ^ (i % 3 == 0);
+    end
+    foreach (bypass_codes[k]) begin
+      tap_instruction(bypass_codes[k]);
+      tap_dr(40, pattern, out);
+      check(out[0] === 1'b0 && out[39:1] === pattern[38:0],
+            $sformatf("code %b: 40 bits through BYPASS give %010x for %010x", bypass_codes[k], out[39:0], pattern[39:0]));
+    end
+    note("IDCODE, and BYPASS by codes 1111, 0000, 0111 and 1100");
+
+    // bist_ctrl with 0 starts nothing, with 1 starts a run
+    tap_instruction(IR_BIST_CTRL);
+    tap_dr(1, 256'h0, out);
+    step(40);
+    check(sts_ready === 1'b1, "an Update-DR of BIST_CTRL with 0 took the port out of service");
+    tap_instruction(IR_BIST_STATUS);
+    tap_dr(STATUS_BITS, '0, out);
+    check(out[STATUS_BITS-1:0] === '0, "BIST_STATUS is not all zero before any run");
+    tap_instruction(IR_BIST_CTRL);
+    tap_dr(1, 256'h1, out);
+    start = tap_update_cycle;
+    step(20);
+    check(sts_ready === 1'b0, "an Update-DR of BIST_CTRL with 1 started no BIST run");
+    tap_instruction(IR_BIST_STATUS);
+    tap_dr(STATUS_BITS, '0, out);
+    check(out[STATUS_BITS-1:0] === '0, "BIST_STATUS is not all zero while the run goes on");
+    wait_bist_done(start, cycles);
+    wait_ready(1000, "initialization after BIST");
+    tap_dr(STATUS_BITS, '0, out);
+    check(out[1:0] === 2'b01 && out[STATUS_BITS-1:2] === '0,
+          $sformatf("BIST_STATUS after a passing run reads done %b, fail %b, map %06x", out[0], out[1], out[23:2]));
+    note("BIST_CTRL and BIST_STATUS");
+
+    // scan_setup holds test_mode, and Test-Logic-Reset clears it
+    tap_instruction(IR_SCAN_SETUP);
+    tap_dr(1, 256'h0, out);
+    check(out[0] === 1'b0, "SCAN_SETUP captures test_mode 1 after reset");
+    in_test_mode = 1'b1;
+    tap_dr(1, 256'h1, out);
+    tap_dr(1, 256'h1, out);
+    check(out[0] === 1'b1, "SCAN_SETUP captures test_mode 0 after an update with 1");
+    tap_reset_by_tms();
+    step(4);
+    in_test_mode = 1'b0;
+    expect_idcode("five tck with tms high from Run-Test/Idle");
+    tap_instruction(IR_SCAN_SETUP);
+    tap_dr(1, 256'h0, out);
+    check(out[0] === 1'b0, "test_mode still set after Test-Logic-Reset");
+    wait_ready(1000, "initialization after test mode");
+    note("SCAN_SETUP");
+
+    // five tck with tms high reach Test-Logic-Reset from any state
+    tap_instruction(IR_BYPASS);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_reset_by_tms();
+    expect_idcode("five tck with tms high from Shift-DR");
+    tap_instruction(IR_BYPASS);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_reset_by_tms();
+    expect_idcode("five tck with tms high from Pause-IR");
+
+    // trst_n alone
+    tap_instruction(IR_BYPASS);
+    @(negedge tck);
+    trst_n = 1'b0;
+    #60;
+    trst_n = 1'b1;
+    tap_move(1'b0);
+    expect_idcode("after trst_n");
+    tap_instruction(IR_IDCODE);
+    note("Test-Logic-Reset by tms and by trst_n");
+  endtask
+
+  // scan: shift through every chain in test mode, then back to work
+  int chain_length [CHAINS];
+  int longest;
+
+  function automatic bit chain_bit(input int chain, input int index);
+    logic [31:0] state;
+    state = 32'h1234_5679 * (chain + 1) + 32'h9E37_79B9 * index;
+    state = state ^ (state >> 15);
+    state = state * 32'h2C1B_3C6D;
+    return state[17] ^ state[3];
+  endfunction
+
+  // one shift cycle: scan_out is sampled after the previous edge, scan_in set for the next
+  task automatic shift(input logic [CHAINS-1:0] data_in, output logic [CHAINS-1:0] data_out);
+    @(negedge clk_core);
+    data_out = scan_out;
+    scan_in = data_in;
+    @(posedge clk_core);
+  endtask
+
+  task automatic run_scan();
+    logic [255:0] out;
+    logic [CHAINS-1:0] seen;
+    logic [CHAINS-1:0] wanted;
+    int found [CHAINS];
+    int mismatches [CHAINS];
+    string lengths;
+    longint exit_cycle;
+    bit ready_fell;
+
+    longest = 0;
+    foreach (chain_length[i]) begin
+      if (!$value$plusargs($sformatf("chain_length%0d=%%d", i), chain_length[i]) || chain_length[i] < 1) begin
+        fail($sformatf("no length given for chain %0d; the chain tracer writes them", i));
+        return;
+      end
+      longest = chain_length[i] > longest ? chain_length[i] : longest;
+    end
+    startup();
+    write_line(10'd10, {16{32'h0F1E_2D3C}});
+
+    // enter test mode through the TAP, with the block idle and scan_en low
+    in_test_mode = 1'b1;
+    tap_instruction(IR_SCAN_SETUP);
+    tap_dr(1, 256'h1, out);
+    tap_dr(1, 256'h1, out);
+    check(out[0] === 1'b1, "SCAN_SETUP did not set test_mode");
+    tap_instruction(IR_BYPASS);
+    @(negedge clk_core);
+    core_half_period = 25.0;
+    step(4);
+    scan_en = 1'b1;
+    note("test mode, shifting at 50 ns");
+
+    // flush with zeros, then a single one measures each chain
+    for (int t = 0; t < longest + 16; t++) begin
+      shift('0, seen);
+    end
+    check(scan_out === '0, $sformatf("scan_out is %b after %0d zeros", scan_out, longest + 16));
+    foreach (found[i]) begin
+      found[i] = -1;
+    end
+    for (int t = 0; t <= longest + 16; t++) begin
+      shift(t == 0 ? '1 : '0, seen);
+      foreach (found[i]) begin
+        if (seen[i] === 1'b1 && found[i] < 0) begin
+          found[i] = t;
+        end
+      end
+    end
+    lengths = "";
+    foreach (found[i]) begin
+      lengths = {lengths, $sformatf(" %0d", found[i])};
+      check(found[i] == chain_length[i], $sformatf("chain %0d is %0d flops long in simulation, %0d in the netlist", i, found[i], chain_length[i]));
+    end
+    note($sformatf("chain lengths by simulation:%s", lengths));
+
+    // a pattern in, shifted out behind it
+    foreach (mismatches[i]) begin
+      mismatches[i] = 0;
+    end
+    for (int t = 0; t < 2 * longest; t++) begin
+      logic [CHAINS-1:0] data_in;
+      foreach (data_in[i]) begin
+        data_in[i] = t < longest ? chain_bit(i, t) : 1'b0;
+      end
+      shift(data_in, seen);
+      foreach (seen[i]) begin
+        if (t >= chain_length[i]) begin
+          wanted[i] = t - chain_length[i] < longest ? chain_bit(i, t - chain_length[i]) : 1'b0;
+          if (seen[i] !== wanted[i]) begin
+            mismatches[i]++;
+          end
+        end
+      end
+    end
+    foreach (mismatches[i]) begin
+      check(mismatches[i] == 0, $sformatf("chain %0d: %0d bits at scan_out differ from the pattern shifted in", i, mismatches[i]));
+    end
+    note("pattern shifted through every chain");
+
+    // leave test mode; the block must reset and initialize
+    @(negedge clk_core);
+    scan_en = 1'b0;
+    scan_in = '0;
+    step(2);
+    core_half_period = 4.0;
+    step(4);
+    tap_instruction(IR_SCAN_SETUP);
+    tap_dr(1, 256'h0, out);
+    exit_cycle = tap_update_cycle;
+    step(4);
+    in_test_mode = 1'b0;
+    ready_fell = 1'b0;
+    while (sts_ready !== 1'b1 || !ready_fell) begin
+      step();
+      ready_fell = ready_fell || sts_ready === 1'b0;
+      if (cycle - exit_cycle > 1000) begin
+        fail("sts_ready did not fall and rise again within 1,000 cycles of leaving test mode");
+        break;
+      end
+    end
+    note($sformatf("sts_ready high %0d cycles after test mode ended", cycle - exit_cycle));
+    check(cycle - exit_cycle >= 500, "the port reopened before a whole initialization could have run after test mode");
+    tap_instruction(IR_IDCODE);
+    read_line(10'd10, '0, "line written before test mode");
+    read_line(10'd991, '0, "last line after test mode");
+    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+  endtask
+
+  initial begin
+    #1;
+    case (test_name)
+      "x": run_x();
+      "bist": run_bist();
+      "tap": run_tap();
+      "scan": run_scan();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    step(10);
+    if (error_count == 0) begin
+      $display("NETLIST PASS %s", test_name);
+    end else begin
+      $display("NETLIST FAIL %s: %0d errors", test_name, error_count);
+    end
+    $finish;
+  end
+
+endmodule
