@@ -1,0 +1,427 @@
+module sru_bank #(
+  parameter int BANK = 0
+) (
+  input  logic         clk,
+  input  logic         arst_n,
+  input  logic         srst,
+
+  // host access at E3
+  input  logic         host_access,
+  input  logic         host_write,
+  input  logic         host_block,
+  input  logic [8:0]   host_row,
+  input  logic [575:0] host_codeword,
+
+  // scrubber and remap copy, in a cycle without host access
+  input  logic         scrub_request,
+  input  logic         scrub_write,
+  input  logic [8:0]   scrub_row,
+  input  logic [575:0] scrub_wdata,
+  output logic         scrub_grant,
+
+  // initialization
+  input  logic         init_write,
+  input  logic [8:0]   init_row,
+
+  // read injection
+  input  logic         inject_enable,
+  input  logic         inject_bank,
+  input  logic         inject_all_rows,
+  input  logic [8:0]   inject_row,
+  input  logic [7:0]   inject_value,
+  input  logic [71:0]  inject_mask,
+
+  // line and syndrome after E5
+  output logic         line_host,
+  output logic         line_scrub,
+  output logic         line_blocked,
+  output logic [575:0] line,
+  output logic [63:0]  syndrome,
+  output logic         syndrome_nonzero,
+
+  // host writes, one cycle after the write edge
+  output logic         host_wrote,
+  output logic [8:0]   host_wrote_row,
+
+  // bist broadcast and results
+  input  logic         bist_en,
+  input  logic         bist_men,
+  input  logic         bist_wen,
+  input  logic         bist_ren,
+  input  logic [8:0]   bist_addr,
+  input  logic         bist_din,
+  input  logic         bist_compare,
+  input  logic         bist_expect,
+  input  logic         bist_clear,
+  output logic [8:0]   bist_fail,
+  output logic [80:0]  bist_fail_addr
+);
+
+  logic         host_go;
+  logic         men;
+  logic         wen;
+  logic [8:0]   addr;
+  logic [575:0] din;
+  logic         inject_selected;
+  logic         inject_hit;
+  logic [575:0] inject_pattern;
+  logic [575:0] captured;
+  logic [575:0] partials;
+  logic         e3_host;
+  logic         e3_scrub;
+  logic         e3_blocked;
+  logic         e4_host;
+  logic         e4_scrub;
+  logic         e4_blocked;
+
+  // the host owns the E3 edge and the initialization runs with the port closed, so the scrubber takes what is left
+  assign host_go = host_access && !host_block;
+  assign scrub_grant = scrub_request && !host_access && !init_write;
+  assign men = host_go || init_write || scrub_grant;
+  assign wen = host_access ? host_write : (init_write || scrub_write);
+  assign addr = host_access ? host_row : (init_write ? init_row : scrub_row);
+  assign din = host_access ? host_codeword : (init_write ? 576'd0 : scrub_wdata);
+
+  // read injection
+  assign inject_selected = inject_enable && inject_bank == 1'(BANK);
+  assign inject_hit = inject_selected && men && !wen && (inject_all_rows || addr == inject_row);
+
+  // read injection pattern per strip
+  for (genvar s = 0; s < 72; s++) begin : g_inject
+    assign inject_pattern[8*s +: 8] = inject_mask[s] ? inject_value : 8'd0;
+  end
+
+  sru_strip #(
+    .STRIP (0)
+  ) u_strip0 (
+    .clk             (clk),
+    .arst_n          (arst_n),
+    .srst            (srst),
+    .men             (men),
+    .wen             (wen),
+    .ren             (!wen),
+    .addr            (addr),
+    .din             (din[63:0]),
+    .inject_hit      (inject_hit),
+    .inject_bank     (inject_selected),
+    .inject_all_rows (inject_all_rows),
+    .inject_row      (inject_row),
+    .inject_pattern  (inject_pattern[63:0]),
+    .captured        (captured[63:0]),
+    .partial         (partials[63:0]),
+    .bist_en         (bist_en),
+    .bist_men        (bist_men),
+    .bist_wen        (bist_wen),
+    .bist_ren        (bist_ren),
+    .bist_addr       (bist_addr),
+    .bist_din        (bist_din),
+    .bist_compare    (bist_compare),
+    .bist_expect     (bist_expect),
+    .bist_clear      (bist_clear),
+    .bist_fail       (bist_fail[0]),
+    .bist_fail_addr  (bist_fail_addr[8:0])
+  );
+
+  sru_strip #(
+    .STRIP (1)
+  ) u_strip1 (
+    .clk             (clk),
+    .arst_n          (arst_n),
+    .srst            (srst),
+    .men             (men),
+    .wen             (wen),
+    .ren             (!wen),
+    .addr            (addr),
+    .din             (din[127:64]),
+    .inject_hit      (inject_hit),
+    .inject_bank     (inject_selected),
+    .inject_all_rows (inject_all_rows),
+    .inject_row      (inject_row),
+    .inject_pattern  (inject_pattern[127:64]),
+    .captured        (captured[127:64]),
+    .partial         (partials[127:64]),
+    .bist_en         (bist_en),
+    .bist_men        (bist_men),
+    .bist_wen        (bist_wen),
+    .bist_ren        (bist_ren),
+    .bist_addr       (bist_addr),
+    .bist_din        (bist_din),
+    .bist_compare    (bist_compare),
+    .bist_expect     (bist_expect),
+    .bist_clear      (bist_clear),
+    .bist_fail       (bist_fail[1]),
+    .bist_fail_addr  (bist_fail_addr[17:9])
+  );
+
+  sru_strip #(
+    .STRIP (2)
+  ) u_strip2 (
+    .clk             (clk),
+    .arst_n          (arst_n),
+    .srst            (srst),
+    .men             (men),
+    .wen             (wen),
+    .ren             (!wen),
+    .addr            (addr),
+    .din             (din[191:128]),
+    .inject_hit      (inject_hit),
+    .inject_bank     (inject_selected),
+    .inject_all_rows (inject_all_rows),
+    .inject_row      (inject_row),
+    .inject_pattern  (inject_pattern[191:128]),
+    .captured        (captured[191:128]),
+    .partial         (partials[191:128]),
+    .bist_en         (bist_en),
+    .bist_men        (bist_men),
+    .bist_wen        (bist_wen),
+    .bist_ren        (bist_ren),
+    .bist_addr       (bist_addr),
+    .bist_din        (bist_din),
+    .bist_compare    (bist_compare),
+    .bist_expect     (bist_expect),
+    .bist_clear      (bist_clear),
+    .bist_fail       (bist_fail[2]),
+    .bist_fail_addr  (bist_fail_addr[26:18])
+  );
+
+  sru_strip #(
+    .STRIP (3)
+  ) u_strip3 (
+    .clk             (clk),
+    .arst_n          (arst_n),
+    .srst            (srst),
+    .men             (men),
+    .wen             (wen),
+    .ren             (!wen),
+    .addr            (addr),
+    .din             (din[255:192]),
+    .inject_hit      (inject_hit),
+    .inject_bank     (inject_selected),
+    .inject_all_rows (inject_all_rows),
+    .inject_row      (inject_row),
+    .inject_pattern  (inject_pattern[255:192]),
+    .captured        (captured[255:192]),
+    .partial         (partials[255:192]),
+    .bist_en         (bist_en),
+    .bist_men        (bist_men),
+    .bist_wen        (bist_wen),
+    .bist_ren        (bist_ren),
+    .bist_addr       (bist_addr),
+    .bist_din        (bist_din),
+    .bist_compare    (bist_compare),
+    .bist_expect     (bist_expect),
+    .bist_clear      (bist_clear),
+    .bist_fail       (bist_fail[3]),
+    .bist_fail_addr  (bist_fail_addr[35:27])
+  );
+
+  sru_strip #(
+    .STRIP (4)
+  ) u_strip4 (
+    .clk             (clk),
+    .arst_n          (arst_n),
+    .srst            (srst),
+    .men             (men),
+    .wen             (wen),
+    .ren             (!wen),
+    .addr            (addr),
+    .din             (din[319:256]),
+    .inject_hit      (inject_hit),
+    .inject_bank     (inject_selected),
+    .inject_all_rows (inject_all_rows),
+    .inject_row      (inject_row),
+    .inject_pattern  (inject_pattern[319:256]),
+    .captured        (captured[319:256]),
+    .partial         (partials[319:256]),
+    .bist_en         (bist_en),
+    .bist_men        (bist_men),
+    .bist_wen        (bist_wen),
+    .bist_ren        (bist_ren),
+    .bist_addr       (bist_addr),
+    .bist_din        (bist_din),
+    .bist_compare    (bist_compare),
+    .bist_expect     (bist_expect),
+    .bist_clear      (bist_clear),
+    .bist_fail       (bist_fail[4]),
+    .bist_fail_addr  (bist_fail_addr[44:36])
+  );
+
+  sru_strip #(
+    .STRIP (5)
+  ) u_strip5 (
+    .clk             (clk),
+    .arst_n          (arst_n),
+    .srst            (srst),
+    .men             (men),
+    .wen             (wen),
+    .ren             (!wen),
+    .addr            (addr),
+    .din             (din[383:320]),
+    .inject_hit      (inject_hit),
+    .inject_bank     (inject_selected),
+    .inject_all_rows (inject_all_rows),
+    .inject_row      (inject_row),
+    .inject_pattern  (inject_pattern[383:320]),
+    .captured        (captured[383:320]),
+    .partial         (partials[383:320]),
+    .bist_en         (bist_en),
+    .bist_men        (bist_men),
+    .bist_wen        (bist_wen),
+    .bist_ren        (bist_ren),
+    .bist_addr       (bist_addr),
+    .bist_din        (bist_din),
+    .bist_compare    (bist_compare),
+    .bist_expect     (bist_expect),
+    .bist_clear      (bist_clear),
+    .bist_fail       (bist_fail[5]),
+    .bist_fail_addr  (bist_fail_addr[53:45])
+  );
+
+  sru_strip #(
+    .STRIP (6)
+  ) u_strip6 (
+    .clk             (clk),
+    .arst_n          (arst_n),
+    .srst            (srst),
+    .men             (men),
+    .wen             (wen),
+    .ren             (!wen),
+    .addr            (addr),
+    .din             (din[447:384]),
+    .inject_hit      (inject_hit),
+    .inject_bank     (inject_selected),
+    .inject_all_rows (inject_all_rows),
+    .inject_row      (inject_row),
+    .inject_pattern  (inject_pattern[447:384]),
+    .captured        (captured[447:384]),
+    .partial         (partials[447:384]),
+    .bist_en         (bist_en),
+    .bist_men        (bist_men),
+    .bist_wen        (bist_wen),
+    .bist_ren        (bist_ren),
+    .bist_addr       (bist_addr),
+    .bist_din        (bist_din),
+    .bist_compare    (bist_compare),
+    .bist_expect     (bist_expect),
+    .bist_clear      (bist_clear),
+    .bist_fail       (bist_fail[6]),
+    .bist_fail_addr  (bist_fail_addr[62:54])
+  );
+
+  sru_strip #(
+    .STRIP (7)
+  ) u_strip7 (
+    .clk             (clk),
+    .arst_n          (arst_n),
+    .srst            (srst),
+    .men             (men),
+    .wen             (wen),
+    .ren             (!wen),
+    .addr            (addr),
+    .din             (din[511:448]),
+    .inject_hit      (inject_hit),
+    .inject_bank     (inject_selected),
+    .inject_all_rows (inject_all_rows),
+    .inject_row      (inject_row),
+    .inject_pattern  (inject_pattern[511:448]),
+    .captured        (captured[511:448]),
+    .partial         (partials[511:448]),
+    .bist_en         (bist_en),
+    .bist_men        (bist_men),
+    .bist_wen        (bist_wen),
+    .bist_ren        (bist_ren),
+    .bist_addr       (bist_addr),
+    .bist_din        (bist_din),
+    .bist_compare    (bist_compare),
+    .bist_expect     (bist_expect),
+    .bist_clear      (bist_clear),
+    .bist_fail       (bist_fail[7]),
+    .bist_fail_addr  (bist_fail_addr[71:63])
+  );
+
+  sru_strip #(
+    .STRIP (8)
+  ) u_strip8 (
+    .clk             (clk),
+    .arst_n          (arst_n),
+    .srst            (srst),
+    .men             (men),
+    .wen             (wen),
+    .ren             (!wen),
+    .addr            (addr),
+    .din             (din[575:512]),
+    .inject_hit      (inject_hit),
+    .inject_bank     (inject_selected),
+    .inject_all_rows (inject_all_rows),
+    .inject_row      (inject_row),
+    .inject_pattern  (inject_pattern[575:512]),
+    .captured        (captured[575:512]),
+    .partial         (partials[575:512]),
+    .bist_en         (bist_en),
+    .bist_men        (bist_men),
+    .bist_wen        (bist_wen),
+    .bist_ren        (bist_ren),
+    .bist_addr       (bist_addr),
+    .bist_din        (bist_din),
+    .bist_compare    (bist_compare),
+    .bist_expect     (bist_expect),
+    .bist_clear      (bist_clear),
+    .bist_fail       (bist_fail[8]),
+    .bist_fail_addr  (bist_fail_addr[80:72])
+  );
+
+  // syndromes and line (E5)
+  sru_syndrome u_syndrome (
+    .clk      (clk),
+    .partials (partials),
+    .syndrome (syndrome),
+    .nonzero  (syndrome_nonzero)
+  );
+
+  always_ff @(posedge clk) begin
+    line <= captured;
+  end
+
+  // read kind travels with the data
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      e3_host <= 1'b0;
+      e3_scrub <= 1'b0;
+      e3_blocked <= 1'b0;
+      e4_host <= 1'b0;
+      e4_scrub <= 1'b0;
+      e4_blocked <= 1'b0;
+      line_host <= 1'b0;
+      line_scrub <= 1'b0;
+      line_blocked <= 1'b0;
+      host_wrote <= 1'b0;
+    end else if (srst) begin
+      e3_host <= 1'b0;
+      e3_scrub <= 1'b0;
+      e3_blocked <= 1'b0;
+      e4_host <= 1'b0;
+      e4_scrub <= 1'b0;
+      e4_blocked <= 1'b0;
+      line_host <= 1'b0;
+      line_scrub <= 1'b0;
+      line_blocked <= 1'b0;
+      host_wrote <= 1'b0;
+    end else begin
+      e3_host <= host_go && !host_write;
+      e3_scrub <= scrub_grant && !scrub_write;
+      e3_blocked <= host_access && host_block;
+      e4_host <= e3_host;
+      e4_scrub <= e3_scrub;
+      e4_blocked <= e3_blocked;
+      line_host <= e4_host;
+      line_scrub <= e4_scrub;
+      line_blocked <= e4_blocked;
+      host_wrote <= host_go && host_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    host_wrote_row <= host_row;
+  end
+
+endmodule

@@ -1,0 +1,739 @@
+module sru_scrub (
+  input  logic         clk,
+  input  logic         arst_n,
+  input  logic         srst,
+  input  logic         restart,
+  input  logic         stop,
+
+  // configuration
+  input  logic         enable,
+  input  logic [15:0]  interval,
+  input  logic [5:0]   remap_threshold,
+  input  logic [9:0]   column_threshold,
+
+  // request port
+  output logic         close_port,
+  output logic         starved,
+  input  logic         drained,
+
+  // data slot of the bank
+  output logic         data_request,
+  output logic         data_write,
+  output logic [8:0]   data_row,
+  output logic [575:0] data_wdata,
+  input  logic         data_grant,
+
+  // scrub line after E5
+  input  logic         line_valid,
+  input  logic [575:0] line,
+  input  logic         line_nonzero,
+  output logic         corrector_request,
+  input  logic         corrector_accepted,
+
+  // corrector result for this bank
+  input  logic         result_valid,
+  input  logic         result_uncorrectable,
+  input  logic [3:0]   result_enable,
+  input  logic [27:0]  result_position,
+  input  logic [31:0]  result_value,
+
+  // host writes to the bank
+  input  logic         host_wrote,
+  input  logic [8:0]   host_wrote_row,
+
+  // table port
+  output logic         table_request,
+  output logic         table_write,
+  output logic [7:0]   table_word,
+  output logic [31:0]  table_wdata,
+  output logic [1:0]   table_wentry,
+  input  logic         table_grant,
+  input  logic [31:0]  table_data,
+
+  // log port
+  output logic         log_request,
+  output logic         log_write,
+  output logic [7:0]   log_word,
+  output logic [31:0]  log_wdata,
+  output logic [1:0]   log_wentry,
+  input  logic         log_grant,
+  input  logic [31:0]  log_data,
+
+  // status
+  output logic         idle,
+  output logic [8:0]   pointer,
+  output logic [4:0]   spares_used,
+  output logic [71:0]  column_fault,
+
+  // events
+  output logic         event_row_corrected,
+  output logic         event_row_uncorrectable,
+  output logic         event_pass,
+  output logic         event_remap_done,
+  output logic         event_remap_refused,
+  output logic [1:0]   event_table_corrected,
+  output logic         event_table_uncorrectable,
+  output logic         event_log_parity,
+  output logic         event_column,
+  output logic         event_dropped,
+  output logic         event_spares_exhausted
+);
+
+  typedef enum logic [4:0] {
+    IDLE,
+    LINE,
+    RESULT,
+    WRITE_BACK,
+    LOG_WRITE,
+    REPORT,
+    CLEAR_READ,
+    CLEAR_WRITE,
+    REPAIR_READ,
+    REPAIR_CHECK,
+    REPAIR_WRITE,
+    CHECK_READ,
+    CHECK_DECIDE,
+    CLOSE,
+    COPY_READ,
+    COPY_LINE,
+    COPY_RESULT,
+    SPARE_WRITE,
+    BACK_READ,
+    BACK_LINE,
+    RETIRE,
+    TABLE_WRITE,
+    LOG_OLD,
+    LOG_SPARE
+  } state_t;
+
+  typedef enum logic [1:0] {
+    TABLE_IDLE,
+    TABLE_READ,
+    TABLE_CHECK,
+    TABLE_FIX
+  } table_state_t;
+
+  localparam logic [8:0] LAST_LINE = 9'd495;
+  localparam logic [8:0] RETIRED = 9'd510;
+  localparam logic [8:0] NO_OWNER = 9'd511;
+  localparam logic [7:0] LAST_LINE_WORD = 8'd247;
+  localparam logic [4:0] SPARES = 5'd16;
+
+  state_t       state;
+  table_state_t table_state;
+
+  logic [15:0]  timer;
+  logic         due;
+  logic [9:0]   wait_count;
+  logic         waiting;
+  logic [575:0] buffer;
+  logic [575:0] buffer_corrected;
+  logic [8:0]   owner;
+  logic [5:0]   count;
+  logic         parity_error;
+  logic [5:0]   count_new;
+  logic         log_dirty;
+  logic         refused;
+  logic         cancelled;
+  logic         wrote_here;
+  logic         new_report;
+  logic [8:0]   remap_line;
+  logic [8:0]   spare_row;
+  logic [7:0]   search_word;
+  logic         found;
+  logic [8:0]   found_line;
+  logic [7:0]   clear_word;
+  logic [7:0]   scrub_word;
+  logic [31:0]  fix_data;
+  logic [1:0]   fix_mask;
+  logic [9:0]   position_count [72];
+  logic [71:0]  over_threshold;
+  logic [71:0]  report_candidates;
+  logic [6:0]   report_position;
+  logic [71:0]  hit;
+  logic [2:0]   outside;
+  logic [6:0]   sum;
+  logic [71:0]  mismatch;
+  logic         counted;
+  logic         remap_wanted;
+  logic         exhausting;
+
+  logic         log_read_1;
+  logic         log_valid;
+  logic         table_read_1;
+  logic         table_valid;
+  logic         main_table_request;
+  logic         main_table_write;
+  logic [7:0]   main_table_word;
+  logic [15:0]  entry_low;
+  logic [15:0]  entry_high;
+  logic         double_low;
+  logic         double_high;
+  logic         single_low;
+  logic         single_high;
+  logic [9:0]   remap_entry;
+  logic         remap_double;
+  logic         remap_single;
+  logic [15:0]  log_entry;
+  logic [15:0]  new_entry;
+  logic [15:0]  cleared_low;
+  logic [15:0]  cleared_high;
+  logic         line_taken;
+  logic         row_done;
+  state_t       after_row;
+  logic         main_grant;
+  logic         repair_match;
+  logic         remap_match;
+
+  // row timer
+  assign due = 17'(timer) + 17'd1 >= 17'(interval);
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      timer <= 16'd0;
+    end else if (srst || restart) begin
+      timer <= 16'd0;
+    end else if (state == IDLE && data_grant) begin
+      timer <= 16'd0;
+    end else if (timer != 16'hffff) begin
+      timer <= timer + 16'd1;
+    end
+  end
+
+  // decoded words
+  assign {double_low, single_low, entry_low} = sru_ecc_pkg::secded_decode(table_data[15:0]);
+  assign {double_high, single_high, entry_high} = sru_ecc_pkg::secded_decode(table_data[31:16]);
+  assign remap_entry = remap_line[0] ? entry_high[9:0] : entry_low[9:0];
+  assign remap_double = remap_line[0] ? double_high : double_low;
+  assign remap_single = remap_line[0] ? single_high : single_low;
+  assign log_entry = pointer[0] ? log_data[31:16] : log_data[15:0];
+
+  // row classification
+  assign counted = owner < RETIRED;
+  assign remap_wanted = owner <= LAST_LINE && count >= remap_threshold && spares_used != SPARES && !refused;
+  assign spare_row = {5'b11111, spares_used[3:0]};
+  assign exhausting = spares_used == SPARES - 5'd1;
+  assign line_taken = state == LINE && line_valid && !parity_error && !remap_wanted;
+
+  assign corrector_request = line_valid && line_nonzero && (line_taken || state == COPY_LINE);
+
+  // error pattern
+  sru_pattern_apply #(
+    .SYMBOLS (72)
+  ) u_apply (
+    .line_in  (buffer),
+    .enable   (result_enable),
+    .position (result_position),
+    .value    (result_value),
+    .line_out (buffer_corrected)
+  );
+
+  always_comb begin
+    hit = '0;
+    outside = 3'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (result_enable[k] && result_position[7*k +: 7] < 7'd72) begin
+        hit[result_position[7*k +: 7]] = 1'b1;
+        if (!column_fault[result_position[7*k +: 7]]) begin
+          outside = outside + 3'd1;
+        end
+      end
+    end
+  end
+
+  assign sum = 7'(count) + 7'(outside);
+
+  // read-back compare
+  for (genvar s = 0; s < 72; s++) begin : g_compare
+    assign mismatch[s] = line[8*s +: 8] != buffer[8*s +: 8];
+  end
+
+  // column report, lowest position first
+  for (genvar p = 0; p < 72; p++) begin : g_threshold
+    assign over_threshold[p] = position_count[p] >= column_threshold;
+  end
+
+  assign report_candidates = over_threshold & ~column_fault;
+
+  always_comb begin
+    report_position = 7'd0;
+    for (int p = 71; p >= 0; p--) begin
+      if (report_candidates[p]) begin
+        report_position = 7'(p);
+      end
+    end
+  end
+
+  // log clear keeps any parity error, so that the next visit still repairs it
+  assign cleared_low = {log_data[15] ^ (^log_data[14:9]), 6'd0, log_data[8:0]};
+  assign cleared_high = {log_data[31] ^ (^log_data[30:25]), 6'd0, log_data[24:16]};
+
+  // any host write to the row after the scrub read cancels the write-back
+  assign wrote_here = host_wrote && host_wrote_row == pointer;
+
+  // data slot
+  always_comb begin
+    data_request = 1'b0;
+    data_write = 1'b0;
+    data_row = pointer;
+    case (state)
+      IDLE: data_request = enable && due && !stop && !restart;
+      WRITE_BACK: begin
+        data_request = !cancelled && !wrote_here;
+        data_write = 1'b1;
+      end
+      COPY_READ: data_request = 1'b1;
+      SPARE_WRITE: begin
+        data_request = 1'b1;
+        data_write = 1'b1;
+        data_row = spare_row;
+      end
+      BACK_READ: begin
+        data_request = 1'b1;
+        data_row = spare_row;
+      end
+      default: data_request = 1'b0;
+    endcase
+  end
+
+  assign data_wdata = buffer;
+
+  // log port
+  always_comb begin
+    new_entry = 16'd0;
+    log_request = 1'b1;
+    log_write = 1'b1;
+    log_word = pointer[8:1];
+    log_wentry = pointer[0] ? 2'b10 : 2'b01;
+    case (state)
+      IDLE: begin
+        log_request = data_grant;
+        log_write = 1'b0;
+      end
+      LOG_WRITE: new_entry = {1'b0, count_new, owner};
+      REPAIR_WRITE: new_entry = {1'b0, 6'd0, found ? found_line : NO_OWNER};
+      LOG_OLD: new_entry = {1'b0, 6'd0, RETIRED};
+      LOG_SPARE: begin
+        new_entry = {1'b0, 6'd0, remap_line};
+        log_word = spare_row[8:1];
+        log_wentry = spare_row[0] ? 2'b10 : 2'b01;
+      end
+      RETIRE: begin
+        new_entry = {1'b0, 6'd0, RETIRED};
+        log_word = spare_row[8:1];
+        log_wentry = spare_row[0] ? 2'b10 : 2'b01;
+      end
+      CLEAR_READ: begin
+        log_write = 1'b0;
+        log_word = clear_word;
+      end
+      CLEAR_WRITE: begin
+        log_request = log_valid;
+        log_word = clear_word;
+        log_wentry = 2'b11;
+      end
+      default: log_request = 1'b0;
+    endcase
+    new_entry[15] = sru_ecc_pkg::log_parity(new_entry[14:0]);
+  end
+
+  assign log_wdata = state == CLEAR_WRITE ? {cleared_high, cleared_low} : {new_entry, new_entry};
+
+  // table port, shared with the table word scrub
+  always_comb begin
+    main_table_request = 1'b0;
+    main_table_write = 1'b0;
+    main_table_word = remap_line[8:1];
+    case (state)
+      REPAIR_READ: begin
+        main_table_request = 1'b1;
+        main_table_word = search_word;
+      end
+      CHECK_READ: main_table_request = 1'b1;
+      TABLE_WRITE: begin
+        main_table_request = 1'b1;
+        main_table_write = 1'b1;
+      end
+      default: main_table_request = 1'b0;
+    endcase
+  end
+
+  always_comb begin
+    if (table_state != TABLE_IDLE) begin
+      table_request = table_state == TABLE_READ || table_state == TABLE_FIX;
+      table_write = table_state == TABLE_FIX;
+      table_word = scrub_word;
+      table_wdata = fix_data;
+      table_wentry = fix_mask;
+    end else begin
+      table_request = main_table_request;
+      table_write = main_table_write;
+      table_word = main_table_word;
+      table_wdata = {2{sru_ecc_pkg::secded_encode({2'b11, spare_row})}};
+      table_wentry = remap_line[0] ? 2'b10 : 2'b01;
+    end
+  end
+
+  // read data one cycle after each read edge
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      log_read_1 <= 1'b0;
+      log_valid <= 1'b0;
+      table_read_1 <= 1'b0;
+      table_valid <= 1'b0;
+    end else if (srst) begin
+      log_read_1 <= 1'b0;
+      log_valid <= 1'b0;
+      table_read_1 <= 1'b0;
+      table_valid <= 1'b0;
+    end else begin
+      log_read_1 <= log_request && log_grant && !log_write;
+      log_valid <= log_read_1;
+      table_read_1 <= table_request && table_grant && !table_write;
+      table_valid <= table_read_1;
+    end
+  end
+
+  // close the port for one cycle after 1,024 cycles without a slot
+  assign waiting = (data_request && !data_grant) || (table_request && !table_grant);
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      wait_count <= 10'd0;
+      starved <= 1'b0;
+    end else if (srst || restart) begin
+      wait_count <= 10'd0;
+      starved <= 1'b0;
+    end else begin
+      wait_count <= waiting ? wait_count + 10'd1 : 10'd0;
+      starved <= waiting && wait_count == 10'd1023;
+    end
+  end
+
+  // row done, and the pass closes after row 511
+  assign row_done = (state == LINE && line_valid && !parity_error && !remap_wanted && !line_nonzero)
+                 || (state == RESULT && result_valid && result_uncorrectable && !counted)
+                 || (state == WRITE_BACK && (cancelled || wrote_here || data_grant) && !log_dirty)
+                 || ((state == LOG_WRITE || state == LOG_SPARE) && log_grant)
+                 || (state == RETIRE && log_grant && exhausting);
+  assign after_row = pointer == 9'd511 ? REPORT : IDLE;
+  assign main_grant = table_grant && table_state == TABLE_IDLE;
+  assign repair_match = (!double_low && entry_low[9] && entry_low[8:0] == pointer)
+                     || (!double_high && entry_high[9] && entry_high[8:0] == pointer);
+  assign remap_match = !remap_double && remap_entry[9] && remap_entry[8:0] == pointer;
+
+  // main sequence
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      state <= IDLE;
+      pointer <= 9'd0;
+      spares_used <= 5'd0;
+      column_fault <= '0;
+      new_report <= 1'b0;
+      refused <= 1'b0;
+      cancelled <= 1'b0;
+    end else if (srst || restart) begin
+      state <= IDLE;
+      pointer <= 9'd0;
+      spares_used <= 5'd0;
+      column_fault <= '0;
+      new_report <= 1'b0;
+      refused <= 1'b0;
+      cancelled <= 1'b0;
+    end else begin
+      if (state == IDLE && data_grant) begin
+        cancelled <= 1'b0;
+      end else if (wrote_here) begin
+        cancelled <= 1'b1;
+      end
+
+      if (row_done) begin
+        pointer <= pointer + 9'd1;
+        refused <= 1'b0;
+      end
+
+      case (state)
+        IDLE: begin
+          if (data_grant) begin
+            state <= LINE;
+          end
+        end
+        LINE: begin
+          if (line_valid) begin
+            if (parity_error) begin
+              state <= REPAIR_READ;
+            end else if (remap_wanted) begin
+              state <= CHECK_READ;
+            end else if (!line_nonzero) begin
+              state <= after_row;
+            end else begin
+              state <= corrector_accepted ? RESULT : IDLE;
+            end
+          end
+        end
+        RESULT: begin
+          if (result_valid) begin
+            if (!result_uncorrectable) begin
+              state <= WRITE_BACK;
+            end else begin
+              state <= counted ? LOG_WRITE : after_row;
+            end
+          end
+        end
+        WRITE_BACK: begin
+          if (cancelled || wrote_here || data_grant) begin
+            state <= log_dirty ? LOG_WRITE : after_row;
+          end
+        end
+        LOG_WRITE: begin
+          if (log_grant) begin
+            state <= after_row;
+          end
+        end
+        REPORT: begin
+          if (report_candidates != '0) begin
+            column_fault[report_position] <= 1'b1;
+            new_report <= 1'b1;
+          end else begin
+            state <= new_report ? CLEAR_READ : IDLE;
+          end
+        end
+        CLEAR_READ: begin
+          if (log_grant) begin
+            state <= CLEAR_WRITE;
+          end
+        end
+        CLEAR_WRITE: begin
+          if (log_request && log_grant) begin
+            if (clear_word == 8'd255) begin
+              new_report <= 1'b0;
+              state <= IDLE;
+            end else begin
+              state <= CLEAR_READ;
+            end
+          end
+        end
+        REPAIR_READ: begin
+          if (main_grant) begin
+            state <= REPAIR_CHECK;
+          end
+        end
+        REPAIR_CHECK: begin
+          if (table_valid) begin
+            state <= (repair_match || search_word == LAST_LINE_WORD) ? REPAIR_WRITE : REPAIR_READ;
+          end
+        end
+        REPAIR_WRITE: begin
+          if (log_grant) begin
+            state <= IDLE;
+          end
+        end
+        CHECK_READ: begin
+          if (main_grant) begin
+            state <= CHECK_DECIDE;
+          end
+        end
+        CHECK_DECIDE: begin
+          if (table_valid) begin
+            if (remap_match) begin
+              state <= CLOSE;
+            end else begin
+              refused <= 1'b1;
+              state <= IDLE;
+            end
+          end
+        end
+        CLOSE: begin
+          if (drained) begin
+            state <= COPY_READ;
+          end
+        end
+        COPY_READ: begin
+          if (data_grant) begin
+            state <= COPY_LINE;
+          end
+        end
+        COPY_LINE: begin
+          if (line_valid) begin
+            if (!line_nonzero) begin
+              state <= SPARE_WRITE;
+            end else begin
+              state <= corrector_accepted ? COPY_RESULT : COPY_READ;
+            end
+          end
+        end
+        COPY_RESULT: begin
+          if (result_valid) begin
+            state <= SPARE_WRITE;
+          end
+        end
+        SPARE_WRITE: begin
+          if (data_grant) begin
+            state <= BACK_READ;
+          end
+        end
+        BACK_READ: begin
+          if (data_grant) begin
+            state <= BACK_LINE;
+          end
+        end
+        BACK_LINE: begin
+          if (line_valid) begin
+            state <= (mismatch & ~column_fault) != '0 ? RETIRE : TABLE_WRITE;
+          end
+        end
+        RETIRE: begin
+          if (log_grant) begin
+            spares_used <= spares_used + 5'd1;
+            state <= exhausting ? after_row : SPARE_WRITE;
+          end
+        end
+        TABLE_WRITE: begin
+          if (main_grant) begin
+            state <= LOG_OLD;
+          end
+        end
+        LOG_OLD: begin
+          if (log_grant) begin
+            state <= LOG_SPARE;
+          end
+        end
+        LOG_SPARE: begin
+          if (log_grant) begin
+            spares_used <= spares_used + 5'd1;
+            state <= after_row;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+
+      // a bist start abandons everything before the table write
+      if (stop && state != LOG_OLD && state != LOG_SPARE && !(state == TABLE_WRITE && main_grant)) begin
+        state <= IDLE;
+      end
+    end
+  end
+
+  // visit registers
+  always_ff @(posedge clk) begin
+    if (state == LINE && log_valid) begin
+      owner <= log_entry[8:0];
+      count <= log_entry[14:9];
+      parity_error <= ^log_entry;
+    end
+
+    if (state == LINE && line_valid && remap_wanted) begin
+      remap_line <= owner;
+    end
+
+    if (line_valid && (state == LINE || state == COPY_LINE)) begin
+      buffer <= line;
+    end else if (result_valid && !result_uncorrectable && (state == RESULT || state == COPY_RESULT)) begin
+      buffer <= buffer_corrected;
+    end
+
+    if (state == RESULT && result_valid) begin
+      if (result_uncorrectable) begin
+        count_new <= 6'd63;
+        log_dirty <= counted;
+      end else begin
+        count_new <= sum > 7'd63 ? 6'd63 : sum[5:0];
+        log_dirty <= counted && outside != 3'd0;
+      end
+    end
+
+    if (state == LINE && line_valid && parity_error) begin
+      search_word <= 8'd0;
+      found <= 1'b0;
+    end else if (state == REPAIR_CHECK && table_valid) begin
+      found <= repair_match;
+      found_line <= {search_word, double_low || !entry_low[9] || entry_low[8:0] != pointer};
+      search_word <= search_word + 8'd1;
+    end
+
+    if (state == REPORT) begin
+      clear_word <= 8'd0;
+    end else if (state == CLEAR_WRITE && log_request && log_grant) begin
+      clear_word <= clear_word + 8'd1;
+    end
+  end
+
+  // per-position counts of the pass
+  for (genvar p = 0; p < 72; p++) begin : g_position
+    always_ff @(posedge clk or negedge arst_n) begin
+      if (!arst_n) begin
+        position_count[p] <= 10'd0;
+      end else if (srst || restart) begin
+        position_count[p] <= 10'd0;
+      end else if (state == REPORT && report_candidates == '0) begin
+        position_count[p] <= 10'd0;
+      end else if (state == RESULT && result_valid && !result_uncorrectable && counted && hit[p] && position_count[p] != 10'd1023) begin
+        position_count[p] <= position_count[p] + 10'd1;
+      end
+    end
+  end
+
+  // table word scrub, one word for every two rows
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      table_state <= TABLE_IDLE;
+    end else if (srst || restart || stop) begin
+      table_state <= TABLE_IDLE;
+    end else begin
+      case (table_state)
+        TABLE_IDLE: begin
+          if (state == IDLE && data_grant && !pointer[0]) begin
+            table_state <= TABLE_READ;
+          end
+        end
+        TABLE_READ: begin
+          if (table_grant) begin
+            table_state <= TABLE_CHECK;
+          end
+        end
+        TABLE_CHECK: begin
+          if (table_valid) begin
+            table_state <= (single_low || single_high) ? TABLE_FIX : TABLE_IDLE;
+          end
+        end
+        default: begin
+          if (table_grant) begin
+            table_state <= TABLE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_state == TABLE_IDLE) begin
+      scrub_word <= pointer[8:1];
+    end
+    if (table_state == TABLE_CHECK && table_valid) begin
+      fix_data <= {entry_high, entry_low};
+      fix_mask <= {single_high, single_low};
+    end
+  end
+
+  // events
+  assign event_row_corrected = state == WRITE_BACK && data_request && data_grant;
+  assign event_row_uncorrectable = state == RESULT && result_valid && result_uncorrectable;
+  assign event_pass = state == REPORT && report_candidates == '0;
+  assign event_remap_done = state == LOG_SPARE && log_grant;
+  assign event_remap_refused = state == CHECK_DECIDE && table_valid && !remap_match;
+  assign event_table_corrected = table_valid ? ((table_state == TABLE_CHECK) ? 2'(single_low) + 2'(single_high)
+                                                : (state == CHECK_DECIDE) ? 2'(remap_single) : 2'd0) : 2'd0;
+  assign event_table_uncorrectable = table_valid && ((table_state == TABLE_CHECK && (double_low || double_high)) || (state == CHECK_DECIDE && remap_double));
+  assign event_log_parity = state == REPAIR_WRITE && log_grant;
+  assign event_column = state == REPORT && report_candidates != '0;
+  assign event_dropped = corrector_request && !corrector_accepted;
+  assign event_spares_exhausted = (state == RETIRE || state == LOG_SPARE) && log_grant && exhausting;
+
+  assign close_port = state == CLOSE || state == COPY_READ || state == COPY_LINE || state == COPY_RESULT
+                   || state == SPARE_WRITE || state == BACK_READ || state == BACK_LINE || state == RETIRE
+                   || state == TABLE_WRITE;
+  assign idle = state == IDLE && table_state == TABLE_IDLE;
+
+endmodule
