@@ -1,0 +1,3106 @@
+`timescale 1ns/1ps
+
+module sru_tb;
+  import sru_tb_pkg::*;
+
+`ifdef SRU_TB_CORRECTORS
+  localparam int EXPECTED_CORRECTORS = `SRU_TB_CORRECTORS;
+`else
+  localparam int EXPECTED_CORRECTORS = 0;
+`endif
+
+  // ports
+  logic         clk_core = 1'b0;
+  logic         por_n = 1'b1;
+  logic         rst_core_n = 1'b0;
+  logic         req_valid = 1'b0;
+  logic         req_ready;
+  logic         req_write = 1'b0;
+  logic [9:0]   req_addr = '0;
+  logic [7:0]   req_tag = '0;
+  logic [511:0] req_wdata = '0;
+  logic         rsp_valid;
+  logic         rsp_ready = 1'b0;
+  logic         rsp_write;
+  logic [7:0]   rsp_tag;
+  logic [511:0] rsp_rdata;
+  logic         rsp_corrected;
+  logic         rsp_uncorrectable;
+  logic         rsp_addr_err;
+  logic         rst_cfg_n = 1'b0;
+  logic         s_axi_awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr = '0;
+  logic         s_axi_wvalid = 1'b0;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr = '0;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         irq;
+  logic         sts_ready;
+  logic         sts_bist_done;
+  logic         sts_bist_fail;
+  logic         cfg_phase;
+  logic         tck = 1'b0;
+  logic         tms = 1'b1;
+  logic         tdi = 1'b0;
+  logic         trst_n = 1'b1;
+  logic         tdo;
+  logic         tdo_en;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+`ifdef SRU_TB_CORRECTORS
+  sru #(.CORRECTORS(`SRU_TB_CORRECTORS)) dut (.*);
+`else
+  sru dut (.*);
+`endif
+
+  // run settings
+  real    period_ns = 8.0;
+  real    drive_delay = 1.0;
+  string  test_name = "workload";
+  longint cycle = 0;
+  int     error_count = 0;
+  bit     bench_live = 1'b0;
+  int     correctors = 0;
+  longint watchdog_cycles = 200000;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    drive_delay = period_ns / 8.0;
+  end
+
+  // clocks, tck started at an odd offset from clk_core
+  initial begin
+    #0.1;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #17.3;
+    forever #25.0 tck = ~tck;
+  end
+
+  function automatic void fail(input string message);
+    error_count++;
+    $error("cycle %0d: %s", cycle, message);
+    if (error_count >= 40) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  task automatic note(input string message);
+    $display("[%0d ns, cycle %0d] %s", longint'($realtime), cycle, message);
+  endtask
+
+  task automatic step(input int count = 1);
+    repeat (count) @(posedge clk_core);
+    #(drive_delay);
+  endtask
+
+  // watchdog
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // memory model
+  logic [511:0] line_data [2][LINES];
+  int           line_record [2][LINES];
+  int           line_stored [2][LINES];
+  int           line_row [2][LINES];
+  bit           line_relaxed [2][LINES];
+  bit           entry_bad [2][LINES];
+  bit           wipe_seen = 1'b0;
+
+  // injection model
+  bit          read_inject_on = 1'b0;
+  bit          read_inject_all = 1'b0;
+  int          read_inject_bank = 0;
+  int          read_inject_row = 0;
+  logic [71:0] read_inject_mask = '0;
+  logic [7:0]  read_inject_value = '0;
+  int          read_inject_record = -1;
+  bit          write_inject_armed = 1'b0;
+  int          write_inject_record = -1;
+  int          write_inject_symbols = 0;
+  bit          scrub_active = 1'b1;
+  logic [31:0] inject_control = '0;
+
+  // vectors
+  logic [1119:0] rs_case [0:511];
+  int            rs_case_count = 0;
+  logic [15:0]   secded_reference [0:2047];
+
+  function automatic logic [511:0] case_data(input int index);
+    return rs_case[index][1119:608];
+  endfunction
+
+  function automatic logic [71:0] case_mask(input int index);
+    return rs_case[index][607:536];
+  endfunction
+
+  function automatic logic [7:0] case_value(input int index);
+    return rs_case[index][535:528];
+  endfunction
+
+  function automatic int case_outcome(input int index);
+    return int'(rs_case[index][527:520]);
+  endfunction
+
+  function automatic logic [511:0] case_rdata(input int index);
+    return rs_case[index][519:8];
+  endfunction
+
+  function automatic void wipe_model();
+    for (int b = 0; b < 2; b++) begin
+      for (int l = 0; l < LINES; l++) begin
+        line_data[b][l] = '0;
+        line_record[b][l] = -1;
+        line_stored[b][l] = 0;
+        line_row[b][l] = l;
+        line_relaxed[b][l] = 1'b0;
+        entry_bad[b][l] = 1'b0;
+      end
+    end
+    write_inject_armed = 1'b0;
+  endfunction
+
+  // scoreboard
+  typedef struct {
+    int           id;
+    bit           write;
+    logic [9:0]   addr;
+    logic [511:0] wdata;
+    int           gap;
+  } request_t;
+
+  typedef struct {
+    int           id;
+    bit           write;
+    logic [9:0]   addr;
+    logic [511:0] rdata;
+    logic [7:0]   allowed;
+    int           symbols;
+    bit           in_order;
+    bit           entry_error;
+    bit           presented;
+    longint       accept_cycle;
+    longint       present_cycle;
+  } expect_t;
+
+  request_t request_queue [$];
+  request_t presented_request;
+  expect_t  expected [256];
+  bit       tag_busy [256] = '{default: 1'b0};
+  longint   tag_answered_cycle [256] = '{default: -1};
+  int       outstanding = 0;
+  int       in_order_tags [$];
+  int       next_id = 0;
+  int       next_tag = 0;
+  bit       done_id [int];
+  logic [2:0] flags_id [int];
+  int       latency_id [int];
+  longint   accept_cycle_id [int];
+  longint   present_cycle_id [int];
+
+  // statistics
+  longint accepted_count = 0;
+  longint response_count = 0;
+  longint seen_corrected = 0;
+  longint seen_uncorrectable = 0;
+  longint seen_symbols = 0;
+  int     max_places = 0;
+
+  // port state
+  bit           presenting = 1'b0;
+  int           gap_left = 0;
+  bit           sample_accept = 1'b0;
+  bit           sample_take = 1'b0;
+  int           sample_outstanding = 0;
+  bit           held_valid = 1'b0;
+  logic [525:0] held_fields = '0;
+  logic [525:0] sample_fields = '0;
+  bit           core_reset_pending = 1'b0;
+  int           reset_drop_countdown = 0;
+  bit           sts_ready_seen = 1'b0;
+  longint       sts_ready_rise_cycle = 0;
+  longint       first_accept_cycle = -1;
+  longint       first_ready_cycle = -1;
+  bit           watch_first_ready = 1'b0;
+  int           closure_length = 0;
+  int           closure_count = 0;
+  int           long_closure_count = 0;
+  bit           remap_closure_seen = 1'b0;
+  longint       closure_begin = 0;
+  longint       long_closure_begins [$];
+  longint       long_closure_ends [$];
+
+  // traffic generator
+  bit          generator_on = 1'b0;
+  int          generator_valid_percent = 100;
+  int          generator_write_percent = 50;
+  int          generator_bank_mode = 0;
+  int          generator_line_low = 0;
+  int          generator_line_high = LINES - 1;
+  int          generator_address_error_percent = 0;
+  int          generator_hot_address = -1;
+  int          generator_hot_percent = 0;
+  int          generator_hot_write_percent = 80;
+  int          generator_bank1_low = 0;
+  int          generator_bank1_high = LINES - 1;
+  bit          generator_last_bank = 1'b0;
+  int          response_mode = 0;
+  int          response_percent = 100;
+  int          response_hold = 0;
+  bit          response_level = 1'b1;
+  longint      hot_write_cycles [$];
+
+  function automatic logic [511:0] random_line();
+    logic [511:0] value;
+    for (int i = 0; i < 16; i++) begin
+      value[32*i +: 32] = $urandom;
+    end
+    return value;
+  endfunction
+
+  function automatic bit read_inject_hits(input int bank, input int line);
+    if (!read_inject_on || read_inject_bank != bank || read_inject_value == 0 || read_inject_mask == 0) begin
+      return 1'b0;
+    end
+    return read_inject_all || read_inject_row == line_row[bank][line];
+  endfunction
+
+  function automatic void set_outcome(ref expect_t e, input int outcome, input logic [511:0] rdata, input bit fixable);
+    e.rdata = rdata;
+    e.symbols = 0;
+    if (outcome == 0) begin
+      e.allowed = ALLOW_CLEAN;
+      e.in_order = 1'b1;
+    end else if (outcome == 255) begin
+      e.allowed = ALLOW_UNCORRECTABLE;
+      e.in_order = 1'b0;
+    end else begin
+      e.allowed = ALLOW_CORRECTED;
+      e.symbols = outcome;
+      e.in_order = 1'b0;
+      if (fixable) begin
+        e.allowed |= ALLOW_CLEAN;
+      end
+    end
+  endfunction
+
+  function automatic expect_t expect_for(input request_t request);
+    expect_t e;
+    int bank;
+    int line;
+    bit hit;
+    bank = int'(request.addr[0]);
+    line = int'(request.addr[9:1]);
+    e.id = request.id;
+    e.write = request.write;
+    e.addr = request.addr;
+    e.rdata = '0;
+    e.symbols = 0;
+    e.entry_error = 1'b0;
+    e.presented = 1'b0;
+    e.accept_cycle = cycle;
+    e.present_cycle = 0;
+    if (line >= LINES) begin
+      e.allowed = ALLOW_ADDRESS_ERROR;
+      e.in_order = 1'b1;
+      return e;
+    end
+    if (entry_bad[bank][line]) begin
+      e.allowed = ALLOW_UNCORRECTABLE;
+      e.entry_error = 1'b1;
+      e.in_order = request.write;
+      return e;
+    end
+    if (request.write) begin
+      e.allowed = ALLOW_CLEAN;
+      e.in_order = 1'b1;
+      line_data[bank][line] = request.wdata;
+      line_record[bank][line] = -1;
+      line_stored[bank][line] = 0;
+      if (write_inject_armed) begin
+        write_inject_armed = 1'b0;
+        if (write_inject_record >= 0) begin
+          line_record[bank][line] = write_inject_record;
+          if (case_data(write_inject_record) !== request.wdata) begin
+            $fatal(1, "bench: injected write does not carry the data of its vector");
+          end
+        end else begin
+          line_stored[bank][line] = write_inject_symbols;
+        end
+      end
+      return e;
+    end
+    hit = read_inject_hits(bank, line);
+    if (line_record[bank][line] >= 0) begin
+      if (hit) begin
+        $fatal(1, "bench: read injection over a stored error pattern is not modeled (bank %0d line %0d)", bank, line);
+      end
+      set_outcome(e, case_outcome(line_record[bank][line]), case_rdata(line_record[bank][line]), scrub_active);
+    end else if (line_stored[bank][line] > 0) begin
+      if (hit) begin
+        $fatal(1, "bench: read injection over stored errors is not modeled (bank %0d line %0d)", bank, line);
+      end
+      set_outcome(e, line_stored[bank][line], line_data[bank][line], scrub_active);
+    end else if (hit && read_inject_record >= 0) begin
+      if (case_data(read_inject_record) !== line_data[bank][line]) begin
+        $fatal(1, "bench: read injection vector applied to a line without its data (bank %0d line %0d)", bank, line);
+      end
+      set_outcome(e, case_outcome(read_inject_record), case_rdata(read_inject_record), 1'b0);
+    end else if (hit) begin
+      set_outcome(e, count_ones72(read_inject_mask), line_data[bank][line], 1'b0);
+    end else begin
+      set_outcome(e, 0, line_data[bank][line], 1'b0);
+    end
+    if (line_relaxed[bank][line] && (e.allowed & (ALLOW_CLEAN | ALLOW_CORRECTED)) != 0) begin
+      e.allowed |= ALLOW_CLEAN | ALLOW_CORRECTED;
+      e.in_order = 1'b0;
+      if (e.symbols == 0) begin
+        e.symbols = count_ones72(read_inject_mask);
+      end
+    end
+    return e;
+  endfunction
+
+  function automatic int allocate_tag();
+    for (int i = 0; i < 256; i++) begin
+      int candidate;
+      candidate = (next_tag + i) % 256;
+      if (!tag_busy[candidate]) begin
+        next_tag = (candidate + 1) % 256;
+        return candidate;
+      end
+    end
+    $fatal(1, "bench: no free tag");
+    return 0;
+  endfunction
+
+  function automatic int issue(input bit write, input logic [9:0] addr, input logic [511:0] data = '0, input int gap = 0);
+    request_t request;
+    request.id = next_id;
+    request.write = write;
+    request.addr = addr;
+    request.wdata = data;
+    request.gap = gap;
+    next_id++;
+    request_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  function automatic request_t generate_request();
+    request_t request;
+    int bank;
+    int line;
+    request.id = next_id;
+    next_id++;
+    request.gap = 0;
+    request.write = ($urandom_range(99) < generator_write_percent);
+    request.wdata = random_line();
+    if (generator_hot_address >= 0 && $urandom_range(99) < generator_hot_percent) begin
+      request.addr = 10'(generator_hot_address);
+      request.write = ($urandom_range(99) < generator_hot_write_percent);
+      return request;
+    end
+    case (generator_bank_mode)
+      1: bank = 0;
+      2: bank = 1;
+      3: begin
+        generator_last_bank = ~generator_last_bank;
+        bank = int'(generator_last_bank);
+      end
+      default: bank = $urandom_range(1);
+    endcase
+    if (bank == 1) begin
+      line = $urandom_range(generator_bank1_high, generator_bank1_low);
+    end else begin
+      line = $urandom_range(generator_line_high, generator_line_low);
+    end
+    if (generator_address_error_percent > 0 && $urandom_range(99) < generator_address_error_percent) begin
+      line = $urandom_range(511, LINES);
+    end
+    if (generator_hot_address >= 0 && line * 2 + bank == generator_hot_address) begin
+      line = (line + 1) % LINES;
+    end
+    request.addr = {9'(line), 1'(bank)};
+    return request;
+  endfunction
+
+  function automatic void accept_request();
+    expect_t e;
+    int tag;
+    tag = int'(req_tag);
+    if (sample_outstanding >= PLACES) begin
+      fail($sformatf("request accepted with %0d responses outstanding; the interface admits at most %0d (Requests and responses)", sample_outstanding, PLACES));
+    end
+    if (tag_busy[tag]) begin
+      $fatal(1, "bench: tag %0d presented while outstanding", tag);
+    end
+    e = expect_for(presented_request);
+    expected[tag] = e;
+    tag_busy[tag] = 1'b1;
+    outstanding++;
+    accepted_count++;
+    if (outstanding > max_places) begin
+      max_places = outstanding;
+    end
+    accept_cycle_id[e.id] = cycle;
+    if (e.in_order) begin
+      in_order_tags.push_back(tag);
+    end
+    if (first_accept_cycle < 0) begin
+      first_accept_cycle = cycle;
+    end
+    if (generator_hot_address >= 0 && presented_request.write && presented_request.addr == 10'(generator_hot_address)) begin
+      hot_write_cycles.push_back(cycle);
+    end
+  endfunction
+
+  function automatic string symbol_difference(input logic [511:0] seen, input logic [511:0] wanted);
+    for (int s = 0; s < 64; s++) begin
+      if (seen[8*s +: 8] !== wanted[8*s +: 8]) begin
+        return $sformatf("first differing symbol %0d: %02x, expected %02x", s, seen[8*s +: 8], wanted[8*s +: 8]);
+      end
+    end
+    return "";
+  endfunction
+
+  function automatic string request_kind(input bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  function automatic string memory_kind(input bit log_side);
+    if (log_side) begin
+      return "log";
+    end
+    return "table";
+  endfunction
+
+  function automatic string flag_name(input logic [2:0] flags);
+    return $sformatf("addr_err %0b uncorrectable %0b corrected %0b", flags[2], flags[1], flags[0]);
+  endfunction
+
+  function automatic void take_response();
+    expect_t e;
+    int tag;
+    logic [2:0] flags;
+    logic [511:0] rdata;
+    bit write;
+    tag = int'(sample_fields[522:515]);
+    write = sample_fields[523];
+    flags = sample_fields[514:512];
+    rdata = sample_fields[511:0];
+    response_count++;
+    if (!tag_busy[tag]) begin
+      fail($sformatf("response with tag %0d (write %0b, flags %s), which no outstanding accepted request carries; the tag was last answered at cycle %0d (Requests and responses)",
+                     tag, write, flag_name(flags), tag_answered_cycle[tag]));
+      return;
+    end
+    e = expected[tag];
+    if (write !== e.write) begin
+      fail($sformatf("tag %0d addr %0d: rsp_write %0b, expected %0b (Response fields)", tag, e.addr, write, e.write));
+    end
+    if (^flags === 1'bx || !e.allowed[flags]) begin
+      fail($sformatf("tag %0d %s addr %0d (bank %0d line %0d): flags %s, allowed set %08b (Response fields)",
+                     tag, request_kind(e.write), e.addr, e.addr[0], e.addr[9:1], flag_name(flags), e.allowed));
+    end
+    if (rdata !== e.rdata) begin
+      fail($sformatf("tag %0d %s addr %0d (bank %0d line %0d): rsp_rdata differs, %s (Response fields)",
+                     tag, request_kind(e.write), e.addr, e.addr[0], e.addr[9:1], symbol_difference(rdata, e.rdata)));
+    end
+    if (e.in_order) begin
+      if (in_order_tags.size() == 0 || in_order_tags[0] != tag) begin
+        fail($sformatf("tag %0d addr %0d completed ahead of an earlier write, address error or clean read (Requests and responses)", tag, e.addr));
+      end
+      foreach (in_order_tags[i]) begin
+        if (in_order_tags[i] == tag) begin
+          in_order_tags.delete(i);
+          break;
+        end
+      end
+    end
+    if (flags[0]) begin
+      seen_corrected++;
+      seen_symbols += e.symbols;
+    end
+    if (flags[1] && !e.entry_error) begin
+      seen_uncorrectable++;
+    end
+    done_id[e.id] = 1'b1;
+    flags_id[e.id] = flags;
+    latency_id[e.id] = int'(e.present_cycle - e.accept_cycle);
+    present_cycle_id[e.id] = e.present_cycle;
+    tag_busy[tag] = 1'b0;
+    tag_answered_cycle[tag] = cycle;
+    outstanding--;
+  endfunction
+
+  function automatic void drop_outstanding();
+    for (int t = 0; t < 256; t++) begin
+      if (tag_busy[t]) begin
+        done_id[expected[t].id] = 1'b1;
+        flags_id[expected[t].id] = 3'b000;
+      end
+      tag_busy[t] = 1'b0;
+    end
+    outstanding = 0;
+    in_order_tags.delete();
+    held_valid = 1'b0;
+  endfunction
+
+  function automatic void present_next();
+    if (gap_left > 0) begin
+      gap_left--;
+      req_valid = 1'b0;
+      presenting = 1'b0;
+      return;
+    end
+    if (request_queue.size() > 0) begin
+      presented_request = request_queue.pop_front();
+      if (presented_request.gap > 0) begin
+        gap_left = presented_request.gap - 1;
+        presented_request.gap = 0;
+        request_queue.push_front(presented_request);
+        req_valid = 1'b0;
+        presenting = 1'b0;
+        return;
+      end
+    end else if (generator_on && $urandom_range(99) < generator_valid_percent) begin
+      presented_request = generate_request();
+    end else begin
+      req_valid = 1'b0;
+      presenting = 1'b0;
+      return;
+    end
+    presenting = 1'b1;
+    req_valid = 1'b1;
+    req_write = presented_request.write;
+    req_addr = presented_request.addr;
+    req_wdata = presented_request.wdata;
+    req_tag = 8'(allocate_tag());
+  endfunction
+
+  function automatic void drive_response_ready();
+    case (response_mode)
+      1: rsp_ready = ($urandom_range(99) < response_percent);
+      2: begin
+        if (response_hold == 0) begin
+          response_level = ~response_level;
+          response_hold = response_level ? $urandom_range(30, 1) : $urandom_range(300, 40);
+        end
+        response_hold--;
+        rsp_ready = response_level;
+      end
+      3: rsp_ready = 1'b0;
+      default: rsp_ready = 1'b1;
+    endcase
+  endfunction
+
+  task automatic port_sample();
+    logic [525:0] fields;
+    fields = {2'b00, rsp_write, rsp_tag, rsp_addr_err, rsp_uncorrectable, rsp_corrected, rsp_rdata};
+    sample_outstanding = outstanding;
+    sample_accept = 1'b0;
+    sample_take = 1'b0;
+    if (!bench_live) begin
+      return;
+    end
+    if (por_n !== 1'b1) begin
+      held_valid = 1'b0;
+      return;
+    end
+    if (req_ready === 1'bx || rsp_valid === 1'bx || sts_ready === 1'bx) begin
+      fail("req_ready, rsp_valid or sts_ready is unknown after reset");
+    end
+
+    // service state
+    if (sts_ready !== 1'b1) begin
+      if (req_ready === 1'b1) begin
+        fail("req_ready high while sts_ready is low (Requests and responses)");
+      end
+      if (!wipe_seen) begin
+        wipe_model();
+        wipe_seen = 1'b1;
+      end
+      if (core_reset_pending && reset_drop_countdown == 0) begin
+        reset_drop_countdown = 3;
+      end
+      sts_ready_seen = 1'b0;
+    end else begin
+      wipe_seen = 1'b0;
+      if (!sts_ready_seen) begin
+        sts_ready_rise_cycle = cycle;
+      end
+      sts_ready_seen = 1'b1;
+    end
+    if (reset_drop_countdown > 0) begin
+      reset_drop_countdown--;
+      if (reset_drop_countdown == 0) begin
+        drop_outstanding();
+        core_reset_pending = 1'b0;
+      end
+    end
+    if (watch_first_ready && req_ready === 1'b1 && first_ready_cycle < 0) begin
+      first_ready_cycle = cycle + 1;
+    end
+
+    // port closures while in service
+    if (sts_ready === 1'b1 && req_ready === 1'b0 && outstanding < PLACES) begin
+      if (closure_length == 0) begin
+        closure_begin = cycle + 1;
+      end
+      closure_length++;
+      if (closure_length == 3) begin
+        remap_closure_seen = 1'b1;
+      end
+    end else begin
+      if (closure_length > 0) begin
+        closure_count++;
+        if (closure_length > 1) begin
+          long_closure_count++;
+        end
+        if (closure_length >= 3) begin
+          long_closure_begins.push_back(closure_begin);
+          long_closure_ends.push_back(cycle + 1);
+        end
+      end
+      closure_length = 0;
+    end
+
+    // response stability
+    if (held_valid) begin
+      if (rsp_valid !== 1'b1) begin
+        if (!core_reset_pending) begin
+          fail("rsp_valid fell before its response was taken (Requests and responses)");
+        end
+        held_valid = 1'b0;
+      end else if (fields !== held_fields) begin
+        fail("response fields changed while rsp_valid waited for rsp_ready (Requests and responses)");
+      end
+    end
+    if (rsp_valid === 1'b1 && !held_valid) begin
+      int tag;
+      tag = int'(rsp_tag);
+      if (tag_busy[tag]) begin
+        expected[tag].presented = 1'b1;
+        expected[tag].present_cycle = cycle;
+      end
+    end
+    sample_fields = fields;
+    sample_take = (rsp_valid === 1'b1) && rsp_ready;
+    held_valid = (rsp_valid === 1'b1) && !rsp_ready;
+    held_fields = fields;
+    sample_accept = presenting && req_valid && (req_ready === 1'b1);
+  endtask
+
+  initial begin : port_process
+    forever begin
+      @(negedge clk_core);
+      port_sample();
+      @(posedge clk_core);
+      cycle++;
+      if (sample_take) begin
+        take_response();
+      end
+      if (sample_accept) begin
+        accept_request();
+        presenting = 1'b0;
+      end
+      #(drive_delay);
+      if (!presenting) begin
+        present_next();
+      end
+      drive_response_ready();
+    end
+  end
+
+  // configuration port master
+  bit     axi_busy = 1'b0;
+  bit     forked_done = 1'b0;
+  longint axi_write_cycle = 0;
+  longint axi_read_cycle = 0;
+  longint axi_address_cycle = 0;
+  bit     axi_hold_data = 1'b0;
+  bit     axi_release_data = 1'b0;
+  int     axi_timeout_cycles = 20000;
+
+  task automatic cfg_sample();
+    do begin
+      @(negedge clk_core);
+    end while (cfg_phase !== 1'b1);
+  endtask
+
+  task automatic cfg_launch();
+    @(posedge clk_core);
+    #(drive_delay);
+  endtask
+
+  // transfers run in one process to keep the compiled bench small
+  typedef struct {
+    int          id;
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } axi_request_t;
+
+  axi_request_t axi_queue [$];
+  logic [31:0]  axi_result [int];
+  int           axi_next_id = 0;
+
+  task automatic axi_transfer_write(input axi_request_t request);
+    bit aw_taken;
+    bit w_taken;
+    bit aw_now;
+    bit w_now;
+    bit b_taken;
+    logic [1:0] response;
+    longint start;
+    start = cycle;
+    s_axi_awaddr = request.address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = request.data;
+    s_axi_wstrb = request.strobe;
+    s_axi_wvalid = !axi_hold_data;
+    aw_taken = 1'b0;
+    w_taken = 1'b0;
+    while (!(aw_taken && w_taken)) begin
+      cfg_sample();
+      if (s_axi_bvalid === 1'b1) begin
+        fail("s_axi_bvalid rose before the write address and data were both taken (AXI4-Lite)");
+      end
+      aw_now = s_axi_awvalid && (s_axi_awready === 1'b1);
+      w_now = s_axi_wvalid && (s_axi_wready === 1'b1);
+      cfg_launch();
+      if (aw_now) begin
+        aw_taken = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (w_now) begin
+        w_taken = 1'b1;
+        s_axi_wvalid = 1'b0;
+        axi_write_cycle = cycle;
+      end
+      if (!w_taken && !s_axi_wvalid && axi_release_data) begin
+        s_axi_wvalid = 1'b1;
+      end
+      if (cycle - start > axi_timeout_cycles) begin
+        fail($sformatf("AXI4-Lite write to 0x%03x not taken in %0d cycles", request.address, axi_timeout_cycles));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+    end
+    s_axi_bready = 1'b1;
+    b_taken = 1'b0;
+    while (!b_taken) begin
+      cfg_sample();
+      b_taken = (s_axi_bvalid === 1'b1);
+      response = s_axi_bresp;
+      cfg_launch();
+      if (cycle - start > axi_timeout_cycles) begin
+        fail($sformatf("AXI4-Lite write to 0x%03x got no response in %0d cycles", request.address, axi_timeout_cycles));
+        break;
+      end
+    end
+    s_axi_bready = 1'b0;
+    if (b_taken && response !== 2'b00) begin
+      fail($sformatf("AXI4-Lite write to 0x%03x answered %b, every response must be OKAY (Register map)", request.address, response));
+    end
+  endtask
+
+  task automatic axi_transfer_read(input axi_request_t request, output logic [31:0] data);
+    bit ar_now;
+    bit ar_taken;
+    bit r_taken;
+    logic [1:0] response;
+    longint start;
+    start = cycle;
+    data = '0;
+    s_axi_araddr = request.address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    ar_taken = 1'b0;
+    r_taken = 1'b0;
+    while (!ar_taken) begin
+      cfg_sample();
+      if (s_axi_rvalid === 1'b1) begin
+        fail("s_axi_rvalid rose before the read address was taken (AXI4-Lite)");
+      end
+      ar_now = (s_axi_arready === 1'b1);
+      cfg_launch();
+      if (ar_now) begin
+        ar_taken = 1'b1;
+        s_axi_arvalid = 1'b0;
+        axi_address_cycle = cycle;
+      end
+      if (cycle - start > axi_timeout_cycles) begin
+        fail($sformatf("AXI4-Lite read of 0x%03x not taken in %0d cycles", request.address, axi_timeout_cycles));
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
+        return;
+      end
+    end
+    while (!r_taken) begin
+      cfg_sample();
+      r_taken = (s_axi_rvalid === 1'b1);
+      data = s_axi_rdata;
+      response = s_axi_rresp;
+      cfg_launch();
+      if (cycle - start > axi_timeout_cycles) begin
+        fail($sformatf("AXI4-Lite read of 0x%03x got no data in %0d cycles", request.address, axi_timeout_cycles));
+        break;
+      end
+    end
+    axi_read_cycle = cycle;
+    s_axi_rready = 1'b0;
+    if (r_taken && response !== 2'b00) begin
+      fail($sformatf("AXI4-Lite read of 0x%03x answered %b, every response must be OKAY (Register map)", request.address, response));
+    end
+    if (r_taken && ^data === 1'bx) begin
+      fail($sformatf("AXI4-Lite read of 0x%03x returned unknown bits", request.address));
+    end
+  endtask
+
+  initial begin : axi_engine
+    axi_request_t request;
+    logic [31:0] data;
+    bit aligned;
+    aligned = 1'b0;
+    forever begin
+      if (axi_queue.size() == 0) begin
+        aligned = 1'b0;
+      end
+      while (axi_queue.size() == 0) begin
+        @(posedge clk_core);
+      end
+      request = axi_queue[0];
+      axi_busy = 1'b1;
+      if (!aligned) begin
+        cfg_sample();
+        cfg_launch();
+      end
+      aligned = 1'b1;
+      data = '0;
+      if (request.write) begin
+        axi_transfer_write(request);
+      end else begin
+        axi_transfer_read(request, data);
+      end
+      axi_result[request.id] = data;
+      void'(axi_queue.pop_front());
+      axi_busy = 1'b0;
+    end
+  end
+
+  task automatic axi_access(input bit write, input logic [11:0] address, input logic [31:0] data_in, input logic [3:0] strobe, output logic [31:0] data_out);
+    axi_request_t request;
+    int id;
+    id = axi_next_id;
+    axi_next_id++;
+    request.id = id;
+    request.write = write;
+    request.address = address;
+    request.data = data_in;
+    request.strobe = strobe;
+    axi_queue.push_back(request);
+    while (!axi_result.exists(id)) begin
+      @(posedge clk_core);
+    end
+    #(drive_delay);
+    data_out = axi_result[id];
+    axi_result.delete(id);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic [31:0] unused;
+    axi_access(1'b1, address, data, strobe, unused);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    axi_access(1'b0, address, '0, 4'h0, data);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] wanted, input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    axi_read(address, value);
+    if ((value & mask) !== (wanted & mask)) begin
+      fail($sformatf("%s: register 0x%03x reads 0x%08x, expected 0x%08x under mask 0x%08x", what, address, value, wanted, mask));
+    end
+  endtask
+
+  task automatic read_counter(input logic [11:0] address, output longint value);
+    logic [31:0] word;
+    axi_read(address, word);
+    value = longint'(word);
+  endtask
+
+  task automatic expect_counter(input logic [11:0] address, input longint wanted, input string what);
+    longint value;
+    read_counter(address, value);
+    if (value != wanted) begin
+      fail($sformatf("%s: counter 0x%03x reads %0d, expected %0d (Register map, counters)", what, address, value, wanted));
+    end
+  endtask
+
+  task automatic irq_status(output logic [31:0] value);
+    axi_read(REG_IRQ_STATUS, value);
+  endtask
+
+  // table and log window
+  task automatic memory_read(input bit log_side, input int bank, input int word, output logic [31:0] data);
+    axi_write(REG_MEM_SELECT, {22'd0, 1'(bank), log_side, 8'(word)});
+    axi_read(REG_MEM_DATA, data);
+  endtask
+
+  task automatic memory_write(input bit log_side, input int bank, input int word, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    axi_write(REG_MEM_SELECT, {22'd0, 1'(bank), log_side, 8'(word)});
+    axi_write(REG_MEM_DATA, data, strobe);
+  endtask
+
+  task automatic read_entry(input bit log_side, input int bank, input int index, output logic [15:0] entry);
+    logic [31:0] word;
+    memory_read(log_side, bank, index / 2, word);
+    entry = (index % 2 == 1) ? word[31:16] : word[15:0];
+  endtask
+
+  task automatic write_entry(input bit log_side, input int bank, input int index, input logic [15:0] entry);
+    if (index % 2 == 1) begin
+      memory_write(log_side, bank, index / 2, {entry, 16'h0000}, 4'b1000);
+    end else begin
+      memory_write(log_side, bank, index / 2, {16'h0000, entry}, 4'b0001);
+    end
+  endtask
+
+  task automatic expect_entry(input bit log_side, input int bank, input int index, input logic [15:0] wanted, input string what);
+    logic [15:0] entry;
+    read_entry(log_side, bank, index, entry);
+    if (entry !== wanted) begin
+      fail($sformatf("%s: %s entry %0d of bank %0d reads 0x%04x, expected 0x%04x", what, memory_kind(log_side), index, bank, entry, wanted));
+    end
+  endtask
+
+  // injection
+  task automatic clear_read_injection();
+    inject_control = inject_control & ~32'h001F_F00E;
+    axi_write(REG_INJ_CTRL, inject_control);
+    step(8);
+    read_inject_on = 1'b0;
+    read_inject_record = -1;
+  endtask
+
+  task automatic set_read_injection(input int bank, input int row, input bit all_rows, input logic [71:0] mask, input logic [7:0] value, input int record = -1);
+    if (read_inject_on) begin
+      clear_read_injection();
+    end
+    axi_write(REG_INJ_READ_VALUE, {24'd0, value});
+    axi_write(REG_INJ_READ_MASK_LO, mask[31:0]);
+    axi_write(REG_INJ_READ_MASK_LO + 12'h4, mask[63:32]);
+    axi_write(REG_INJ_READ_MASK_LO + 12'h8, {24'd0, mask[71:64]});
+    inject_control = (inject_control & ~32'h001F_F00E) | {11'd0, 9'(row), 8'd0, 1'(bank), all_rows, 1'b1, 1'b0};
+    axi_write(REG_INJ_CTRL, inject_control);
+    step(8);
+    read_inject_on = 1'b1;
+    read_inject_all = all_rows;
+    read_inject_bank = bank;
+    read_inject_row = row;
+    read_inject_mask = mask;
+    read_inject_value = value;
+    read_inject_record = record;
+  endtask
+
+  logic [7:0]  write_value_shadow = '0;
+  logic [71:0] write_mask_shadow = '0;
+
+  task automatic arm_write_injection(input logic [71:0] mask, input logic [7:0] value, input int record = -1, input bit confirm = 1'b1);
+    logic [31:0] status;
+    if (value !== write_value_shadow) begin
+      axi_write(REG_INJ_WRITE_VALUE, {24'd0, value});
+      write_value_shadow = value;
+    end
+    if (mask[31:0] !== write_mask_shadow[31:0]) begin
+      axi_write(REG_INJ_WRITE_MASK_LO, mask[31:0]);
+    end
+    if (mask[63:32] !== write_mask_shadow[63:32]) begin
+      axi_write(REG_INJ_WRITE_MASK_LO + 12'h4, mask[63:32]);
+    end
+    if (mask[71:64] !== write_mask_shadow[71:64]) begin
+      axi_write(REG_INJ_WRITE_MASK_LO + 12'h8, {24'd0, mask[71:64]});
+    end
+    write_mask_shadow = mask;
+    axi_write(REG_INJ_CTRL, inject_control | 32'h1);
+    if (confirm) begin
+      axi_read(REG_STATUS, status);
+      if (status[4] !== 1'b1) begin
+        fail("STATUS[4] does not show write injection armed after a write of 1 to INJ_CTRL[0] (Error injection)");
+      end
+    end else begin
+      step(4);
+    end
+    write_inject_armed = 1'b1;
+    write_inject_record = record;
+    write_inject_symbols = (value == 0) ? 0 : count_ones72(mask);
+  endtask
+
+  task automatic forget_cfg_shadows();
+    write_value_shadow = '0;
+    write_mask_shadow = '0;
+    inject_control = '0;
+    read_inject_on = 1'b0;
+    read_inject_record = -1;
+    scrub_active = 1'b1;
+  endtask
+
+  // request port helpers
+  task automatic wait_id(input int id, input int limit = 3000);
+    longint start;
+    start = cycle;
+    while (!done_id.exists(id)) begin
+      step();
+      if (cycle - start > limit) begin
+        fail($sformatf("request %0d got no response in %0d cycles (Requests and responses)", id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain(input int limit = 6000);
+    longint start;
+    generator_on = 1'b0;
+    start = cycle;
+    while (request_queue.size() > 0 || presenting || outstanding > 0) begin
+      step();
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d responses still outstanding after %0d cycles; a response was lost (Requests and responses)", outstanding, limit));
+        return;
+      end
+    end
+    step(2);
+  endtask
+
+  task automatic write_line(input int bank, input int line, input logic [511:0] data);
+    int id;
+    id = issue(1'b1, {9'(line), 1'(bank)}, data);
+    wait_id(id);
+  endtask
+
+  task automatic read_line(input int bank, input int line, output logic [2:0] flags);
+    int id;
+    id = issue(1'b0, {9'(line), 1'(bank)});
+    wait_id(id);
+    flags = flags_id.exists(id) ? flags_id[id] : 3'bxxx;
+  endtask
+
+  task automatic read_all_lines(input string why);
+    for (int line = 0; line < LINES; line++) begin
+      void'(issue(1'b0, {9'(line), 1'b0}));
+      void'(issue(1'b0, {9'(line), 1'b1}));
+    end
+    drain(8000);
+    note($sformatf("read back all 992 lines against the model: %s", why));
+  endtask
+
+  task automatic fill_lines(input int bank, input int low, input int high);
+    for (int line = low; line <= high; line++) begin
+      void'(issue(1'b1, {9'(line), 1'(bank)}, random_line()));
+    end
+    drain();
+  endtask
+
+  task automatic wait_ready(input int limit, input string what);
+    longint start;
+    start = cycle;
+    while (sts_ready !== 1'b1) begin
+      step();
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: sts_ready still low after %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_passes(input int bank, input int count, input int limit, output longint cycles_taken);
+    longint start;
+    longint first;
+    longint now;
+    start = cycle;
+    read_counter(bank == 0 ? COUNT_PASSES_0 : COUNT_PASSES_1, first);
+    now = first;
+    while (now < first + count) begin
+      step(48);
+      read_counter(bank == 0 ? COUNT_PASSES_0 : COUNT_PASSES_1, now);
+      if (cycle - start > limit) begin
+        fail($sformatf("bank %0d completed %0d of %0d scrub passes in %0d cycles", bank, now - first, count, limit));
+        break;
+      end
+    end
+    cycles_taken = cycle - start;
+  endtask
+
+  task automatic wait_irq(input int bit_index, input int limit, input string what, output bit seen);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    seen = 1'b0;
+    while (!seen) begin
+      irq_status(status);
+      seen = status[bit_index];
+      if (!seen) begin
+        step(32);
+      end
+      if (!seen && cycle - start > limit) begin
+        fail($sformatf("%s: IRQ_STATUS[%0d] not set within %0d cycles", what, bit_index, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic set_scrub(input bit enable, input int interval);
+    axi_write(REG_CTRL, {31'd0, enable});
+    axi_write(REG_SCRUB_INTERVAL, 32'(interval));
+    scrub_active = enable;
+  endtask
+
+  // test access port
+  typedef enum int {
+    TAP_RESET, TAP_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input bit mode);
+    case (state)
+      TAP_RESET: return mode ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return mode ? SELECT_DR : TAP_IDLE;
+      SELECT_DR: return mode ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: return mode ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return mode ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return mode ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: return mode ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return mode ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: return mode ? SELECT_DR : TAP_IDLE;
+      SELECT_IR: return mode ? TAP_RESET : CAPTURE_IR;
+      CAPTURE_IR: return mode ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return mode ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return mode ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: return mode ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return mode ? UPDATE_IR : SHIFT_IR;
+      default: return mode ? SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  tap_state_t tap_model = TAP_RESET;
+  bit         tap_checks = 1'b0;
+  realtime    last_tck_fall = 0;
+  bit         test_mode_expected = 1'b0;
+  longint     tap_update_cycle = 0;
+  int         tdo_edge_errors = 0;
+
+  always @(posedge tck or negedge trst_n or negedge por_n) begin
+    if (trst_n !== 1'b1 || por_n !== 1'b1) begin
+      tap_model <= TAP_RESET;
+    end else begin
+      tap_model <= tap_next(tap_model, tms);
+    end
+  end
+
+  always @(negedge tck) begin
+    last_tck_fall = $realtime;
+  end
+
+  always @(tdo or tdo_en) begin
+    if (tap_checks && trst_n === 1'b1 && por_n === 1'b1 && !(tck === 1'b0 && $realtime == last_tck_fall)) begin
+      tdo_edge_errors++;
+      fail("tdo or tdo_en changed away from a falling edge of tck (Test access port, DR-16)");
+    end
+  end
+
+  always @(negedge tck) begin
+    #1;
+    if (tap_checks && trst_n === 1'b1 && por_n === 1'b1) begin
+      if (tdo_en !== (tap_model == SHIFT_DR || tap_model == SHIFT_IR)) begin
+        fail($sformatf("tdo_en is %b in TAP state %s; it must be high exactly in Shift-IR and Shift-DR (Test access port)", tdo_en, tap_model.name()));
+      end
+    end
+  end
+
+  task automatic tap_clock(input bit mode, input bit data_in, output bit data_out);
+    tap_state_t next;
+    @(negedge tck);
+    tms = mode;
+    tdi = data_in;
+    next = tap_next(tap_model, mode);
+    @(posedge tck);
+    data_out = tdo;
+    if (next == UPDATE_DR) begin
+      tap_update_cycle = cycle;
+    end
+  endtask
+
+  task automatic tap_move(input bit mode);
+    bit unused;
+    tap_clock(mode, 1'b0, unused);
+  endtask
+
+  task automatic tap_reset_by_tms();
+    repeat (5) tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic tap_idle();
+    #1;
+    if (tap_model == TAP_RESET) begin
+      tap_move(1'b0);
+    end
+  endtask
+
+  task automatic tap_scan_ir(input logic [3:0] code, output logic [3:0] captured);
+    bit bit_out;
+    tap_idle();
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tap_clock(i == 3, code[i], bit_out);
+      captured[i] = bit_out;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+    if (captured !== 4'b0101) begin
+      fail($sformatf("instruction register captured %b, expected 0101 (Test access port)", captured));
+    end
+  endtask
+
+  task automatic tap_scan_dr(input int length, input logic [255:0] data_in, output logic [255:0] data_out);
+    bit bit_out;
+    data_out = '0;
+    tap_idle();
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < length; i++) begin
+      tap_clock(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_scan_ir(code, captured);
+  endtask
+
+  task automatic tap_read_idcode(input string what);
+    logic [255:0] out;
+    tap_scan_dr(32, '0, out);
+    if (out[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("%s: IDCODE reads 0x%08x, expected 0x%08x (Test access port)", what, out[31:0], IDCODE_VALUE));
+    end
+  endtask
+
+  // outputs change only after rising edges of their clock
+  realtime last_core_edge = 0;
+  realtime last_cfg_edge = 0;
+  bit      cfg_edge_next = 1'b0;
+  bit      cfg_phase_last = 1'b0;
+  bit      edge_reported = 1'b0;
+  int      powered_cycles = 0;
+
+  always @(negedge clk_core) begin
+    powered_cycles = (por_n === 1'b1) ? powered_cycles + 1 : 0;
+    if (bench_live && powered_cycles > 4 && cfg_phase === cfg_phase_last) begin
+      fail("cfg_phase did not alternate; clk_cfg is clk_core divided by two (Ports)");
+    end
+    cfg_phase_last = cfg_phase;
+    cfg_edge_next = (cfg_phase === 1'b1);
+  end
+
+  always @(posedge clk_core) begin
+    last_core_edge = $realtime;
+    if (cfg_edge_next) begin
+      last_cfg_edge = $realtime;
+    end
+  end
+
+  always @(req_ready or rsp_valid or rsp_write or rsp_tag or rsp_rdata or rsp_corrected or rsp_uncorrectable or rsp_addr_err
+           or sts_ready or sts_bist_done or sts_bist_fail or cfg_phase or scan_out) begin
+    if (bench_live && powered_cycles > 4 && por_n === 1'b1 && $realtime != last_core_edge && !edge_reported) begin
+      edge_reported = 1'b1;
+      fail("a clk_core output changed away from a rising edge of clk_core (Ports)");
+    end
+  end
+
+  always @(irq or s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_bresp or s_axi_arready or s_axi_rvalid or s_axi_rdata or s_axi_rresp) begin
+    if (bench_live && powered_cycles > 4 && por_n === 1'b1 && $realtime != last_cfg_edge && !edge_reported) begin
+      edge_reported = 1'b1;
+      fail("a clk_cfg output changed away from a rising edge of clk_cfg (Ports)");
+    end
+  end
+
+  // scan outputs rest low outside test mode
+  bit scan_out_reported = 1'b0;
+  always @(negedge clk_core) begin
+    if (bench_live && por_n === 1'b1 && !test_mode_expected && scan_out !== 8'h00 && !scan_out_reported) begin
+      scan_out_reported = 1'b1;
+      fail($sformatf("scan_out is %b outside test mode (Ports)", scan_out));
+    end
+  end
+
+  // start of every run
+  task automatic load_vectors();
+    int count;
+    for (int i = 0; i < 512; i++) begin
+      rs_case[i] = '1;
+    end
+    $readmemh("tb/vectors/rs_cases.hex", rs_case);
+    count = 0;
+    while (count < 512 && rs_case[count][7:0] === 8'h00) begin
+      count++;
+    end
+    rs_case_count = count;
+    if (rs_case_count < 240) begin
+      fail($sformatf("tb/vectors/rs_cases.hex holds %0d records, at least 240 are needed", rs_case_count));
+    end
+    for (int i = 0; i < 2048; i++) begin
+      secded_reference[i] = 'x;
+    end
+    $readmemh("tb/vectors/secded.hex", secded_reference);
+    for (int i = 0; i < 2048; i++) begin
+      if (secded_reference[i] !== encode_entry(11'(i))) begin
+        fail($sformatf("table entry code for data 0x%03x: bench 0x%04x, model vector 0x%04x", i, encode_entry(11'(i)), secded_reference[i]));
+        break;
+      end
+    end
+  endtask
+
+  task automatic startup();
+    logic [31:0] value;
+    // falling edges, so that asynchronous resets act in a four-state simulator
+    #1.0;
+    por_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    trst_n = 1'b0;
+    #(period_ns * 4.3);
+    por_n = 1'b1;
+    #(period_ns * 3.1);
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    #41.0;
+    trst_n = 1'b1;
+    tap_checks = 1'b1;
+    step();
+    bench_live = 1'b1;
+    wait_ready(3000, "initialization after power-on");
+    axi_read(REG_ID, value);
+    if (value !== ID_VALUE) begin
+      fail($sformatf("ID reads 0x%08x, expected 0x%08x (Register map)", value, ID_VALUE));
+    end
+    axi_read(REG_CONFIG, value);
+    correctors = int'(value[1:0]);
+    if (correctors < 1 || (EXPECTED_CORRECTORS > 0 && correctors != EXPECTED_CORRECTORS) || value[7:4] !== 4'd10 || value[12:8] !== 5'd16) begin
+      fail($sformatf("CONFIG reads 0x%08x: correctors %0d, places %0d (10), spares %0d (16) (Register map)",
+                     value, correctors, value[7:4], value[12:8]));
+    end
+    note($sformatf("initialized; test %s, clk_core %0.3f ns, correctors %0d", test_name, period_ns, value[1:0]));
+  endtask
+
+  task automatic finish_run();
+    drain();
+    if (outstanding != 0 || request_queue.size() != 0) begin
+      fail("requests still outstanding at the end of the run");
+    end
+    note($sformatf("%0d requests accepted, %0d responses taken, largest occupancy %0d", accepted_count, response_count, max_places));
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic logic [71:0] symbols(input int first, input int second = -1, input int third = -1, input int fourth = -1);
+    logic [71:0] mask;
+    mask = '0;
+    mask[first] = 1'b1;
+    if (second >= 0) mask[second] = 1'b1;
+    if (third >= 0) mask[third] = 1'b1;
+    if (fourth >= 0) mask[fourth] = 1'b1;
+    return mask;
+  endfunction
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) begin
+      fail(message);
+    end
+  endtask
+
+  int errors_at_last_check = 0;
+
+  task automatic pass_line(input string message);
+    if (error_count == errors_at_last_check) begin
+      $display("CHECK %s", message);
+    end else begin
+      $display("CHECK FAILED %s", message);
+    end
+    errors_at_last_check = error_count;
+  endtask
+
+  task automatic measure_rate(input int window, output int rate);
+    longint first_count;
+    longint first_cycle;
+    step(200);
+    first_count = accepted_count;
+    first_cycle = cycle;
+    step(window);
+    rate = int'((accepted_count - first_count) * 1000 / (cycle - first_cycle));
+  endtask
+
+  // done stays high from the last run until the next start
+  task automatic wait_bist_start(input longint start, input string how);
+    while (sts_bist_done !== 1'b0 || sts_ready !== 1'b0) begin
+      step();
+      if (cycle - start > 300) begin
+        fail($sformatf("BIST started from %s: sts_ready or sts_bist_done still high 300 cycles later (BIST)", how));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_bist_done(input longint start, input int limit, output longint done_cycle);
+    done_cycle = -1;
+    while (sts_bist_done !== 1'b1) begin
+      step();
+      if (cycle - start > limit) begin
+        fail($sformatf("sts_bist_done not high %0d cycles after the BIST start (BIST)", limit));
+        return;
+      end
+    end
+    done_cycle = cycle;
+  endtask
+
+  // workload
+  task automatic test_workload();
+    int rate;
+    longint traffic_start;
+    longint traffic_end;
+    longint bist_start;
+    longint bist_end;
+    longint done_cycle;
+    generator_bank_mode = 0;
+    generator_write_percent = 50;
+    generator_valid_percent = 100;
+    response_mode = 0;
+    generator_on = 1'b1;
+    step(200);
+    traffic_start = longint'($realtime);
+    measure_rate(5000, rate);
+    traffic_end = longint'($realtime);
+    drain();
+    $display("FIGURE lines_per_kcycle %0d", rate);
+    $display("FIGURE traffic_start_ns %0d", traffic_start);
+    $display("FIGURE traffic_end_ns %0d", traffic_end);
+    check(rate >= 1000, $sformatf("random traffic to both banks admitted %0d requests per 1000 cycles, the interface states one per cycle (Requests and responses)", rate));
+    read_all_lines("after the workload");
+
+    bist_start = longint'($realtime);
+    axi_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_start(axi_write_cycle, "AXI4-Lite");
+    wait_bist_done(axi_write_cycle, 8000, done_cycle);
+    bist_end = longint'($realtime);
+    $display("FIGURE bist_start_ns %0d", bist_start);
+    $display("FIGURE bist_end_ns %0d", bist_end);
+    check(sts_bist_fail === 1'b0, "BIST failed on a fault-free block (BIST)");
+    wait_ready(2000, "initialization after BIST");
+    read_all_lines("after BIST, every line reads zero");
+  endtask
+
+  // latency and admitted rates
+  task automatic test_latency();
+    int id;
+    int clean_max;
+    int write_max;
+    int corrected_max;
+    int four_error_max;
+    int rate;
+    int ids [10];
+    longint first_present;
+    longint last_present;
+    logic [71:0] masks [5];
+    clean_max = 0;
+    write_max = 0;
+    corrected_max = 0;
+    four_error_max = 0;
+
+    // isolated clean requests
+    for (int i = 0; i < 6; i++) begin
+      id = issue(1'b1, 10'(20 + i), random_line());
+      wait_id(id);
+      write_max = (latency_id[id] > write_max) ? latency_id[id] : write_max;
+      check(latency_id[id] == 6, $sformatf("write latency %0d cycles, the interface states 6 (Requests and responses, latency)", latency_id[id]));
+      step(12);
+      id = issue(1'b0, 10'(20 + i));
+      wait_id(id);
+      clean_max = (latency_id[id] > clean_max) ? latency_id[id] : clean_max;
+      check(latency_id[id] == 6, $sformatf("clean read latency %0d cycles, the interface states 6 (Requests and responses, latency)", latency_id[id]));
+      step(12);
+    end
+    id = issue(1'b0, 10'd1000);
+    wait_id(id);
+    check(latency_id[id] == 6, $sformatf("address error read latency %0d cycles, the interface states 6", latency_id[id]));
+    step(12);
+    id = issue(1'b1, 10'd1023, random_line());
+    wait_id(id);
+    check(latency_id[id] == 6, $sformatf("address error write latency %0d cycles, the interface states 6", latency_id[id]));
+    step(12);
+
+    // corrected reads, one to four symbols, data and check positions
+    masks[0] = symbols(0);
+    masks[1] = symbols(7, 64);
+    masks[2] = symbols(12, 33, 70);
+    masks[3] = symbols(64, 65, 66, 71);
+    masks[4] = symbols(3, 17, 40, 66);
+    write_line(0, 30, random_line());
+    for (int m = 0; m < 5; m++) begin
+      set_read_injection(0, 30, 1'b0, masks[m], 8'h5A);
+      for (int r = 0; r < 3; r++) begin
+        id = issue(1'b0, {9'd30, 1'b0});
+        wait_id(id);
+        check(flags_id[id] == 3'b001, "read with injected symbol errors not flagged corrected");
+        corrected_max = (latency_id[id] > corrected_max) ? latency_id[id] : corrected_max;
+        if (count_ones72(masks[m]) == 4) begin
+          four_error_max = (latency_id[id] > four_error_max) ? latency_id[id] : four_error_max;
+        end
+        check(latency_id[id] <= 21, $sformatf("corrected read latency %0d cycles, the interface states at most 21 (Requests and responses, latency)", latency_id[id]));
+        step(30);
+      end
+    end
+    $display("FIGURE clean_read_cycles %0d", clean_max);
+    $display("FIGURE corrected_read_cycles %0d", four_error_max);
+    pass_line($sformatf("latency: clean read %0d, write %0d, corrected read at most %0d cycles (four symbols %0d)", clean_max, write_max, corrected_max, four_error_max));
+
+    // burst of ten corrected reads
+    set_read_injection(0, 0, 1'b1, masks[4], 8'hC3);
+    fill_lines(0, 100, 109);
+    for (int i = 0; i < 10; i++) begin
+      ids[i] = issue(1'b0, {9'(100 + i), 1'b0});
+    end
+    drain();
+    first_present = present_cycle_id[ids[0]];
+    last_present = present_cycle_id[ids[0]];
+    for (int i = 0; i < 10; i++) begin
+      check(accept_cycle_id[ids[i]] == accept_cycle_id[ids[0]] + i, "burst of ten corrected reads not accepted on consecutive cycles (DR-4)");
+      check(flags_id[ids[i]] == 3'b001, "burst read not flagged corrected (DR-4)");
+      first_present = (present_cycle_id[ids[i]] < first_present) ? present_cycle_id[ids[i]] : first_present;
+      last_present = (present_cycle_id[ids[i]] > last_present) ? present_cycle_id[ids[i]] : last_present;
+    end
+    check(last_present - first_present == 9, $sformatf("burst of ten corrected reads completed over %0d cycles, expected one per cycle (DR-4)", last_present - first_present + 1));
+    pass_line($sformatf("DR-4 burst of 10 corrected reads: accepted back to back, responses over %0d cycles", last_present - first_present + 1));
+
+    // admitted rate with every read corrected
+    set_read_injection(0, 0, 1'b1, symbols(9), 8'h21);
+    generator_bank_mode = 1;
+    generator_write_percent = 0;
+    generator_valid_percent = 100;
+    generator_on = 1'b1;
+    measure_rate(3000, rate);
+    drain();
+    $display("FIGURE all_corrected_lines_per_kcycle %0d", rate);
+    pass_line($sformatf("DR-4 admitted rate with every read corrected: %0d per 1000 cycles", rate));
+
+    // one stuck column in bank 0, reads alternating between banks
+    set_read_injection(0, 0, 1'b1, symbols(44), 8'h01);
+    generator_bank_mode = 3;
+    generator_on = 1'b1;
+    measure_rate(3000, rate);
+    drain();
+    $display("FIGURE stuck_column_lines_per_kcycle %0d", rate);
+    pass_line($sformatf("DR-4 admitted rate with one stuck column, reads alternating banks: %0d per 1000 cycles", rate));
+    clear_read_injection();
+    generator_bank_mode = 0;
+    generator_write_percent = 50;
+  endtask
+
+  // BIST
+  task automatic bist_status_by_tap(input int length, output logic [255:0] out);
+    tap_instruction(IR_BIST_STATUS);
+    tap_scan_dr(length, '0, out);
+  endtask
+
+  task automatic test_bist();
+    logic [255:0] out;
+    longint start;
+    longint done_cycle;
+    longint closure_cycle;
+    int axi_cycles;
+    int tap_cycles;
+    int row;
+    bit done_seen;
+
+    // started from AXI4-Lite while idle
+    fill_lines(0, 0, 15);
+    fill_lines(1, 480, 495);
+    axi_write(REG_BIST_CTRL, 32'h1);
+    start = axi_write_cycle;
+    wait_bist_start(start, "AXI4-Lite");
+    step(40);
+    check(sts_ready === 1'b0 && req_ready === 1'b0, "port still in service during a BIST run (BIST)");
+    expect_register(REG_BIST_STATUS, 32'h4, 32'h7, "BIST_STATUS while running");
+    expect_register(REG_STATUS, 32'h4, 32'h7, "STATUS while BIST runs");
+    bist_status_by_tap(BIST_STATUS_BITS, out);
+    check(out[BIST_STATUS_BITS-1:0] == '0, "BIST_STATUS through the TAP is not all zero before done (Test access port)");
+    while (cycle < start + 1800) begin
+      step();
+    end
+    axi_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_done(start, 7000, done_cycle);
+    axi_cycles = int'(done_cycle - start);
+    check(axi_cycles < 6000, $sformatf("BIST took %0d cycles from start to done; under 6,000 required, and a start during a run must be ignored (BIST)", axi_cycles));
+    check(sts_bist_fail === 1'b0, "sts_bist_fail high after a fault-free BIST");
+    expect_register(REG_BIST_STATUS, 32'h1, 32'h7, "BIST_STATUS after a passing run");
+    expect_register(REG_BIST_FAIL_MAP, 32'h0, 32'h003F_FFFF, "BIST_FAIL_MAP after a passing run");
+    axi_write(REG_BIST_CTRL, 32'h1);
+    wait_ready(2000, "initialization after BIST");
+    step(40);
+    check(sts_bist_done === 1'b1, "a BIST start during the initialization was not ignored: done fell (BIST)");
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_BIST_DONE, 32'hFF, "IRQ_STATUS after BIST");
+    axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_BIST_DONE);
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFF, "IRQ_STATUS after a write of 1 to bit 7");
+    bist_status_by_tap(BIST_STATUS_BITS, out);
+    check(out[1:0] == 2'b01 && out[23:2] == '0, $sformatf("BIST_STATUS through the TAP after a passing run: done %0b fail %0b map %06x", out[0], out[1], out[23:2]));
+    read_all_lines("after BIST from AXI4-Lite, lines read zero");
+    pass_line($sformatf("BIST from AXI4-Lite: %0d cycles; a second start during the run and one during the initialization were ignored", axi_cycles));
+
+    // started in mid-traffic with scrub at its minimum interval and a remap under way
+    fill_lines(0, 0, 60);
+    axi_write(REG_REMAP_THRESHOLD, 32'd1);
+    set_scrub(1'b1, 4);
+    pick_row_ahead(0, 40, row);
+    write_entry(1'b1, 0, row, log_entry(row, 3));
+    generator_bank_mode = 0;
+    generator_write_percent = 40;
+    generator_valid_percent = 100;
+    generator_on = 1'b1;
+    remap_closure_seen = 1'b0;
+    axi_hold_data = 1'b1;
+    axi_release_data = 1'b0;
+    forked_done = 1'b0;
+    fork
+      begin
+        axi_write(REG_BIST_CTRL, 32'h1);
+        forked_done = 1'b1;
+      end
+    join_none
+    start = cycle;
+    while (!remap_closure_seen && cycle - start < 6000) begin
+      step();
+    end
+    check(remap_closure_seen, $sformatf("no remap closed the port after row %0d was given a count over the threshold (Scrub, classification and remap)", row));
+    closure_cycle = cycle;
+    axi_release_data = 1'b1;
+    while (!forked_done) begin
+      step();
+    end
+    axi_hold_data = 1'b0;
+    axi_release_data = 1'b0;
+    note($sformatf("BIST start taken %0d cycles after the remap of row %0d closed the port", axi_write_cycle - closure_cycle + 3, row));
+    wait_bist_start(axi_write_cycle, "AXI4-Lite in mid-traffic");
+    wait_bist_done(axi_write_cycle, 8000, done_cycle);
+    check(sts_bist_fail === 1'b0, "BIST in mid-traffic failed");
+    generator_on = 1'b0;
+    wait_ready(2000, "initialization after BIST in mid-traffic");
+    drain();
+    expect_register(REG_STATUS, 32'h1, 32'h1F, "STATUS after BIST in mid-traffic");
+    expect_register(REG_SPARES, 32'h0, 32'h001F_001F, "SPARES after BIST and initialization");
+    expect_entry(1'b0, 0, row, table_entry(row), "table after an abandoned remap");
+    expect_entry(1'b1, 0, row, log_entry(row, 0), "log after an abandoned remap");
+    expect_entry(1'b1, 0, SPARE_FIRST, log_entry(OWNER_NONE, 0), "first spare after an abandoned remap");
+    read_all_lines("after BIST in mid-traffic, every line reads zero");
+    pass_line("DR-6 BIST started in mid-traffic with scrub at interval 4 and a remap under way: accepted requests completed, every line zero, table and log initial, SPARES zero");
+    axi_write(REG_REMAP_THRESHOLD, 32'd8);
+    set_scrub(1'b1, 256);
+
+    // started from the TAP with one failing macro, results over AXI4-Lite and the TAP
+    fill_lines(0, 200, 215);
+    set_read_injection(1, 301, 1'b0, symbols(66), 8'h40);
+    tap_instruction(IR_BIST_CTRL);
+    tap_scan_dr(1, 256'h1, out);
+    start = tap_update_cycle;
+    wait_bist_start(start, "the TAP");
+    while (cycle < start + 4900) begin
+      step();
+    end
+    done_seen = 1'b0;
+    while (!done_seen && cycle < start + 8000) begin
+      bist_status_by_tap(2, out);
+      if (out[0] === 1'b1) begin
+        done_seen = 1'b1;
+        check(out[1] === 1'b1, "the TAP captured BIST done with fail still 0 (DR-18)");
+      end else begin
+        check(out[1] === 1'b0, "the TAP captured BIST fail before done (Test access port)");
+      end
+    end
+    check(done_seen, "the TAP never captured BIST done");
+    wait_bist_done(start, 8000, done_cycle);
+    tap_cycles = int'(done_cycle - start);
+    check(tap_cycles < 6000, $sformatf("BIST started from the TAP took %0d cycles from Update-DR to done (BIST)", tap_cycles));
+    check(sts_bist_fail === 1'b1, "sts_bist_fail low after a run with a failing macro");
+    expect_register(REG_BIST_STATUS, 32'h3, 32'h7, "BIST_STATUS after a failing run");
+    expect_register(REG_BIST_FAIL_MAP, 32'h1 << 17, 32'h003F_FFFF, "BIST_FAIL_MAP with bank 1 check symbols failing");
+    axi_write(REG_BIST_FAIL_SELECT, 32'd17);
+    expect_register(REG_BIST_FAIL_ADDR, 32'd301, 32'h1FF, "BIST_FAIL_ADDR of macro 17");
+    bist_status_by_tap(BIST_STATUS_BITS, out);
+    check(out[1:0] == 2'b11, "BIST_STATUS through the TAP: done and fail");
+    check(out[23:2] == 22'h1 << 17, $sformatf("BIST_STATUS through the TAP: fail map %06x, expected %06x", out[23:2], 22'h1 << 17));
+    check(out[24 + 9*17 +: 9] == 9'd301, $sformatf("BIST_STATUS through the TAP: first failing address of macro 17 is %0d, expected 301", out[24 + 9*17 +: 9]));
+    pass_line($sformatf("BIST from the TAP: %0d cycles from Update-DR to done", tap_cycles));
+    pass_line("DR-18 failing macro 17 (bank 1 check symbols, row 301): BIST_FAIL_MAP and BIST_FAIL_ADDR over AXI4-Lite, BIST_STATUS through the TAP, done never captured without fail");
+    $display("FIGURE bist_cycles %0d", (axi_cycles > tap_cycles) ? axi_cycles : tap_cycles);
+    clear_read_injection();
+    axi_write(REG_BIST_FAIL_SELECT, 32'd0);
+    wait_ready(2000, "initialization after a failing BIST");
+    read_all_lines("after BIST from the TAP, lines read zero");
+  endtask
+
+  // registers, error vectors, table entries, address errors, counters
+  task automatic register_checks();
+    logic [11:0] unmapped [10] = '{12'h038, 12'h03C, 12'h05C, 12'h064, 12'h07C, 12'h0C0, 12'h0FC, 12'h124, 12'h208, 12'hFFC};
+    logic [11:0] counters [15] = '{COUNT_HOST_CORRECTED, COUNT_HOST_UNCORRECTABLE, COUNT_HOST_SYMBOLS, COUNT_SCRUB_CORRECTED,
+                                   COUNT_SCRUB_UNCORRECTABLE, COUNT_PASSES_0, COUNT_PASSES_1, COUNT_REMAPS_DONE, COUNT_REMAPS_REFUSED,
+                                   COUNT_ENTRIES_CORRECTED, COUNT_ENTRIES_UNCORRECTABLE, COUNT_LOG_PARITY, COUNT_ADDRESS_ERRORS,
+                                   COUNT_COLUMN_FAULTS, COUNT_SCRUB_DROPPED};
+    expect_register(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL reset value");
+    expect_register(REG_SCRUB_INTERVAL, 32'd256, 32'h0000_FFFF, "SCRUB_INTERVAL reset value");
+    expect_register(REG_REMAP_THRESHOLD, 32'd8, 32'h0000_003F, "REMAP_THRESHOLD reset value");
+    expect_register(REG_COLUMN_THRESHOLD, 32'd64, 32'h0000_03FF, "COLUMN_THRESHOLD reset value");
+    expect_register(REG_STATUS, 32'h1, 32'h1F, "STATUS in service");
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFF, "IRQ_STATUS reset value");
+    expect_register(REG_IRQ_ENABLE, 32'h0, 32'hFF, "IRQ_ENABLE reset value");
+    expect_register(REG_BIST_STATUS, 32'h0, 32'h7, "BIST_STATUS reset value");
+    expect_register(REG_BIST_FAIL_MAP, 32'h0, 32'h003F_FFFF, "BIST_FAIL_MAP reset value");
+    expect_register(REG_BIST_FAIL_SELECT, 32'h0, 32'h1F, "BIST_FAIL_SELECT reset value");
+    expect_register(REG_BIST_FAIL_ADDR, 32'h0, 32'h1FF, "BIST_FAIL_ADDR reset value");
+    expect_register(REG_SPARES, 32'h0, 32'h001F_001F, "SPARES reset value");
+    for (int i = 0; i < 6; i++) begin
+      expect_register(REG_COLUMN_FAULT_0_LO + 12'(4 * (i % 3) + 12 * (i / 3)), 32'h0, 32'hFFFF_FFFF, "COLUMN_FAULT reset value");
+    end
+    expect_register(REG_INJ_CTRL, 32'h0, 32'h001F_F00F, "INJ_CTRL reset value");
+    expect_register(REG_MEM_SELECT, 32'h0, 32'h3FF, "MEM_SELECT reset value");
+    for (int i = 0; i < 15; i++) begin
+      if (counters[i] != COUNT_PASSES_0 && counters[i] != COUNT_PASSES_1) begin
+        expect_register(counters[i], 32'h0, 32'hFFFF_FFFF, "counter after initialization");
+      end
+    end
+    for (int i = 0; i < 10; i++) begin
+      expect_register(unmapped[i], 32'h0, 32'hFFFF_FFFF, "unmapped offset (Register map)");
+      axi_write(unmapped[i], 32'hFFFF_FFFF);
+      expect_register(unmapped[i], 32'h0, 32'hFFFF_FFFF, "unmapped offset after a write");
+    end
+    axi_write(REG_ID, 32'h0);
+    axi_write(REG_CONFIG, 32'h0);
+    axi_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write (read-only)");
+    expect_register(REG_CONFIG, {19'd0, 5'd16, 4'd10, 2'd0, 2'(correctors)}, 32'h0000_1FF3, "CONFIG after a write (read-only)");
+    expect_register(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after writes to unmapped and read-only offsets");
+
+    // byte strobes
+    axi_write(REG_SCRUB_INTERVAL, 32'h0000_ABCD, 4'b0001);
+    expect_register(REG_SCRUB_INTERVAL, 32'h0000_01CD, 32'h0000_FFFF, "SCRUB_INTERVAL after a write of the low byte");
+    axi_write(REG_SCRUB_INTERVAL, 32'h0000_ABCD, 4'b0010);
+    expect_register(REG_SCRUB_INTERVAL, 32'h0000_ABCD, 32'h0000_FFFF, "SCRUB_INTERVAL after a write of byte 1");
+    axi_write(REG_SCRUB_INTERVAL, 32'd256);
+
+    // threshold ranges
+    axi_write(REG_REMAP_THRESHOLD, 32'd0);
+    expect_register(REG_REMAP_THRESHOLD, 32'd1, 32'h3F, "REMAP_THRESHOLD after a write of 0 (DR-20)");
+    axi_write(REG_REMAP_THRESHOLD, 32'd63);
+    expect_register(REG_REMAP_THRESHOLD, 32'd63, 32'h3F, "REMAP_THRESHOLD after a write of 63");
+    axi_write(REG_REMAP_THRESHOLD, 32'd64);
+    expect_register(REG_REMAP_THRESHOLD, 32'd1, 32'h3F, "REMAP_THRESHOLD after a write of 64, field [5:0] zero (DR-20)");
+    axi_write(REG_REMAP_THRESHOLD, 32'd8);
+    axi_write(REG_COLUMN_THRESHOLD, 32'd0);
+    expect_register(REG_COLUMN_THRESHOLD, 32'd1, 32'h3FF, "COLUMN_THRESHOLD after a write of 0");
+    axi_write(REG_COLUMN_THRESHOLD, 32'd1023);
+    expect_register(REG_COLUMN_THRESHOLD, 32'd1023, 32'h3FF, "COLUMN_THRESHOLD after a write of 1023");
+    axi_write(REG_COLUMN_THRESHOLD, 32'd64);
+    pass_line("DR-20 REMAP_THRESHOLD holds 1 to 63; a write of 0 is stored as 1");
+
+    // read and write registers
+    axi_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_ENABLE, 32'hFF, 32'hFF, "IRQ_ENABLE after a write");
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+    axi_write(REG_BIST_FAIL_SELECT, 32'd21);
+    expect_register(REG_BIST_FAIL_SELECT, 32'd21, 32'h1F, "BIST_FAIL_SELECT after a write");
+    axi_write(REG_BIST_FAIL_SELECT, 32'd0);
+    axi_write(REG_MEM_SELECT, 32'h3FF);
+    expect_register(REG_MEM_SELECT, 32'h3FF, 32'h3FF, "MEM_SELECT after a write");
+    axi_write(REG_MEM_SELECT, 32'h0);
+    axi_write(REG_INJ_WRITE_VALUE, 32'hA5);
+    axi_write(REG_INJ_WRITE_MASK_LO, 32'hFFFF_FFFF);
+    axi_write(REG_INJ_WRITE_MASK_LO + 12'h4, 32'hFFFF_FFFF);
+    axi_write(REG_INJ_WRITE_MASK_LO + 12'h8, 32'hFF);
+    axi_write(REG_INJ_READ_VALUE, 32'h5A);
+    axi_write(REG_INJ_READ_MASK_LO, 32'h1234_5678);
+    axi_write(REG_INJ_READ_MASK_LO + 12'h4, 32'h9ABC_DEF0);
+    axi_write(REG_INJ_READ_MASK_LO + 12'h8, 32'hC3);
+    expect_register(REG_INJ_WRITE_VALUE, 32'hA5, 32'hFF, "INJ_WRITE_VALUE");
+    expect_register(REG_INJ_WRITE_MASK_LO, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "INJ_WRITE_MASK_LO");
+    expect_register(REG_INJ_WRITE_MASK_LO + 12'h4, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "INJ_WRITE_MASK_MID");
+    expect_register(REG_INJ_WRITE_MASK_LO + 12'h8, 32'hFF, 32'hFF, "INJ_WRITE_MASK_HI");
+    expect_register(REG_INJ_READ_VALUE, 32'h5A, 32'hFF, "INJ_READ_VALUE");
+    expect_register(REG_INJ_READ_MASK_LO, 32'h1234_5678, 32'hFFFF_FFFF, "INJ_READ_MASK_LO");
+    expect_register(REG_INJ_READ_MASK_LO + 12'h4, 32'h9ABC_DEF0, 32'hFFFF_FFFF, "INJ_READ_MASK_MID");
+    expect_register(REG_INJ_READ_MASK_LO + 12'h8, 32'hC3, 32'hFF, "INJ_READ_MASK_HI");
+    for (int i = 0; i < 8; i++) begin
+      axi_write(REG_INJ_WRITE_VALUE + 12'(4 * i), 32'h0);
+    end
+    pass_line("register map: reset values, read-only and unmapped offsets, byte strobes, threshold ranges");
+  endtask
+
+  task automatic take_counters(output longint values [15]);
+    for (int i = 0; i < 15; i++) begin
+      read_counter(COUNT_HOST_CORRECTED + 12'(4 * i), values[i]);
+    end
+  endtask
+
+  task automatic test_errors();
+    longint base_corrected;
+    longint base_uncorrectable;
+    longint base_symbols;
+    longint base_address;
+    longint base_entry;
+    longint counter_value;
+    logic [31:0] value;
+    logic [31:0] words_before [16];
+    logic [2:0] flags;
+    logic [15:0] entry;
+    logic [511:0] data;
+    int id;
+    int corrected_cases [$];
+    int failing_cases [$];
+    int address;
+    bit seen;
+
+    register_checks();
+    set_scrub(1'b0, 256);
+    axi_write(REG_COUNTER_CLEAR, 32'h0);
+    base_corrected = seen_corrected;
+    base_uncorrectable = seen_uncorrectable;
+    base_symbols = seen_symbols;
+
+    // every vector: stored through write injection, read back
+    for (int i = 0; i < rs_case_count; i++) begin
+      address = (i * 3) % 992;
+      arm_write_injection(case_mask(i), case_value(i), i, i < 3);
+      id = issue(1'b1, 10'(address), case_data(i));
+      wait_id(id);
+      if (i < 3) begin
+        expect_register(REG_INJ_CTRL, 32'h0, 32'h1, "INJ_CTRL[0] after the injected write (Error injection)");
+        expect_register(REG_STATUS, 32'h0, 32'h10, "STATUS[4] after the injected write (Error injection)");
+      end
+      void'(issue(1'b0, 10'(address)));
+      if (case_outcome(i) >= 1 && case_outcome(i) <= 4) begin
+        corrected_cases.push_back(i);
+      end else if (case_outcome(i) == 255) begin
+        failing_cases.push_back(i);
+      end
+    end
+    drain();
+    for (int i = 0; i < rs_case_count; i++) begin
+      void'(issue(1'b0, 10'((i * 3) % 992)));
+    end
+    drain();
+    expect_counter(COUNT_HOST_CORRECTED, seen_corrected - base_corrected, "host reads with corrected symbols");
+    expect_counter(COUNT_HOST_UNCORRECTABLE, seen_uncorrectable - base_uncorrectable, "host reads uncorrectable");
+    expect_counter(COUNT_HOST_SYMBOLS, seen_symbols - base_symbols, "symbols corrected in host reads");
+    pass_line($sformatf("%0d error vectors written with write injection and read back twice: %0d correctable (miscorrections included), %0d uncorrectable",
+                        rs_case_count, corrected_cases.size(), failing_cases.size()));
+
+    // check symbols alone
+    data = random_line();
+    arm_write_injection(symbols(64, 67, 69, 71), 8'h3C);
+    write_line(0, 400, data);
+    read_line(0, 400, flags);
+    check(flags == 3'b001, "errors in check symbols alone not counted as a correction (Requests and responses)");
+    arm_write_injection(symbols(70), 8'h01);
+    write_line(1, 401, data);
+    read_line(1, 401, flags);
+    check(flags == 3'b001, "one check symbol error not flagged corrected");
+    pass_line("errors in check symbols only: corrected, data unchanged");
+
+    // back-to-back events
+    axi_write(REG_IRQ_STATUS, 32'hFF);
+    axi_write(REG_IRQ_ENABLE, 32'h1);
+    step(8);
+    check(irq === 1'b0, "irq high with IRQ_STATUS clear");
+    read_counter(COUNT_HOST_CORRECTED, base_corrected);
+    read_counter(COUNT_HOST_SYMBOLS, base_symbols);
+    read_counter(COUNT_HOST_UNCORRECTABLE, base_uncorrectable);
+    read_counter(COUNT_ADDRESS_ERRORS, base_address);
+    begin
+      longint symbols_expected;
+      symbols_expected = 0;
+      for (int i = 0; i < 10; i++) begin
+        void'(issue(1'b0, 10'((corrected_cases[i] * 3) % 992)));
+        symbols_expected += case_outcome(corrected_cases[i]);
+      end
+      for (int i = 0; i < 4; i++) begin
+        void'(issue(1'b0, 10'((failing_cases[i] * 3) % 992)));
+      end
+      for (int i = 0; i < 10; i++) begin
+        void'(issue(1'(i % 2), 10'(992 + i), random_line()));
+      end
+      drain();
+      expect_counter(COUNT_HOST_CORRECTED, base_corrected + 10, "ten corrected reads back to back (DR-12)");
+      expect_counter(COUNT_HOST_SYMBOLS, base_symbols + symbols_expected, "symbols of ten corrected reads back to back (DR-12)");
+      expect_counter(COUNT_HOST_UNCORRECTABLE, base_uncorrectable + 4, "four uncorrectable reads back to back (DR-12)");
+      expect_counter(COUNT_ADDRESS_ERRORS, base_address + 10, "ten address errors back to back (DR-12)");
+    end
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_HOST_UNCORRECTABLE, 32'hFF, "IRQ_STATUS after uncorrectable host reads");
+    step(8);
+    check(irq === 1'b1, "irq low with IRQ_STATUS[0] and IRQ_ENABLE[0] set (Register map)");
+    axi_write(REG_IRQ_STATUS, 32'h1);
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFF, "IRQ_STATUS after a write of 1 to bit 0");
+    step(8);
+    check(irq === 1'b0, "irq still high after IRQ_STATUS was cleared");
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+    pass_line("DR-12 counters and IRQ_STATUS on back-to-back corrected, uncorrectable and address-error responses");
+
+    // table entries with one error, in each of the sixteen bits
+    read_counter(COUNT_ENTRIES_CORRECTED, base_entry);
+    data = random_line();
+    write_line(0, 50, data);
+    expect_entry(1'b0, 0, 50, table_entry(50), "table entry after initialization");
+    expect_entry(1'b1, 0, 50, log_entry(50, 0), "log entry after initialization");
+    expect_entry(1'b1, 1, 507, log_entry(OWNER_NONE, 0), "spare log entry after initialization");
+    for (int b = 0; b < 16; b++) begin
+      write_entry(1'b0, 0, 50, table_entry(50) ^ 16'(1 << b));
+      if (b % 2 == 0) begin
+        read_line(0, 50, flags);
+      end else begin
+        data = random_line();
+        write_line(0, 50, data);
+      end
+    end
+    write_entry(1'b0, 0, 50, table_entry(50));
+    read_line(0, 50, flags);
+    expect_counter(COUNT_ENTRIES_CORRECTED, base_entry + 16, "sixteen accesses through a table entry with one error (DR-13)");
+    pass_line("DR-13 table entry with one error in any of its 16 bits: the corrected entry is used for reads and writes");
+
+    // two errors and a cleared valid bit
+    read_counter(COUNT_ENTRIES_UNCORRECTABLE, base_entry);
+    data = random_line();
+    write_line(1, 77, data);
+    write_entry(1'b0, 1, 77, table_entry(77) ^ 16'h0011);
+    entry_bad[1][77] = 1'b1;
+    read_line(1, 77, flags);
+    write_line(1, 77, random_line());
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_ENTRY_UNCORRECTABLE, 32'hFF, "IRQ_STATUS after an uncorrectable table entry (DR-13)");
+    write_entry(1'b0, 1, 77, table_entry(77));
+    entry_bad[1][77] = 1'b0;
+    read_line(1, 77, flags);
+    write_entry(1'b0, 1, 78, table_entry(78, 1'b0));
+    entry_bad[1][78] = 1'b1;
+    read_line(1, 78, flags);
+    write_entry(1'b0, 1, 78, table_entry(78));
+    entry_bad[1][78] = 1'b0;
+    read_line(1, 78, flags);
+    expect_counter(COUNT_ENTRIES_UNCORRECTABLE, base_entry + 3, "accesses through uncorrectable table entries (DR-13)");
+    axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_ENTRY_UNCORRECTABLE);
+    pass_line("DR-13 table entry with two errors: write blocked and flagged, read flagged with zero data, IRQ_STATUS[1]; valid bit 0 treated as uncorrectable");
+
+    // window strobes write a whole entry
+    memory_write(1'b0, 1, 40, {table_entry(81), table_entry(80) ^ 16'h0101}, 4'b0010);
+    memory_read(1'b0, 1, 40, value);
+    check(value == {table_entry(81), table_entry(80) ^ 16'h0101}, $sformatf("MEM_DATA with strobe 0010 wrote 0x%08x; the whole low entry must be written (Table and fault-log window)", value));
+    memory_write(1'b0, 1, 40, {16'hFFFF, 16'h0000}, 4'b0000);
+    memory_read(1'b0, 1, 40, value);
+    check(value == {table_entry(81), table_entry(80) ^ 16'h0101}, "MEM_DATA write with no strobe changed the word");
+    memory_write(1'b0, 1, 40, {table_entry(81) ^ 16'h8001, 16'hFFFF}, 4'b0100);
+    memory_read(1'b0, 1, 40, value);
+    check(value == {table_entry(81) ^ 16'h8001, table_entry(80) ^ 16'h0101}, $sformatf("MEM_DATA with strobe 0100 wrote 0x%08x; the whole high entry must be written", value));
+    memory_write(1'b0, 1, 40, {table_entry(81), table_entry(80)});
+    pass_line("table window: one strobe writes its whole entry, raw bits stored and read back");
+
+    // addresses 992 to 1023 touch no memory
+    for (int w = 0; w < 8; w++) begin
+      memory_read(1'b0, w % 2, 248 + w / 2 * 2, words_before[w]);
+    end
+    read_counter(COUNT_ADDRESS_ERRORS, base_address);
+    for (int a = 992; a < 1024; a++) begin
+      void'(issue(1'b0, 10'(a)));
+      void'(issue(1'b1, 10'(a), random_line()));
+    end
+    drain();
+    expect_counter(COUNT_ADDRESS_ERRORS, base_address + 64, "64 requests to addresses 992 to 1023");
+    for (int w = 0; w < 8; w++) begin
+      memory_read(1'b0, w % 2, 248 + w / 2 * 2, value);
+      check(value === words_before[w], "a request to addresses 992 to 1023 changed an unused table word");
+    end
+    read_all_lines("after requests to addresses 992 to 1023");
+    pass_line("addresses 992 to 1023: rsp_addr_err with zero data, counted, no line or table word changed");
+
+    // counter clear
+    axi_write(REG_COUNTER_CLEAR, 32'h1);
+    for (int i = 0; i < 15; i++) begin
+      expect_register(COUNT_HOST_CORRECTED + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, "counter after COUNTER_CLEAR");
+    end
+
+    // scrub writes back a corrected table entry
+    // the stored vectors are overwritten first, because uncorrectable rows would reach the remap threshold
+    for (int i = 0; i < rs_case_count; i++) begin
+      void'(issue(1'b1, 10'((i * 3) % 992), random_line()));
+    end
+    drain();
+    write_entry(1'b0, 0, 61, table_entry(61) ^ 16'h0200);
+    set_scrub(1'b1, 4);
+    begin
+      longint taken;
+      wait_passes(0, 2, 12000, taken);
+    end
+    expect_entry(1'b0, 0, 61, table_entry(61), "table entry with one error after two scrub passes (DR-13)");
+    read_counter(COUNT_ENTRIES_CORRECTED, counter_value);
+    check(counter_value >= 1, "scrub correction of a table entry not counted");
+    read_all_lines("after two scrub passes");
+    pass_line("DR-13 the scrubber writes back a table entry with one error");
+  endtask
+
+  // remap
+  task automatic scrub_pointer(input int bank, output int row);
+    logic [31:0] value;
+    axi_read(REG_SCRUB_POINTER, value);
+    row = (bank == 0) ? int'(value[8:0]) : int'(value[24:16]);
+  endtask
+
+  task automatic wait_pointer_low(input int bank, input int limit);
+    int row;
+    longint start;
+    start = cycle;
+    scrub_pointer(bank, row);
+    while (row >= 48 && cycle - start < limit) begin
+      step(16);
+      scrub_pointer(bank, row);
+    end
+  endtask
+
+  task automatic wait_rows(input int bank, input int rows, input int limit);
+    int last;
+    int now;
+    int advance;
+    longint start;
+    start = cycle;
+    scrub_pointer(bank, last);
+    advance = 0;
+    while (advance < rows && cycle - start < limit) begin
+      step(16);
+      scrub_pointer(bank, now);
+      advance += (now - last + 512) % 512;
+      last = now;
+    end
+    check(advance >= rows, $sformatf("bank %0d scrub pointer advanced %0d of %0d rows in %0d cycles", bank, advance, rows, limit));
+  endtask
+
+  task automatic wait_row_visited(input int bank, input int row, input int limit);
+    int now;
+    scrub_pointer(bank, now);
+    wait_rows(bank, (row - now + 512) % 512 + 2, limit);
+    step(60);
+  endtask
+
+  bit row_taken [2][512] = '{default: '{default: 1'b0}};
+
+  task automatic pick_row_ahead(input int bank, input int distance, output int row);
+    int now;
+    scrub_pointer(bank, now);
+    row = (now + distance) % 512;
+    while (row < 2 || row >= LINES - 2 || row_taken[bank][row] || line_row[bank][row] != row) begin
+      row = (row + 3) % 512;
+    end
+    row_taken[bank][row] = 1'b1;
+  endtask
+
+  task automatic expect_spares(input int bank0, input int bank1, input string what);
+    expect_register(REG_SPARES, {11'd0, 5'(bank1), 11'd0, 5'(bank0)}, 32'h001F_001F, what);
+  endtask
+
+  task automatic hot_traffic(input int bank, input int line, input int hot_percent, input int other_bank_mode);
+    generator_hot_address = line * 2 + bank;
+    generator_hot_percent = hot_percent;
+    generator_hot_write_percent = 85;
+    generator_bank_mode = other_bank_mode;
+    generator_write_percent = 50;
+    generator_valid_percent = 100;
+    generator_on = 1'b1;
+  endtask
+
+  task automatic stop_traffic();
+    drain();
+    generator_hot_address = -1;
+    generator_hot_percent = 0;
+    generator_bank_mode = 0;
+  endtask
+
+  task automatic remap_event(input int line, input int spare, input int moves, inout bit covered [8], inout int after_reopen);
+    bit seen;
+    hot_write_cycles.delete();
+    long_closure_begins.delete();
+    long_closure_ends.delete();
+    line_relaxed[0][line] = 1'b1;
+    hot_traffic(0, line, 80, 2);
+    generator_hot_write_percent = 100;
+    wait_irq(IRQ_REMAP_DONE, 16000, $sformatf("remap of line %0d", line), seen);
+    stop_traffic();
+    line_row[0][line] = spare;
+    line_relaxed[0][line] = 1'b0;
+    axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_REMAP_DONE);
+    if (long_closure_begins.size() > 0) begin
+      longint begin_cycle;
+      longint end_cycle;
+      begin_cycle = long_closure_begins[0];
+      end_cycle = long_closure_ends[0];
+      foreach (hot_write_cycles[i]) begin
+        if (hot_write_cycles[i] < begin_cycle && begin_cycle - hot_write_cycles[i] <= 6) begin
+          covered[begin_cycle - hot_write_cycles[i]] = 1'b1;
+        end
+        if (hot_write_cycles[i] >= end_cycle && hot_write_cycles[i] < end_cycle + 4) begin
+          after_reopen++;
+        end
+      end
+      note($sformatf("remap of line %0d to row %0d: port closed for %0d cycles", line, spare, end_cycle - begin_cycle));
+    end else begin
+      fail($sformatf("remap of line %0d done without closing the port (Ordering, remap copy against host traffic)", line));
+    end
+    expect_entry(1'b0, 0, line, table_entry(spare, 1'b1, 1'b1), "table entry of a remapped line");
+    expect_entry(1'b1, 0, spare, log_entry(line, 0), "log entry of the spare");
+    expect_spares(moves, 0, "spares used, one per move");
+    expect_counter(COUNT_REMAPS_DONE, moves, "remaps done");
+  endtask
+
+  task automatic test_remap();
+    bit covered [8];
+    int after_reopen;
+    int line;
+    int row;
+    int aliased;
+    int upset;
+    int moved [$];
+    bit seen;
+    longint taken;
+    longint value;
+    string offsets;
+
+    axi_write(REG_REMAP_THRESHOLD, 32'd1);
+    set_scrub(1'b1, 4);
+    axi_write(REG_IRQ_STATUS, 32'hFF);
+    fill_lines(0, 0, LINES - 1);
+    fill_lines(1, 0, 31);
+    for (int i = 0; i < 8; i++) begin
+      covered[i] = 1'b0;
+    end
+    after_reopen = 0;
+
+    // a weak row found by its errors, moved while writes to its line arrive on most cycles
+    row_taken[0][40] = 1'b1;
+    set_read_injection(0, 40, 1'b0, symbols(5), 8'h10);
+    remap_event(40, SPARE_FIRST, 1, covered, after_reopen);
+    expect_entry(1'b1, 0, 40, log_entry(OWNER_RETIRED, 0), "log entry of the row given up");
+    moved.push_back(40);
+
+    // more moves from counts planted just ahead of the scrubber
+    for (int k = 1; k < 6; k++) begin
+      pick_row_ahead(0, 24, line);
+      write_entry(1'b1, 0, line, log_entry(line, 2));
+      remap_event(line, SPARE_FIRST + k, k + 1, covered, after_reopen);
+      expect_entry(1'b1, 0, line, log_entry(OWNER_RETIRED, 0), "log entry of the row given up");
+      moved.push_back(line);
+    end
+    offsets = "";
+    for (int i = 1; i <= 6; i++) begin
+      if (covered[i]) begin
+        offsets = {offsets, $sformatf(" %0d", i)};
+      end
+    end
+    read_all_lines("after six remaps with writes running");
+    pass_line($sformatf("DR-1 six lines moved while written on most cycles; writes accepted%s cycles before the port closed and %0d in the first cycles after it reopened: every line reads its last write",
+                        offsets, after_reopen));
+
+    // three more passes with the first row still failing
+    hot_traffic(0, 40, 10, 0);
+    wait_passes(0, 3, 24000, taken);
+    stop_traffic();
+    expect_spares(6, 0, "spares after three more passes over a retired row (DR-2)");
+    expect_counter(COUNT_REMAPS_DONE, 6, "remaps after three more passes (DR-2)");
+    expect_counter(COUNT_REMAPS_REFUSED, 0, "remaps refused (DR-2)");
+    expect_entry(1'b0, 0, 0, table_entry(0), "table entry of line 0 (DR-2)");
+    expect_entry(1'b1, 0, 0, log_entry(0, 0), "log entry of row 0 (DR-2)");
+    expect_entry(1'b1, 0, 40, log_entry(OWNER_RETIRED, 0), "retired row after three passes (DR-2)");
+    read_all_lines("after three more passes");
+    pass_line("DR-2 weak row 40 found by its errors after power-on, moved once, then failing for three more passes: no copy, one spare per move, line 0 untouched, every line reads its last write");
+
+    // the spare of line 40 fails in turn
+    set_read_injection(0, SPARE_FIRST, 1'b0, symbols(20), 8'h08);
+    write_entry(1'b1, 0, SPARE_FIRST, log_entry(40, 1));
+    remap_event(40, SPARE_FIRST + 6, 7, covered, after_reopen);
+    expect_entry(1'b1, 0, SPARE_FIRST, log_entry(OWNER_RETIRED, 0), "log entry of the failed spare");
+    read_all_lines("after the spare was moved");
+    pass_line("DR-2 a failing spare moves its line to the next spare");
+    clear_read_injection();
+
+    // owner field upsets
+    axi_write(REG_IRQ_STATUS, 32'hFF);
+    pick_row_ahead(0, 30, aliased);
+    while (line_row[0][aliased ^ 1] != (aliased ^ 1)) begin
+      pick_row_ahead(0, 30, aliased);
+    end
+    write_entry(1'b1, 0, aliased, log_entry(aliased ^ 1, 5));
+    pick_row_ahead(0, 40, upset);
+    write_entry(1'b1, 0, upset, log_entry(upset, 0) ^ 16'h0004);
+    wait_row_visited(0, (aliased > upset) ? aliased : upset, 6000);
+    expect_register(REG_IRQ_STATUS, (32'h1 << IRQ_REMAP_REFUSED) | (32'h1 << IRQ_LOG_REPAIRED), 32'hFF, "IRQ_STATUS after an aliased owner and a log parity error");
+    read_counter(COUNT_REMAPS_REFUSED, value);
+    check(value >= 1, "remap of a row whose owner does not map to it was not refused (Scrub, classification and remap)");
+    expect_counter(COUNT_LOG_PARITY, 1, "fault-log parity errors");
+    expect_spares(7, 0, "spares after a refused remap");
+    expect_entry(1'b0, 0, aliased, table_entry(aliased), "table entry of the row with an aliased owner");
+    expect_entry(1'b0, 0, aliased ^ 1, table_entry(aliased ^ 1), "table entry of the aliased line");
+    expect_entry(1'b1, 0, upset, log_entry(upset, 0), "log entry repaired after a parity error");
+    write_entry(1'b1, 0, aliased, log_entry(aliased, 0));
+    read_all_lines("after the owner upsets");
+    pass_line($sformatf("DR-2 owner of row %0d flipped to %0d with parity kept: remap refused and reported, both lines untouched", aliased, aliased ^ 1));
+    pass_line($sformatf("owner of row %0d flipped without parity: entry repaired with the owner from the table, IRQ_STATUS[6], counted once", upset));
+
+    // every spare of bank 1 fails its read back
+    axi_write(REG_COLUMN_THRESHOLD, 32'd1023);
+    axi_write(REG_IRQ_STATUS, 32'hFF);
+    set_read_injection(1, 0, 1'b1, symbols(9), 8'h01);
+    pick_row_ahead(1, 30, row);
+    write_entry(1'b1, 1, row, log_entry(row, 5));
+    pick_row_ahead(1, 50, line);
+    write_entry(1'b1, 1, line, log_entry(line, 5));
+    pick_row_ahead(1, 56, upset);
+    write_entry(1'b1, 1, upset, log_entry(upset, 5));
+    wait_irq(IRQ_SPARES_EXHAUSTED, 8000, "spares exhausted", seen);
+    expect_spares(7, 16, "spares after every spare of bank 1 failed");
+    axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_SPARES_EXHAUSTED);
+    wait_row_visited(1, upset, 8000);
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SPARES_EXHAUSTED, "IRQ_STATUS[3] at later rows over the threshold (DR-15)");
+    wait_passes(1, 2, 60000, taken);
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SPARES_EXHAUSTED, "IRQ_STATUS[3] in the next pass, every row over the threshold (DR-15)");
+    expect_spares(7, 16, "spares of bank 1 in later passes");
+    expect_counter(COUNT_REMAPS_DONE, 7, "remaps done after bank 1 ran out of spares");
+    expect_entry(1'b0, 1, row, table_entry(row), "table entry of the bank 1 row that ran out of spares");
+    expect_entry(1'b0, 1, upset, table_entry(upset), "table entry of a later bank 1 row over the threshold");
+    for (int r = SPARE_FIRST; r < 512; r += 5) begin
+      expect_entry(1'b1, 1, r, log_entry(OWNER_RETIRED, 0), "bank 1 spare after a failed read back");
+    end
+    read_all_lines("after bank 1 ran out of spares");
+    clear_read_injection();
+    pass_line("DR-15 spares exhausted in bank 1: every failed spare retired, reported once, no remap tried at later rows nor in the next pass");
+  endtask
+
+  // column fault
+  task automatic test_column();
+    int sample_rows [5] = '{0, 1, 100, 300, 495};
+    longint pass_cycles;
+    longint taken;
+    bit seen;
+    set_scrub(1'b1, 4);
+    fill_lines(0, 0, 60);
+    fill_lines(1, 400, 440);
+    axi_write(REG_IRQ_STATUS, 32'hFF);
+
+    // stuck data bit at the default thresholds
+    wait_pointer_low(0, 4000);
+    set_read_injection(0, 0, 1'b1, symbols(21), 8'h04);
+    wait_irq(IRQ_COLUMN_FAULT, 40000, "column fault report", seen);
+    axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_COLUMN_FAULT);
+    expect_register(REG_COLUMN_FAULT_0_LO, 32'h1 << 21, 32'hFFFF_FFFF, "COLUMN_FAULT_0_LO");
+    wait_passes(0, 1, 40000, pass_cycles);
+    wait_passes(0, 2, 60000, taken);
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_COLUMN_FAULT, "IRQ_STATUS[2] in the three passes after the report (DR-15)");
+    expect_register(REG_COLUMN_FAULT_0_LO, 32'h1 << 21, 32'hFFFF_FFFF, "COLUMN_FAULT_0_LO after three more passes");
+    expect_register(REG_COLUMN_FAULT_0_LO + 12'h4, 32'h0, 32'hFFFF_FFFF, "COLUMN_FAULT_0_MID");
+    expect_register(REG_COLUMN_FAULT_0_LO + 12'h8, 32'h0, 32'hFF, "COLUMN_FAULT_0_HI");
+    expect_register(REG_COLUMN_FAULT_1_LO, 32'h0, 32'hFFFF_FFFF, "COLUMN_FAULT_1_LO");
+    expect_counter(COUNT_COLUMN_FAULTS, 1, "column faults reported over four passes (DR-15)");
+    expect_counter(COUNT_REMAPS_DONE, 0, "remaps with a column fault (DR-3)");
+    expect_counter(COUNT_REMAPS_REFUSED, 0, "remaps refused with a column fault");
+    expect_spares(0, 0, "spares with a column fault (DR-3)");
+    foreach (sample_rows[i]) begin
+      expect_entry(1'b1, 0, sample_rows[i], log_entry(sample_rows[i], 0), "log entry with a reported column fault");
+      expect_entry(1'b0, 0, sample_rows[i], table_entry(sample_rows[i]), "table entry with a reported column fault");
+    end
+    read_all_lines("with a stuck column in bank 0");
+    $display("FIGURE column_pass_cycles %0d", pass_cycles);
+    pass_line($sformatf("DR-3 DR-15 DR-25 stuck column at symbol 21 of bank 0: reported once in COLUMN_FAULT_0_LO, no remap and SPARES zero over three more passes, a pass takes %0d cycles", pass_cycles));
+    clear_read_injection();
+
+    // stuck check bit at REMAP_THRESHOLD 1
+    axi_write(REG_REMAP_THRESHOLD, 32'd1);
+    wait_pointer_low(1, 4000);
+    set_read_injection(1, 0, 1'b1, symbols(70), 8'h80);
+    wait_irq(IRQ_COLUMN_FAULT, 40000, "column fault report at REMAP_THRESHOLD 1", seen);
+    expect_register(REG_COLUMN_FAULT_1_LO + 12'h8, 32'h40, 32'hFF, "COLUMN_FAULT_1_HI");
+    wait_passes(1, 1, 40000, taken);
+    expect_counter(COUNT_REMAPS_DONE, 0, "remaps with a column fault at REMAP_THRESHOLD 1 (DR-3)");
+    expect_counter(COUNT_REMAPS_REFUSED, 0, "remaps refused with a column fault at REMAP_THRESHOLD 1");
+    expect_counter(COUNT_COLUMN_FAULTS, 2, "column faults in both banks");
+    expect_spares(0, 0, "spares with a column fault at REMAP_THRESHOLD 1 (DR-3)");
+    read_all_lines("with a stuck column in bank 1");
+    clear_read_injection();
+    pass_line("DR-3 stuck check bit 70 of bank 1 at REMAP_THRESHOLD 1: reported in COLUMN_FAULT_1_HI, no spare used");
+  endtask
+
+  // scrub
+  task automatic test_scrub();
+    int pointer_start;
+    int pointer_end;
+    longint passes0_start;
+    longint passes0_end;
+    longint passes1_start;
+    longint passes1_end;
+    int closures_start;
+    int long_closures_start;
+    int advance;
+    int row;
+    int upset;
+    longint taken;
+    longint value;
+    logic [31:0] word;
+    logic [511:0] data;
+    logic [2:0] flags;
+    bit seen;
+
+    set_scrub(1'b1, 4);
+    fill_lines(0, 0, 200);
+    fill_lines(1, 0, 200);
+
+    // a stream to bank 0 alone
+    generator_bank_mode = 1;
+    generator_write_percent = 50;
+    generator_valid_percent = 100;
+    generator_on = 1'b1;
+    step(50);
+    scrub_pointer(0, pointer_start);
+    read_counter(COUNT_PASSES_0, passes0_start);
+    read_counter(COUNT_PASSES_1, passes1_start);
+    closures_start = closure_count;
+    long_closures_start = long_closure_count;
+    step(6000);
+    scrub_pointer(0, pointer_end);
+    read_counter(COUNT_PASSES_0, passes0_end);
+    read_counter(COUNT_PASSES_1, passes1_end);
+    stop_traffic();
+    advance = (pointer_end - pointer_start + 512) % 512 + 512 * int'(passes0_end - passes0_start);
+    check(advance >= 4, $sformatf("bank 0 scrub pointer advanced %0d rows in 6,000 cycles of traffic to bank 0 alone (DR-14)", advance));
+    check(passes1_end - passes1_start >= 2, $sformatf("bank 1 completed %0d scrub passes in 6,000 cycles at interval 4 (DR-14)", passes1_end - passes1_start));
+    check(closure_count - closures_start >= 4, $sformatf("%0d one-cycle port closures in 6,000 cycles of a one-bank stream (Scrub, classification and remap)", closure_count - closures_start));
+    check(long_closure_count == long_closures_start, "the port closed for more than one cycle for a starved scrubber");
+    pass_line($sformatf("DR-14 stream to bank 0 alone: bank 0 scrubber advanced %0d rows, bank 1 completed %0d passes, %0d one-cycle closures", advance, passes1_end - passes1_start, closure_count - closures_start));
+
+    // errors in rows 2k and 2k+1 scrubbed back to back
+    scrub_pointer(1, row);
+    row = (row + 120) % 512;
+    if (row > 480) begin
+      row = 20;
+    end
+    row = row & ~1;
+    arm_write_injection(symbols(3), 8'h11);
+    write_line(1, row, random_line());
+    arm_write_injection(symbols(4, 50), 8'h22);
+    write_line(1, row + 1, random_line());
+    begin
+      int pointer;
+      longint start;
+      start = cycle;
+      scrub_pointer(1, pointer);
+      while (!((pointer - row + 512) % 512 >= 2 && (pointer - row + 512) % 512 < 300) && cycle - start < 8000) begin
+        step(16);
+        scrub_pointer(1, pointer);
+      end
+    end
+    step(100);
+    memory_read(1'b1, 1, row / 2, word);
+    check(word == {log_entry(row + 1, 2), log_entry(row, 1)}, $sformatf("log word %0d of bank 1 reads 0x%08x after rows %0d and %0d were corrected, expected 0x%08x (DR-20)",
+                                                                       row / 2, word, row, row + 1, {log_entry(row + 1, 2), log_entry(row, 1)}));
+    read_line(1, row, flags);
+    read_line(1, row + 1, flags);
+    pass_line($sformatf("DR-20 rows %0d and %0d with one and two symbol errors scrubbed back to back: log word holds both counts", row, row + 1));
+
+    // host writes against pending write-backs
+    axi_write(REG_REMAP_THRESHOLD, 32'd63);
+    set_read_injection(1, 333, 1'b0, symbols(30), 8'h22);
+    hot_traffic(1, 333, 25, 1);
+    generator_hot_write_percent = 50;
+    wait_passes(1, 2, 16000, taken);
+    stop_traffic();
+    read_all_lines("after host writes raced scrub write-backs");
+    clear_read_injection();
+    pass_line("DR-11 host writes every few cycles to a row that the scrubber corrects: the host data stays");
+
+    // a copy into a spare with a pending write-back
+    axi_write(REG_COLUMN_THRESHOLD, 32'd1);
+    axi_write(REG_REMAP_THRESHOLD, 32'd8);
+    axi_write(REG_IRQ_STATUS, 32'hFF);
+    set_read_injection(1, 400, 1'b0, symbols(12), 8'h08);
+    wait_irq(IRQ_COLUMN_FAULT, 16000, "column fault from one row at COLUMN_THRESHOLD 1", seen);
+    expect_register(REG_COLUMN_FAULT_1_LO, 32'h1 << 12, 32'hFFFF_FFFF, "COLUMN_FAULT_1_LO");
+
+    // the report clears every row count of the bank, so the count is planted only after the next pass has begun
+    wait_rows(1, 16, 2000);
+    set_read_injection(1, SPARE_FIRST, 1'b0, symbols(12), 8'h08);
+    axi_write(REG_IRQ_STATUS, 32'hFF);
+    write_entry(1'b0, 1, 150, table_entry(SPARE_FIRST + 1, 1'b1, 1'b1));
+    write_entry(1'b1, 1, 150, log_entry(OWNER_RETIRED, 0));
+    write_entry(1'b1, 1, SPARE_FIRST + 1, log_entry(150, 20));
+    line_data[1][150] = '0;
+    line_row[1][150] = SPARE_FIRST + 1;
+    line_relaxed[1][150] = 1'b1;
+    data = random_line();
+    write_line(1, 150, data);
+    read_line(1, 150, flags);
+    wait_irq(IRQ_REMAP_DONE, 16000, "remap of line 150 into spare 496", seen);
+    line_row[1][150] = SPARE_FIRST;
+    line_relaxed[1][150] = 1'b0;
+    expect_entry(1'b0, 1, 150, table_entry(SPARE_FIRST, 1'b1, 1'b1), "table entry of line 150 after its copy");
+    expect_entry(1'b1, 1, SPARE_FIRST, log_entry(150, 0), "log entry of spare 496 after the copy");
+    expect_entry(1'b1, 1, SPARE_FIRST + 1, log_entry(OWNER_RETIRED, 0), "log entry of row 497 after the copy");
+    read_line(1, 150, flags);
+    read_all_lines("after a copy into a spare that the scrubber had just read");
+    clear_read_injection();
+    axi_write(REG_COLUMN_THRESHOLD, 32'd64);
+    pass_line("DR-11 spare 496 scrub-read with an error just before line 150 was copied into it: the copy stays");
+
+    // an uncorrectable row, copied as stored
+    upset = -1;
+    for (int i = 0; i < rs_case_count && upset < 0; i++) begin
+      if (case_outcome(i) == 255 && count_ones72(case_mask(i)) == 5 && case_value(i) != 0) begin
+        upset = i;
+      end
+    end
+    check(upset >= 0, "no vector with five symbol errors");
+    write_line(0, 300, case_data(upset));
+    set_read_injection(0, 300, 1'b0, case_mask(upset), case_value(upset), upset);
+    read_line(0, 300, flags);
+    axi_write(REG_IRQ_STATUS, 32'hFF);
+    read_counter(COUNT_SCRUB_UNCORRECTABLE, value);
+    wait_irq(IRQ_REMAP_DONE, 16000, "remap of an uncorrectable row", seen);
+    line_row[0][300] = SPARE_FIRST;
+    line_record[0][300] = upset;
+    begin
+      longint after;
+      read_counter(COUNT_SCRUB_UNCORRECTABLE, after);
+      check(after > value, "uncorrectable scrub read not counted");
+    end
+    expect_entry(1'b0, 0, 300, table_entry(SPARE_FIRST, 1'b1, 1'b1), "table entry of an uncorrectable line after its copy");
+    read_line(0, 300, flags);
+    check(flags == 3'b010, "an uncorrectable line copied to a spare does not read uncorrectable (Scrub, classification and remap)");
+    data = random_line();
+    write_line(0, 300, data);
+    read_line(0, 300, flags);
+    check(flags == 3'b000, "a rewritten line on a spare does not read clean");
+    clear_read_injection();
+    pass_line("uncorrectable row with five symbol errors: moved to a spare as stored, reads uncorrectable until rewritten, then clean");
+
+    // log parity errors repaired from the table
+    read_counter(COUNT_LOG_PARITY, value);
+    axi_write(REG_IRQ_STATUS, 32'hFF);
+    write_entry(1'b1, 1, SPARE_FIRST, log_entry(150, 0) ^ 16'h0008);
+    write_entry(1'b1, 0, SPARE_FIRST + 1, log_entry(OWNER_NONE, 0) ^ 16'h0001);
+    write_entry(1'b1, 0, 12, log_entry(12, 0) ^ 16'h0200);
+    wait_passes(0, 2, 16000, taken);
+    wait_passes(1, 1, 16000, taken);
+    expect_entry(1'b1, 1, SPARE_FIRST, log_entry(150, 0), "log entry of spare 496 of bank 1 repaired (owner from the table search)");
+    expect_entry(1'b1, 0, SPARE_FIRST + 1, log_entry(OWNER_NONE, 0), "log entry of an unused spare repaired");
+    expect_entry(1'b1, 0, 12, log_entry(12, 0), "log entry of row 12 repaired");
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_LOG_REPAIRED, 32'h1 << IRQ_LOG_REPAIRED, "IRQ_STATUS[6] after log parity repairs");
+    expect_counter(COUNT_LOG_PARITY, value + 3, "fault-log parity errors");
+    read_all_lines("after log repairs");
+    pass_line("log parity errors repaired: owner 150 found by the table search in bank 1, 511 for an unused spare, row 12 for itself");
+  endtask
+
+  // back-pressure
+  task automatic test_backpressure();
+    int ids [12];
+    longint start;
+    set_read_injection(1, 0, 1'b1, symbols(2, 66), 8'h99);
+    generator_bank_mode = 0;
+    generator_write_percent = 40;
+    generator_valid_percent = 80;
+    generator_address_error_percent = 3;
+    response_mode = 2;
+    generator_on = 1'b1;
+    step(8000);
+    response_mode = 1;
+    response_percent = 50;
+    step(4000);
+    response_mode = 0;
+    drain();
+    generator_address_error_percent = 0;
+    pass_line($sformatf("back-pressure: %0d requests under long and random rsp_ready stalls, largest occupancy %0d, completion order and fields checked", accepted_count, max_places));
+
+    // the port closes when every response place is taken
+    response_mode = 3;
+    step(2);
+    for (int i = 0; i < 12; i++) begin
+      ids[i] = issue(i % 3 == 0, {9'(10 + i), 1'(i % 2)}, random_line());
+    end
+    step(40);
+    check(outstanding == PLACES, $sformatf("%0d requests accepted with rsp_ready low, the port must admit exactly %0d (Requests and responses)", outstanding, PLACES));
+    for (int i = 1; i < PLACES; i++) begin
+      check(accept_cycle_id.exists(ids[i]) && accept_cycle_id[ids[i]] == accept_cycle_id[ids[0]] + i, "the ten requests were not accepted on consecutive cycles");
+    end
+    check(req_ready === 1'b0, "req_ready high with every response place taken");
+    step(100);
+    check(outstanding == PLACES && req_ready === 1'b0, "a request was admitted while every place was taken");
+    response_mode = 0;
+    drain();
+    clear_read_injection();
+    pass_line("req_ready falls when 10 places are taken and stays low until a response leaves");
+  endtask
+
+  // resets
+  task automatic expect_first_access(input string what);
+    longint start;
+    start = cycle;
+    while (first_accept_cycle < 0 && cycle - start < 100) begin
+      step();
+    end
+    check(first_accept_cycle >= 0 && first_accept_cycle == first_ready_cycle,
+          $sformatf("%s: the waiting request was accepted at cycle %0d, req_ready first rose for cycle %0d", what, first_accept_cycle, first_ready_cycle));
+    watch_first_ready = 1'b0;
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [255:0] out;
+    logic [2:0] flags;
+    longint count_before;
+    longint release_cycle;
+    int ready_errors;
+
+    // power-on reset in mid-traffic
+    axi_write(REG_SCRUB_INTERVAL, 32'd77);
+    axi_write(REG_IRQ_ENABLE, 32'h81);
+    tap_move(1'b0);
+    tap_instruction(IR_BYPASS);
+    generator_bank_mode = 0;
+    generator_write_percent = 50;
+    generator_valid_percent = 100;
+    generator_on = 1'b1;
+    step(300);
+    core_reset_pending = 1'b1;
+    #(period_ns * 0.37);
+    por_n = 1'b0;
+    #1;
+    check(rsp_valid === 1'b0 && req_ready === 1'b0 && sts_ready === 1'b0, "rsp_valid, req_ready or sts_ready still high after por_n fell (Resets)");
+    step(6);
+    #(period_ns * 0.3);
+    por_n = 1'b1;
+    first_accept_cycle = -1;
+    first_ready_cycle = -1;
+    watch_first_ready = 1'b1;
+    wait_ready(1500, "initialization after por_n");
+    expect_first_access("power-on reset");
+    step(50);
+    stop_traffic();
+    forget_cfg_shadows();
+    expect_register(REG_SCRUB_INTERVAL, 32'd256, 32'hFFFF, "SCRUB_INTERVAL after por_n");
+    expect_register(REG_IRQ_ENABLE, 32'h0, 32'hFF, "IRQ_ENABLE after por_n");
+    tap_move(1'b0);
+    tap_read_idcode("after por_n the TAP selects IDCODE");
+    read_all_lines("after por_n");
+    pass_line("por_n alone in mid-traffic: responses lost, the waiting request accepted in the first ready cycle, configuration and TAP reset");
+
+    // core reset in mid-traffic with a table read held over the initialization
+    axi_write(REG_SCRUB_INTERVAL, 32'd99);
+    axi_write(REG_REMAP_THRESHOLD, 32'd5);
+    axi_write(REG_COLUMN_THRESHOLD, 32'd200);
+    axi_write(REG_IRQ_ENABLE, 32'h80);
+    axi_write(REG_INJ_WRITE_VALUE, 32'h5A);
+    axi_write(REG_BIST_FAIL_SELECT, 32'd3);
+    write_entry(1'b0, 0, 20, table_entry(20) ^ 16'h0003);
+    entry_bad[0][20] = 1'b1;
+    read_line(0, 20, flags);
+    void'(issue(1'b0, 10'd1001));
+    drain();
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_ENTRY_UNCORRECTABLE, 32'hFF, "IRQ_STATUS before the core reset");
+    axi_write(REG_MEM_SELECT, 32'd10);
+    generator_on = 1'b1;
+    step(200);
+    core_reset_pending = 1'b1;
+    rst_core_n = 1'b0;
+    step();
+    forked_done = 1'b0;
+    fork
+      begin
+        axi_read(REG_MEM_DATA, value);
+        forked_done = 1'b1;
+      end
+    join_none
+    step(12);
+    check(!forked_done, "bench: the table read finished while rst_core_n was low");
+    rst_core_n = 1'b1;
+    first_accept_cycle = -1;
+    first_ready_cycle = -1;
+    watch_first_ready = 1'b1;
+    wait_ready(1500, "initialization after rst_core_n");
+    expect_first_access("core reset");
+    while (!forked_done) begin
+      step();
+    end
+    check(value == {table_entry(21), table_entry(20)}, $sformatf("table word 10 read during rst_core_n returned 0x%08x, expected the initialized 0x%08x (DR-21)", value, {table_entry(21), table_entry(20)}));
+    check(axi_read_cycle + 2 >= sts_ready_rise_cycle, $sformatf("table read during rst_core_n completed at cycle %0d, before the initialization ended at %0d (DR-21)", axi_read_cycle, sts_ready_rise_cycle));
+    step(50);
+    stop_traffic();
+    expect_register(REG_SCRUB_INTERVAL, 32'd99, 32'hFFFF, "SCRUB_INTERVAL kept through rst_core_n");
+    expect_register(REG_REMAP_THRESHOLD, 32'd5, 32'h3F, "REMAP_THRESHOLD kept through rst_core_n");
+    expect_register(REG_COLUMN_THRESHOLD, 32'd200, 32'h3FF, "COLUMN_THRESHOLD kept through rst_core_n");
+    expect_register(REG_IRQ_ENABLE, 32'h80, 32'hFF, "IRQ_ENABLE kept through rst_core_n");
+    expect_register(REG_INJ_WRITE_VALUE, 32'h5A, 32'hFF, "INJ_WRITE_VALUE kept through rst_core_n");
+    expect_register(REG_BIST_FAIL_SELECT, 32'd3, 32'h1F, "BIST_FAIL_SELECT kept through rst_core_n");
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFF, "IRQ_STATUS after rst_core_n");
+    expect_counter(COUNT_ADDRESS_ERRORS, 0, "address errors after rst_core_n");
+    expect_counter(COUNT_ENTRIES_UNCORRECTABLE, 0, "uncorrectable table entries after rst_core_n");
+    read_all_lines("after rst_core_n, every line reads zero");
+    pass_line("DR-21 rst_core_n alone in mid-traffic: a table read issued during the reset completed after the initialization with the initialized word; configuration kept, status and counters cleared, first ready cycle used");
+
+    // configuration reset in mid-traffic
+    axi_write(REG_CTRL, 32'h0);
+    scrub_active = 1'b0;
+    axi_write(REG_SCRUB_INTERVAL, 32'd55);
+    axi_write(REG_REMAP_THRESHOLD, 32'd9);
+    axi_write(REG_COLUMN_THRESHOLD, 32'd300);
+    axi_write(REG_IRQ_ENABLE, 32'h4);
+    axi_write(REG_INJ_WRITE_VALUE, 32'h33);
+    axi_write(REG_BIST_FAIL_SELECT, 32'd5);
+    axi_write(REG_MEM_SELECT, 32'h155);
+    write_entry(1'b0, 1, 30, table_entry(30) ^ 16'h0005);
+    entry_bad[1][30] = 1'b1;
+    read_line(1, 30, flags);
+    write_entry(1'b0, 1, 30, table_entry(30));
+    entry_bad[1][30] = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      void'(issue(1'b0, 10'(995 + i)));
+    end
+    drain();
+    read_counter(COUNT_ADDRESS_ERRORS, count_before);
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_ENTRY_UNCORRECTABLE, 32'hFF, "IRQ_STATUS before the configuration reset");
+    generator_on = 1'b1;
+    step(100);
+    rst_cfg_n = 1'b0;
+    step(8);
+    forked_done = 1'b0;
+    fork
+      begin
+        axi_read(REG_SCRUB_INTERVAL, value);
+        forked_done = 1'b1;
+      end
+    join_none
+    ready_errors = 0;
+    for (int i = 0; i < 16; i++) begin
+      step();
+      if (s_axi_arready === 1'b1 || s_axi_awready === 1'b1 || s_axi_wready === 1'b1) begin
+        ready_errors++;
+      end
+    end
+    check(ready_errors == 0, "the AXI4-Lite slave signalled ready while rst_cfg_n held it in reset (Resets)");
+    rst_cfg_n = 1'b1;
+    release_cycle = cycle;
+    while (!forked_done) begin
+      step();
+    end
+    forget_cfg_shadows();
+    check(value == 32'd256, $sformatf("SCRUB_INTERVAL read across rst_cfg_n returned %0d, expected the reset value 256", value));
+    check(axi_address_cycle - release_cycle <= 12, $sformatf("the read waiting at the slave was taken %0d cycles after rst_cfg_n rose (Resets)", axi_address_cycle - release_cycle));
+    step(50);
+    stop_traffic();
+    expect_register(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after rst_cfg_n");
+    expect_register(REG_REMAP_THRESHOLD, 32'd8, 32'h3F, "REMAP_THRESHOLD after rst_cfg_n");
+    expect_register(REG_COLUMN_THRESHOLD, 32'd64, 32'h3FF, "COLUMN_THRESHOLD after rst_cfg_n");
+    expect_register(REG_IRQ_ENABLE, 32'h0, 32'hFF, "IRQ_ENABLE after rst_cfg_n");
+    expect_register(REG_INJ_WRITE_VALUE, 32'h0, 32'hFF, "INJ_WRITE_VALUE after rst_cfg_n");
+    expect_register(REG_BIST_FAIL_SELECT, 32'h0, 32'h1F, "BIST_FAIL_SELECT after rst_cfg_n");
+    expect_register(REG_MEM_SELECT, 32'h0, 32'h3FF, "MEM_SELECT after rst_cfg_n");
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFF, "IRQ_STATUS after rst_cfg_n");
+    expect_counter(COUNT_ADDRESS_ERRORS, count_before, "address errors kept through rst_cfg_n");
+    read_all_lines("after rst_cfg_n");
+    pass_line("rst_cfg_n alone in mid-traffic: no request lost, registers and IRQ_STATUS reset, counters kept, the waiting read taken right after the reset");
+
+    // TAP reset in mid-traffic, walked at once after trst_n rises
+    generator_on = 1'b1;
+    tap_instruction(IR_BYPASS);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    repeat (5) tap_move(1'b0);
+    @(negedge tck);
+    #7;
+    trst_n = 1'b0;
+    @(negedge tck);
+    @(negedge tck);
+    tms = 1'b0;
+    #22;
+    trst_n = 1'b1;
+    tap_read_idcode("state walk from the first tck edge after trst_n rose");
+    step(50);
+    stop_traffic();
+    pass_line("DR-17 trst_n alone in mid-traffic: the TAP walks from the first tck edge after release, IDCODE selected, no request lost");
+  endtask
+
+  // test access port
+  task automatic leave_test_mode(input string how);
+    longint start;
+    start = cycle;
+    while (sts_ready === 1'b1 && cycle - start < 200) begin
+      step();
+    end
+    check(sts_ready === 1'b0, $sformatf("leaving test mode by %s did not re-initialize the block (Test mode, DR-19)", how));
+    test_mode_expected = 1'b0;
+    wait_ready(2000, $sformatf("initialization after leaving test mode by %s", how));
+    forget_cfg_shadows();
+    expect_register(REG_SCRUB_INTERVAL, 32'd256, 32'hFFFF, $sformatf("SCRUB_INTERVAL after leaving test mode by %s", how));
+    read_all_lines($sformatf("after leaving test mode by %s, every line reads zero", how));
+  endtask
+
+  task automatic enter_test_mode();
+    logic [255:0] out;
+    fill_lines(0, 0, 7);
+    fill_lines(1, 488, 495);
+    axi_write(REG_SCRUB_INTERVAL, 32'd55);
+    step(20);
+    tap_instruction(IR_SCAN_SETUP);
+    tap_scan_dr(1, 256'h1, out);
+    test_mode_expected = 1'b1;
+    step(60);
+    check(sts_ready === 1'b1, "entering test mode with scan_en low disturbed the block");
+  endtask
+
+  task automatic test_tap();
+    logic [255:0] out;
+    logic [255:0] pattern;
+    logic [3:0] captured;
+    int length;
+    int total;
+
+    tap_move(1'b0);
+    tap_read_idcode("IDCODE after reset without an instruction scan");
+    pass_line("IDCODE 0x15352001 selected after reset");
+
+    // every instruction code
+    for (int code = 0; code < 16; code++) begin
+      tap_scan_ir(4'(code), captured);
+      case (4'(code))
+        IR_IDCODE: length = 32;
+        IR_BIST_STATUS: length = BIST_STATUS_BITS;
+        default: length = 1;
+      endcase
+      total = length + 16;
+      for (int i = 0; i < 8; i++) begin
+        pattern[32*i +: 32] = $urandom;
+      end
+      pattern[total - 1] = 1'b0;
+      tap_scan_dr(total, pattern, out);
+      check(out[length +: 16] == pattern[15:0], $sformatf("instruction %04b: data register is not %0d bits long (Test access port)", code, length));
+      if (4'(code) == IR_IDCODE) begin
+        check(out[31:0] == IDCODE_VALUE, $sformatf("IDCODE captured 0x%08x", out[31:0]));
+      end else if (4'(code) == IR_BIST_STATUS) begin
+        check(out[BIST_STATUS_BITS-1:0] == '0, "BIST_STATUS not all zero before any BIST run");
+      end else if (4'(code) != IR_BIST_CTRL && 4'(code) != IR_SCAN_SETUP) begin
+        check(out[0] == 1'b0, $sformatf("instruction %04b: BYPASS did not capture 0", code));
+      end
+    end
+    check(sts_ready === 1'b1 && sts_bist_done === 1'b0, "scanning every instruction started BIST or test mode");
+    pass_line("every instruction code: IR captures 0101, IDCODE 32 bits, BIST_STATUS 222 bits, BIST_CTRL, SCAN_SETUP and all other codes 1 bit, BYPASS captures 0");
+
+    // reset by tms alone from several states
+    tap_instruction(IR_BYPASS);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_reset_by_tms();
+    tap_read_idcode("five tms high from Shift-DR");
+    tap_instruction(IR_BYPASS);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_reset_by_tms();
+    tap_read_idcode("five tms high from Pause-IR");
+    tap_instruction(IR_BYPASS);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_reset_by_tms();
+    tap_read_idcode("five tms high from Exit2-DR");
+    pass_line("DR-17 five tck cycles with tms high reach Test-Logic-Reset from Shift-DR, Pause-IR and Exit2-DR");
+
+    // walk at once after trst_n rises
+    tap_instruction(IR_BYPASS);
+    @(negedge tck);
+    #5;
+    trst_n = 1'b0;
+    @(negedge tck);
+    tms = 1'b0;
+    #22;
+    trst_n = 1'b1;
+    tap_read_idcode("state walk from the first tck edge after trst_n rose");
+    check(tdo_edge_errors == 0, "tdo or tdo_en changed away from a falling tck edge");
+    pass_line($sformatf("DR-16 tdo and tdo_en changed only on falling tck edges; tdo_en high exactly in Shift-IR and Shift-DR"));
+    pass_line("DR-17 trst_n released 3 ns before a rising tck edge: that edge and the next ones are used");
+
+    // test mode left three ways
+    enter_test_mode();
+    tap_instruction(IR_SCAN_SETUP);
+    tap_scan_dr(1, 256'h0, out);
+    leave_test_mode("SCAN_SETUP");
+    pass_line("DR-19 test mode entered through SCAN_SETUP and left by SCAN_SETUP: block re-initialized, lines zero, configuration reset");
+    enter_test_mode();
+    tap_reset_by_tms();
+    leave_test_mode("Test-Logic-Reset");
+    pass_line("DR-17 DR-19 test_mode cleared in Test-Logic-Reset reached by tms alone, block re-initialized");
+    enter_test_mode();
+    @(negedge tck);
+    #5;
+    trst_n = 1'b0;
+    #60;
+    trst_n = 1'b1;
+    leave_test_mode("trst_n");
+    tap_move(1'b0);
+    tap_read_idcode("after trst_n");
+    pass_line("trst_n clears test_mode, block re-initialized");
+  endtask
+
+  // corrector collisions
+  task automatic test_collisions();
+    longint dropped_before;
+    longint dropped_after;
+    int ids [10];
+    axi_write(REG_REMAP_THRESHOLD, 32'd63);
+    axi_write(REG_COLUMN_THRESHOLD, 32'd1023);
+    set_scrub(1'b0, 4);
+    for (int line = 376; line < LINES; line++) begin
+      arm_write_injection(symbols(1, 40), 8'h77, -1, line == 376);
+      void'(issue(1'b1, {9'(line), 1'b1}, random_line()));
+      while (write_inject_armed) begin
+        step();
+      end
+    end
+    drain();
+    set_read_injection(0, 0, 1'b1, symbols(33), 8'h5A);
+    read_counter(COUNT_SCRUB_DROPPED, dropped_before);
+    set_scrub(1'b1, 4);
+    generator_bank_mode = 3;
+    generator_write_percent = 0;
+    generator_valid_percent = 100;
+    generator_bank1_low = 376;
+    generator_bank1_high = LINES - 1;
+    generator_on = 1'b1;
+    step(4000);
+    drain();
+    read_counter(COUNT_SCRUB_DROPPED, dropped_after);
+    if (correctors == 1) begin
+      check(dropped_after > dropped_before, "no scrub line was dropped although one corrector served host and scrub reads of both banks (DR-5)");
+    end
+    generator_bank1_low = 0;
+    generator_bank1_high = LINES - 1;
+
+    // every place free again
+    response_mode = 3;
+    step(2);
+    for (int i = 0; i < 10; i++) begin
+      ids[i] = issue(1'b0, {9'(200 + i), 1'b0});
+    end
+    step(30);
+    check(outstanding == PLACES && req_ready === 1'b0, $sformatf("after the collisions %0d of 10 requests were admitted with rsp_ready low; every place must be free again (DR-5)", outstanding));
+    response_mode = 0;
+    drain();
+    clear_read_injection();
+    pass_line($sformatf("DR-5 collisions with %0d corrector(s): every host read answered, %0d scrub lines dropped, all 10 places free afterwards",
+                        correctors, dropped_after - dropped_before));
+  endtask
+
+  // ordering
+  task automatic test_ordering();
+    logic [31:0] value;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        set_read_injection(0, 0, 1'b1, symbols(2, 60), 8'h44);
+      end
+      for (int spacing = 0; spacing < 7; spacing++) begin
+        logic [9:0] address;
+        address = {9'(60 + spacing + 10 * round), 1'b0};
+        void'(issue(1'b1, address, random_line()));
+        void'(issue(1'b0, address, '0, spacing));
+        void'(issue(1'b1, address, random_line(), spacing));
+        void'(issue(1'b0, address, '0, spacing));
+      end
+      drain();
+    end
+    pass_line("read after write and write after read on one line at spacings 0 to 6, with clean and corrected reads");
+
+    for (int spacing = 6; spacing < 24; spacing++) begin
+      void'(issue(1'b0, {9'(100 + spacing), 1'b0}));
+      void'(issue(1'b0, {9'(100 + spacing), 1'b1}, '0, spacing));
+      void'(issue(1'b1, {9'(200 + spacing), 1'b1}, random_line()));
+      drain();
+    end
+    pass_line("a corrected read and later clean requests finishing in the same cycle: each response leaves once");
+
+    generator_bank_mode = 0;
+    generator_valid_percent = 100;
+    generator_on = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      int line;
+      line = (i * 37) % 248 * 2;
+      memory_read(1'b0, i % 2, line / 2, value);
+      check(value == {table_entry(line + 1), table_entry(line)}, $sformatf("table word %0d of bank %0d read under traffic: 0x%08x", line / 2, i % 2, value));
+    end
+    stop_traffic();
+    clear_read_injection();
+    pass_line("table window reads under full traffic complete with the stored word");
+  endtask
+
+  // one process per run keeps each compiled process small
+  bit started = 1'b0;
+
+  initial begin : main
+    load_vectors();
+    wipe_model();
+    startup();
+    started = 1'b1;
+    case (test_name)
+      "workload", "latency", "bist", "errors", "remap", "column", "scrub", "backpressure", "resets", "tap", "collisions", "ordering": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+  initial begin : run_workload
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin : run_latency
+    wait (started);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin : run_bist
+    wait (started);
+    if (test_name == "bist") begin
+      test_bist();
+      finish_run();
+    end
+  end
+
+  initial begin : run_errors
+    wait (started);
+    if (test_name == "errors") begin
+      test_errors();
+      finish_run();
+    end
+  end
+
+  initial begin : run_remap
+    wait (started);
+    if (test_name == "remap") begin
+      test_remap();
+      finish_run();
+    end
+  end
+
+  initial begin : run_column
+    wait (started);
+    if (test_name == "column") begin
+      test_column();
+      finish_run();
+    end
+  end
+
+  initial begin : run_scrub
+    wait (started);
+    if (test_name == "scrub") begin
+      test_scrub();
+      finish_run();
+    end
+  end
+
+  initial begin : run_backpressure
+    wait (started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin : run_resets
+    wait (started);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin : run_tap
+    wait (started);
+    if (test_name == "tap") begin
+      test_tap();
+      finish_run();
+    end
+  end
+
+  initial begin : run_collisions
+    wait (started);
+    if (test_name == "collisions") begin
+      test_collisions();
+      finish_run();
+    end
+  end
+
+  initial begin : run_ordering
+    wait (started);
+    if (test_name == "ordering") begin
+      test_ordering();
+      finish_run();
+    end
+  end
+
+endmodule
