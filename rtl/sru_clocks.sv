@@ -18,6 +18,7 @@ module sru_clocks (
   logic       rst_cfg_sync_n;
   logic [7:0] test_history;
   logic       test_exit;
+  logic       test_exit_cfg;
 
   assign scan_en_int = scan_en & test_mode;
 
@@ -87,6 +88,16 @@ module sru_clocks (
     .q     (rst_cfg_sync_n)
   );
 
-  assign cfg_srst = !rst_cfg_sync_n || test_exit;
+  // the test exit reset is taken into clk_cfg by a register, so that the AXI4-Lite
+  // ready outputs, which it gates, depend on clk_cfg registers alone
+  always_ff @(posedge clk_cfg or negedge cfg_arst_n) begin
+    if (!cfg_arst_n) begin
+      test_exit_cfg <= 1'b0;
+    end else begin
+      test_exit_cfg <= test_exit;
+    end
+  end
+
+  assign cfg_srst = !rst_cfg_sync_n || test_exit_cfg;
 
 endmodule
