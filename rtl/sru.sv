@@ -1,5 +1,5 @@
 module sru #(
-  parameter int CORRECTORS = 2
+  parameter int CORRECTORS = 1
 ) (
   // clock and core resets
   input  logic         clk_core,
@@ -67,6 +67,10 @@ module sru #(
   output logic [7:0]   scan_out
 );
 
+  // event widths of the corrected reads in one cycle
+  localparam int READ_BITS = $clog2(CORRECTORS + 1);
+  localparam int SYMBOL_BITS = $clog2(4 * CORRECTORS + 1);
+
   // clocks and resets
   logic         clk_cfg;
   logic         core_arst_n;
@@ -103,6 +107,21 @@ module sru #(
   logic [7:0]   irq_status;
   logic [59:0]  increments;
   logic [7:0]   irq_set;
+  logic [READ_BITS-1:0]   count_host_corrected;
+  logic [READ_BITS-1:0]   count_host_uncorrectable;
+  logic [SYMBOL_BITS-1:0] count_symbols;
+  logic [1:0]   count_scrub_corrected;
+  logic [1:0]   count_scrub_uncorrectable;
+  logic [1:0]   count_passes;
+  logic [1:0]   count_remaps;
+  logic [1:0]   count_refused;
+  logic [2:0]   count_table_corrected;
+  logic [2:0]   count_table_uncorrectable;
+  logic [1:0]   count_log_parity;
+  logic         count_address_error;
+  logic [1:0]   count_columns;
+  logic [1:0]   count_dropped;
+  logic         spares_exhausted;
 
   // bist
   logic         tap_start_toggle;
@@ -123,6 +142,7 @@ module sru #(
   logic         bist_done;
   logic         bist_fail;
   logic         bist_done_seen;
+  logic         bist_finished;
   logic         init_request;
 
   // initialization
@@ -151,6 +171,7 @@ module sru #(
   logic         e2_bank;
   logic         e2_high;
   logic         e2_addr_err;
+  logic         e4_valid;
   logic         e5_valid;
   logic         e5_write;
   logic         e5_bank;
@@ -165,11 +186,14 @@ module sru #(
   logic [8:0]   host_row [2];
   logic [1:0]   host_block;
   logic [1:0]   host_table_corrected;
-  logic [1:0]   host_table_uncorrectable;
+  logic [1:0]   access_blocked;
+  logic [1:0]   capture_host;
+  logic [1:0]   capture_scrub;
+  logic [575:0] line [2];
+  logic [511:0] place_data;
   logic [1:0]   line_host;
   logic [1:0]   line_scrub;
   logic [1:0]   line_blocked;
-  logic [575:0] line [2];
   logic [127:0] syndrome;
   logic [1:0]   syndrome_nonzero;
   logic [1:0]   host_wrote;
@@ -240,9 +264,9 @@ module sru #(
   logic [4*CORRECTORS-1:0]  result_enable;
   logic [28*CORRECTORS-1:0] result_position;
   logic [32*CORRECTORS-1:0] result_value;
-  logic [1:0]   corrected_reads;
-  logic [1:0]   uncorrectable_reads;
-  logic [3:0]   corrected_symbols;
+  logic [READ_BITS-1:0]   corrected_reads;
+  logic [READ_BITS-1:0]   uncorrectable_reads;
+  logic [SYMBOL_BITS-1:0] corrected_symbols;
 
   sru_clocks u_clocks (
     .clk_core    (clk_core),
@@ -445,6 +469,7 @@ module sru #(
     .e2_bank        (e2_bank),
     .e2_high        (e2_high),
     .e2_addr_err    (e2_addr_err),
+    .e4_valid       (e4_valid),
     .e5_valid       (e5_valid),
     .e5_write       (e5_write),
     .e5_bank        (e5_bank),
@@ -480,7 +505,6 @@ module sru #(
     .host_row           (host_row[0]),
     .host_block         (host_block[0]),
     .host_corrected     (host_table_corrected[0]),
-    .host_uncorrectable (host_table_uncorrectable[0]),
     .scrub_request      (table_request[0]),
     .scrub_write        (table_write[0]),
     .scrub_word         (table_word[0]),
@@ -567,12 +591,15 @@ module sru #(
     .inject_row       (inj_read_row),
     .inject_value     (inj_read_value),
     .inject_mask      (inj_read_mask),
+    .capture_host     (capture_host[0]),
+    .capture_scrub    (capture_scrub[0]),
+    .line             (line[0]),
     .line_host        (line_host[0]),
     .line_scrub       (line_scrub[0]),
     .line_blocked     (line_blocked[0]),
-    .line             (line[0]),
     .syndrome         (syndrome[63:0]),
     .syndrome_nonzero (syndrome_nonzero[0]),
+    .access_blocked   (access_blocked[0]),
     .host_wrote       (host_wrote[0]),
     .host_wrote_row   (host_wrote_row[0]),
     .bist_en          (bist_en),
@@ -606,8 +633,9 @@ module sru #(
     .data_row                  (data_row[0]),
     .data_wdata                (data_wdata[0]),
     .data_grant                (data_grant[0]),
-    .line_valid                (line_scrub[0]),
+    .capture_valid             (capture_scrub[0]),
     .line                      (line[0]),
+    .line_valid                (line_scrub[0]),
     .line_nonzero              (syndrome_nonzero[0]),
     .corrector_request         (corrector_request[0]),
     .corrector_accepted        (corrector_accepted[0]),
@@ -661,7 +689,6 @@ module sru #(
     .host_row           (host_row[1]),
     .host_block         (host_block[1]),
     .host_corrected     (host_table_corrected[1]),
-    .host_uncorrectable (host_table_uncorrectable[1]),
     .scrub_request      (table_request[1]),
     .scrub_write        (table_write[1]),
     .scrub_word         (table_word[1]),
@@ -748,12 +775,15 @@ module sru #(
     .inject_row       (inj_read_row),
     .inject_value     (inj_read_value),
     .inject_mask      (inj_read_mask),
+    .capture_host     (capture_host[1]),
+    .capture_scrub    (capture_scrub[1]),
+    .line             (line[1]),
     .line_host        (line_host[1]),
     .line_scrub       (line_scrub[1]),
     .line_blocked     (line_blocked[1]),
-    .line             (line[1]),
     .syndrome         (syndrome[127:64]),
     .syndrome_nonzero (syndrome_nonzero[1]),
+    .access_blocked   (access_blocked[1]),
     .host_wrote       (host_wrote[1]),
     .host_wrote_row   (host_wrote_row[1]),
     .bist_en          (bist_en),
@@ -787,8 +817,9 @@ module sru #(
     .data_row                  (data_row[1]),
     .data_wdata                (data_wdata[1]),
     .data_grant                (data_grant[1]),
-    .line_valid                (line_scrub[1]),
+    .capture_valid             (capture_scrub[1]),
     .line                      (line[1]),
+    .line_valid                (line_scrub[1]),
     .line_nonzero              (syndrome_nonzero[1]),
     .corrector_request         (corrector_request[1]),
     .corrector_accepted        (corrector_accepted[1]),
@@ -874,19 +905,25 @@ module sru #(
     end
   end
 
+  // a host read's line goes from the capture registers to its response entry
+  assign place_data = ({512{capture_host[0]}} & line[0][511:0]) | ({512{capture_host[1]}} & line[1][511:0]);
+
   sru_rsp_queue #(
-    .CORRECTORS (CORRECTORS)
+    .CORRECTORS  (CORRECTORS),
+    .READ_BITS   (READ_BITS),
+    .SYMBOL_BITS (SYMBOL_BITS)
   ) u_rsp_queue (
     .clk                  (clk_core),
     .arst_n               (core_arst_n),
     .srst                 (core_srst),
+    .reserve_valid        (e4_valid),
+    .reserve_data         (place_data),
     .arrive_valid         (e5_valid),
     .arrive_write         (e5_write),
     .arrive_addr_err      (e5_addr_err),
     .arrive_blocked       (e5_bank ? line_blocked[1] : line_blocked[0]),
     .arrive_pending       (host_pending),
     .arrive_tag           (e5_tag),
-    .arrive_data          (e5_bank ? line[1][511:0] : line[0][511:0]),
     .arrive_slot          (arrive_slot),
     .result_valid         (result_valid),
     .result_id            (result_id),
@@ -935,43 +972,73 @@ module sru #(
     .starved     (window_starved)
   );
 
-  // counters and interrupt events, registered once
+  // counter increments and interrupt events, registered once at their own widths
   always_ff @(posedge clk_core or negedge core_arst_n) begin
     if (!core_arst_n) begin
-      increments <= 60'd0;
-      irq_set <= 8'd0;
+      count_host_corrected <= '0;
+      count_host_uncorrectable <= '0;
+      count_symbols <= '0;
+      count_scrub_corrected <= 2'd0;
+      count_scrub_uncorrectable <= 2'd0;
+      count_passes <= 2'd0;
+      count_remaps <= 2'd0;
+      count_refused <= 2'd0;
+      count_table_corrected <= 3'd0;
+      count_table_uncorrectable <= 3'd0;
+      count_log_parity <= 2'd0;
+      count_address_error <= 1'b0;
+      count_columns <= 2'd0;
+      count_dropped <= 2'd0;
+      spares_exhausted <= 1'b0;
       bist_done_seen <= 1'b0;
+      bist_finished <= 1'b0;
     end else if (core_srst) begin
-      increments <= 60'd0;
-      irq_set <= 8'd0;
+      count_host_corrected <= '0;
+      count_host_uncorrectable <= '0;
+      count_symbols <= '0;
+      count_scrub_corrected <= 2'd0;
+      count_scrub_uncorrectable <= 2'd0;
+      count_passes <= 2'd0;
+      count_remaps <= 2'd0;
+      count_refused <= 2'd0;
+      count_table_corrected <= 3'd0;
+      count_table_uncorrectable <= 3'd0;
+      count_log_parity <= 2'd0;
+      count_address_error <= 1'b0;
+      count_columns <= 2'd0;
+      count_dropped <= 2'd0;
+      spares_exhausted <= 1'b0;
       bist_done_seen <= 1'b0;
+      bist_finished <= 1'b0;
     end else begin
+      count_host_corrected <= corrected_reads;
+      count_host_uncorrectable <= uncorrectable_reads;
+      count_symbols <= corrected_symbols;
+      count_scrub_corrected <= 2'(event_row_corrected[0]) + 2'(event_row_corrected[1]);
+      count_scrub_uncorrectable <= 2'(event_row_uncorrectable[0]) + 2'(event_row_uncorrectable[1]);
+      count_passes <= event_pass;
+      count_remaps <= 2'(event_remap_done[0]) + 2'(event_remap_done[1]);
+      count_refused <= 2'(event_remap_refused[0]) + 2'(event_remap_refused[1]);
+      count_table_corrected <= 3'(host_table_corrected[0]) + 3'(host_table_corrected[1]) + 3'(event_table_corrected[0]) + 3'(event_table_corrected[1]);
+      count_table_uncorrectable <= 3'(access_blocked[0]) + 3'(access_blocked[1]) + 3'(event_table_uncorrectable[0]) + 3'(event_table_uncorrectable[1]);
+      count_log_parity <= 2'(event_log_parity[0]) + 2'(event_log_parity[1]);
+      count_address_error <= e5_valid && e5_addr_err;
+      count_columns <= 2'(event_column[0]) + 2'(event_column[1]);
+      count_dropped <= 2'(event_dropped[0]) + 2'(event_dropped[1]);
+      spares_exhausted <= event_spares_exhausted != 2'b00;
       bist_done_seen <= bist_done;
-      increments[3:0] <= 4'(corrected_reads);
-      increments[7:4] <= 4'(uncorrectable_reads);
-      increments[11:8] <= corrected_symbols;
-      increments[15:12] <= 4'(event_row_corrected[0]) + 4'(event_row_corrected[1]);
-      increments[19:16] <= 4'(event_row_uncorrectable[0]) + 4'(event_row_uncorrectable[1]);
-      increments[23:20] <= 4'(event_pass[0]);
-      increments[27:24] <= 4'(event_pass[1]);
-      increments[31:28] <= 4'(event_remap_done[0]) + 4'(event_remap_done[1]);
-      increments[35:32] <= 4'(event_remap_refused[0]) + 4'(event_remap_refused[1]);
-      increments[39:36] <= 4'(host_table_corrected[0]) + 4'(host_table_corrected[1]) + 4'(event_table_corrected[0]) + 4'(event_table_corrected[1]);
-      increments[43:40] <= 4'(host_table_uncorrectable[0]) + 4'(host_table_uncorrectable[1]) + 4'(event_table_uncorrectable[0]) + 4'(event_table_uncorrectable[1]);
-      increments[47:44] <= 4'(event_log_parity[0]) + 4'(event_log_parity[1]);
-      increments[51:48] <= 4'(e5_valid && e5_addr_err);
-      increments[55:52] <= 4'(event_column[0]) + 4'(event_column[1]);
-      increments[59:56] <= 4'(event_dropped[0]) + 4'(event_dropped[1]);
-      irq_set[0] <= uncorrectable_reads != 2'd0;
-      irq_set[1] <= host_table_uncorrectable != 2'b00 || event_table_uncorrectable != 2'b00;
-      irq_set[2] <= event_column != 2'b00;
-      irq_set[3] <= event_spares_exhausted != 2'b00;
-      irq_set[4] <= event_remap_refused != 2'b00;
-      irq_set[5] <= event_remap_done != 2'b00;
-      irq_set[6] <= event_log_parity != 2'b00;
-      irq_set[7] <= bist_done && !bist_done_seen;
+      bist_finished <= bist_done && !bist_done_seen;
     end
   end
+
+  assign increments = {4'(count_dropped), 4'(count_columns), 4'(count_address_error), 4'(count_log_parity),
+                       4'(count_table_uncorrectable), 4'(count_table_corrected), 4'(count_refused), 4'(count_remaps),
+                       4'(count_passes[1]), 4'(count_passes[0]), 4'(count_scrub_uncorrectable), 4'(count_scrub_corrected),
+                       4'(count_symbols), 4'(count_host_uncorrectable), 4'(count_host_corrected)};
+
+  // an interrupt event is a nonzero increment, apart from the spares and the bist end
+  assign irq_set = {bist_finished, count_log_parity != 2'd0, count_remaps != 2'd0, count_refused != 2'd0,
+                    spares_exhausted, count_columns != 2'd0, count_table_uncorrectable != 3'd0, count_host_uncorrectable != '0};
 
   sru_counters u_counters (
     .clk_core             (clk_core),

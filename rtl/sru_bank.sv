@@ -31,13 +31,20 @@ module sru_bank #(
   input  logic [7:0]   inject_value,
   input  logic [71:0]  inject_mask,
 
-  // line and syndrome after E5
+  // line in the capture registers after E4, after the read injection
+  output logic         capture_host,
+  output logic         capture_scrub,
+  output logic [575:0] line,
+
+  // syndrome after E5
   output logic         line_host,
   output logic         line_scrub,
   output logic         line_blocked,
-  output logic [575:0] line,
   output logic [63:0]  syndrome,
   output logic         syndrome_nonzero,
+
+  // host access blocked by its table entry, one cycle after E3
+  output logic         access_blocked,
 
   // host writes, one cycle after the write edge
   output logic         host_wrote,
@@ -64,14 +71,12 @@ module sru_bank #(
   logic [575:0] din;
   logic         inject_selected;
   logic         inject_hit;
+  logic         bist_inject;
+  logic         inject_read;
   logic [575:0] inject_pattern;
-  logic [575:0] captured;
   logic [575:0] partials;
   logic         e3_host;
   logic         e3_scrub;
-  logic         e3_blocked;
-  logic         e4_host;
-  logic         e4_scrub;
   logic         e4_blocked;
 
   // the host owns the E3 edge and the initialization runs with the port closed, so the scrubber takes what is left
@@ -82,9 +87,15 @@ module sru_bank #(
   assign addr = host_access ? host_row : (init_write ? init_row : scrub_row);
   assign din = host_access ? host_codeword : (init_write ? 576'd0 : scrub_wdata);
 
-  // read injection
+  // read injection, decided at the read edge and applied after the capture registers of the strips
   assign inject_selected = inject_enable && inject_bank == 1'(BANK);
   assign inject_hit = inject_selected && men && !wen && (inject_all_rows || addr == inject_row);
+
+  // the collars register the bist broadcast once, so a bist read is known an edge earlier, and a bist run never meets a functional read
+  always_ff @(posedge clk) begin
+    bist_inject <= inject_selected && bist_men && bist_ren && (inject_all_rows || bist_addr == inject_row);
+    inject_read <= inject_hit || bist_inject;
+  end
 
   // read injection pattern per strip
   for (genvar s = 0; s < 72; s++) begin : g_inject
@@ -102,12 +113,9 @@ module sru_bank #(
     .ren             (!wen),
     .addr            (addr),
     .din             (din[63:0]),
-    .inject_hit      (inject_hit),
-    .inject_bank     (inject_selected),
-    .inject_all_rows (inject_all_rows),
-    .inject_row      (inject_row),
+    .inject_read     (inject_read),
     .inject_pattern  (inject_pattern[63:0]),
-    .captured        (captured[63:0]),
+    .line            (line[63:0]),
     .partial         (partials[63:0]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -133,12 +141,9 @@ module sru_bank #(
     .ren             (!wen),
     .addr            (addr),
     .din             (din[127:64]),
-    .inject_hit      (inject_hit),
-    .inject_bank     (inject_selected),
-    .inject_all_rows (inject_all_rows),
-    .inject_row      (inject_row),
+    .inject_read     (inject_read),
     .inject_pattern  (inject_pattern[127:64]),
-    .captured        (captured[127:64]),
+    .line            (line[127:64]),
     .partial         (partials[127:64]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -164,12 +169,9 @@ module sru_bank #(
     .ren             (!wen),
     .addr            (addr),
     .din             (din[191:128]),
-    .inject_hit      (inject_hit),
-    .inject_bank     (inject_selected),
-    .inject_all_rows (inject_all_rows),
-    .inject_row      (inject_row),
+    .inject_read     (inject_read),
     .inject_pattern  (inject_pattern[191:128]),
-    .captured        (captured[191:128]),
+    .line            (line[191:128]),
     .partial         (partials[191:128]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -195,12 +197,9 @@ module sru_bank #(
     .ren             (!wen),
     .addr            (addr),
     .din             (din[255:192]),
-    .inject_hit      (inject_hit),
-    .inject_bank     (inject_selected),
-    .inject_all_rows (inject_all_rows),
-    .inject_row      (inject_row),
+    .inject_read     (inject_read),
     .inject_pattern  (inject_pattern[255:192]),
-    .captured        (captured[255:192]),
+    .line            (line[255:192]),
     .partial         (partials[255:192]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -226,12 +225,9 @@ module sru_bank #(
     .ren             (!wen),
     .addr            (addr),
     .din             (din[319:256]),
-    .inject_hit      (inject_hit),
-    .inject_bank     (inject_selected),
-    .inject_all_rows (inject_all_rows),
-    .inject_row      (inject_row),
+    .inject_read     (inject_read),
     .inject_pattern  (inject_pattern[319:256]),
-    .captured        (captured[319:256]),
+    .line            (line[319:256]),
     .partial         (partials[319:256]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -257,12 +253,9 @@ module sru_bank #(
     .ren             (!wen),
     .addr            (addr),
     .din             (din[383:320]),
-    .inject_hit      (inject_hit),
-    .inject_bank     (inject_selected),
-    .inject_all_rows (inject_all_rows),
-    .inject_row      (inject_row),
+    .inject_read     (inject_read),
     .inject_pattern  (inject_pattern[383:320]),
-    .captured        (captured[383:320]),
+    .line            (line[383:320]),
     .partial         (partials[383:320]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -288,12 +281,9 @@ module sru_bank #(
     .ren             (!wen),
     .addr            (addr),
     .din             (din[447:384]),
-    .inject_hit      (inject_hit),
-    .inject_bank     (inject_selected),
-    .inject_all_rows (inject_all_rows),
-    .inject_row      (inject_row),
+    .inject_read     (inject_read),
     .inject_pattern  (inject_pattern[447:384]),
-    .captured        (captured[447:384]),
+    .line            (line[447:384]),
     .partial         (partials[447:384]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -319,12 +309,9 @@ module sru_bank #(
     .ren             (!wen),
     .addr            (addr),
     .din             (din[511:448]),
-    .inject_hit      (inject_hit),
-    .inject_bank     (inject_selected),
-    .inject_all_rows (inject_all_rows),
-    .inject_row      (inject_row),
+    .inject_read     (inject_read),
     .inject_pattern  (inject_pattern[511:448]),
-    .captured        (captured[511:448]),
+    .line            (line[511:448]),
     .partial         (partials[511:448]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -350,12 +337,9 @@ module sru_bank #(
     .ren             (!wen),
     .addr            (addr),
     .din             (din[575:512]),
-    .inject_hit      (inject_hit),
-    .inject_bank     (inject_selected),
-    .inject_all_rows (inject_all_rows),
-    .inject_row      (inject_row),
+    .inject_read     (inject_read),
     .inject_pattern  (inject_pattern[575:512]),
-    .captured        (captured[575:512]),
+    .line            (line[575:512]),
     .partial         (partials[575:512]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -370,7 +354,7 @@ module sru_bank #(
     .bist_fail_addr  (bist_fail_addr[80:72])
   );
 
-  // syndromes and line (E5)
+  // syndromes (E5)
   sru_syndrome u_syndrome (
     .clk      (clk),
     .partials (partials),
@@ -378,18 +362,14 @@ module sru_bank #(
     .nonzero  (syndrome_nonzero)
   );
 
-  always_ff @(posedge clk) begin
-    line <= captured;
-  end
-
   // read kind travels with the data
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       e3_host <= 1'b0;
       e3_scrub <= 1'b0;
-      e3_blocked <= 1'b0;
-      e4_host <= 1'b0;
-      e4_scrub <= 1'b0;
+      access_blocked <= 1'b0;
+      capture_host <= 1'b0;
+      capture_scrub <= 1'b0;
       e4_blocked <= 1'b0;
       line_host <= 1'b0;
       line_scrub <= 1'b0;
@@ -398,9 +378,9 @@ module sru_bank #(
     end else if (srst) begin
       e3_host <= 1'b0;
       e3_scrub <= 1'b0;
-      e3_blocked <= 1'b0;
-      e4_host <= 1'b0;
-      e4_scrub <= 1'b0;
+      access_blocked <= 1'b0;
+      capture_host <= 1'b0;
+      capture_scrub <= 1'b0;
       e4_blocked <= 1'b0;
       line_host <= 1'b0;
       line_scrub <= 1'b0;
@@ -409,12 +389,12 @@ module sru_bank #(
     end else begin
       e3_host <= host_go && !host_write;
       e3_scrub <= scrub_grant && !scrub_write;
-      e3_blocked <= host_access && host_block;
-      e4_host <= e3_host;
-      e4_scrub <= e3_scrub;
-      e4_blocked <= e3_blocked;
-      line_host <= e4_host;
-      line_scrub <= e4_scrub;
+      access_blocked <= host_access && host_block;
+      capture_host <= e3_host;
+      capture_scrub <= e3_scrub;
+      e4_blocked <= access_blocked;
+      line_host <= capture_host;
+      line_scrub <= capture_scrub;
       line_blocked <= e4_blocked;
       host_wrote <= host_go && host_write;
     end

@@ -11,7 +11,6 @@ module sru_remap (
   output logic [8:0]  host_row,
   output logic        host_block,
   output logic        host_corrected,
-  output logic        host_uncorrectable,
 
   // scrubber
   input  logic        scrub_request,
@@ -125,16 +124,14 @@ module sru_remap (
   assign host_row = entry[8:0];
   assign host_block = double_error || !entry[9];
 
+  // an uncorrectable entry is counted from the bank's blocked access
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       host_corrected <= 1'b0;
-      host_uncorrectable <= 1'b0;
     end else if (srst) begin
       host_corrected <= 1'b0;
-      host_uncorrectable <= 1'b0;
     end else begin
       host_corrected <= host_access && single_error && !host_block;
-      host_uncorrectable <= host_access && host_block;
     end
   end
 

@@ -39,6 +39,7 @@ module sru_req_port (
   output logic         e2_bank,
   output logic         e2_high,
   output logic         e2_addr_err,
+  output logic         e4_valid,
   output logic         e5_valid,
   output logic         e5_write,
   output logic         e5_bank,
@@ -67,7 +68,6 @@ module sru_req_port (
   logic       e3_bank;
   logic       e3_addr_err;
   logic [7:0] e3_tag;
-  logic       e4_valid;
   logic       e4_write;
   logic       e4_bank;
   logic       e4_addr_err;

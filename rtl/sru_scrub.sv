@@ -23,9 +23,10 @@ module sru_scrub (
   output logic [575:0] data_wdata,
   input  logic         data_grant,
 
-  // scrub line after E5
-  input  logic         line_valid,
+  // scrub line in the capture registers after E4, its syndrome after E5
+  input  logic         capture_valid,
   input  logic [575:0] line,
+  input  logic         line_valid,
   input  logic         line_nonzero,
   output logic         corrector_request,
   input  logic         corrector_accepted,
@@ -127,7 +128,6 @@ module sru_scrub (
   logic [9:0]   wait_count;
   logic         waiting;
   logic [575:0] buffer;
-  logic [575:0] buffer_corrected;
   logic [8:0]   owner;
   logic [5:0]   count;
   logic         parity_error;
@@ -147,15 +147,40 @@ module sru_scrub (
   logic [31:0]  fix_data;
   logic [1:0]   fix_mask;
   logic [9:0]   position_count [72];
-  logic [71:0]  over_threshold;
-  logic [71:0]  report_candidates;
-  logic [6:0]   report_position;
-  logic [71:0]  hit;
+  logic [3:0]   step_enable;
+  logic [27:0]  step_position;
+  logic [31:0]  step_value;
+  logic         step_counted;
+  logic [6:0]   step_target;
+  logic [71:0]  step_symbol;
+  logic         applying;
+  logic         result_taken;
+  logic         stepping;
+  logic         steps_left;
+  logic         count_write;
+  logic         count_clear;
+  logic [6:0]   count_target;
+  logic [9:0]   count_read;
+  logic         sweep;
+  logic [3:0]   report_group;
+  logic [3:0]   group;
+  logic [9:0]   group_count [8];
+  logic [7:0]   group_fault;
+  logic [9:0]   step_count;
+  logic [7:0]   over_threshold;
+  logic [7:0]   candidates;
+  logic [3:0]   candidate_group;
+  logic         candidates_loaded;
+  logic         reporting;
+  logic [2:0]   report_lane;
+  logic         report_done;
   logic [2:0]   outside;
   logic [6:0]   sum;
   logic [71:0]  mismatch;
+  logic         back_differs;
   logic         counted;
   logic         remap_wanted;
+  logic         remap_due;
   logic         exhausting;
 
   logic         log_read_1;
@@ -185,18 +210,21 @@ module sru_scrub (
   logic         repair_match;
   logic         remap_match;
 
-  // row timer
-  assign due = 17'(timer) + 17'd1 >= 17'(interval);
-
+  // row timer, its comparison made a cycle ahead
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       timer <= 16'd0;
+      due <= 1'b0;
     end else if (srst || restart) begin
       timer <= 16'd0;
-    end else if (state == IDLE && data_grant) begin
-      timer <= 16'd0;
-    end else if (timer != 16'hffff) begin
-      timer <= timer + 16'd1;
+      due <= 1'b0;
+    end else begin
+      if (state == IDLE && data_grant) begin
+        timer <= 16'd0;
+      end else if (timer != 16'hffff) begin
+        timer <= timer + 16'd1;
+      end
+      due <= (state == IDLE && data_grant) ? 17'd1 >= 17'(interval) : 17'(timer) + 17'd2 >= 17'(interval);
     end
   end
 
@@ -210,30 +238,28 @@ module sru_scrub (
 
   // row classification
   assign counted = owner < RETIRED;
-  assign remap_wanted = owner <= LAST_LINE && count >= remap_threshold && spares_used != SPARES && !refused;
+  assign remap_wanted = remap_due && spares_used != SPARES && !refused;
   assign spare_row = {5'b11111, spares_used[3:0]};
   assign exhausting = spares_used == SPARES - 5'd1;
   assign line_taken = state == LINE && line_valid && !parity_error && !remap_wanted;
 
   assign corrector_request = line_valid && line_nonzero && (line_taken || state == COPY_LINE);
 
-  // error pattern
-  sru_pattern_apply #(
-    .SYMBOLS (72)
-  ) u_apply (
-    .line_in  (buffer),
-    .enable   (result_enable),
-    .position (result_position),
-    .value    (result_value),
-    .line_out (buffer_corrected)
-  );
+  // error pattern, one symbol a cycle into the buffer, and the position counts with it
+  assign result_taken = (state == RESULT || state == COPY_RESULT) && result_valid;
+  assign applying = step_enable != 4'd0;
+  assign step_target = step_position[6:0];
+  assign stepping = step_enable[0] && step_counted && step_target < 7'd72;
+  assign steps_left = applying || count_write;
+
+  for (genvar s = 0; s < 72; s++) begin : g_symbol
+    assign step_symbol[s] = step_enable[0] && step_target == 7'(s);
+  end
 
   always_comb begin
-    hit = '0;
     outside = 3'd0;
     for (int k = 0; k < 4; k++) begin
       if (result_enable[k] && result_position[7*k +: 7] < 7'd72) begin
-        hit[result_position[7*k +: 7]] = 1'b1;
         if (!column_fault[result_position[7*k +: 7]]) begin
           outside = outside + 3'd1;
         end
@@ -243,26 +269,49 @@ module sru_scrub (
 
   assign sum = 7'(count) + 7'(outside);
 
-  // read-back compare
+  // read-back compare, taken from the capture registers
   for (genvar s = 0; s < 72; s++) begin : g_compare
     assign mismatch[s] = line[8*s +: 8] != buffer[8*s +: 8];
   end
 
-  // column report, lowest position first
-  for (genvar p = 0; p < 72; p++) begin : g_threshold
-    assign over_threshold[p] = position_count[p] >= column_threshold;
+  always_ff @(posedge clk) begin
+    back_differs <= (mismatch & ~column_fault) != '0;
   end
 
-  assign report_candidates = over_threshold & ~column_fault;
+  // position counts, read a group of eight at a time
+  assign group = sweep ? report_group : step_target[6:3];
 
   always_comb begin
-    report_position = 7'd0;
-    for (int p = 71; p >= 0; p--) begin
-      if (report_candidates[p]) begin
-        report_position = 7'(p);
+    for (int l = 0; l < 8; l++) begin
+      group_count[l] = '0;
+      group_fault[l] = 1'b0;
+      for (int g = 0; g < 9; g++) begin
+        if (group == 4'(g)) begin
+          group_count[l] = position_count[8*g + l];
+          group_fault[l] = column_fault[8*g + l];
+        end
       end
     end
   end
+
+  assign step_count = group_count[step_target[2:0]];
+
+  // column report at the pass end, where a group is compared in one cycle and reported from the next, lowest position first
+  for (genvar l = 0; l < 8; l++) begin : g_threshold
+    assign over_threshold[l] = group_count[l] >= column_threshold && !group_fault[l];
+  end
+
+  always_comb begin
+    report_lane = 3'd0;
+    for (int l = 7; l >= 0; l--) begin
+      if (candidates[l]) begin
+        report_lane = 3'(l);
+      end
+    end
+  end
+
+  assign reporting = sweep && candidates_loaded && candidates != 8'd0;
+  assign report_done = sweep && candidates_loaded && candidates == 8'd0 && candidate_group == 4'd8;
 
   // log clear keeps any parity error, so that the next visit still repairs it
   assign cleared_low = {log_data[15] ^ (^log_data[14:9]), 6'd0, log_data[8:0]};
@@ -279,12 +328,12 @@ module sru_scrub (
     case (state)
       IDLE: data_request = enable && due && !stop && !restart;
       WRITE_BACK: begin
-        data_request = !cancelled && !wrote_here;
+        data_request = !cancelled && !wrote_here && !applying;
         data_write = 1'b1;
       end
       COPY_READ: data_request = 1'b1;
       SPARE_WRITE: begin
-        data_request = 1'b1;
+        data_request = !applying;
         data_write = 1'b1;
         data_row = spare_row;
       end
@@ -491,10 +540,10 @@ module sru_scrub (
           end
         end
         REPORT: begin
-          if (report_candidates != '0) begin
-            column_fault[report_position] <= 1'b1;
+          if (reporting) begin
+            column_fault[{candidate_group, report_lane}] <= 1'b1;
             new_report <= 1'b1;
-          end else begin
+          end else if (report_done) begin
             state <= new_report ? CLEAR_READ : IDLE;
           end
         end
@@ -579,7 +628,7 @@ module sru_scrub (
         end
         BACK_LINE: begin
           if (line_valid) begin
-            state <= (mismatch & ~column_fault) != '0 ? RETIRE : TABLE_WRITE;
+            state <= back_differs ? RETIRE : TABLE_WRITE;
           end
         end
         RETIRE: begin
@@ -622,16 +671,21 @@ module sru_scrub (
       owner <= log_entry[8:0];
       count <= log_entry[14:9];
       parity_error <= ^log_entry;
+      remap_due <= log_entry[8:0] <= LAST_LINE && log_entry[14:9] >= remap_threshold;
     end
 
     if (state == LINE && line_valid && remap_wanted) begin
       remap_line <= owner;
     end
 
-    if (line_valid && (state == LINE || state == COPY_LINE)) begin
+    if (capture_valid && (state == LINE || state == COPY_LINE)) begin
       buffer <= line;
-    end else if (result_valid && !result_uncorrectable && (state == RESULT || state == COPY_RESULT)) begin
-      buffer <= buffer_corrected;
+    end else begin
+      for (int s = 0; s < 72; s++) begin
+        if (step_symbol[s]) begin
+          buffer[8*s +: 8] <= buffer[8*s +: 8] ^ step_value[7:0];
+        end
+      end
     end
 
     if (state == RESULT && result_valid) begin
@@ -660,17 +714,82 @@ module sru_scrub (
     end
   end
 
-  // per-position counts of the pass
+  // per-position counts of the pass, one error position a cycle through a shared incrementer
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      step_enable <= 4'd0;
+      sweep <= 1'b0;
+      report_group <= 4'd0;
+      candidates_loaded <= 1'b0;
+    end else if (srst || restart) begin
+      step_enable <= 4'd0;
+      sweep <= 1'b0;
+      report_group <= 4'd0;
+      candidates_loaded <= 1'b0;
+    end else begin
+      if (result_taken) begin
+        step_enable <= result_uncorrectable ? 4'd0 : result_enable;
+      end else begin
+        step_enable <= {1'b0, step_enable[3:1]};
+      end
+      sweep <= state == REPORT && !steps_left && !report_done && !stop;
+      if (!sweep || report_done) begin
+        report_group <= 4'd0;
+        candidates_loaded <= 1'b0;
+      end else if (!reporting) begin
+        report_group <= report_group + 4'd1;
+        candidates_loaded <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_taken) begin
+      step_position <= result_position;
+      step_value <= result_value;
+      step_counted <= state == RESULT && counted;
+    end else begin
+      step_position <= {7'd0, step_position[27:7]};
+      step_value <= {8'd0, step_value[31:8]};
+    end
+  end
+
+  // a count is read in one cycle and written back in the next, and the counts clear a cycle after the pass end
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      count_write <= 1'b0;
+      count_clear <= 1'b0;
+    end else if (srst || restart) begin
+      count_write <= 1'b0;
+      count_clear <= 1'b0;
+    end else begin
+      count_write <= stepping;
+      count_clear <= report_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_target <= step_target;
+    count_read <= step_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reporting) begin
+      candidates <= over_threshold;
+      candidate_group <= report_group;
+    end else begin
+      candidates[report_lane] <= 1'b0;
+    end
+  end
+
   for (genvar p = 0; p < 72; p++) begin : g_position
     always_ff @(posedge clk or negedge arst_n) begin
       if (!arst_n) begin
         position_count[p] <= 10'd0;
-      end else if (srst || restart) begin
+      end else if (srst || restart || count_clear) begin
         position_count[p] <= 10'd0;
-      end else if (state == REPORT && report_candidates == '0) begin
-        position_count[p] <= 10'd0;
-      end else if (state == RESULT && result_valid && !result_uncorrectable && counted && hit[p] && position_count[p] != 10'd1023) begin
-        position_count[p] <= position_count[p] + 10'd1;
+      end else if (count_write && count_target == 7'(p) && count_read != 10'd1023) begin
+        position_count[p] <= count_read + 10'd1;
       end
     end
   end
@@ -720,14 +839,14 @@ module sru_scrub (
   // events
   assign event_row_corrected = state == WRITE_BACK && data_request && data_grant;
   assign event_row_uncorrectable = state == RESULT && result_valid && result_uncorrectable;
-  assign event_pass = state == REPORT && report_candidates == '0;
+  assign event_pass = report_done;
   assign event_remap_done = state == LOG_SPARE && log_grant;
   assign event_remap_refused = state == CHECK_DECIDE && table_valid && !remap_match;
   assign event_table_corrected = table_valid ? ((table_state == TABLE_CHECK) ? 2'(single_low) + 2'(single_high)
                                                 : (state == CHECK_DECIDE) ? 2'(remap_single) : 2'd0) : 2'd0;
   assign event_table_uncorrectable = table_valid && ((table_state == TABLE_CHECK && (double_low || double_high)) || (state == CHECK_DECIDE && remap_double));
   assign event_log_parity = state == REPAIR_WRITE && log_grant;
-  assign event_column = state == REPORT && report_candidates != '0;
+  assign event_column = reporting;
   assign event_dropped = corrector_request && !corrector_accepted;
   assign event_spares_exhausted = (state == RETIRE || state == LOG_SPARE) && log_grant && exhausting;
 

@@ -12,15 +12,12 @@ module sru_strip #(
   input  logic [8:0]  addr,
   input  logic [63:0] din,
 
-  // read injection
-  input  logic        inject_hit,
-  input  logic        inject_bank,
-  input  logic        inject_all_rows,
-  input  logic [8:0]  inject_row,
+  // read injection, decided at the read edge
+  input  logic        inject_read,
   input  logic [63:0] inject_pattern,
 
-  // read path
-  output logic [63:0] captured,
+  // read path after E4
+  output logic [63:0] line,
   output logic [63:0] partial,
 
   // bist broadcast
@@ -44,8 +41,8 @@ module sru_strip #(
   logic [8:0]  macro_bist_addr;
   logic        macro_bist_din;
   logic [63:0] dout;
-  logic        bist_hit;
-  logic        inject_now;
+  logic [63:0] captured;
+  logic        inject;
 
   sru_sram_512x64 u_sram (
     .clk       (clk),
@@ -64,22 +61,22 @@ module sru_strip #(
     .bist_din  (macro_bist_din)
   );
 
-  // read injection, decided at the read edge
-  assign bist_hit = inject_bank && macro_bist_men && macro_bist_ren && (inject_all_rows || macro_bist_addr == inject_row);
-
+  // capture at the macro pins, with no logic ahead
   always_ff @(posedge clk) begin
-    inject_now <= macro_bist_en ? bist_hit : inject_hit;
+    captured <= dout;
   end
 
-  // capture at the macro pins
+  // each strip keeps its own copy of the injection flag, so that no flag drives the whole line
   always_ff @(posedge clk) begin
-    captured <= dout ^ (inject_now ? inject_pattern : 64'd0);
+    inject <= inject_read;
   end
+
+  assign line = captured ^ (inject ? inject_pattern : 64'd0);
 
   sru_partial_syndrome #(
     .STRIP (STRIP)
   ) u_partial (
-    .strip_data (captured),
+    .strip_data (line),
     .partial    (partial)
   );
 
@@ -105,7 +102,7 @@ module sru_strip #(
     .macro_bist_ren  (macro_bist_ren),
     .macro_bist_addr (macro_bist_addr),
     .macro_bist_din  (macro_bist_din),
-    .read_data       (captured),
+    .read_data       (line),
     .fail            (bist_fail),
     .fail_addr       (bist_fail_addr)
   );

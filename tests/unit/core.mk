@@ -1,7 +1,7 @@
 UNIT_CORE_BUILD ?= build/unit_core
 UNIT_CORE_SEED ?= 1
 UNIT_CORE_TIMEOUT ?= 1800
-UNIT_CORE_CORRECTORS ?= 2
+UNIT_CORE_CORRECTORS ?= 1
 UNIT_CORE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 UNIT_CORE_MODELS := $(UNIT_CORE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(UNIT_CORE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(UNIT_CORE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

@@ -1,5 +1,5 @@
 module core_smoke_tb #(
-  parameter int CORRECTORS = 2
+  parameter int CORRECTORS = 1
 );
 
   localparam int PLACES = 10;
@@ -123,6 +123,10 @@ module core_smoke_tb #(
   localparam logic [11:0] COLUMN_FAULT_1_LO = 12'h050;
   localparam logic [11:0] COLUMN_THRESHOLD = 12'h014;
   localparam logic [11:0] INJ_READ_MASK_MID = 12'h11C;
+  localparam logic [11:0] INJ_READ_MASK_HI = 12'h120;
+  localparam logic [11:0] BIST_FAIL_MAP = 12'h02C;
+  localparam logic [11:0] BIST_FAIL_SELECT = 12'h030;
+  localparam logic [11:0] BIST_FAIL_ADDR = 12'h034;
   localparam logic [11:0] SCRUB_POINTER = 12'h060;
   localparam logic [11:0] COUNTER_BASE = 12'h084;
   localparam logic [11:0] INJ_CTRL = 12'h100;
@@ -317,6 +321,16 @@ module core_smoke_tb #(
     end
   end
 
+  // control outputs are known once the power-on reset is released, and every response field while rsp_valid is high
+  always @(negedge clk_core) begin
+    if (por_n) begin
+      check(!$isunknown({req_ready, rsp_valid, sts_ready, sts_bist_done, sts_bist_fail, cfg_phase, irq}), "control output unknown");
+      if (rsp_valid) begin
+        check(!$isunknown({rsp_write, rsp_tag, rsp_rdata, rsp_corrected, rsp_uncorrectable, rsp_addr_err}), "response field unknown");
+      end
+    end
+  end
+
   // a bist run and its initialization clear every line; a core reset also loses the responses held
   logic ready_before = 1'b0;
   logic reset_test = 1'b0;
@@ -451,6 +465,8 @@ module core_smoke_tb #(
     int cycles;
     int accepted_before;
     logic [511:0] written;
+    logic [31:0] columns_mid;
+    logic [31:0] columns_high;
 
     for (int a = 0; a < 1024; a++) begin
       memory[a] = '0;
@@ -747,11 +763,13 @@ module core_smoke_tb #(
     axi_read(IRQ_STATUS, value);
     check(!value[3], "spares exhausted reported twice");
 
-    // a stuck column in bank 1 is reported once and leaves the spares alone
+    // four stuck columns in bank 1, two of them in one group of eight and one a check symbol,
+    // are each reported once and leave the spares alone
     axi_write(COLUMN_THRESHOLD, 32'd64);
     axi_write(REMAP_THRESHOLD, 32'd2);
-    axi_write(INJ_READ_MASK_MID, 32'h0000_0000);
-    axi_write(INJ_READ_MASK_LO, 32'h0000_0800);
+    axi_write(INJ_READ_MASK_LO, 32'h0000_2800);
+    axi_write(INJ_READ_MASK_MID, 32'h0000_0100);
+    axi_write(INJ_READ_MASK_HI, 32'h0000_0040);
     axi_write(INJ_CTRL, 32'he);
     read_counter(PASSES_0 + 1, previous);
     value = previous;
@@ -760,15 +778,20 @@ module core_smoke_tb #(
       read_counter(PASSES_0 + 1, value);
     end
     axi_read(COLUMN_FAULT_1_LO, value);
-    $display("core_smoke_tb: bank 1 column faults %08x", value);
-    check(value == 32'h0000_0800, "stuck column of bank 1 not reported as symbol 11");
+    axi_read(COLUMN_FAULT_1_LO + 12'h4, columns_mid);
+    axi_read(COLUMN_FAULT_1_LO + 12'h8, columns_high);
+    $display("core_smoke_tb: bank 1 column faults %08x %08x %08x", columns_high, columns_mid, value);
+    check(value == 32'h0000_2800 && columns_mid == 32'h0000_0100 && columns_high == 32'h0000_0040,
+          "stuck columns of bank 1 not reported as symbols 11, 13, 40 and 70");
     // bank 0 may also report the weak column of the test before, each position once
     axi_read(12'h048, previous);
     read_counter(13, value);
-    check(value == 32'd1 + 32'($countones(previous)), $sformatf("column faults counted %0d times", value));
+    check(value == 32'd4 + 32'($countones(previous)), $sformatf("column faults counted %0d times", value));
     axi_read(SPARES, value);
     check(value[20:16] == 5'd0, "bank 1 remapped rows of a column fault");
     axi_write(INJ_CTRL, 32'd0);
+    axi_write(INJ_READ_MASK_MID, 32'h0000_0000);
+    axi_write(INJ_READ_MASK_HI, 32'h0000_0000);
 
     // bist from the register block, then every line reads as zero
     axi_write(SCRUB_INTERVAL, 32'd4);
@@ -799,6 +822,25 @@ module core_smoke_tb #(
     drain();
     axi_read(SPARES, value);
     check(value == 32'd0, "spares not restarted by the initialization");
+
+    // bist under read injection of symbol 20 at row 77 of bank 1 fails macro 11 there alone
+    axi_write(INJ_READ_VALUE, 32'h0000_0001);
+    axi_write(INJ_READ_MASK_LO, 32'h0010_0000);
+    axi_write(INJ_CTRL, (32'd77 << 12) | 32'ha);
+    axi_write(BIST_CTRL, 32'd1);
+    while (sts_bist_done) begin
+      @(negedge clk_core);
+    end
+    while (!sts_bist_done) begin
+      @(negedge clk_core);
+    end
+    axi_read(BIST_FAIL_MAP, value);
+    axi_write(BIST_FAIL_SELECT, 32'd11);
+    axi_read(BIST_FAIL_ADDR, previous);
+    $display("core_smoke_tb: bist under read injection fail %0b, map %06x, first failing address of macro 11 %0d", sts_bist_fail, value, previous);
+    check(sts_bist_fail && value == 32'h00_0800 && previous == 32'd77, "bist did not see the read injection at macro 11 row 77");
+    axi_write(INJ_CTRL, 32'd0);
+    wait_ready();
 
     $display("core_smoke_tb: longest remap closure %0d cycles, shortest passes %0d and %0d cycles", closure_longest, pass_shortest[0], pass_shortest[1]);
     $display("core_smoke_tb: %0d requests, %0d responses, %0d lost to the reset", accepted_count, responses, lost);
