@@ -1,0 +1,198 @@
+Narooma-SRU design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown on a concrete failing case. The table gives the case, its severity, the fix now in the plan and the interface document, and the test or run that covers it. Bench runs are named by their plusargs (``test=remap`` is the run ``+test=remap`` of the top-level testbench) and print a ``CHECK DR-n`` line for each case as it passes. A second reading of the plan against the requirements added the cases R2-1 to R2-6 at the end.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - A write to line L accepted two cycles before a remap's copy read writes the old row after the copy has read it, so the spare receives stale data and the acknowledged write is lost.
+     - serious
+     - A remap closes the whole port, issues the copy read only when no accepted request of that bank is before its data-macro access, and reopens after the table rewrite.
+     - bench test=remap (writes swept from 4 cycles before to 2 after the copy read); Murphi pipeline model, planted-bug run without the drain condition
+   * - DR-2
+     - A cleared log gives every row owner 0, so the first remap points line 0 at another line's data; a retired row keeps its owner and is copied again every pass.
+     - serious
+     - Owners are initialized to the row's line (511 for spares); a remap marks the old row retired (owner 510) and gives the spare its line with count 0; rows without a line owner are skipped; the table entry of L must map to the row or the remap is refused and reported.
+     - bench test=remap (three more passes, line 0 untouched, one spare per move, refused remap on a planted owner)
+   * - DR-3
+     - A stuck bit makes half the rows reach the remap threshold every pass, and the 16 spares go to rows on the same bad column.
+     - serious
+     - Reported column positions are left out of the row counts; each is reported once; a new report zeroes the bank's row counts before the next pass, and remap decisions use only counts of completed passes.
+     - bench test=column
+   * - DR-4
+     - With every read corrected, a place is held for about 22 cycles, so 10 places admit about 10 lines in 22 cycles.
+     - serious
+     - Not fully fixed, for area: 10 places keep one line per cycle up to 13% corrected reads. The rates with every read corrected and with one stuck column are stated in the plan and measured; the corrector's one-per-cycle rate is shown by a burst of 10.
+     - bench test=latency (figures all_corrected_lines_per_kcycle, stuck_column_lines_per_kcycle, burst of 10); stays open
+   * - DR-5
+     - With one corrector, a host read and a scrub read that both need correction reach E5 together; the loser waits forever and the port deadlocks after nine such events.
+     - serious
+     - Host reads win; a scrub line that finds no corrector is dropped and its row read again; the rule holds for every value of CORRECTORS.
+     - bench test=collisions; the project regression at CORRECTORS = 1 and 3
+   * - DR-6
+     - A BIST start in mid-traffic switches the macros to their BIST ports while writes are in flight, breaks the data sheet's quiet cycles around A_BIST_EN and lets a half-done remap overwrite the fresh initialization.
+     - serious
+     - A BIST start is a mode change: the port closes, accepted requests complete, scrub work and any remap before its table write are abandoned, MEN and BIST_MEN are low around every A_BIST_EN change, the initialization runs after BIST, a start during BIST or initialization is ignored.
+     - bench test=bist (started from AXI4-Lite and from the TAP in mid-traffic with scrub at its minimum interval and a remap in flight); assertion in both SRAM wrappers on the data sheet's rule
+   * - DR-7
+     - test_mode taken through a scanned synchronizer picks up a neighbour's scan bit on the first shift clock and drops scan_en, the clk_cfg gate override and the reset bypass.
+     - serious
+     - test_mode is a static test control from a TAP register, used without a synchronizer, kept off the chains and held by case analysis at the register output.
+     - constraints (case analysis in every mode); the netlist scan shift simulation entering test mode through the TAP (open until the chains are stitched)
+   * - DR-8
+     - The cell area was under-counted, leaving the 7 mm2 outline no margin.
+     - serious
+     - sru_corrector, sru_encoder and sru_syndrome are synthesized alone first and the area budgeted per unit; utilization is defined on the scan-inserted netlist; an outline over 7 mm2 is fixed in the RTL.
+     - per-unit synthesis record in runs/; floorplan check script; sign-off figure die_area_um2
+   * - DR-9
+     - One data macro plus the table and log macros did not fit beside the west strip in the fifth macro row.
+     - serious
+     - The table and log macros sit at the west end of the center band with their pins facing the center line; halos are 10 um.
+     - floorplan check script (inside the core, no overlap, halos, pin edges); the flow's illegal-macro check
+   * - DR-10
+     - All north-south bank traffic had to turn inside a 650 um west strip at 84 to 99% density.
+     - serious
+     - A vertical spine of about 150 um between the macro columns carries the bank buses, a center band between the banks holds syndromes, scrub, correctors and bank control, and no region is placed above 70% density.
+     - floorplan check script (region density from the placed DEF); global-route overflow on Metal2 and Metal4
+
+Moderate findings
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-11
+     - A copy or initialization write to a row with a pending scrub write-back was overwritten by the stale write-back.
+     - moderate
+     - Every writer cancels pending write-backs of its row.
+     - bench test=scrub (write-back cancelled by a host write and by a copy); Murphi planted-bug run without cancellation
+   * - DR-12
+     - Counters and the interrupt in clk_cfg missed clk_core events, and clk_cfg strobes acted twice in clk_core.
+     - moderate
+     - Counters and sticky status bits are kept in clk_core; strobes are taken only where cfg_phase is high.
+     - bench test=errors (corrected responses on consecutive cycles and a counter read)
+   * - DR-13
+     - The table and log were never scrubbed, and a double error in a table entry could send a write to another line's row.
+     - moderate
+     - Table and log words are scrubbed in free slots and corrected entries written back; an uncorrectable entry blocks the access at E3 and flags the response.
+     - bench test=errors (one and two errors planted through the table window)
+   * - DR-14
+     - A stream to one bank starved that bank's scrubber.
+     - moderate
+     - When a bank's scrubber has completed no row for 1,024 cycles, the port closes for one cycle.
+     - bench test=scrub (all traffic to bank 0, pass counters checked)
+   * - DR-15
+     - Column faults and exhausted spares raised the interrupt on every pass.
+     - moderate
+     - Each is reported once.
+     - bench test=column, test=remap
+   * - DR-16
+     - tdo_en followed the state register on the rising edge, so TDO went high-impedance at the edge where its last bit is sampled.
+     - moderate
+     - TDO and tdo_en both change on the falling edge.
+     - bench test=tap
+   * - DR-17
+     - Five TCK cycles with TMS high left test_mode set, and a synchronized TAP reset release swallowed the first TCK edges.
+     - moderate
+     - test_mode clears in Test-Logic-Reset; the TAP reset releases asynchronously.
+     - bench test=tap (reset by TMS alone, state walk right after trst_n rises)
+   * - DR-18
+     - BIST results crossing into tck through per-bit synchronizers could show done with fail still 0.
+     - moderate
+     - done rises at least one core cycle after every result is final, and the TAP captures results only with the synchronized done.
+     - bench test=bist (a failing macro made by read injection, read through the TAP); the netlist BIST simulation with a faulty macro model (open)
+   * - DR-19
+     - After scan the block kept whatever was shifted in.
+     - moderate
+     - Leaving test mode holds the core and cfg domains in reset for 8 cycles and the initialization runs.
+     - bench test=tap (leaving test mode, lines read zero); the netlist scan simulation followed by a functional access (open)
+   * - DR-20
+     - The remap threshold could be set where the 6-bit count never reaches it, and two updates of one log word could interleave.
+     - moderate
+     - The threshold is held within 1 to 63; log writes change one entry through the bit masks and updates of one row are serialized.
+     - bench test=errors (register range), test=scrub (rows 2k and 2k+1 scrubbed back to back)
+   * - DR-21
+     - An AXI4-Lite access to a core resource during a core reset could hang the bus.
+     - moderate
+     - The request is held as a level and completes after the initialization.
+     - bench test=resets (table read issued during rst_core_n)
+   * - DR-22
+     - The SRAM input hold was understated, and per-pin BIST drivers would have taken the whole hold-buffer budget.
+     - moderate
+     - A_BIST_BM is tied high, A_BIST_DIN comes from one net per collar, and the macro clock arrives early.
+     - hold in func and bist modes at both corners; the hold-buffer area script (open until routing)
+   * - DR-23
+     - The IR reasoning placed the macros nearest the taps, but the fifth rows and the center band sit at the worst point, the center line.
+     - moderate
+     - The TopMetal1 trunks over the macro columns are sized for the BIST current, about 40 um each.
+     - sign-off ir on the BIST window with the drop map committed (open until routing)
+   * - DR-24
+     - rsp_ready driving every queue entry would take about 2 ns of the 2.26 ns left.
+     - moderate
+     - rsp_ready drives only the response register's load enable and the queue's read pointer.
+     - sign-off port timing on rsp_ready (open until routing)
+   * - DR-25
+     - One scrub line buffer per bank cannot hold a 4-cycle interval while a column fault makes every other row need correction.
+     - moderate
+     - The interval is a minimum; the pass length under a column fault is stated and measured.
+     - bench test=column (figure column_pass_cycles)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R2-1
+     - With every read corrected, 10 places admit under half the port rate, while a second corrector adds no host throughput because the port takes one request a cycle.
+     - moderate
+     - Kept as DR-4 states: 24 places do not fit the outline. CORRECTORS is set from the cell count. The 1,024-cycle port closure also serves a scrub line that keeps finding no corrector, because it counts cycles without a completed row.
+     - bench test=latency, test=collisions; stays open with DR-4
+   * - R2-2
+     - A row with five stuck symbols reads uncorrectable every pass, its count stays 0 and it is never remapped.
+     - serious
+     - An uncorrectable scrub read sets the row's count to 63, so the row is remapped; its line is copied as stored and reads uncorrectable until rewritten.
+     - bench test=scrub (persistent five-symbol row)
+   * - R2-3
+     - A remap can copy a good line into a spare that has itself failed, and a failed spare cannot be marked retired in a full log entry.
+     - serious
+     - The spare is read back before the table write; errors outside reported positions retire it (owner 510) and the next spare is tried.
+     - model and bench test=remap (open where the bench cannot make a spare fail alone; see the bench's report)
+   * - R2-4
+     - An asynchronous assertion of rst_cfg_n or rst_core_n changes registers that feed the running domain inside its setup window.
+     - serious
+     - rst_core_n and rst_cfg_n pass through synchronizers for assertion and release and act as synchronous resets; only por_n acts asynchronously.
+     - bench test=resets (each reset alone in mid-traffic); timing of the synchronous resets in every mode
+   * - R2-5
+     - With a remap threshold of 1, a column fault copies rows 0 to 15 into spares with the same bad column before it is reported.
+     - serious
+     - Remap decisions use counts of completed passes only, and a new column report zeroes the bank's counts before the next pass. The threshold stays 1 to 63.
+     - bench test=column (threshold 1, no spare used)
+   * - R2-6
+     - A parity upset in a log owner field stops the row from ever being remapped.
+     - moderate
+     - A log entry with a parity error is rebuilt from a search of the bank's table (owner or none, count 0) and reported.
+     - bench test=scrub (planted parity error repaired)

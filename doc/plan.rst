@@ -1,0 +1,242 @@
+Narooma-SRU plan
+================
+
+Narooma-SRU is the packet buffer of the payload processor. It holds 992 lines of 512 bits in two banks of SRAM, protects every line with a Reed-Solomon RS(72,64) code over GF(2^8), scrubs both banks in idle cycles and moves rows that keep failing to spare rows. It is implemented flat in IHP SG13G2 at 125 MHz as one level, with 22 SRAM macros and about 105,000 standard cells. This plan is the specification of the block's construction. What is seen at the ports and registers is specified in the Narooma-SRU interface document, and the findings of the plan review, with the tests that cover them, are in the design review table.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - level and top module
+     - ``sru``
+   * - sign-off configuration
+     - ``signoff/sru.toml``, which includes the locked ``signoff/sru.limits.toml``
+   * - clocks
+     - ``clk_core`` (port, 8.0 ns), ``clk_cfg`` (generated inside, 16.0 ns), ``tck`` (port, 50 ns)
+   * - modes
+     - ``func``, ``shift``, ``capture``, ``bist``, ``tap``
+   * - sizing parameter
+     - ``CORRECTORS``, 1 to 3, set to 1
+   * - module prefix
+     - ``sru_``
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - unit
+     - function
+   * - sru_req_port
+     - request registers beside the west edge, admission by response places, bank and address decode
+   * - sru_encoder
+     - systematic RS(72,64) encoder in two stages, with the write-injection mask
+   * - sru_remap (one per bank)
+     - table read on every access, SEC-DED correction, logical to physical row, arbitration of the table macro
+   * - sru_bank (one per bank)
+     - one data-macro slot per cycle shared by host requests, scrub reads, write-backs, remap copies and initialization
+   * - sru_strip (nine per bank)
+     - macro wrapper, read capture register at the macro pins, read-injection mask on its output, partial syndrome, BIST collar
+   * - sru_syndrome (one per bank)
+     - syndromes S0 to S7 from the nine partial syndromes
+   * - sru_corrector (CORRECTORS)
+     - inversionless Berlekamp-Massey key-equation solver, Chien search over the 72 positions and Forney evaluation, giving up to four (position, value) pairs or an uncorrectable flag
+   * - sru_rsp_queue
+     - response places, error-pattern apply and the response register
+   * - sru_scrub (one per bank)
+     - scrub sequencer for data rows, table words and log words, scrub line buffer and write-back, per-position counters, column-fault report, fault-log update, remap decision, copy and read-back
+   * - sru_init
+     - identity table, zero codewords and an initialized log after a core reset, a BIST run or the end of test mode
+   * - sru_regs
+     - AXI4-Lite slave, configuration registers, interrupt, error-injection registers, table and log window
+   * - sru_counters
+     - event counters and sticky interrupt status in clk_core
+   * - sru_bist, sru_bist_collar
+     - March C- sequencer for all 22 macros, and one collar at each macro
+   * - sru_tap
+     - IEEE 1149.1 controller, instruction register, BYPASS, IDCODE, BIST and scan-setup registers
+   * - sru_clocks
+     - clk_cfg divider, cfg_phase, reset synchronizers and the test-mode reset bypass
+   * - wrappers
+     - sru_clock_gate (sg13g2_slgcp_1), sru_sync (two-stage synchronizer), sru_reset_sync and the two SRAM wrappers
+
+The corrector carries the syndromes and an identifier, never the line. A host line waits in its response place and a scrub line in the scrub line buffer, and the error pattern is applied there on the way out.
+
+Clocking
+--------
+
+clk_core enters on the west edge. clk_cfg is clk_core gated on every second cycle by sru_clock_gate, enabled by a toggle register that only por_n resets, so clk_cfg keeps running through a core reset. The SDC defines it as a generated clock on the gate output with edges {1 2 5} of clk_core. cfg_phase is the toggle register, high in the clk_core cycle that ends on a clk_cfg rising edge, so that the integrator can clock the AXI4-Lite master on the same edges. In shift mode the gate is held open by its test enable and clk_core runs at 20 MHz from the tester.
+
+clk_core and clk_cfg are synchronous and timed together. Events cross from clk_core to clk_cfg as counts and sticky status bits kept in clk_core. Strobes from clk_cfg to clk_core are high for one clk_cfg cycle and are taken in clk_core only where cfg_phase is high, so each acts once. tck is asynchronous to both, and every crossing with it passes through sru_sync, apart from the static test controls.
+
+The clock tree reaches the data macros' clock pins about 0.4 ns before the capture registers at their outputs. This early clock buys the macro read path the time that its 6.42 ns access needs and eases the macros' input hold.
+
+Resets
+------
+
+Each domain is reset on its own. por_n is the only reset that acts asynchronously in functional mode. It is released on clk_core and on clk_cfg through sru_reset_sync. rst_core_n and rst_cfg_n each pass through a two-flop synchronizer for both assertion and release and act as synchronous resets, so that a reset of one domain never changes a register of the other inside its setup or hold window. In test mode the asynchronous resets come straight from por_n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - effect
+   * - por_n
+     - every domain; the initialization then runs
+   * - rst_core_n
+     - datapath, response places, counters, interrupt status, scrubber, remap state and BIST; the initialization then runs and the memory contents are lost; req_ready and sts_ready stay low until it ends; configuration registers keep their values; an AXI4-Lite access to the table or log window is held and completes after the initialization
+   * - rst_cfg_n
+     - AXI4-Lite slave, configuration registers and interrupt status; the datapath goes on with the reset values
+   * - trst_n
+     - the TAP only; test_mode clears
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held by case analysis
+   * - func
+     - clk_core 8 ns, clk_cfg 16 ns, tck 50 ns
+     - test_mode 0, scan_en 0
+   * - shift
+     - clk_core 50 ns, tck 50 ns
+     - test_mode 1, scan_en 1
+   * - capture
+     - clk_core 8 ns, clk_cfg 16 ns, tck 50 ns
+     - test_mode 1, scan_en 0
+   * - bist
+     - clk_core 8 ns, clk_cfg 16 ns, tck 50 ns
+     - test_mode 0, scan_en 0, every A_BIST_EN 1
+   * - tap
+     - clk_core 8 ns, clk_cfg 16 ns, tck 50 ns
+     - test_mode 0, scan_en 0
+
+Pipeline
+--------
+
+Edges are counted on clk_core from the edge that accepts the request (E0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - read
+     - write
+   * - E0
+     - request registered beside the west edge
+     - same
+   * - E1
+     - table macro samples the logical line
+     - encoder stage 1, table samples
+   * - E2
+     - table output captured at the table pins
+     - codeword registered, table output captured
+   * - E3
+     - SEC-DED and entry select drive the nine row addresses, data macros read
+     - data macros write the codeword
+   * - E4
+     - macro outputs captured at the macro pins
+     -
+   * - E5
+     - syndromes registered; the line goes from the capture registers into its response place or the scrub line buffer
+     - the acknowledgment travels with its slot
+   * - E6
+     - a clean line enters the response register
+     - the acknowledgment enters the response register
+
+A clean read takes 6 cycles against the bound of 7. The nonzero flag is formed from the registered syndromes in the cycle after E5. A line with a nonzero syndrome goes to the lowest-numbered corrector not taken in that cycle, and host reads take precedence over scrub reads. A scrub line that finds no corrector is dropped and its row read again without advancing the pointer. The corrector accepts a new syndrome every cycle and has 12 register stages, so a corrected response reaches the response register at E19 against the bound of 22. Any corrector of up to 14 stages keeps the bound.
+
+Response places
+---------------
+
+The response queue and the response register form 10 response places. A request is admitted only while the requests in flight plus the occupied places are fewer than 10, so no response is ever dropped whatever rsp_ready does. rsp_ready drives only the response register's load enable and the queue's read pointer.
+
+A place is held for about 7 cycles by a clean request and about 22 by a corrected read. By Little's law N places sustain one line per cycle while 7 + 15p is at most N - 1 for a fraction p of corrected reads, which for 10 places is p up to 13%. A stream in which every read needs correction would need about 23 places, 0.5 mm2 more than the outline can hold, and is admitted at about 10 lines in 22 cycles. With one stuck column in one bank and reads alternating between banks, p is 0.5 and the rate is about 10 lines in 14.5 cycles. These shortfalls are accepted for area and measured by the testbench.
+
+Correctors and completion order
+-------------------------------
+
+A host read that needs correction takes corrector 0 in the cycle after E5, and scrub lines take the correctors that are left, the two banks alternating after each meeting. A corrector carries an identifier: the response place for a host read, the bank for a scrub line. A result arriving for a place that a core reset has freed is ignored. Completion order is kept by a 16-deep queue of place numbers; a line arriving from a bank is ordered after the corrector results of the same cycle. The response register loads whenever it is free, and the error pattern is merged into one XOR mask over the 64 data symbols on the way in, which is possible because the corrector's positions are distinct. rsp_ready drives only the response register's load and the read pointer.
+
+Size and CORRECTORS
+-------------------
+
+The first full synthesis, with registers kept as written, gave 154,548 cells at CORRECTORS = 1, 183,706 at 2 and 213,415 at 3. The value 1 comes nearest the planned 105,000 cells and is set. The planned figure under-counted the encoder, the partial syndromes and the response places, so the estimate is corrected here to about 133,000 cells. At CORRECTORS = 1 the cell area was then 2.55 mm2 with scan flops, which needed an outline just over 7 mm2 at 62%. The RTL was made smaller without losing function: the banks' E5 line registers were removed, the scrubber's position counters share one incrementer, and the error patterns are applied one symbol a cycle in the scrubber and as one merged mask in the response queue. The whole design then synthesizes to 132,785 cells and 16,531 registers, 2.26 mm2 with scan flops, for an outline of about 6.5 mm2. The per-unit areas are recorded in the synthesis run record.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - contents
+   * - data
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2 x 9
+     - 512 physical rows of 576 bits; rows 496 to 511 are spares after initialization
+   * - translation table
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 2
+     - 512 entries of 16 bits, two per word: physical row, valid, moved, SEC-DED check
+   * - fault log
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 2
+     - 512 entries of 16 bits, two per word, one per physical row: owner, count, parity
+
+Each macro sits behind a wrapper that ties A_DLY high as the data sheet asks and brings the macro's BIST port out to its collar. Functional data writes drive every bit mask high. Table and log writes change one 16-bit entry through the bit masks. The formats of lines, table entries and log entries are given in the interface document.
+
+Scrub, classification and remap
+-------------------------------
+
+The scrubber of each bank reads one physical row at the programmed interval in a data-macro slot that no host request uses, and one table word for every two rows in a free slot of the table macro. A clean row advances the pointer. A row with errors takes the bank's scrub line buffer, and when its pattern returns the corrected codeword is written back in a free slot, unless a write to that row came first.
+
+The fault-log entry of a row counts the symbols corrected in it outside the positions already reported as column faults. Each bank keeps 72 per-position counters of 10 bits, counting the rows of one pass with an error in that position. Column faults are reported at the end of a pass, and a pass that reports a new one zeroes the bank's row counts before the next pass, so that a column fault never consumes a spare. Remap decisions use the count as it stood before the row's visit, which holds only counts from completed passes.
+
+A remap is a short mode change. The port closes, the copy read waits until no admitted request of that bank is before its E3, the line is read, corrected if it can be and written to the spare, and the spare is read back. A spare that reads back with errors outside the reported positions is retired and the next one is tried. The table entry is then rewritten, the log entries of both rows are updated and the port reopens. An uncorrectable row is copied as stored, so that it still reads uncorrectable until the host rewrites it.
+
+Test
+----
+
+Full scan uses 8 chains stitched in placement order after global placement, with lengths within 1% of each other. Every clk_core and clk_cfg register is on a chain. The TAP, its registers and the test controls that they drive are not, because they hold the test setup. A negative-level lockup latch (sg13g2_dllrq_1) is placed wherever a chain passes between the clk_core and clk_cfg trees. Scan flops replace plain flops after the floorplan. Inside the block scan_en is gated by test_mode, so scan_en alone never disturbs a working block. test_mode is a static test control, used without a synchronizer, because it changes only with the block idle and scan_en low. Leaving test mode holds the core and cfg domains in reset for 8 clk_core cycles, and the initialization then runs.
+
+BIST runs March C- {up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)} on all 22 macros at once through their BIST ports, one operation per clk_core cycle. A 512-word macro needs 10 x 512 = 5,120 operations, so a run ends under 6,000 cycles. Each collar compares a read one cycle after its capture and keeps its pass or fail and its first failing address.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - derivation
+   * - data macro read, E3 to E4
+     - 6.42 ns access at the slow corner, 6.74 ns with the 5% derate, plus 0.24 ns setup uncertainty, against 8.0 ns and the 0.4 ns early macro clock
+   * - table macro read, E1 to E2
+     - 5.13 ns access, 5.39 ns with the derate
+   * - request and response ports
+     - 65% of 8 ns is outside the block, so 2.8 ns is left from the pin to the first register or from the last register to the pin
+   * - AXI4-Lite
+     - 7.2 ns of 16 ns outside the block
+   * - BIST length
+     - 10 x 512 operations plus the drain, four quiet cycles and the result hand-off, under 6,000 cycles
+   * - scrub pass
+     - 512 rows x SCRUB_INTERVAL cycles without errors, plus the end-of-pass compare of eight positions a cycle, 2,059 cycles at the minimum interval of 4
+   * - macro area
+     - 18 x 0.150 mm2 + 4 x 0.049 mm2 = 2.90 mm2
+   * - outline at 62% utilization
+     - cell area of the scan-inserted netlist / 0.62 + macro area, under 7 mm2
