@@ -3,7 +3,7 @@ ifndef SIM4
 endif
 
 PYTHON ?= python3
-NETLIST_SIM ?= $(or $(NETLIST),build/flow/synth-c2/sru.v)
+NETLIST_SIM ?= $(or $(NETLIST),build/flow/synth-c1/sru.v)
 NETLIST_BUILD := build/netlist
 NETLIST_TIMEOUT ?= 600
 

@@ -1,0 +1,56 @@
+# floorplan
+set utilization 0.62
+set aspect_ratio 1.30
+set max_die_area 7000000.0
+set core_margin_x 10.08
+set core_margin_y 11.34
+set macro_halo 10.0
+set channel_width 50.0
+set center_channel_width 80.0
+set channel_fill 0.5
+set spine_width 150.0
+set east_margin 20.0
+set table_gap 20.0
+set min_west_strip 400.0
+set max_region_density 0.70
+set region_size 100.0
+
+# macros and pin edges
+set data_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set entry_macro RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_orientations {R0 MX}
+
+# routing
+set signal_layers Metal2-Metal5
+set lowest_layer Metal1
+set highest_layer Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# pin edges
+set pin_edges {
+  left {clk_core por_n rst_core_n req_* rsp_*}
+  top {s_axi_* rst_cfg_n irq sts_* cfg_phase}
+  bottom {tck tms tdi trst_n tdo tdo_en scan_*}
+}
+set port_stretch 1200.0
+
+# power grid
+set rail_width 0.44
+set west_trunk_width 20.0
+set column_trunk_width 40.0
+set trunk_spacing 5.0
+set strap_width 4.0
+set strap_pitch 100.0
+set strap_via_columns 4
+set macro_strap_width 2.0
+set macro_strap_pitch 40.0
+set top_strap_width 10.0
+set top_strap_pitch 120.0
+set edge_strap_width 20.0
+
+# scan
+set scan_exclude {u_tap.*}
+set scan_enable_gate u_clocks.*

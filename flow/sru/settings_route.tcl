@@ -1,0 +1,2 @@
+# global route
+set congestion_iterations 10

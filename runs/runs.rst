@@ -1,0 +1,226 @@
+Runs
+====
+
+Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% derates and the flow SDC. Clocks are ideal up to global route, so hold figures only show where hold repair will work. Area is the standard-cell area, without macros. Overflow is the global router's total over Metal2 to Metal5, in tracks. No run has reached detailed routing, so there is no DRC count yet. The records beside this table tell what each run decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+     - record
+   * - H
+     - synthesis, CORRECTORS = 2, 160,871 cells
+     - -2.14
+     - -163.3
+     -
+     -
+     -
+     - 2.363
+     - synthesis.rst
+   * - H
+     - synthesis, CORRECTORS = 1, 132,057 cells
+     - -2.33
+     - -192.4
+     -
+     -
+     -
+     - 2.012
+     - synthesis.rst
+   * - H
+     - synthesis, CORRECTORS = 3, 189,676 cells
+     - -2.31
+     - -197.4
+     -
+     -
+     -
+     - 2.715
+     - synthesis.rst
+   * - H
+     - floorplan, 7.244 mm2 die
+     -
+     -
+     -
+     -
+     -
+     - 2.621 with scan flops
+     - floorplan.rst
+   * - H
+     - placement, 189,091 cells
+     - -0.853
+     - -2.5
+     - -0.570
+     -
+     -
+     - 2.807
+     - placement.rst
+   * - H
+     - global route
+     - -2.636
+     - -297.0
+     - -0.561
+     - 225,710
+     -
+     - 2.807
+     - placement.rst
+   * - I
+     - floorplan at CORRECTORS = 1, 6.636 mm2 die
+     -
+     -
+     -
+     -
+     -
+     - 2.249 with scan flops
+     - placement.rst
+   * - I
+     - placement, 156,208 cells
+     - -1.075
+     - -2.9
+     - -0.643
+     -
+     -
+     - 2.420
+     - placement.rst
+   * - I
+     - global route
+     - -1.766
+     - -111.5
+     - -0.641
+     - 237,836
+     -
+     - 2.420
+     - placement.rst
+   * - G
+     - placement at 50% utilization, 213,729 cells
+     - -1.266
+     - -72.2
+     - -0.680
+     -
+     -
+     - 3.106
+     - placement.rst
+   * - G
+     - global route
+     - -7.795
+     - -548.5
+     - -0.681
+     - 243,209
+     -
+     - 3.106
+     - placement.rst
+   * - F
+     - placement, 211,216 cells
+     - -1.684
+     - -120.8
+     - -0.651
+     -
+     -
+     - 3.077
+     - placement.rst
+   * - F
+     - global route
+     - -3.123
+     - -530.4
+     - -0.651
+     - 374,599
+     -
+     - 3.077
+     - placement.rst
+   * - E
+     - synthesis, CORRECTORS = 2, 178,945 cells
+     - -1.83
+     - -295.3
+     -
+     -
+     -
+     - 2.579
+     - placement.rst
+   * - E
+     - floorplan, 7.613 mm2 die
+     -
+     -
+     -
+     -
+     -
+     - 2.852 with scan flops
+     - placement.rst
+   * - E
+     - placement, 210,838 cells
+     - -0.959
+     - -190.6
+     - -0.600
+     -
+     -
+     - 3.087
+     - placement.rst
+   * - E
+     - global route
+     - -2.093
+     - -820.1
+     - -0.577
+     - 338,252
+     -
+     - 3.087
+     - placement.rst
+   * - E
+     - global route without layer adjustments
+     - -3.704
+     - -2199.7
+     - -0.579
+     - 44,246
+     -
+     - 3.087
+     - placement.rst
+   * - D
+     - placement, 219,871 cells
+     - -1.924
+     - -379.7
+     - -0.647
+     -
+     -
+     - 3.215
+     - placement.rst
+   * - D
+     - global route
+     - -3.493
+     - -2031.7
+     - -0.644
+     - 286,680
+     -
+     - 3.215
+     - placement.rst
+   * - C
+     - placement, 225,385 cells
+     - -6.356
+     - -2483.4
+     - -0.600
+     -
+     -
+     - 3.227
+     - placement.rst
+   * - B
+     - placement
+     - legalization failed
+     -
+     -
+     -
+     -
+     -
+     - placement.rst
+   * - A
+     - placement, 227,466 cells
+     - -10.006
+     - -2039.6
+     - -0.641
+     -
+     -
+     - 3.246
+     - placement.rst
+
+Synthesis slack is the synthesis tool's timing with ideal clocks and wires by fan-out, and its worst path runs from ``u_clocks.test_history`` to ``s_axi_wready`` in runs E and H. Each run used the RTL as it stood when it started, and run H's synthesis, floorplan, placement, global route and pictures come from one state of it, which run I laid out at CORRECTORS = 1. Every global route stopped after 10 rounds of congestion repair with overflow left, which in run H was 80,535 tracks on Metal2, 46,347 on Metal3, 67,068 on Metal4 and 31,760 on Metal5. Run G is a measurement only, because its 8.728 mm2 outline breaks the limits.
