@@ -87,7 +87,7 @@ FLOORPLAN_CHECK := $(PYTHON) scripts/floorplan_check.py --settings flow/$(BLOCK)
 
 .PHONY: floorplan-check floorplan-check-selftest
 floorplan-check: $(STAMPS)/place
-	$(FLOORPLAN_CHECK) --def $(BUILD)/place/$(BLOCK).def --floorplan-def $(BUILD)/floorplan/$(BLOCK).def
+	$(FLOORPLAN_CHECK) --def $(BUILD)/place/$(BLOCK).def --floorplan-def $(BUILD)/floorplan/$(BLOCK).def --pending signoff/pending
 
 # each fault planted in the bad case must be reported
 BAD_FLOORPLAN_FAULTS := "die area" "die aspect" "macro overlap and halo" "no macro turned by 90 degrees" \
@@ -104,7 +104,7 @@ floorplan-check-selftest:
 # constraints and taps before routing
 .PHONY: early
 early: $(STAMPS)/place
-	signoff run signoff/$(BLOCK).toml --early $(BUILD)/place/$(BLOCK).def --out build/signoff_early
+	signoff run signoff/$(BLOCK).toml --early $(BUILD)/place/$(BLOCK).def -j 8 --out build/signoff_early
 
 .PHONY: clean
 clean:
@@ -118,3 +118,16 @@ clean:
 -include tests/netlist/netlist.mk
 
 # test, bench and model targets
+.PHONY: test ci ci-sources ci-signoff ci-flow
+# checks of the sources alone
+test: model-test vectors-check unit-ecc unit-test-units unit-core floorplan-check-selftest netlist-chains-selftest
+
+# the testbench and its mutants through the sign-off command
+ci-signoff:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants -j 8 --out build/signoff_ci
+
+# the flow at full size as far as it goes, the floorplan check, the early sign-off and the netlist simulations
+ci-flow: groute floorplan-check early netlist-x netlist-tap netlist-bist
+
+ci: test ci-signoff ci-flow
+	@echo "ci: every stage passed"

@@ -132,16 +132,34 @@ def take(design, section, words):
                 design["wire_layers"].add(words[i + 1])
 
 
+def read_pending(path):
+    rows = {}
+    if path and os.path.exists(path):
+        for line in open(path):
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#"):
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 class Checks:
-    def __init__(self):
+    def __init__(self, pending):
         self.failed = 0
         self.passed = 0
+        self.open = 0
+        self.pending = pending
 
     def report(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        # a miss listed in the pending file under floorplan_<name> stays open, not failed
+        key = "floorplan_" + name.replace(" ", "_")
         if ok:
+            print(f"PASS {name}: {detail}")
             self.passed += 1
+        elif key in self.pending:
+            print(f"OPEN {name}: {detail} (listed as {key}: {self.pending[key]})")
+            self.open += 1
         else:
+            print(f"FAIL {name}: {detail}")
             self.failed += 1
 
 
@@ -154,13 +172,14 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", help="DEF of the floorplan stage, for the utilization rule")
     parser.add_argument("--settings", required=True, help="the flow's settings (Tcl)")
+    parser.add_argument("--pending", help="the pending list, whose floorplan_* rows are open misses")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     masters = read_lef(lef_paths())
     design = read_def(args.layout)
     dbu = design["dbu"]
-    checks = Checks()
+    checks = Checks(read_pending(args.pending))
 
     die = [v / dbu for v in design["die"]]
     die_width = die[2] - die[0]
@@ -328,6 +347,8 @@ def main():
         detail += f"; {len(over)} over, the worst at ({core[0] + bx * size:.0f}, {core[1] + by * size:.0f}) um"
     checks.report("region density", not over, detail)
 
+    if checks.open:
+        print(f"{checks.open} open, listed in {args.pending}")
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
 

@@ -2,7 +2,7 @@ include = "signoff/sru.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth-c2/sru.v"
+synth = "build/flow/synth-c1/sru.v"
 def = "build/flow/final/sru.def"
 gds = "build/flow/final/sru.gds"
 
