@@ -195,3 +195,34 @@ Not run
 -------
 
 Clock tree synthesis, hold repair and detailed routing were not run. Scan chains are not stitched. Each scan flop loops its own output to its scan input, and its scan enable is the internal ``scan_en`` of ``sru_clocks``. The platform's Liberty of the 512x64 macro limits ``A_DOUT`` to a load of 6.4e-14 pF, which no wire meets, so repair reports all 1,152 read data pins over their limit (the kit's own Liberty gives 0.064 pF). The pictures in ``runs/pictures`` show run H. ``sru_placement.png`` colours the registers of the strips (green), correctors (red), response places (yellow) and scrubbers (magenta) over the macros, and ``sru_congestion.png`` marks the 20,000 most congested gcells of the global route.
+
+Run J: CORRECTORS = 1 after the RTL fixes
+-----------------------------------------
+
+Run J placed the netlist of commit d4e1a1e, the first with CORRECTORS = 1 as default, the capture registers taking A_DOUT alone, the nonzero flag after the syndrome register, the AXI4-Lite ready outputs gated by clk_cfg registers alone and the smaller scrubber and response queue. Synthesis gave 134,089 cells (124,047 without buffers), 16,532 registers and 2.016 mm2 of cells, 2.256 mm2 with scan flops. The outline from the 62% rule is 2260.80 x 2937.06 um (6.640 mm2, height over width 1.299), and the floorplan check passes every item but region density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after setup repair
+     - at global route
+   * - setup WNS (ns)
+     - +0.181
+     - -2.076
+   * - setup TNS (ns)
+     - 0.0
+     - -167.8
+   * - hold WNS, ideal clocks (ns)
+     - -0.657
+     - -0.660
+   * - cells
+     - 159,295
+     - 159,295
+   * - placed cell area over the core outside the macros
+     - 0.674
+     - 0.674
+
+Setup after placement meets 8.0 ns at the slow corner with 0.18 ns to spare, so the trial netlist's target (no worse than -0.40 ns) is reached. The worst paths now run from the data macros of bank 0, strip 6, to their capture registers (+0.18 ns), then from the read-injection registers in sru_regs to the syndrome registers (+0.29 ns).
+
+Global route is far from closing: 267,688 tracks of overflow (Metal2 98,686, Metal3 49,299, Metal4 85,902, Metal5 33,801), and the router finds half the die asking for more tracks than detailed routing can fill, at worst 443% near (864, 1310) um, in the center band west of the spine beside the table and log macros. The congestion picture shows the crowding there and along the spine and the east edge; the placement picture shows why: the placer packs the west strip, the north-west and south-west corners and a blob of corrector logic east of the spine, and leaves the middle of the center band nearly empty. The floorplan check counts 201 of 397 regions of 100 um above 70% density, the worst at 99.7%. With the global-route wires the setup slack falls to -2.08 ns, on the corrector's Forney stage (lane_position to numerator) and on the read-injection registers' fan-out to every strip of both banks (-1.84 ns), whose wires run from the north-west corner across the die. Both are known for the next pass: the injection settings want a registered copy in each bank, and the placement wants the center band used and the channels between the macros held free for the bank buses. DR-10's covering check (no overflow on Metal2 and Metal4) fails and stays open.
