@@ -28,7 +28,9 @@ unit-ecc-lint:
 	done
 
 $(UNIT_ECC_BUILD)/ecc/Vecc_tb: $(UNIT_ECC_RTL) tests/unit/ecc_tb.sv
+	mkdir -p $(UNIT_ECC_BUILD)
 	$(UNIT_ECC_VERILATOR) --Mdir $(UNIT_ECC_BUILD)/ecc --top-module ecc_tb $(UNIT_ECC_RTL) tests/unit/ecc_tb.sv
 
 $(UNIT_ECC_BUILD)/secded/Vsecded_tb: rtl/sru_ecc_pkg.sv tests/unit/secded_tb.sv
+	mkdir -p $(UNIT_ECC_BUILD)
 	$(UNIT_ECC_VERILATOR) $(UNIT_ECC_ALONE) --Mdir $(UNIT_ECC_BUILD)/secded --top-module secded_tb rtl/sru_ecc_pkg.sv tests/unit/secded_tb.sv
