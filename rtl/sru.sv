@@ -211,6 +211,11 @@ module sru #(
   logic [1:0]   data_grant;
   logic [1:0]   corrector_request;
   logic [1:0]   corrector_accepted;
+  logic [1:0]   bank_result_valid;
+  logic [1:0]   bank_result_uncorrectable;
+  logic [3:0]   bank_result_enable [2];
+  logic [27:0]  bank_result_position [2];
+  logic [31:0]  bank_result_value [2];
   logic [1:0]   scrub_result_valid;
   logic [1:0]   scrub_result_uncorrectable;
   logic [3:0]   scrub_result_enable [2];
@@ -633,6 +638,7 @@ module sru #(
     .data_row                  (data_row[0]),
     .data_wdata                (data_wdata[0]),
     .data_grant                (data_grant[0]),
+    .data_free                 (!host_access[0] && !init_active),
     .capture_valid             (capture_scrub[0]),
     .line                      (line[0]),
     .line_valid                (line_scrub[0]),
@@ -817,6 +823,7 @@ module sru #(
     .data_row                  (data_row[1]),
     .data_wdata                (data_wdata[1]),
     .data_grant                (data_grant[1]),
+    .data_free                 (!host_access[1] && !init_active),
     .capture_valid             (capture_scrub[1]),
     .line                      (line[1]),
     .line_valid                (line_scrub[1]),
@@ -885,24 +892,41 @@ module sru #(
     .result_value         (result_value)
   );
 
-  // scrub results, at most one per bank in a cycle
+  // scrub results, at most one per bank in a cycle, registered on their way to the scrubbers
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      scrub_result_valid[b] = 1'b0;
-      scrub_result_uncorrectable[b] = 1'b0;
-      scrub_result_enable[b] = 4'd0;
-      scrub_result_position[b] = 28'd0;
-      scrub_result_value[b] = 32'd0;
+      bank_result_valid[b] = 1'b0;
+      bank_result_uncorrectable[b] = 1'b0;
+      bank_result_enable[b] = 4'd0;
+      bank_result_position[b] = 28'd0;
+      bank_result_value[b] = 32'd0;
       for (int k = 0; k < CORRECTORS; k++) begin
         if (result_valid[k] && result_id[5*k + 4] && result_id[5*k] == 1'(b)) begin
-          scrub_result_valid[b] = 1'b1;
-          scrub_result_uncorrectable[b] = result_uncorrectable[k];
-          scrub_result_enable[b] = result_enable[4*k +: 4];
-          scrub_result_position[b] = result_position[28*k +: 28];
-          scrub_result_value[b] = result_value[32*k +: 32];
+          bank_result_valid[b] = 1'b1;
+          bank_result_uncorrectable[b] = result_uncorrectable[k];
+          bank_result_enable[b] = result_enable[4*k +: 4];
+          bank_result_position[b] = result_position[28*k +: 28];
+          bank_result_value[b] = result_value[32*k +: 32];
         end
       end
     end
+  end
+
+  always_ff @(posedge clk_core or negedge core_arst_n) begin
+    if (!core_arst_n) begin
+      scrub_result_valid <= 2'b00;
+    end else if (core_srst) begin
+      scrub_result_valid <= 2'b00;
+    end else begin
+      scrub_result_valid <= bank_result_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    scrub_result_uncorrectable <= bank_result_uncorrectable;
+    scrub_result_enable <= bank_result_enable;
+    scrub_result_position <= bank_result_position;
+    scrub_result_value <= bank_result_value;
   end
 
   // a host read's line goes from the capture registers to its response entry

@@ -70,8 +70,12 @@ module sru_bank #(
   logic [8:0]   addr;
   logic [575:0] din;
   logic         inject_selected;
-  logic         inject_hit;
+  logic         functional_read;
+  logic [8:0]   read_row;
+  logic         read_all_rows;
+  logic [8:0]   read_inject_row;
   logic         bist_inject;
+  logic         bist_read;
   logic         inject_read;
   logic [575:0] inject_pattern;
   logic [575:0] partials;
@@ -87,15 +91,24 @@ module sru_bank #(
   assign addr = host_access ? host_row : (init_write ? init_row : scrub_row);
   assign din = host_access ? host_codeword : (init_write ? 576'd0 : scrub_wdata);
 
-  // read injection, decided at the read edge and applied after the capture registers of the strips
+  // read injection, decided from the access and the settings registered at the read edge;
+  // the row is taken apart from the macro address, which the initialization alone adds and only for writes
   assign inject_selected = inject_enable && inject_bank == 1'(BANK);
-  assign inject_hit = inject_selected && men && !wen && (inject_all_rows || addr == inject_row);
+
+  always_ff @(posedge clk) begin
+    functional_read <= inject_selected && men && !wen;
+    read_row <= host_access ? host_row : scrub_row;
+    read_all_rows <= inject_all_rows;
+    read_inject_row <= inject_row;
+  end
 
   // the collars register the bist broadcast once, so a bist read is known an edge earlier, and a bist run never meets a functional read
   always_ff @(posedge clk) begin
     bist_inject <= inject_selected && bist_men && bist_ren && (inject_all_rows || bist_addr == inject_row);
-    inject_read <= inject_hit || bist_inject;
+    bist_read <= bist_inject;
   end
+
+  assign inject_read = (functional_read && (read_all_rows || read_row == read_inject_row)) || bist_read;
 
   // read injection pattern per strip
   for (genvar s = 0; s < 72; s++) begin : g_inject

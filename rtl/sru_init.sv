@@ -20,27 +20,30 @@ module sru_init (
   logic [8:0] low_owner;
   logic [8:0] high_owner;
 
-  // every reset starts a run
+  // every reset starts a run; table and log words go at even rows, both entries at once
+  // word_write is a register of its own, apart from the wide fan-out of active, because it selects the table and log ports
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       active <= 1'b1;
+      word_write <= 1'b1;
       row <= 9'd0;
     end else if (srst) begin
       active <= 1'b1;
+      word_write <= 1'b1;
       row <= 9'd0;
     end else if (start) begin
       active <= 1'b1;
+      word_write <= 1'b1;
       row <= 9'd0;
     end else if (active) begin
       row <= row + 9'd1;
+      word_write <= row[0] && row != 9'd511;
       if (row == 9'd511) begin
         active <= 1'b0;
       end
     end
   end
 
-  // table and log words go at even rows, both entries at once
-  assign word_write = active && !row[0];
   assign word = row[8:1];
   assign low_row = {row[8:1], 1'b0};
   assign high_row = {row[8:1], 1'b1};

@@ -50,6 +50,8 @@ module sru_rsp_queue #(
   // for its pattern finds an entry even while the response register is empty
   localparam int ENTRIES = 10;
   localparam int SOURCES = CORRECTORS + 1;
+  localparam int SETTLE = sru_ecc_pkg::CORRECTOR_LATENCY;
+  localparam int LINE_GROUPS = 8;
 
   logic [511:0] entry_data [ENTRIES];
   logic [7:0]   entry_tag [ENTRIES];
@@ -72,6 +74,7 @@ module sru_rsp_queue #(
   logic [3:0]   order [16];
   logic [3:0]   write_pointer;
   logic [3:0]   read_pointer;
+  logic [3:0]   read_base;
   logic         popped;
 
   logic [SOURCES-1:0] push;
@@ -81,14 +84,33 @@ module sru_rsp_queue #(
   logic [3:0]   data_enable [CORRECTORS];
   logic [23:0]  data_position [CORRECTORS];
 
+  logic [4:0]   settle_count;
+  logic         results_open;
   logic         arrive_complete;
   logic         head_valid;
+  logic [ENTRIES-1:0] head;
   logic [ENTRIES-1:0] head_stay;
   logic [ENTRIES-1:0] head_pop;
-  logic [ENTRIES-1:0] head;
+  logic [ENTRIES-1:0] source_stay;
+  logic [ENTRIES-1:0] source_pop;
   logic [ENTRIES-1:0] source;
+  logic [3:0]   first_slot;
+  logic [3:0]   second_slot;
+  logic         order_single;
   logic [3:0]   stay_next;
   logic [3:0]   pop_next;
+  logic [ENTRIES-1:0] stay_onehot;
+  logic [ENTRIES-1:0] pop_onehot;
+  logic [ENTRIES-1:0] arrive_next;
+  logic [3:0]   write_next;
+  logic         filled_if_take;
+  logic         filled_if_hold;
+  logic         fill;
+  logic         next_write;
+  logic [7:0]   next_tag;
+  logic         next_corrected;
+  logic         next_uncorrectable;
+  logic         next_addr_err;
   logic [511:0] head_data;
   logic [7:0]   head_tag;
   logic         head_write;
@@ -98,21 +120,33 @@ module sru_rsp_queue #(
   logic [3:0]   head_enable;
   logic [23:0]  head_position;
   logic [31:0]  head_value;
-  logic [511:0] head_pattern;
   logic [511:0] head_line;
-  logic         load;
+  logic         present;
   logic         take;
+  logic [LINE_GROUPS:0] rsp_shown;
+  logic [LINE_GROUPS:0] data_take;
   logic         bypass;
   logic [3:0]   slot_next;
 
-  assign arrive_complete = arrive_valid && !arrive_pending;
+  // a core reset does not reach the correctors, so results are ignored until those in flight have left
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      settle_count <= 5'd0;
+      results_open <= 1'b1;
+    end else if (srst) begin
+      settle_count <= 5'(SETTLE);
+      results_open <= 1'b0;
+    end else begin
+      if (settle_count != 5'd0) begin
+        settle_count <= settle_count - 5'd1;
+      end
+      results_open <= settle_count == 5'd0;
+    end
+  end
 
   // results for a host read waiting in its entry
   for (genvar k = 0; k < CORRECTORS; k++) begin : g_result
-    logic [3:0] slot;
-
-    assign slot = result_id[5*k +: 4];
-    assign host_result[k] = result_valid[k] && !result_id[5*k + 4] && 32'(slot) < ENTRIES && busy[slot] && pending[slot];
+    assign host_result[k] = result_valid[k] && !result_id[5*k + 4] && results_open;
 
     // errors in the check symbols leave the data as it is
     for (genvar j = 0; j < 4; j++) begin : g_lane
@@ -143,35 +177,73 @@ module sru_rsp_queue #(
     end
   end
 
-  // the head entry is kept one-hot for both outcomes of the edge, and the read pointer picks one
+  // head of the order for both outcomes of the edge; a push lands on the head only when the order holds at most one entry
   always_comb begin
-    stay_next = order[read_pointer];
-    pop_next = order[read_pointer + 4'd1];
-    for (int n = 0; n < SOURCES; n++) begin
-      if (push[n] && write_pointer + push_offset[n] == read_pointer) begin
-        stay_next = push_slot[n];
-      end
-      if (push[n] && write_pointer + push_offset[n] == read_pointer + 4'd1) begin
-        pop_next = push_slot[n];
+    first_slot = arrive_slot;
+    second_slot = arrive_slot;
+    for (int n = SOURCES - 1; n >= 0; n--) begin
+      if (push[n]) begin
+        second_slot = first_slot;
+        first_slot = push_slot[n];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign order_single = write_pointer == read_pointer + 4'd1;
+  assign stay_next = head_valid ? order[read_pointer] : first_slot;
+  assign pop_next = !head_valid ? second_slot : order_single ? first_slot : order[read_pointer + 4'd1];
+
+  always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      head_stay[i] <= stay_next == 4'(i);
-      head_pop[i] <= pop_next == 4'(i);
+      stay_onehot[i] = stay_next == 4'(i);
+      pop_onehot[i] = pop_next == 4'(i);
+      arrive_next[i] = free_slot == 4'(i);
+    end
+  end
+
+  // with the order empty, an arriving clean line goes straight from its entry to the response register,
+  // and a result pushed in the same cycle goes ahead of it
+  assign arrive_complete = arrive_valid && !arrive_pending;
+  assign bypass = arrive_complete && host_result == '0;
+  assign present = head_valid || bypass;
+  assign take = !rsp_valid || rsp_ready;
+
+  assign write_next = write_pointer + push_offset[SOURCES-1] + 4'(push[SOURCES-1]);
+
+  // whether the order holds an entry after the edge, for both outcomes of rsp_ready, which arrives late;
+  // the arrival, whose flag settles last, enters at the end
+  assign filled_if_take = head_valid ? (!order_single || host_result != '0 || arrive_complete) : host_result != '0;
+  assign filled_if_hold = head_valid || host_result != '0 || arrive_complete;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      head_valid <= 1'b0;
+    end else if (srst) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= take ? filled_if_take : filled_if_hold;
+    end
+  end
+
+  // the head and the line select are kept one-hot for both outcomes of the edge, and the registered pop picks one;
+  // with the order empty, the line of the arriving entry is selected
+  always_ff @(posedge clk) begin
+    head_stay <= stay_onehot;
+    head_pop <= pop_onehot;
+  end
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      source_stay <= '0;
+      source_pop <= '0;
+    end else begin
+      source_stay <= filled_if_hold ? stay_onehot : arrive_next;
+      source_pop <= filled_if_take ? pop_onehot : arrive_next;
     end
   end
 
   assign head = popped ? head_pop : head_stay;
-
-  // with the order empty, an arriving clean line goes straight from its entry to the response register
-  assign head_valid = read_pointer != write_pointer;
-
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_source
-    assign source[i] = head_valid ? head[i] : arrive_onehot[i];
-  end
+  assign source = popped ? source_pop : source_stay;
 
   always_comb begin
     head_data = '0;
@@ -200,83 +272,90 @@ module sru_rsp_queue #(
     end
   end
 
-  // response register, where a result pushed in the same cycle goes ahead of an arrival that could bypass the order
-  assign bypass = arrive_complete && host_result == '0;
-  assign take = !rsp_valid || rsp_ready;
-  assign load = take && (head_valid || bypass);
+  sru_pattern_apply #(
+    .SYMBOLS (64)
+  ) u_pattern (
+    .line_in  (head_data),
+    .enable   (head_enable),
+    .position (head_position),
+    .value    (head_value),
+    .line_out (head_line)
+  );
 
-  // the corrector gives distinct positions, so the four values are merged with an or and applied with one xor
-  always_comb begin
-    head_pattern = '0;
-    for (int s = 0; s < 64; s++) begin
-      for (int k = 0; k < 4; k++) begin
-        if (head_enable[k] && head_position[6*k +: 6] == 6'(s)) begin
-          head_pattern[8*s +: 8] |= head_value[8*k +: 8];
-        end
-      end
-    end
-  end
+  // response register
+  assign fill = rsp_ready ? present : present && !rsp_valid;
+  assign next_write = head_valid ? head_write : arrive_write;
+  assign next_tag = head_valid ? head_tag : arrive_tag;
+  assign next_corrected = head_valid && head_corrected;
+  assign next_uncorrectable = head_valid ? head_uncorrectable : arrive_blocked;
+  assign next_addr_err = head_valid ? head_addr_err : arrive_addr_err;
 
-  assign head_line = head_data ^ head_pattern;
-
+  // rsp_shown holds copies of rsp_valid, so that the enables of each eighth of the line and of the fields hang on
+  // small trees of their own, apart from the control
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       rsp_valid <= 1'b0;
-      rsp_write <= 1'b0;
-      rsp_tag <= 8'd0;
-      rsp_corrected <= 1'b0;
-      rsp_uncorrectable <= 1'b0;
-      rsp_addr_err <= 1'b0;
+      rsp_shown <= '0;
     end else if (srst) begin
       rsp_valid <= 1'b0;
+      rsp_shown <= '0;
+    end else begin
+      rsp_valid <= take ? present : 1'b1;
+      rsp_shown <= {(LINE_GROUPS + 1){take ? present : 1'b1}};
+    end
+  end
+
+  // the fields count only with rsp_valid, so they load whenever the register is free and a core reset leaves them
+  assign data_take[LINE_GROUPS] = !rsp_shown[LINE_GROUPS] || rsp_ready;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
       rsp_write <= 1'b0;
       rsp_tag <= 8'd0;
       rsp_corrected <= 1'b0;
       rsp_uncorrectable <= 1'b0;
       rsp_addr_err <= 1'b0;
-    end else begin
-      rsp_valid <= load || (rsp_valid && !rsp_ready);
-      if (load) begin
-        if (head_valid) begin
-          rsp_write <= head_write;
-          rsp_tag <= head_tag;
-          rsp_corrected <= head_corrected;
-          rsp_uncorrectable <= head_uncorrectable;
-          rsp_addr_err <= head_addr_err;
-        end else begin
-          rsp_write <= arrive_write;
-          rsp_tag <= arrive_tag;
-          rsp_corrected <= 1'b0;
-          rsp_uncorrectable <= arrive_blocked;
-          rsp_addr_err <= arrive_addr_err;
-        end
-      end
+    end else if (data_take[LINE_GROUPS]) begin
+      rsp_write <= next_write;
+      rsp_tag <= next_tag;
+      rsp_corrected <= next_corrected;
+      rsp_uncorrectable <= next_uncorrectable;
+      rsp_addr_err <= next_addr_err;
     end
   end
 
   // the line is taken whenever the register is free, to keep the syndrome flag off its enable
-  always_ff @(posedge clk) begin
-    if (take) begin
-      rsp_rdata <= head_line;
+  for (genvar g = 0; g < LINE_GROUPS; g++) begin : g_line
+    localparam int WIDTH = 512 / LINE_GROUPS;
+
+    assign data_take[g] = !rsp_shown[g] || rsp_ready;
+
+    always_ff @(posedge clk) begin
+      if (data_take[g]) begin
+        rsp_rdata[WIDTH*g +: WIDTH] <= head_line[WIDTH*g +: WIDTH];
+      end
     end
   end
 
-  // an entry is freed one cycle after its load, so that rsp_ready reaches only the load and the read pointer
+  // an entry is freed one cycle after its load, and the read pointer adds the last pop after its register,
+  // so that rsp_ready reaches no more than the response register and the pop flag
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
+      read_base <= 4'd0;
       popped <= 1'b0;
     end else if (srst) begin
       write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
+      read_base <= 4'd0;
       popped <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + push_offset[SOURCES-1] + 4'(push[SOURCES-1]);
-      read_pointer <= read_pointer + 4'(load);
-      popped <= load;
+      write_pointer <= write_next;
+      read_base <= read_pointer;
+      popped <= fill;
     end
   end
+
+  assign read_pointer = read_base + 4'(popped);
 
   assign loaded_count = read_pointer;
 
@@ -299,7 +378,7 @@ module sru_rsp_queue #(
       arrive_mask = arrive_onehot;
     end
     if (popped) begin
-      free_mask[order[read_pointer - 4'd1]] = 1'b1;
+      free_mask[order[read_base]] = 1'b1;
     end
     busy_next = (busy | reserve_mask) & ~free_mask;
     slot_next = 4'd0;
@@ -324,9 +403,7 @@ module sru_rsp_queue #(
     end else begin
       busy <= busy_next;
       free_slot <= slot_next;
-      for (int i = 0; i < ENTRIES; i++) begin
-        arrive_onehot[i] <= free_slot == 4'(i);
-      end
+      arrive_onehot <= arrive_next;
       for (int i = 0; i < ENTRIES; i++) begin
         if (arrive_mask[i]) begin
           pending[i] <= arrive_pending;
@@ -382,6 +459,11 @@ module sru_rsp_queue #(
   end
 
   // invariants
+  for (genvar k = 0; k < CORRECTORS; k++) begin : g_result_check
+    assert property (@(posedge clk) disable iff (srst) !host_result[k] || (32'(result_id[5*k +: 4]) < ENTRIES && busy[result_id[5*k +: 4]] && pending[result_id[5*k +: 4]]))
+      else $error("sru_rsp_queue: result for an entry that does not wait for one");
+  end
+
   assert property (@(posedge clk) disable iff (srst) !(reserve_valid && busy[free_slot]))
     else $error("sru_rsp_queue: no free entry for an arriving response");
 

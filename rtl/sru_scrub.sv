@@ -16,12 +16,13 @@ module sru_scrub (
   output logic         starved,
   input  logic         drained,
 
-  // data slot of the bank
+  // data slot of the bank; data_free is the slot without host access or initialization, known from registers
   output logic         data_request,
   output logic         data_write,
   output logic [8:0]   data_row,
   output logic [575:0] data_wdata,
   input  logic         data_grant,
+  input  logic         data_free,
 
   // scrub line in the capture registers after E4, its syndrome after E5
   input  logic         capture_valid,
@@ -80,6 +81,7 @@ module sru_scrub (
   output logic         event_spares_exhausted
 );
 
+  // state indices of the one-hot main sequence
   typedef enum logic [4:0] {
     IDLE,
     LINE,
@@ -107,6 +109,8 @@ module sru_scrub (
     LOG_SPARE
   } state_t;
 
+  localparam int STATES = 24;
+
   typedef enum logic [1:0] {
     TABLE_IDLE,
     TABLE_READ,
@@ -120,13 +124,22 @@ module sru_scrub (
   localparam logic [7:0] LAST_LINE_WORD = 8'd247;
   localparam logic [4:0] SPARES = 5'd16;
 
-  state_t       state;
+  function automatic logic [STATES-1:0] go(input state_t target);
+    return STATES'(1) << target;
+  endfunction
+
+  logic [STATES-1:0] state;
+  logic [STATES-1:0] state_next;
   table_state_t table_state;
 
   logic [15:0]  timer;
   logic         due;
   logic [9:0]   wait_count;
-  logic         waiting;
+  logic [9:0]   wait_next;
+  logic         at_limit;
+  logic         row_open;
+  logic         starving;
+  logic [4:0]   rescue;
   logic [575:0] buffer;
   logic [8:0]   owner;
   logic [5:0]   count;
@@ -182,14 +195,29 @@ module sru_scrub (
   logic         remap_wanted;
   logic         remap_due;
   logic         exhausting;
+  logic         visit_parity;
+  logic         visit_wanted;
+  logic         offer;
+  logic         dropped;
+  logic         stopped;
+  logic         buffer_load;
+  logic [2:0]   outside_count;
 
+  logic         data_done;
+  logic         table_done;
+  logic         log_done;
+  logic         main_done;
   logic         log_read_1;
   logic         log_valid;
   logic         table_read_1;
   logic         table_valid;
+  logic         table_ready;
   logic         main_table_request;
   logic         main_table_write;
   logic [7:0]   main_table_word;
+  logic         idle_request;
+  logic         data_wanted;
+  logic         log_wanted;
   logic [15:0]  entry_low;
   logic [15:0]  entry_high;
   logic         double_low;
@@ -203,14 +231,22 @@ module sru_scrub (
   logic [15:0]  new_entry;
   logic [15:0]  cleared_low;
   logic [15:0]  cleared_high;
-  logic         line_taken;
   logic         row_done;
   state_t       after_row;
-  logic         main_grant;
   logic         repair_match;
   logic         remap_match;
+  logic         keep_going;
 
-  // row timer, its comparison made a cycle ahead
+  // the bist request is taken a cycle late, so that it reaches no port request through the arbiters
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stopped <= 1'b0;
+    end else begin
+      stopped <= stop;
+    end
+  end
+
+  // row timer, its comparison made a cycle ahead; the read edge lies one edge before the grant is seen
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       timer <= 16'd0;
@@ -218,19 +254,25 @@ module sru_scrub (
     end else if (srst || restart) begin
       timer <= 16'd0;
       due <= 1'b0;
+    end else if (state[IDLE] && data_done) begin
+      timer <= 16'd1;
+      due <= 17'd2 >= 17'(interval);
     end else begin
-      if (state == IDLE && data_grant) begin
-        timer <= 16'd0;
-      end else if (timer != 16'hffff) begin
+      if (timer != 16'hffff) begin
         timer <= timer + 16'd1;
       end
-      due <= (state == IDLE && data_grant) ? 17'd1 >= 17'(interval) : 17'(timer) + 17'd2 >= 17'(interval);
+      due <= 17'(timer) + 17'd2 >= 17'(interval);
     end
   end
 
-  // decoded words
-  assign {double_low, single_low, entry_low} = sru_ecc_pkg::secded_decode(table_data[15:0]);
-  assign {double_high, single_high, entry_high} = sru_ecc_pkg::secded_decode(table_data[31:16]);
+  // table words decoded into registers, a cycle after the capture
+  always_ff @(posedge clk) begin
+    if (table_valid) begin
+      {double_low, single_low, entry_low} <= sru_ecc_pkg::secded_decode(table_data[15:0]);
+      {double_high, single_high, entry_high} <= sru_ecc_pkg::secded_decode(table_data[31:16]);
+    end
+  end
+
   assign remap_entry = remap_line[0] ? entry_high[9:0] : entry_low[9:0];
   assign remap_double = remap_line[0] ? double_high : double_low;
   assign remap_single = remap_line[0] ? single_high : single_low;
@@ -241,12 +283,32 @@ module sru_scrub (
   assign remap_wanted = remap_due && spares_used != SPARES && !refused;
   assign spare_row = {5'b11111, spares_used[3:0]};
   assign exhausting = spares_used == SPARES - 5'd1;
-  assign line_taken = state == LINE && line_valid && !parity_error && !remap_wanted;
 
-  assign corrector_request = line_valid && line_nonzero && (line_taken || state == COPY_LINE);
+  // the log entry arrives with the line in the capture registers, so the offer to the correctors is registered a cycle ahead
+  assign visit_parity = ^log_entry;
+  assign visit_wanted = log_entry[8:0] <= LAST_LINE && log_entry[14:9] >= remap_threshold && spares_used != SPARES && !refused;
+
+  // offer, drop and buffer load registered; the buffer load is known at the read edge, so its 576 selects start at a register
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      offer <= 1'b0;
+      dropped <= 1'b0;
+      buffer_load <= 1'b0;
+    end else if (srst || restart) begin
+      offer <= 1'b0;
+      dropped <= 1'b0;
+      buffer_load <= 1'b0;
+    end else begin
+      offer <= capture_valid && ((state[LINE] && log_valid && !visit_parity && !visit_wanted) || state[COPY_LINE]);
+      dropped <= corrector_request && !corrector_accepted;
+      buffer_load <= (state[IDLE] && state_next[LINE]) || (state[COPY_READ] && state_next[COPY_LINE]);
+    end
+  end
+
+  assign corrector_request = offer && line_valid && line_nonzero && (state[LINE] || state[COPY_LINE]);
 
   // error pattern, one symbol a cycle into the buffer, and the position counts with it
-  assign result_taken = (state == RESULT || state == COPY_RESULT) && result_valid;
+  assign result_taken = (state[RESULT] || state[COPY_RESULT]) && result_valid;
   assign applying = step_enable != 4'd0;
   assign step_target = step_position[6:0];
   assign stepping = step_enable[0] && step_counted && step_target < 7'd72;
@@ -267,7 +329,7 @@ module sru_scrub (
     end
   end
 
-  assign sum = 7'(count) + 7'(outside);
+  assign sum = 7'(count) + 7'(outside_count);
 
   // read-back compare, taken from the capture registers
   for (genvar s = 0; s < 72; s++) begin : g_compare
@@ -320,102 +382,72 @@ module sru_scrub (
   // any host write to the row after the scrub read cancels the write-back
   assign wrote_here = host_wrote && host_wrote_row == pointer;
 
-  // data slot
-  always_comb begin
-    data_request = 1'b0;
-    data_write = 1'b0;
-    data_row = pointer;
-    case (state)
-      IDLE: data_request = enable && due && !stop && !restart;
-      WRITE_BACK: begin
-        data_request = !cancelled && !wrote_here && !applying;
-        data_write = 1'b1;
-      end
-      COPY_READ: data_request = 1'b1;
-      SPARE_WRITE: begin
-        data_request = !applying;
-        data_write = 1'b1;
-        data_row = spare_row;
-      end
-      BACK_READ: begin
-        data_request = 1'b1;
-        data_row = spare_row;
-      end
-      default: data_request = 1'b0;
-    endcase
-  end
+  // port requests; a grant is seen one edge after the access, so each request drops in that cycle
+  assign idle_request = state[IDLE] && enable && !restart && (rescue[4] || (due && rescue == 5'd0 && !(at_limit && !stopped)));
+  assign data_wanted = idle_request
+                    || (state[WRITE_BACK] && !cancelled && !wrote_here && !applying)
+                    || state[COPY_READ]
+                    || (state[SPARE_WRITE] && !applying)
+                    || state[BACK_READ];
 
+  // data slot
+  assign data_request = data_wanted && !data_done && !stopped;
+  assign data_write = state[WRITE_BACK] || state[SPARE_WRITE];
+  assign data_row = (state[SPARE_WRITE] || state[BACK_READ]) ? spare_row : pointer;
   assign data_wdata = buffer;
 
-  // log port
+  // log port, read with the row in the same slot
+  assign log_wanted = state[LOG_WRITE] || state[REPAIR_WRITE] || state[RETIRE] || state[CLEAR_READ]
+                   || (state[CLEAR_WRITE] && log_valid);
+
   always_comb begin
     new_entry = 16'd0;
-    log_request = 1'b1;
-    log_write = 1'b1;
+    log_request = (log_wanted && !log_done && !stopped) || ((state[LOG_OLD] || state[LOG_SPARE]) && !log_done)
+               || (idle_request && !data_done && !stopped && data_free);
+    log_write = !state[IDLE] && !state[CLEAR_READ];
     log_word = pointer[8:1];
     log_wentry = pointer[0] ? 2'b10 : 2'b01;
-    case (state)
-      IDLE: begin
-        log_request = data_grant;
-        log_write = 1'b0;
-      end
-      LOG_WRITE: new_entry = {1'b0, count_new, owner};
-      REPAIR_WRITE: new_entry = {1'b0, 6'd0, found ? found_line : NO_OWNER};
-      LOG_OLD: new_entry = {1'b0, 6'd0, RETIRED};
-      LOG_SPARE: begin
-        new_entry = {1'b0, 6'd0, remap_line};
-        log_word = spare_row[8:1];
-        log_wentry = spare_row[0] ? 2'b10 : 2'b01;
-      end
-      RETIRE: begin
-        new_entry = {1'b0, 6'd0, RETIRED};
-        log_word = spare_row[8:1];
-        log_wentry = spare_row[0] ? 2'b10 : 2'b01;
-      end
-      CLEAR_READ: begin
-        log_write = 1'b0;
-        log_word = clear_word;
-      end
-      CLEAR_WRITE: begin
-        log_request = log_valid;
-        log_word = clear_word;
-        log_wentry = 2'b11;
-      end
-      default: log_request = 1'b0;
-    endcase
+    if (state[LOG_WRITE]) begin
+      new_entry = {1'b0, count_new, owner};
+    end
+    if (state[REPAIR_WRITE]) begin
+      new_entry = {1'b0, 6'd0, found ? found_line : NO_OWNER};
+    end
+    if (state[LOG_OLD] || state[RETIRE]) begin
+      new_entry = {1'b0, 6'd0, RETIRED};
+    end
+    if (state[LOG_SPARE]) begin
+      new_entry = {1'b0, 6'd0, remap_line};
+    end
+    if (state[LOG_SPARE] || state[RETIRE]) begin
+      log_word = spare_row[8:1];
+      log_wentry = spare_row[0] ? 2'b10 : 2'b01;
+    end
+    if (state[CLEAR_READ] || state[CLEAR_WRITE]) begin
+      log_word = clear_word;
+    end
+    if (state[CLEAR_WRITE]) begin
+      log_wentry = 2'b11;
+    end
     new_entry[15] = sru_ecc_pkg::log_parity(new_entry[14:0]);
   end
 
-  assign log_wdata = state == CLEAR_WRITE ? {cleared_high, cleared_low} : {new_entry, new_entry};
+  assign log_wdata = state[CLEAR_WRITE] ? {cleared_high, cleared_low} : {new_entry, new_entry};
 
   // table port, shared with the table word scrub
-  always_comb begin
-    main_table_request = 1'b0;
-    main_table_write = 1'b0;
-    main_table_word = remap_line[8:1];
-    case (state)
-      REPAIR_READ: begin
-        main_table_request = 1'b1;
-        main_table_word = search_word;
-      end
-      CHECK_READ: main_table_request = 1'b1;
-      TABLE_WRITE: begin
-        main_table_request = 1'b1;
-        main_table_write = 1'b1;
-      end
-      default: main_table_request = 1'b0;
-    endcase
-  end
+  assign main_table_request = (state[REPAIR_READ] || state[CHECK_READ] || state[TABLE_WRITE]) && !stopped;
+  assign main_table_write = state[TABLE_WRITE];
+  assign main_table_word = state[REPAIR_READ] ? search_word : remap_line[8:1];
 
   always_comb begin
     if (table_state != TABLE_IDLE) begin
-      table_request = table_state == TABLE_READ || table_state == TABLE_FIX;
+      table_request = (table_state == TABLE_READ || table_state == TABLE_FIX) && !table_done && !stopped;
       table_write = table_state == TABLE_FIX;
       table_word = scrub_word;
       table_wdata = fix_data;
       table_wentry = fix_mask;
     end else begin
-      table_request = main_table_request;
+      table_request = main_table_request && !table_done;
       table_write = main_table_write;
       table_word = main_table_word;
       table_wdata = {2{sru_ecc_pkg::secded_encode({2'b11, spare_row})}};
@@ -423,58 +455,235 @@ module sru_scrub (
     end
   end
 
-  // read data one cycle after each read edge
+  // grants registered, and read data one cycle after each read edge
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      data_done <= 1'b0;
+      table_done <= 1'b0;
+      log_done <= 1'b0;
+    end else if (srst || restart) begin
+      data_done <= 1'b0;
+      table_done <= 1'b0;
+      log_done <= 1'b0;
+    end else begin
+      data_done <= data_request && data_grant;
+      table_done <= table_request && table_grant;
+      log_done <= log_request && log_grant;
+    end
+  end
+
+  assign main_done = table_done && table_state == TABLE_IDLE;
+
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       log_read_1 <= 1'b0;
       log_valid <= 1'b0;
       table_read_1 <= 1'b0;
       table_valid <= 1'b0;
+      table_ready <= 1'b0;
     end else if (srst) begin
       log_read_1 <= 1'b0;
       log_valid <= 1'b0;
       table_read_1 <= 1'b0;
       table_valid <= 1'b0;
+      table_ready <= 1'b0;
     end else begin
       log_read_1 <= log_request && log_grant && !log_write;
       log_valid <= log_read_1;
       table_read_1 <= table_request && table_grant && !table_write;
       table_valid <= table_read_1;
+      table_ready <= table_valid;
     end
   end
 
-  // close the port for one cycle after 1,024 cycles without a slot
-  assign waiting = (data_request && !data_grant) || (table_request && !table_grant);
+  // close the port for one cycle once no row has completed for 1,024 cycles while one was due
+  assign wait_next = (row_done || starving || !row_open) ? 10'd0
+                   : (enable && !stopped && wait_count != 10'd1023) ? wait_count + 10'd1 : wait_count;
 
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
+      row_open <= 1'b0;
       wait_count <= 10'd0;
+      at_limit <= 1'b0;
       starved <= 1'b0;
+      rescue <= 5'd0;
     end else if (srst || restart) begin
+      row_open <= 1'b0;
       wait_count <= 10'd0;
+      at_limit <= 1'b0;
       starved <= 1'b0;
+      rescue <= 5'd0;
     end else begin
-      wait_count <= waiting ? wait_count + 10'd1 : 10'd0;
-      starved <= waiting && wait_count == 10'd1023;
+      if (row_done) begin
+        row_open <= 1'b0;
+      end else if (state[IDLE] && enable && due) begin
+        row_open <= 1'b1;
+      end
+      wait_count <= wait_next;
+      at_limit <= wait_next == 10'd1023;
+      starved <= starving;
+      rescue <= {rescue[3:0], starving && state[IDLE]};
     end
   end
 
+  // the closure leaves the data slot free four edges after the pulse and the correctors free of host reads two edges
+  // later, so a row read waits for exactly that slot, because an earlier one would meet host reads again
+  assign starving = at_limit && !stopped && rescue == 5'd0
+                 && ((state[IDLE] && enable) || state[WRITE_BACK] || state[REPAIR_READ] || state[CHECK_READ]
+                     || state[COPY_READ] || state[SPARE_WRITE] || state[BACK_READ] || state[TABLE_WRITE]
+                     || table_state == TABLE_READ || table_state == TABLE_FIX);
+
   // row done, and the pass closes after row 511
-  assign row_done = (state == LINE && line_valid && !parity_error && !remap_wanted && !line_nonzero)
-                 || (state == RESULT && result_valid && result_uncorrectable && !counted)
-                 || (state == WRITE_BACK && (cancelled || wrote_here || data_grant) && !log_dirty)
-                 || ((state == LOG_WRITE || state == LOG_SPARE) && log_grant)
-                 || (state == RETIRE && log_grant && exhausting);
+  assign row_done = (state[LINE] && line_valid && !parity_error && !remap_wanted && !line_nonzero)
+                 || (state[RESULT] && result_valid && result_uncorrectable && !counted)
+                 || (state[WRITE_BACK] && (cancelled || wrote_here || data_done) && !log_dirty)
+                 || ((state[LOG_WRITE] || state[LOG_SPARE]) && log_done)
+                 || (state[RETIRE] && log_done && exhausting);
   assign after_row = pointer == 9'd511 ? REPORT : IDLE;
-  assign main_grant = table_grant && table_state == TABLE_IDLE;
   assign repair_match = (!double_low && entry_low[9] && entry_low[8:0] == pointer)
                      || (!double_high && entry_high[9] && entry_high[8:0] == pointer);
   assign remap_match = !remap_double && remap_entry[9] && remap_entry[8:0] == pointer;
 
-  // main sequence
+  // a bist start abandons everything before the table write
+  assign keep_going = state[LOG_OLD] || state[LOG_SPARE] || (state[TABLE_WRITE] && main_done);
+
+  // main sequence, each state adding its successor
+  always_comb begin
+    state_next = '0;
+    if (state[IDLE]) begin
+      state_next |= data_done ? go(LINE) : go(IDLE);
+    end
+    if (state[LINE]) begin
+      if (!line_valid) begin
+        state_next |= go(LINE);
+      end else if (parity_error) begin
+        state_next |= go(REPAIR_READ);
+      end else if (remap_wanted) begin
+        state_next |= go(CHECK_READ);
+      end else if (!line_nonzero) begin
+        state_next |= go(after_row);
+      end else begin
+        state_next |= go(RESULT);
+      end
+    end
+    if (state[RESULT]) begin
+      if (dropped) begin
+        state_next |= go(IDLE);
+      end else if (!result_valid) begin
+        state_next |= go(RESULT);
+      end else if (!result_uncorrectable) begin
+        state_next |= go(WRITE_BACK);
+      end else begin
+        state_next |= counted ? go(LOG_WRITE) : go(after_row);
+      end
+    end
+    if (state[WRITE_BACK]) begin
+      if (cancelled || wrote_here || data_done) begin
+        state_next |= log_dirty ? go(LOG_WRITE) : go(after_row);
+      end else begin
+        state_next |= go(WRITE_BACK);
+      end
+    end
+    if (state[LOG_WRITE]) begin
+      state_next |= log_done ? go(after_row) : go(LOG_WRITE);
+    end
+    if (state[REPORT]) begin
+      if (report_done) begin
+        state_next |= new_report ? go(CLEAR_READ) : go(IDLE);
+      end else begin
+        state_next |= go(REPORT);
+      end
+    end
+    if (state[CLEAR_READ]) begin
+      state_next |= log_done ? go(CLEAR_WRITE) : go(CLEAR_READ);
+    end
+    if (state[CLEAR_WRITE]) begin
+      if (!log_done) begin
+        state_next |= go(CLEAR_WRITE);
+      end else begin
+        state_next |= clear_word == 8'd255 ? go(IDLE) : go(CLEAR_READ);
+      end
+    end
+    if (state[REPAIR_READ]) begin
+      state_next |= main_done ? go(REPAIR_CHECK) : go(REPAIR_READ);
+    end
+    if (state[REPAIR_CHECK]) begin
+      if (!table_ready) begin
+        state_next |= go(REPAIR_CHECK);
+      end else begin
+        state_next |= (repair_match || search_word == LAST_LINE_WORD) ? go(REPAIR_WRITE) : go(REPAIR_READ);
+      end
+    end
+    if (state[REPAIR_WRITE]) begin
+      state_next |= log_done ? go(IDLE) : go(REPAIR_WRITE);
+    end
+    if (state[CHECK_READ]) begin
+      state_next |= main_done ? go(CHECK_DECIDE) : go(CHECK_READ);
+    end
+    if (state[CHECK_DECIDE]) begin
+      if (!table_ready) begin
+        state_next |= go(CHECK_DECIDE);
+      end else begin
+        state_next |= remap_match ? go(CLOSE) : go(IDLE);
+      end
+    end
+    if (state[CLOSE]) begin
+      state_next |= drained ? go(COPY_READ) : go(CLOSE);
+    end
+    if (state[COPY_READ]) begin
+      state_next |= data_done ? go(COPY_LINE) : go(COPY_READ);
+    end
+    if (state[COPY_LINE]) begin
+      if (!line_valid) begin
+        state_next |= go(COPY_LINE);
+      end else begin
+        state_next |= line_nonzero ? go(COPY_RESULT) : go(SPARE_WRITE);
+      end
+    end
+    if (state[COPY_RESULT]) begin
+      if (dropped) begin
+        state_next |= go(COPY_READ);
+      end else begin
+        state_next |= result_valid ? go(SPARE_WRITE) : go(COPY_RESULT);
+      end
+    end
+    if (state[SPARE_WRITE]) begin
+      state_next |= data_done ? go(BACK_READ) : go(SPARE_WRITE);
+    end
+    if (state[BACK_READ]) begin
+      state_next |= data_done ? go(BACK_LINE) : go(BACK_READ);
+    end
+    if (state[BACK_LINE]) begin
+      if (!line_valid) begin
+        state_next |= go(BACK_LINE);
+      end else begin
+        state_next |= back_differs ? go(RETIRE) : go(TABLE_WRITE);
+      end
+    end
+    if (state[RETIRE]) begin
+      if (!log_done) begin
+        state_next |= go(RETIRE);
+      end else begin
+        state_next |= exhausting ? go(after_row) : go(SPARE_WRITE);
+      end
+    end
+    if (state[TABLE_WRITE]) begin
+      state_next |= main_done ? go(LOG_OLD) : go(TABLE_WRITE);
+    end
+    if (state[LOG_OLD]) begin
+      state_next |= log_done ? go(LOG_SPARE) : go(LOG_OLD);
+    end
+    if (state[LOG_SPARE]) begin
+      state_next |= log_done ? go(after_row) : go(LOG_SPARE);
+    end
+    if (stopped && !keep_going) begin
+      state_next = go(IDLE);
+    end
+  end
+
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
-      state <= IDLE;
+      state <= go(IDLE);
       pointer <= 9'd0;
       spares_used <= 5'd0;
       column_fault <= '0;
@@ -482,7 +691,7 @@ module sru_scrub (
       refused <= 1'b0;
       cancelled <= 1'b0;
     end else if (srst || restart) begin
-      state <= IDLE;
+      state <= go(IDLE);
       pointer <= 9'd0;
       spares_used <= 5'd0;
       column_fault <= '0;
@@ -490,7 +699,9 @@ module sru_scrub (
       refused <= 1'b0;
       cancelled <= 1'b0;
     end else begin
-      if (state == IDLE && data_grant) begin
+      state <= state_next;
+
+      if (state[IDLE] && data_done) begin
         cancelled <= 1'b0;
       end else if (wrote_here) begin
         cancelled <= 1'b1;
@@ -499,186 +710,37 @@ module sru_scrub (
       if (row_done) begin
         pointer <= pointer + 9'd1;
         refused <= 1'b0;
+      end else if (state[CHECK_DECIDE] && table_ready && !remap_match) begin
+        refused <= 1'b1;
       end
 
-      case (state)
-        IDLE: begin
-          if (data_grant) begin
-            state <= LINE;
-          end
-        end
-        LINE: begin
-          if (line_valid) begin
-            if (parity_error) begin
-              state <= REPAIR_READ;
-            end else if (remap_wanted) begin
-              state <= CHECK_READ;
-            end else if (!line_nonzero) begin
-              state <= after_row;
-            end else begin
-              state <= corrector_accepted ? RESULT : IDLE;
-            end
-          end
-        end
-        RESULT: begin
-          if (result_valid) begin
-            if (!result_uncorrectable) begin
-              state <= WRITE_BACK;
-            end else begin
-              state <= counted ? LOG_WRITE : after_row;
-            end
-          end
-        end
-        WRITE_BACK: begin
-          if (cancelled || wrote_here || data_grant) begin
-            state <= log_dirty ? LOG_WRITE : after_row;
-          end
-        end
-        LOG_WRITE: begin
-          if (log_grant) begin
-            state <= after_row;
-          end
-        end
-        REPORT: begin
-          if (reporting) begin
-            column_fault[{candidate_group, report_lane}] <= 1'b1;
-            new_report <= 1'b1;
-          end else if (report_done) begin
-            state <= new_report ? CLEAR_READ : IDLE;
-          end
-        end
-        CLEAR_READ: begin
-          if (log_grant) begin
-            state <= CLEAR_WRITE;
-          end
-        end
-        CLEAR_WRITE: begin
-          if (log_request && log_grant) begin
-            if (clear_word == 8'd255) begin
-              new_report <= 1'b0;
-              state <= IDLE;
-            end else begin
-              state <= CLEAR_READ;
-            end
-          end
-        end
-        REPAIR_READ: begin
-          if (main_grant) begin
-            state <= REPAIR_CHECK;
-          end
-        end
-        REPAIR_CHECK: begin
-          if (table_valid) begin
-            state <= (repair_match || search_word == LAST_LINE_WORD) ? REPAIR_WRITE : REPAIR_READ;
-          end
-        end
-        REPAIR_WRITE: begin
-          if (log_grant) begin
-            state <= IDLE;
-          end
-        end
-        CHECK_READ: begin
-          if (main_grant) begin
-            state <= CHECK_DECIDE;
-          end
-        end
-        CHECK_DECIDE: begin
-          if (table_valid) begin
-            if (remap_match) begin
-              state <= CLOSE;
-            end else begin
-              refused <= 1'b1;
-              state <= IDLE;
-            end
-          end
-        end
-        CLOSE: begin
-          if (drained) begin
-            state <= COPY_READ;
-          end
-        end
-        COPY_READ: begin
-          if (data_grant) begin
-            state <= COPY_LINE;
-          end
-        end
-        COPY_LINE: begin
-          if (line_valid) begin
-            if (!line_nonzero) begin
-              state <= SPARE_WRITE;
-            end else begin
-              state <= corrector_accepted ? COPY_RESULT : COPY_READ;
-            end
-          end
-        end
-        COPY_RESULT: begin
-          if (result_valid) begin
-            state <= SPARE_WRITE;
-          end
-        end
-        SPARE_WRITE: begin
-          if (data_grant) begin
-            state <= BACK_READ;
-          end
-        end
-        BACK_READ: begin
-          if (data_grant) begin
-            state <= BACK_LINE;
-          end
-        end
-        BACK_LINE: begin
-          if (line_valid) begin
-            state <= back_differs ? RETIRE : TABLE_WRITE;
-          end
-        end
-        RETIRE: begin
-          if (log_grant) begin
-            spares_used <= spares_used + 5'd1;
-            state <= exhausting ? after_row : SPARE_WRITE;
-          end
-        end
-        TABLE_WRITE: begin
-          if (main_grant) begin
-            state <= LOG_OLD;
-          end
-        end
-        LOG_OLD: begin
-          if (log_grant) begin
-            state <= LOG_SPARE;
-          end
-        end
-        LOG_SPARE: begin
-          if (log_grant) begin
-            spares_used <= spares_used + 5'd1;
-            state <= after_row;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      if (state[REPORT] && reporting) begin
+        column_fault[{candidate_group, report_lane}] <= 1'b1;
+        new_report <= 1'b1;
+      end else if (state[CLEAR_WRITE] && log_done && clear_word == 8'd255) begin
+        new_report <= 1'b0;
+      end
 
-      // a bist start abandons everything before the table write
-      if (stop && state != LOG_OLD && state != LOG_SPARE && !(state == TABLE_WRITE && main_grant)) begin
-        state <= IDLE;
+      if ((state[RETIRE] || state[LOG_SPARE]) && log_done) begin
+        spares_used <= spares_used + 5'd1;
       end
     end
   end
 
   // visit registers
   always_ff @(posedge clk) begin
-    if (state == LINE && log_valid) begin
+    if (state[LINE] && log_valid) begin
       owner <= log_entry[8:0];
       count <= log_entry[14:9];
-      parity_error <= ^log_entry;
+      parity_error <= visit_parity;
       remap_due <= log_entry[8:0] <= LAST_LINE && log_entry[14:9] >= remap_threshold;
     end
 
-    if (state == LINE && line_valid && remap_wanted) begin
+    if (state[LINE] && line_valid && remap_wanted) begin
       remap_line <= owner;
     end
 
-    if (capture_valid && (state == LINE || state == COPY_LINE)) begin
+    if (buffer_load) begin
       buffer <= line;
     end else begin
       for (int s = 0; s < 72; s++) begin
@@ -688,28 +750,31 @@ module sru_scrub (
       end
     end
 
-    if (state == RESULT && result_valid) begin
+    // a corrected row writes back before its log entry, so the new count is formed in the write-back
+    if (state[RESULT] && result_valid) begin
+      outside_count <= outside;
       if (result_uncorrectable) begin
         count_new <= 6'd63;
         log_dirty <= counted;
       end else begin
-        count_new <= sum > 7'd63 ? 6'd63 : sum[5:0];
         log_dirty <= counted && outside != 3'd0;
       end
+    end else if (state[WRITE_BACK]) begin
+      count_new <= sum > 7'd63 ? 6'd63 : sum[5:0];
     end
 
-    if (state == LINE && line_valid && parity_error) begin
+    if (state[LINE] && line_valid && parity_error) begin
       search_word <= 8'd0;
       found <= 1'b0;
-    end else if (state == REPAIR_CHECK && table_valid) begin
+    end else if (state[REPAIR_CHECK] && table_ready) begin
       found <= repair_match;
       found_line <= {search_word, double_low || !entry_low[9] || entry_low[8:0] != pointer};
       search_word <= search_word + 8'd1;
     end
 
-    if (state == REPORT) begin
+    if (state[REPORT]) begin
       clear_word <= 8'd0;
-    end else if (state == CLEAR_WRITE && log_request && log_grant) begin
+    end else if (state[CLEAR_WRITE] && log_done) begin
       clear_word <= clear_word + 8'd1;
     end
   end
@@ -732,7 +797,7 @@ module sru_scrub (
       end else begin
         step_enable <= {1'b0, step_enable[3:1]};
       end
-      sweep <= state == REPORT && !steps_left && !report_done && !stop;
+      sweep <= state[REPORT] && !steps_left && !report_done && !stopped;
       if (!sweep || report_done) begin
         report_group <= 4'd0;
         candidates_loaded <= 1'b0;
@@ -747,21 +812,21 @@ module sru_scrub (
     if (result_taken) begin
       step_position <= result_position;
       step_value <= result_value;
-      step_counted <= state == RESULT && counted;
+      step_counted <= state[RESULT] && counted;
     end else begin
       step_position <= {7'd0, step_position[27:7]};
       step_value <= {8'd0, step_value[31:8]};
     end
   end
 
-  // a count is read in one cycle and written back in the next, and the counts clear a cycle after the pass end
+  // a count is read in one cycle and written back in the next, and the counts clear a cycle after the pass end or a reset
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       count_write <= 1'b0;
       count_clear <= 1'b0;
     end else if (srst || restart) begin
       count_write <= 1'b0;
-      count_clear <= 1'b0;
+      count_clear <= 1'b1;
     end else begin
       count_write <= stepping;
       count_clear <= report_done;
@@ -786,7 +851,7 @@ module sru_scrub (
     always_ff @(posedge clk or negedge arst_n) begin
       if (!arst_n) begin
         position_count[p] <= 10'd0;
-      end else if (srst || restart || count_clear) begin
+      end else if (count_clear) begin
         position_count[p] <= 10'd0;
       end else if (count_write && count_target == 7'(p) && count_read != 10'd1023) begin
         position_count[p] <= count_read + 10'd1;
@@ -798,27 +863,27 @@ module sru_scrub (
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       table_state <= TABLE_IDLE;
-    end else if (srst || restart || stop) begin
+    end else if (srst || restart || stopped) begin
       table_state <= TABLE_IDLE;
     end else begin
       case (table_state)
         TABLE_IDLE: begin
-          if (state == IDLE && data_grant && !pointer[0]) begin
+          if (state[IDLE] && data_done && !pointer[0]) begin
             table_state <= TABLE_READ;
           end
         end
         TABLE_READ: begin
-          if (table_grant) begin
+          if (table_done) begin
             table_state <= TABLE_CHECK;
           end
         end
         TABLE_CHECK: begin
-          if (table_valid) begin
+          if (table_ready) begin
             table_state <= (single_low || single_high) ? TABLE_FIX : TABLE_IDLE;
           end
         end
         default: begin
-          if (table_grant) begin
+          if (table_done) begin
             table_state <= TABLE_IDLE;
           end
         end
@@ -830,29 +895,39 @@ module sru_scrub (
     if (table_state == TABLE_IDLE) begin
       scrub_word <= pointer[8:1];
     end
-    if (table_state == TABLE_CHECK && table_valid) begin
+    if (table_state == TABLE_CHECK && table_ready) begin
       fix_data <= {entry_high, entry_low};
       fix_mask <= {single_high, single_low};
     end
   end
 
   // events
-  assign event_row_corrected = state == WRITE_BACK && data_request && data_grant;
-  assign event_row_uncorrectable = state == RESULT && result_valid && result_uncorrectable;
+  assign event_row_corrected = state[WRITE_BACK] && data_done;
+  assign event_row_uncorrectable = state[RESULT] && result_valid && result_uncorrectable;
   assign event_pass = report_done;
-  assign event_remap_done = state == LOG_SPARE && log_grant;
-  assign event_remap_refused = state == CHECK_DECIDE && table_valid && !remap_match;
-  assign event_table_corrected = table_valid ? ((table_state == TABLE_CHECK) ? 2'(single_low) + 2'(single_high)
-                                                : (state == CHECK_DECIDE) ? 2'(remap_single) : 2'd0) : 2'd0;
-  assign event_table_uncorrectable = table_valid && ((table_state == TABLE_CHECK && (double_low || double_high)) || (state == CHECK_DECIDE && remap_double));
-  assign event_log_parity = state == REPAIR_WRITE && log_grant;
+  assign event_remap_done = state[LOG_SPARE] && log_done;
+  assign event_remap_refused = state[CHECK_DECIDE] && table_ready && !remap_match;
+  assign event_table_corrected = table_ready ? ((table_state == TABLE_CHECK) ? 2'(single_low) + 2'(single_high)
+                                                : state[CHECK_DECIDE] ? 2'(remap_single) : 2'd0) : 2'd0;
+  assign event_table_uncorrectable = table_ready && ((table_state == TABLE_CHECK && (double_low || double_high)) || (state[CHECK_DECIDE] && remap_double));
+  assign event_log_parity = state[REPAIR_WRITE] && log_done;
   assign event_column = reporting;
-  assign event_dropped = corrector_request && !corrector_accepted;
-  assign event_spares_exhausted = (state == RETIRE || state == LOG_SPARE) && log_grant && exhausting;
+  assign event_dropped = dropped;
+  assign event_spares_exhausted = (state[RETIRE] || state[LOG_SPARE]) && log_done && exhausting;
 
-  assign close_port = state == CLOSE || state == COPY_READ || state == COPY_LINE || state == COPY_RESULT
-                   || state == SPARE_WRITE || state == BACK_READ || state == BACK_LINE || state == RETIRE
-                   || state == TABLE_WRITE;
-  assign idle = state == IDLE && table_state == TABLE_IDLE;
+  assign close_port = state[CLOSE] || state[COPY_READ] || state[COPY_LINE] || state[COPY_RESULT]
+                   || state[SPARE_WRITE] || state[BACK_READ] || state[BACK_LINE] || state[RETIRE]
+                   || state[TABLE_WRITE];
+  assign idle = state[IDLE] && table_state == TABLE_IDLE;
+
+  // invariants
+  assert property (@(posedge clk) disable iff (srst) $onehot(state))
+    else $error("sru_scrub: state not one-hot");
+
+  assert property (@(posedge clk) disable iff (srst) data_grant == (data_request && data_free))
+    else $error("sru_scrub: the data slot was granted otherwise than data_free tells");
+
+  assert property (@(posedge clk) disable iff (srst || restart) buffer_load == (capture_valid && (state[LINE] || state[COPY_LINE])))
+    else $error("sru_scrub: buffer load without its line in the capture registers");
 
 endmodule

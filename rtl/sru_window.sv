@@ -40,6 +40,7 @@ module sru_window (
   state_t     state;
   logic [1:0] target;
   logic [9:0] wait_count;
+  logic       held;
 
   assign target = {mem_select[8], mem_select[9]};
   assign write = mem_write;
@@ -47,9 +48,18 @@ module sru_window (
   assign wdata = mem_wdata;
   assign wentry = mem_wentry;
 
+  // the hold is taken a cycle late, so that the bist request reaches no macro pin through the arbiters
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      held <= 1'b1;
+    end else begin
+      held <= hold;
+    end
+  end
+
   always_comb begin
     request = 4'd0;
-    if (state == ACCESS && mem_req && !hold) begin
+    if (state == ACCESS && mem_req && !held) begin
       request[target] = 1'b1;
     end
   end
@@ -81,7 +91,7 @@ module sru_window (
             state <= mem_write ? DONE : SETTLE;
             mem_ack <= mem_write;
             wait_count <= 10'd0;
-          end else if (!hold) begin
+          end else if (!held) begin
             wait_count <= wait_count + 10'd1;
             starved <= wait_count == 10'd1023;
           end

@@ -467,6 +467,9 @@ module core_smoke_tb #(
     logic [511:0] written;
     logic [31:0] columns_mid;
     logic [31:0] columns_high;
+    logic [31:0] corrected_before;
+    logic [31:0] corrected_after;
+    int starve_interval;
 
     for (int a = 0; a < 1024; a++) begin
       memory[a] = '0;
@@ -841,6 +844,50 @@ module core_smoke_tb #(
     check(sts_bist_fail && value == 32'h00_0800 && previous == 32'd77, "bist did not see the read injection at macro 11 row 77");
     axi_write(INJ_CTRL, 32'd0);
     wait_ready();
+
+    // a write stream to bank 0 alone with every bank 0 row weak: each closure must meet the scrubber's
+    // read or write-back in the one free slot that it makes, or the rows never complete
+    axi_write(REMAP_THRESHOLD, 32'd63);
+    axi_write(INJ_READ_VALUE, 32'h0000_0009);
+    axi_write(INJ_READ_MASK_LO, 32'h0000_0008);
+    axi_write(INJ_CTRL, 32'h6);
+    for (int n = 0; n < 9000; n++) begin
+      push(1'b1, {9'($urandom_range(0, 495)), 1'b0}, random_line());
+    end
+    repeat (200) @(negedge clk_core);
+    axi_read(SCRUB_POINTER, previous);
+    read_counter(SCRUB_CORRECTED, corrected_before);
+    repeat (8000) @(negedge clk_core);
+    axi_read(SCRUB_POINTER, value);
+    read_counter(SCRUB_CORRECTED, corrected_after);
+    check(queue.size() != 0, "the bank 0 write stream ended before the second pointer read");
+    drain();
+    $display("core_smoke_tb: bank 0 scrub pointer %0d to %0d, %0d rows written back, in 8,000 cycles of a bank 0 write stream with weak rows",
+             previous[8:0], value[8:0], corrected_after - corrected_before);
+    check(9'(value[8:0] - previous[8:0]) >= 9'd3, "weak rows of bank 0 not scrubbed under a write stream");
+
+    // uncorrectable reads of bank 1 take the one corrector whenever they reach it; the weak rows of bank 0 still complete
+    if (!$value$plusargs("starve_interval=%d", starve_interval)) begin
+      starve_interval = 22;
+    end
+    arm_write_injection(72'h00_0000_0000_0000_003f, 8'h81);
+    push(1'b1, 10'd9, random_line());
+    drain();
+    axi_write(SCRUB_INTERVAL, 32'(starve_interval));
+    for (int n = 0; n < 9000; n++) begin
+      push(1'b0, 10'd9, '0);
+    end
+    repeat (200) @(negedge clk_core);
+    axi_read(SCRUB_POINTER, previous);
+    repeat (8000) @(negedge clk_core);
+    axi_read(SCRUB_POINTER, value);
+    check(queue.size() != 0, "the bank 1 read stream ended before the second pointer read");
+    drain();
+    $display("core_smoke_tb: bank 0 scrub pointer %0d to %0d in 8,000 cycles of uncorrectable bank 1 reads, interval %0d",
+             previous[8:0], value[8:0], starve_interval);
+    check(9'(value[8:0] - previous[8:0]) >= 9'd3, "weak rows of bank 0 starved of a corrector");
+    axi_write(INJ_CTRL, 32'd0);
+    axi_write(SCRUB_INTERVAL, 32'd4);
 
     $display("core_smoke_tb: longest remap closure %0d cycles, shortest passes %0d and %0d cycles", closure_longest, pass_shortest[0], pass_shortest[1]);
     $display("core_smoke_tb: %0d requests, %0d responses, %0d lost to the reset", accepted_count, responses, lost);

@@ -218,6 +218,8 @@ module ecc_tb;
   logic [575:0] apply_line;
   logic [575:0] corrected_line;
   logic [511:0] corrected_data;
+  logic [3:0]   data_enable;
+  logic [23:0]  data_position;
 
   sru_encoder encoder (
     .clk      (clk),
@@ -263,10 +265,16 @@ module ecc_tb;
     .line_out (corrected_line)
   );
 
+  // the response queue's use: errors in the check symbols dropped, data positions in six bits
+  for (genvar k = 0; k < 4; k++) begin : data_lane
+    assign data_enable[k] = out_enable[k] && !out_position[7*k + 6];
+    assign data_position[6*k +: 6] = out_position[7*k +: 6];
+  end
+
   sru_pattern_apply #(.SYMBOLS(64)) apply_data_unit (
     .line_in  (apply_line[511:0]),
-    .enable   (out_enable),
-    .position (out_position),
+    .enable   (data_enable),
+    .position (data_position),
     .value    (out_value),
     .line_out (corrected_data)
   );
