@@ -242,6 +242,8 @@ Requests and other users of a memory meet as follows.
      - the read returns the data before the write
    * - scrub write-back against a host write to the row
      - any write to a row after its scrub read (host write, remap copy, initialization) cancels the pending write-back, so the host's data stays
+   * - scrub write-back of a table entry against a table write
+     - any write to the entry (remap rewrite, window write, initialization) after the scrub read of its word cancels the pending write-back
    * - remap copy against host traffic
      - the remap closes the request port, waits until no accepted request of that bank has yet to reach its data-macro access, copies the line and rewrites the table entry, then reopens the port; every request accepted before the closure is served from the old row, every later one from the spare
    * - AXI4-Lite table or log access against traffic
@@ -474,14 +476,14 @@ Each bank's scrubber reads one physical row every SCRUB_INTERVAL cycles, in a cy
 
 The fault-log entry of a row counts the symbols corrected there outside the positions already reported as column faults. An uncorrectable scrub read sets the count to 63. Each bank counts, for each of the 72 positions, the rows of the current pass with an error in that position. At the end of a pass, each position whose count reaches COLUMN_THRESHOLD and that is not yet reported is reported once in COLUMN_FAULT, sets IRQ_STATUS[2] and is left out of the row counts from then on. When a pass reports a new position, the bank's row counts are all set to zero before the next pass starts.
 
-When the scrubber reaches a row whose count, as it stood before this visit, is at or above REMAP_THRESHOLD and whose owner is a logical line L, it reads table entry L. If the entry does not map L to that row, the remap is refused and IRQ_STATUS[4] set. Otherwise the row is copied to the next unused spare of the bank: the port closes, the copy read waits until no accepted request of the bank has yet to reach its data-macro access, the line is read, corrected if it can be (an uncorrectable line is copied as stored), written to the spare and read back. If the word read back differs from the word written in any symbol outside the reported positions, the spare's log entry becomes owner 510 (retired) and the next spare is tried. Otherwise table entry L is rewritten to the spare with moved set, the old row's log entry becomes owner 510 with count 0, the spare's log entry becomes owner L with count 0, IRQ_STATUS[5] is set and the port reopens. When no spare is left, IRQ_STATUS[3] is set once and no more remaps are tried in that bank until the next initialization. Every initialization restarts the scrub pointers, the per-position counters, COLUMN_FAULT and SPARES, because the memory contents and the spare rows start afresh. Rows with owner 510 or 511 are neither counted nor copied.
+When the scrubber reaches a row whose count, as it stood before this visit, is at or above REMAP_THRESHOLD and whose owner is a logical line L, it reads table entry L. If the entry does not map L to that row, the remap is refused and IRQ_STATUS[4] set; the row is then scrubbed as usual, and the refusal is reported again at every pass while the mismatch lasts. Otherwise the row is copied to the next unused spare of the bank: the port closes, the copy read waits until no accepted request of the bank has yet to reach its data-macro access, the line is read (read again, with the port still closed, if it finds no corrector), corrected if it can be (an uncorrectable line is copied as stored), written to the spare and read back. If the word read back differs from the word written in any symbol outside the reported positions, the spare's log entry becomes owner 510 (retired) and the next spare is tried. Otherwise table entry L is rewritten to the spare with moved set, the old row's log entry becomes owner 510 with count 0, the spare's log entry becomes owner L with count 0, IRQ_STATUS[5] is set and the port reopens. When no spare is left, IRQ_STATUS[3] is set once and no more remaps are tried in that bank until the next initialization. Every initialization restarts the scrub pointers, the per-position counters, COLUMN_FAULT and SPARES, because the memory contents and the spare rows start afresh. Rows with owner 510 or 511 are neither counted nor copied.
 
 A fault-log entry with a parity error is repaired: the scrubber searches the bank's table for the entry that maps to the row and rewrites the log entry with that line as owner, or 511 if none maps there, and count 0. IRQ_STATUS[6] is set.
 
 BIST
 ----
 
-A write of 1 to BIST_CTRL[0], or an Update-DR of the TAP's BIST_CTRL register with its bit set, starts a BIST run. A start while a run or the initialization is in progress is ignored. The run closes the port as described under Ordering, then runs March C- on all 22 macros at once, one operation a cycle, compares every read one cycle later, and records for each macro whether it failed and its first failing address. done rises at least one cycle after every result is final and stays until the next start or core reset. The initialization then runs and the port reopens. Macros are numbered 0 to 8 for bank 0's data macros, 9 to 17 for bank 1's, 18 and 19 for the tables of banks 0 and 1, and 20 and 21 for their logs. A run takes under 6,000 clk_core cycles from the start to done.
+A write of 1 to BIST_CTRL[0], or an Update-DR of the TAP's BIST_CTRL register with its bit set, starts a BIST run. A start while a run or the initialization is in progress is ignored. The run closes the port as described under Ordering, discards the results of scrub and copy reads already started (a remap at or past its table write completes its log updates first), then runs March C- on all 22 macros at once, one operation a cycle, compares every read one cycle later, and records for each macro whether it failed and its first failing address. done rises at least one cycle after every result is final and stays until the next start or core reset. The initialization then runs and the port reopens. Macros are numbered 0 to 8 for bank 0's data macros, 9 to 17 for bank 1's, 18 and 19 for the tables of banks 0 and 1, and 20 and 21 for their logs. A run takes under 6,000 clk_core cycles from the start to done.
 
 Test access port
 ----------------
