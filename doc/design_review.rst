@@ -24,7 +24,7 @@ Serious findings
      - A cleared log gives every row owner 0, so the first remap points line 0 at another line's data; a retired row keeps its owner and is copied again every pass.
      - serious
      - Owners are initialized to the row's line (511 for spares); a remap marks the old row retired (owner 510) and gives the spare its line with count 0; rows without a line owner are skipped; the table entry of L must map to the row or the remap is refused and reported.
-     - bench test=remap (three more passes, line 0 untouched, one spare per move, refused remap on a planted owner)
+     - bench test=remap (three more passes, line 0 untouched, one spare per move, refused remap on a planted owner); both Murphi models, planted faults on the owner rules
    * - DR-3
      - A stuck bit makes half the rows reach the remap threshold every pass, and the 16 spares go to rows on the same bad column.
      - serious
@@ -39,12 +39,12 @@ Serious findings
      - With one corrector, a host read and a scrub read that both need correction reach E5 together; the loser waits forever and the port deadlocks after nine such events.
      - serious
      - Host reads win; a scrub line that finds no corrector is dropped and its row read again; the rule holds for every value of CORRECTORS.
-     - bench test=collisions; the project regression at CORRECTORS = 1 and 3
+     - bench test=collisions; the project regression at CORRECTORS = 2 and 3 (the bench itself runs at 1); Murphi message model, planted fault of a dropped line never answered
    * - DR-6
      - A BIST start in mid-traffic switches the macros to their BIST ports while writes are in flight, breaks the data sheet's quiet cycles around A_BIST_EN and lets a half-done remap overwrite the fresh initialization.
      - serious
      - A BIST start is a mode change: the port closes, accepted requests complete, scrub work and any remap before its table write are abandoned, MEN and BIST_MEN are low around every A_BIST_EN change, the initialization runs after BIST, a start during BIST or initialization is ignored.
-     - bench test=bist (started from AXI4-Lite and from the TAP in mid-traffic with scrub at its minimum interval and a remap in flight); assertion in both SRAM wrappers on the data sheet's rule
+     - bench test=bist (started from AXI4-Lite and from the TAP in mid-traffic with scrub at its minimum interval and a remap in flight); assertion in both SRAM wrappers on the data sheet's rule; Murphi models, planted faults on BIST abandoning a remap
    * - DR-7
      - test_mode taken through a scanned synchronizer picks up a neighbour's scan bit on the first shift clock and drops scan_en, the clk_cfg gate override and the reset bypass.
      - serious

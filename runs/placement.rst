@@ -226,3 +226,34 @@ Run J placed the netlist of commit d4e1a1e, the first with CORRECTORS = 1 as def
 Setup after placement meets 8.0 ns at the slow corner with 0.18 ns to spare, so the trial netlist's target (no worse than -0.40 ns) is reached. The worst paths now run from the data macros of bank 0, strip 6, to their capture registers (+0.18 ns), then from the read-injection registers in sru_regs to the syndrome registers (+0.29 ns).
 
 Global route is far from closing: 267,688 tracks of overflow (Metal2 98,686, Metal3 49,299, Metal4 85,902, Metal5 33,801), and the router finds half the die asking for more tracks than detailed routing can fill, at worst 443% near (864, 1310) um, in the center band west of the spine beside the table and log macros. The congestion picture shows the crowding there and along the spine and the east edge; the placement picture shows why: the placer packs the west strip, the north-west and south-west corners and a blob of corrector logic east of the spine, and leaves the middle of the center band nearly empty. The floorplan check counts 201 of 397 regions of 100 um above 70% density, the worst at 99.7%. With the global-route wires the setup slack falls to -2.08 ns, on the corrector's Forney stage (lane_position to numerator) and on the read-injection registers' fan-out to every strip of both banks (-1.84 ns), whose wires run from the north-west corner across the die. Both are known for the next pass: the injection settings want a registered copy in each bank, and the placement wants the center band used and the channels between the macros held free for the bank buses. DR-10's covering check (no overflow on Metal2 and Metal4) fails and stays open.
+
+Run K: the pipelined scrubber and response paths
+------------------------------------------------
+
+Run K placed the netlist of commit a536781 (135,366 cells, 124,727 without buffers, 16,878 registers, 2.037 mm2 of cells and 2.282 mm2 with scan flops). The outline from the 62% rule is 2268.00 x 2948.40 um (6.687 mm2, height over width 1.300).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after setup repair
+     - at global route
+   * - setup WNS (ns)
+     - -0.006
+     - -1.670
+   * - setup TNS (ns)
+     - -0.006
+     - -112.7
+   * - hold WNS, ideal clocks (ns)
+     - -0.636
+     - -0.627
+   * - cells
+     - 158,960
+     - 158,960
+   * - placed cell area over the core outside the macros
+     - 0.666
+     - 0.666
+
+One endpoint misses after placement, the capture register of bit 60 of bank 0, strip 3, by 6 ps on the path from the macro's clock to A_DOUT with ideal clocks. The clock plan gives the macros their clock about 0.4 ns before the capture registers, which covers it, so the placement stays well within the trial target of -0.40 ns. The next paths run from the read-injection settings in sru_regs to the syndrome registers (+0.22 ns).
+
+Global route leaves 249,614 tracks of overflow (Metal2 95,449, Metal3 37,628, Metal4 87,582, Metal5 28,955), and the router finds 36% of the die asking for more than detailed routing can fill, at worst near (994, 1310) um beside the table and log macros. With the global-route wires the read-injection settings reach the syndrome registers 1.67 ns late: their 144 wires fan out from the north-west corner to all 18 strips. The floorplan check finds 311 of 403 regions of 100 um above 70% density, the worst at 86.5%.

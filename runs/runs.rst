@@ -249,5 +249,32 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      -
      - 2.446
      - placement.rst
+   * - K
+     - synthesis, CORRECTORS = 1, 135,366 cells (124,727 without buffers)
+     -
+     -
+     -
+     -
+     -
+     - 2.037
+     - placement.rst
+   * - K
+     - placement, 158,960 cells, 6.687 mm2 die
+     - -0.006
+     - -0.006
+     - -0.636
+     -
+     -
+     - 2.448
+     - placement.rst
+   * - K
+     - global route
+     - -1.670
+     - -112.7
+     - -0.627
+     - 249,614
+     -
+     - 2.448
+     - placement.rst
 
 Synthesis slack is the synthesis tool's timing with ideal clocks and wires by fan-out, and its worst path runs from ``u_clocks.test_history`` to ``s_axi_wready`` in runs E and H. Each run used the RTL as it stood when it started, and run H's synthesis, floorplan, placement, global route and pictures come from one state of it, which run I laid out at CORRECTORS = 1. Every global route stopped after 10 rounds of congestion repair with overflow left, which in run H was 80,535 tracks on Metal2, 46,347 on Metal3, 67,068 on Metal4 and 31,760 on Metal5. Run G is a measurement only, because its 8.728 mm2 outline breaks the limits.
