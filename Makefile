@@ -120,7 +120,7 @@ clean:
 # test, bench and model targets
 .PHONY: test ci ci-sources ci-signoff ci-flow
 # checks of the sources alone
-test: model-test vectors-check unit-ecc unit-test-units unit-core floorplan-check-selftest netlist-chains-selftest
+test: model-test vectors-check unit-ecc unit-test-units unit-core bench-correctors floorplan-check-selftest netlist-chains-selftest
 
 # the testbench and its mutants through the sign-off command
 ci-signoff:

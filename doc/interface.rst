@@ -169,7 +169,7 @@ After initialization, table entry L maps line L to row L with valid set, the log
 Requests and responses
 ----------------------
 
-req_ready never depends on req_valid or on the request's fields. It is low while a reset, the initialization, a BIST run, a remap or a scrub port closure is in progress, and while the requests in flight plus the responses held in the block reach the number of response places (10). A request accepted while req_ready is high always gets exactly one response, whatever rsp_ready does.
+req_ready never depends on req_valid or on the request's fields. It is low while a reset, the initialization, a BIST run, a remap or a one-cycle port closure is in progress (a scrubber that has completed no row for 1,024 cycles, or a table or log window access that has waited 1,024 cycles for a free cycle of its macro, closes the port for one cycle), and while the requests in flight plus the responses held in the block reach the number of response places (10). A request accepted while req_ready is high always gets exactly one response, whatever rsp_ready does.
 
 Every request gets one response carrying its tag. Writes, address errors and reads whose line is clean complete in the order of acceptance. A read that needs correction completes later, so responses leave in completion order, which can differ from request order. rsp_valid stays high, with every response field stable, until the edge where rsp_ready is high.
 
@@ -537,4 +537,4 @@ Resets
    * - trst_n
      - the TAP only, asynchronously; test_mode clears
 
-The initialization writes the zero codeword to all 512 rows, the identity table and the initial fault log, one row a cycle, in 512 cycles. It runs after every reset of the core, after every BIST run and after test mode ends.
+The initialization writes the zero codeword to all 512 rows, the identity table and the initial fault log, one row a cycle, in 512 cycles. It runs after every reset of the core, after every BIST run and after test mode ends. sts_ready and req_ready rise 517 clk_core cycles after the first clk_core edge at which por_n is high, and 515 cycles after the first edge at which rst_core_n is high.

@@ -83,9 +83,16 @@ module sru_tb;
   end
 
   // clocks, tck started at an odd offset from clk_core
+  bit clock_held = 1'b0;
+
   initial begin
     #0.1;
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clock_held) begin
+        clk_core = ~clk_core;
+      end
+    end
   end
 
   initial begin
@@ -251,7 +258,15 @@ module sru_tb;
   bit           remap_closure_seen = 1'b0;
   longint       closure_begin = 0;
   longint       long_closure_begins [$];
+  longint       short_closure_begins [$];
   longint       long_closure_ends [$];
+
+  // reset release to sts_ready, in clk_core edges
+  longint       core_edges = 0;
+  longint       reset_release_cycle = -1;
+  string        reset_label = "power-on";
+  int           init_cycles_seen [$];
+  string        init_labels [$];
 
   // traffic generator
   bit          generator_on = 1'b0;
@@ -654,10 +669,18 @@ module sru_tb;
       wipe_seen = 1'b0;
       if (!sts_ready_seen) begin
         sts_ready_rise_cycle = cycle;
+        if (reset_release_cycle >= 0) begin
+          init_cycles_seen.push_back(int'(core_edges - reset_release_cycle));
+          init_labels.push_back(reset_label);
+          reset_release_cycle = -1;
+        end
       end
       sts_ready_seen = 1'b1;
     end
     if (reset_drop_countdown > 0) begin
+      if (rsp_valid === 1'b1) begin
+        fail("rsp_valid high after a core reset acted; responses held and requests in flight are lost (Resets)");
+      end
       reset_drop_countdown--;
       if (reset_drop_countdown == 0) begin
         drop_outstanding();
@@ -682,6 +705,8 @@ module sru_tb;
         closure_count++;
         if (closure_length > 1) begin
           long_closure_count++;
+        end else begin
+          short_closure_begins.push_back(closure_begin);
         end
         if (closure_length >= 3) begin
           long_closure_begins.push_back(closure_begin);
@@ -735,6 +760,22 @@ module sru_tb;
         present_next();
       end
       drive_response_ready();
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_edges++;
+  end
+
+  always @(posedge por_n) begin
+    if (rst_core_n === 1'b1) begin
+      reset_release_cycle = core_edges;
+    end
+  end
+
+  always @(posedge rst_core_n) begin
+    if (por_n === 1'b1) begin
+      reset_release_cycle = core_edges;
     end
   end
 
@@ -1031,6 +1072,25 @@ module sru_tb;
     read_inject_mask = mask;
     read_inject_value = value;
     read_inject_record = record;
+  endtask
+
+  // new mask and value with the injection left on
+  task automatic move_read_injection(input logic [71:0] mask, input logic [7:0] value);
+    if (value !== read_inject_value) begin
+      axi_write(REG_INJ_READ_VALUE, {24'd0, value});
+    end
+    if (mask[31:0] !== read_inject_mask[31:0]) begin
+      axi_write(REG_INJ_READ_MASK_LO, mask[31:0]);
+    end
+    if (mask[63:32] !== read_inject_mask[63:32]) begin
+      axi_write(REG_INJ_READ_MASK_LO + 12'h4, mask[63:32]);
+    end
+    if (mask[71:64] !== read_inject_mask[71:64]) begin
+      axi_write(REG_INJ_READ_MASK_LO + 12'h8, {24'd0, mask[71:64]});
+    end
+    step(8);
+    read_inject_mask = mask;
+    read_inject_value = value;
   endtask
 
   logic [7:0]  write_value_shadow = '0;
@@ -1331,6 +1391,10 @@ module sru_tb;
   bit      edge_reported = 1'b0;
   int      powered_cycles = 0;
 
+  always @(negedge por_n) begin
+    powered_cycles = 0;
+  end
+
   always @(negedge clk_core) begin
     powered_cycles = (por_n === 1'b1) ? powered_cycles + 1 : 0;
     if (bench_live && powered_cycles > 4 && cfg_phase === cfg_phase_last) begin
@@ -1406,11 +1470,23 @@ module sru_tb;
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
     trst_n = 1'b0;
+    clock_held = (test_name == "resets");
     #(period_ns * 4.3);
-    por_n = 1'b1;
-    #(period_ns * 3.1);
-    rst_core_n = 1'b1;
-    rst_cfg_n = 1'b1;
+    // the resets run stops clk_core while the resets are low, so that only asynchronous resets act before the
+    // power-on initialization, which is then compared with the one after por_n alone
+    if (test_name == "resets") begin
+      #(period_ns * 3.1);
+      rst_core_n = 1'b1;
+      rst_cfg_n = 1'b1;
+      por_n = 1'b1;
+      #(period_ns * 0.2);
+      clock_held = 1'b0;
+    end else begin
+      por_n = 1'b1;
+      #(period_ns * 3.1);
+      rst_core_n = 1'b1;
+      rst_cfg_n = 1'b1;
+    end
     #41.0;
     trst_n = 1'b1;
     tap_checks = 1'b1;
@@ -1553,6 +1629,7 @@ module sru_tb;
     longint first_present;
     longint last_present;
     logic [71:0] masks [5];
+    int window_misses;
     clean_max = 0;
     write_max = 0;
     corrected_max = 0;
@@ -1604,6 +1681,36 @@ module sru_tb;
     $display("FIGURE clean_read_cycles %0d", clean_max);
     $display("FIGURE corrected_read_cycles %0d", four_error_max);
     pass_line($sformatf("latency: clean read %0d, write %0d, corrected read at most %0d cycles (four symbols %0d)", clean_max, write_max, corrected_max, four_error_max));
+
+    // four adjacent symbols at every offset, values 0x55 and 0xAA
+    // the last three windows take check symbols 69 to 71 with data symbols 0 to 2, adjacent in powers of x
+    write_line(0, 31, random_line());
+    set_read_injection(0, 31, 1'b0, symbols(0, 1, 2, 3), 8'h55);
+    window_misses = 0;
+    for (int w = 0; w < 72; w++) begin
+      logic [71:0] window;
+      window = '0;
+      for (int j = 0; j < 4; j++) begin
+        int degree;
+        degree = w - 64 + j;
+        if (w < 69) begin
+          window[w + j] = 1'b1;
+        end else begin
+          window[(degree < 8) ? 64 + degree : degree - 8] = 1'b1;
+        end
+      end
+      for (int v = 0; v < 2; v++) begin
+        move_read_injection(window, (v == w % 2) ? 8'h55 : 8'hAA);
+        id = issue(1'b0, {9'd31, 1'b0});
+        wait_id(id);
+        if (flags_id[id] !== 3'b001) begin
+          window_misses++;
+        end
+      end
+    end
+    clear_read_injection();
+    check(window_misses == 0, $sformatf("%0d reads with four adjacent injected symbols not flagged corrected", window_misses));
+    pass_line("four adjacent symbols at every offset, in position order and in order of their powers of x, values 0x55 and 0xAA: every read corrected to the stored line");
 
     // burst of ten corrected reads
     set_read_injection(0, 0, 1'b1, masks[4], 8'hC3);
@@ -1786,6 +1893,29 @@ module sru_tb;
     axi_write(REG_BIST_FAIL_SELECT, 32'd0);
     wait_ready(2000, "initialization after a failing BIST");
     read_all_lines("after BIST from the TAP, lines read zero");
+
+    // a passing run after the failing one
+    axi_write(REG_BIST_FAIL_SELECT, 32'd17);
+    axi_write(REG_BIST_CTRL, 32'h1);
+    start = axi_write_cycle;
+    wait_bist_start(start, "AXI4-Lite after a failing run");
+    step(40);
+    expect_register(REG_BIST_STATUS, 32'h4, 32'h7, "BIST_STATUS while a run follows a failing one");
+    bist_status_by_tap(BIST_STATUS_BITS, out);
+    check(out[BIST_STATUS_BITS-1:0] == '0, "BIST_STATUS through the TAP is not all zero before done of a run that follows a failing one (Test access port)");
+    wait_bist_done(start, 7000, done_cycle);
+    check(sts_bist_fail === 1'b0, "sts_bist_fail still high after a passing run that followed a failing one (BIST)");
+    expect_register(REG_BIST_STATUS, 32'h1, 32'h7, "BIST_STATUS after a passing run that followed a failing one");
+    expect_register(REG_BIST_FAIL_MAP, 32'h0, 32'h003F_FFFF, "BIST_FAIL_MAP after a passing run that followed a failing one");
+    expect_register(REG_BIST_FAIL_ADDR, 32'h0, 32'h1FF, "BIST_FAIL_ADDR of macro 17 after it passed");
+    bist_status_by_tap(BIST_STATUS_BITS, out);
+    check(out[1:0] == 2'b01 && out[23:2] == '0, $sformatf("BIST_STATUS through the TAP after a passing run that followed a failing one: done %0b fail %0b map %06x", out[0], out[1], out[23:2]));
+    check(out[BIST_STATUS_BITS-1:24] == '0, $sformatf("BIST_STATUS through the TAP after a passing run: first failing address of macro 17 is %0d", out[24 + 9*17 +: 9]));
+    axi_write(REG_BIST_FAIL_SELECT, 32'd0);
+    wait_ready(2000, "initialization after the passing run");
+    fill_lines(1, 296, 305);
+    read_all_lines("after the passing run, lines read zero or their last write");
+    pass_line("BIST after a failing run: done with fail 0, BIST_FAIL_MAP and BIST_FAIL_ADDR zero, BIST_STATUS through the TAP zero while running and clear after done");
   endtask
 
   // registers, error vectors, table entries, address errors, counters
@@ -1883,6 +2013,53 @@ module sru_tb;
     pass_line("register map: reset values, read-only and unmapped offsets, byte strobes, threshold ranges");
   endtask
 
+  // one symbol at a time, each position of both banks
+  task automatic symbol_positions();
+    logic [2:0] flags;
+    logic [7:0] value;
+    int line;
+    int read_misses;
+    int write_misses;
+    string missed;
+    axi_write(REG_COUNTER_CLEAR, 32'h0);
+    read_misses = 0;
+    write_misses = 0;
+    missed = "";
+    for (int b = 0; b < 2; b++) begin
+      line = 450 + b;
+      write_line(b, line, random_line());
+      set_read_injection(b, line_row[b][line], 1'b0, symbols(0), 8'h01);
+      for (int s = 0; s < 72; s++) begin
+        value = 8'h01 << ((s + 3 * b) % 8);
+        move_read_injection(symbols(s), value);
+        read_line(b, line, flags);
+        if (flags !== 3'b001) begin
+          read_misses++;
+          missed = {missed, $sformatf(" read %0d/%0d", b, s)};
+        end
+      end
+      clear_read_injection();
+    end
+    for (int b = 0; b < 2; b++) begin
+      line = 452 + b;
+      for (int s = 0; s < 72; s++) begin
+        value = 8'h80 >> ((s + 5 * b) % 8);
+        arm_write_injection(symbols(s), value, -1, s == 0);
+        write_line(b, line, random_line());
+        read_line(b, line, flags);
+        if (flags !== 3'b001) begin
+          write_misses++;
+          missed = {missed, $sformatf(" write %0d/%0d", b, s)};
+        end
+      end
+      write_line(b, line, random_line());
+    end
+    check(read_misses == 0 && write_misses == 0, $sformatf("a single-symbol injection mask did not give a read corrected in one symbol at bank/position%s (Error injection)", missed));
+    expect_counter(COUNT_HOST_CORRECTED, 288, "reads with one injected symbol at every position (Error injection)");
+    expect_counter(COUNT_HOST_SYMBOLS, 288, "symbols corrected with one injected symbol at every position (Error injection)");
+    pass_line("read and write injection of each of the 72 symbol positions in both banks: every read corrected in one symbol with the stored data");
+  endtask
+
   task automatic take_counters(output longint values [15]);
     for (int i = 0; i < 15; i++) begin
       read_counter(COUNT_HOST_CORRECTED + 12'(4 * i), values[i]);
@@ -1909,6 +2086,7 @@ module sru_tb;
 
     register_checks();
     set_scrub(1'b0, 256);
+    symbol_positions();
     axi_write(REG_COUNTER_CLEAR, 32'h0);
     base_corrected = seen_corrected;
     base_uncorrectable = seen_uncorrectable;
@@ -2328,6 +2506,7 @@ module sru_tb;
   task automatic test_column();
     int sample_rows [5] = '{0, 1, 100, 300, 495};
     longint pass_cycles;
+    longint reports_before;
     longint taken;
     bit seen;
     set_scrub(1'b1, 4);
@@ -2375,6 +2554,82 @@ module sru_tb;
     read_all_lines("with a stuck column in bank 1");
     clear_read_injection();
     pass_line("DR-3 stuck check bit 70 of bank 1 at REMAP_THRESHOLD 1: reported in COLUMN_FAULT_1_HI, no spare used");
+
+    // every position reported, from four stored symbol errors in each of 18 rows per bank
+    axi_write(REG_REMAP_THRESHOLD, 32'd63);
+    axi_write(REG_COLUMN_THRESHOLD, 32'd1);
+    axi_write(REG_IRQ_STATUS, 32'hFF);
+    read_counter(COUNT_COLUMN_FAULTS, reports_before);
+    for (int b = 0; b < 2; b++) begin
+      for (int g = 0; g < 18; g++) begin
+        arm_write_injection(symbols(g, g + 18, g + 36, g + 54), 8'h21, -1, 1'b0);
+        write_line(b, 120 + 2 * g, random_line());
+      end
+    end
+    wait_passes(0, 2, 20000, taken);
+    wait_passes(1, 2, 20000, taken);
+    for (int b = 0; b < 2; b++) begin
+      expect_register(REG_COLUMN_FAULT_0_LO + 12'(12 * b), 32'hFFFF_FFFF, 32'hFFFF_FFFF, $sformatf("COLUMN_FAULT_%0d_LO with an error in every position", b));
+      expect_register(REG_COLUMN_FAULT_0_LO + 12'(12 * b + 4), 32'hFFFF_FFFF, 32'hFFFF_FFFF, $sformatf("COLUMN_FAULT_%0d_MID with an error in every position", b));
+      expect_register(REG_COLUMN_FAULT_0_LO + 12'(12 * b + 8), 32'hFF, 32'hFF, $sformatf("COLUMN_FAULT_%0d_HI with an error in every position", b));
+    end
+    expect_counter(COUNT_COLUMN_FAULTS, reports_before + 142, "column faults with an error in every position of both banks, two reported before");
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_COLUMN_FAULT, 32'h1 << IRQ_COLUMN_FAULT, "IRQ_STATUS[2] after every position was reported");
+    expect_spares(0, 0, "spares with every position reported");
+    read_all_lines("with every position reported");
+    axi_write(REG_COLUMN_THRESHOLD, 32'd64);
+    axi_write(REG_REMAP_THRESHOLD, 32'd8);
+    pass_line("COLUMN_THRESHOLD 1 with four stored symbol errors in each of 18 rows per bank: all 72 positions of both banks reported, 142 new reports counted");
+  endtask
+
+  // spacing of one-cycle closures
+  task automatic closure_spacing(input int first, output int low, output int high);
+    low = 0;
+    high = 0;
+    for (int i = first + 1; i < short_closure_begins.size(); i++) begin
+      int spacing;
+      spacing = int'(short_closure_begins[i] - short_closure_begins[i - 1]);
+      low = (i == first + 1 || spacing < low) ? spacing : low;
+      high = (spacing > high) ? spacing : high;
+    end
+    note($sformatf("%0d one-cycle closures, %0d to %0d cycles apart", short_closure_begins.size() - first, low, high));
+  endtask
+
+  // scrub row period, idle port
+  task automatic scrub_period(input int interval, input int rows, output int cycles [2], output int counted [2]);
+    logic [31:0] value;
+    int first [2];
+    int now [2];
+    longint start [2];
+    bit started [2];
+    bit finished [2];
+    longint begin_cycle;
+    set_scrub(1'b1, interval);
+    step(2 * interval + 40);
+    axi_read(REG_SCRUB_POINTER, value);
+    first[0] = int'(value[8:0]);
+    first[1] = int'(value[24:16]);
+    started = '{1'b0, 1'b0};
+    finished = '{1'b0, 1'b0};
+    cycles = '{0, 0};
+    counted = '{0, 0};
+    begin_cycle = cycle;
+    while (!(finished[0] && finished[1]) && cycle - begin_cycle < 4 * interval * rows + 4000) begin
+      axi_read(REG_SCRUB_POINTER, value);
+      now[0] = int'(value[8:0]);
+      now[1] = int'(value[24:16]);
+      for (int b = 0; b < 2; b++) begin
+        if (!started[b] && now[b] != first[b]) begin
+          started[b] = 1'b1;
+          first[b] = now[b];
+          start[b] = axi_read_cycle;
+        end else if (started[b] && !finished[b] && (now[b] - first[b] + 512) % 512 >= rows) begin
+          finished[b] = 1'b1;
+          counted[b] = (now[b] - first[b] + 512) % 512;
+          cycles[b] = int'(axi_read_cycle - start[b]);
+        end
+      end
+    end
   endtask
 
   // scrub
@@ -2387,6 +2642,10 @@ module sru_tb;
     longint passes1_end;
     int closures_start;
     int long_closures_start;
+    int short_start;
+    int spacing_low;
+    int spacing_high;
+    int window_waits [2];
     int advance;
     int row;
     int upset;
@@ -2396,6 +2655,25 @@ module sru_tb;
     logic [511:0] data;
     logic [2:0] flags;
     bit seen;
+
+    // one row every SCRUB_INTERVAL cycles, for intervals that set bits 0 to 9
+    begin
+      int intervals [4] = '{7, 120, 256, 677};
+      int rows [4] = '{100, 20, 8, 3};
+      int cycles [2];
+      int counted [2];
+      string listing;
+      listing = "";
+      for (int i = 0; i < 4; i++) begin
+        scrub_period(intervals[i], rows[i], cycles, counted);
+        for (int b = 0; b < 2; b++) begin
+          listing = {listing, $sformatf(" %0d:%0d/%0d", intervals[i], cycles[b], counted[b])};
+          check(counted[b] > 0 && cycles[b] >= counted[b] * intervals[i] - 24 && cycles[b] <= counted[b] * intervals[i] + 24,
+                $sformatf("bank %0d read %0d rows in %0d cycles at SCRUB_INTERVAL %0d (Scrub, classification and remap)", b, counted[b], cycles[b], intervals[i]));
+        end
+      end
+      pass_line($sformatf("idle port: scrub rows read every SCRUB_INTERVAL cycles, interval:cycles/rows for banks 0 and 1%s", listing));
+    end
 
     set_scrub(1'b1, 4);
     fill_lines(0, 0, 200);
@@ -2412,7 +2690,9 @@ module sru_tb;
     read_counter(COUNT_PASSES_1, passes1_start);
     closures_start = closure_count;
     long_closures_start = long_closure_count;
+    short_start = short_closure_begins.size();
     step(6000);
+    closure_spacing(short_start, spacing_low, spacing_high);
     scrub_pointer(0, pointer_end);
     read_counter(COUNT_PASSES_0, passes0_end);
     read_counter(COUNT_PASSES_1, passes1_end);
@@ -2423,6 +2703,37 @@ module sru_tb;
     check(closure_count - closures_start >= 4, $sformatf("%0d one-cycle port closures in 6,000 cycles of a one-bank stream (Scrub, classification and remap)", closure_count - closures_start));
     check(long_closure_count == long_closures_start, "the port closed for more than one cycle for a starved scrubber");
     pass_line($sformatf("DR-14 stream to bank 0 alone: bank 0 scrubber advanced %0d rows, bank 1 completed %0d passes, %0d one-cycle closures", advance, passes1_end - passes1_start, closure_count - closures_start));
+    $display("FIGURE starved_closure_spacing %0d", spacing_high);
+    check(spacing_low >= 1024 && spacing_high <= 1024 + 40, $sformatf("one-cycle closures of a one-bank stream %0d to %0d cycles apart; a starved scrubber closes the port after 1,024 cycles without a row (Scrub, classification and remap)", spacing_low, spacing_high));
+
+    // a stream to bank 1 alone, then table window reads under one-bank streams
+    generator_bank_mode = 2;
+    generator_on = 1'b1;
+    step(50);
+    scrub_pointer(1, pointer_start);
+    short_start = short_closure_begins.size();
+    step(3300);
+    scrub_pointer(1, pointer_end);
+    closure_spacing(short_start, spacing_low, spacing_high);
+    check(pointer_end != pointer_start, "bank 1 scrub pointer did not move in 3,300 cycles of traffic to bank 1 alone (DR-14)");
+    check(spacing_low >= 1024 && spacing_high <= 1024 + 40, $sformatf("one-cycle closures of a stream to bank 1 %0d to %0d cycles apart (Scrub, classification and remap)", spacing_low, spacing_high));
+    // bank 0's read runs with the scrubber off, so that no starvation closure frees the table
+    for (int b = 1; b >= 0; b--) begin
+      if (b == 0) begin
+        set_scrub(1'b0, 4);
+      end
+      generator_bank_mode = 1 + b;
+      generator_on = 1'b1;
+      step(300);
+      memory_read(1'b0, b, 100, word);
+      window_waits[b] = int'(axi_read_cycle - axi_address_cycle);
+      check(word == {table_entry(201), table_entry(200)}, $sformatf("table word 100 of bank %0d read under a stream to that bank: 0x%08x (Table and fault-log window)", b, word));
+      stop_traffic();
+    end
+    set_scrub(1'b1, 4);
+    $display("FIGURE window_wait_cycles %0d", (window_waits[0] > window_waits[1]) ? window_waits[0] : window_waits[1]);
+    pass_line($sformatf("stream to bank 1 alone: one-cycle closures %0d to %0d cycles apart; table window reads completed under one-bank streams after %0d cycles (bank 0, scrubber off) and %0d cycles (bank 1)",
+                        spacing_low, spacing_high, window_waits[0], window_waits[1]));
 
     // errors in rows 2k and 2k+1 scrubbed back to back
     scrub_pointer(1, row);
@@ -2622,6 +2933,7 @@ module sru_tb;
     check(rsp_valid === 1'b0 && req_ready === 1'b0 && sts_ready === 1'b0, "rsp_valid, req_ready or sts_ready still high after por_n fell (Resets)");
     step(6);
     #(period_ns * 0.3);
+    reset_label = "por_n";
     por_n = 1'b1;
     first_accept_cycle = -1;
     first_ready_cycle = -1;
@@ -2637,6 +2949,31 @@ module sru_tb;
     tap_read_idcode("after por_n the TAP selects IDCODE");
     read_all_lines("after por_n");
     pass_line("por_n alone in mid-traffic: responses lost, the waiting request accepted in the first ready cycle, configuration and TAP reset");
+
+    // por_n low for a quarter of a cycle, between two clk_core edges
+    axi_write(REG_SCRUB_INTERVAL, 32'd88);
+    axi_write(REG_IRQ_ENABLE, 32'h80);
+    tap_instruction(IR_BYPASS);
+    generator_on = 1'b1;
+    step(300);
+    core_reset_pending = 1'b1;
+    #(period_ns * 0.06);
+    por_n = 1'b0;
+    #(period_ns * 0.25);
+    reset_label = "por_n for a quarter cycle";
+    por_n = 1'b1;
+    #(period_ns * 0.05);
+    check(rsp_valid === 1'b0 && req_ready === 1'b0 && sts_ready === 1'b0, "rsp_valid, req_ready or sts_ready high after a por_n pulse between two clk_core edges (Resets)");
+    wait_ready(1500, "initialization after a short por_n pulse");
+    step(50);
+    stop_traffic();
+    forget_cfg_shadows();
+    expect_register(REG_SCRUB_INTERVAL, 32'd256, 32'hFFFF, "SCRUB_INTERVAL after a short por_n pulse");
+    expect_register(REG_IRQ_ENABLE, 32'h0, 32'hFF, "IRQ_ENABLE after a short por_n pulse");
+    tap_move(1'b0);
+    tap_read_idcode("after a short por_n pulse the TAP selects IDCODE");
+    read_all_lines("after a short por_n pulse");
+    pass_line("por_n low for a quarter of a clk_core cycle in mid-traffic, no clock edge inside: every domain reset, initialization run, lines zero");
 
     // core reset in mid-traffic with a table read held over the initialization
     axi_write(REG_SCRUB_INTERVAL, 32'd99);
@@ -2666,6 +3003,7 @@ module sru_tb;
     join_none
     step(12);
     check(!forked_done, "bench: the table read finished while rst_core_n was low");
+    reset_label = "rst_core_n";
     rst_core_n = 1'b1;
     first_accept_cycle = -1;
     first_ready_cycle = -1;
@@ -2690,6 +3028,51 @@ module sru_tb;
     expect_counter(COUNT_ENTRIES_UNCORRECTABLE, 0, "uncorrectable table entries after rst_core_n");
     read_all_lines("after rst_core_n, every line reads zero");
     pass_line("DR-21 rst_core_n alone in mid-traffic: a table read issued during the reset completed after the initialization with the initialized word; configuration kept, status and counters cleared, first ready cycle used");
+
+    // rst_core_n sampled low at exactly one edge, responses held and reads in flight
+    axi_write(REG_SCRUB_INTERVAL, 32'd123);
+    write_entry(1'b0, 1, 33, table_entry(33) ^ 16'h0030);
+    entry_bad[1][33] = 1'b1;
+    read_line(1, 33, flags);
+    void'(issue(1'b0, 10'd1010));
+    drain();
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_ENTRY_UNCORRECTABLE, 32'hFF, "IRQ_STATUS before the one-cycle core reset");
+    arm_write_injection(symbols(5), 8'h11);
+    generator_write_percent = 0;
+    response_mode = 3;
+    step(2);
+    generator_on = 1'b1;
+    step(8);
+    check(rsp_valid === 1'b1 && outstanding >= 6 && outstanding < PLACES, $sformatf("bench: %0d requests outstanding before the one-cycle core reset, rsp_valid %b", outstanding, rsp_valid));
+    core_reset_pending = 1'b1;
+    reset_label = "rst_core_n for one cycle";
+    rst_core_n = 1'b0;
+    step();
+    rst_core_n = 1'b1;
+    release_cycle = cycle;
+    while ((sts_ready !== 1'b0 || rsp_valid !== 1'b0) && cycle - release_cycle < 8) begin
+      step();
+    end
+    check(sts_ready === 1'b0 && rsp_valid === 1'b0, "rst_core_n sampled low at one edge: sts_ready or rsp_valid still high 8 cycles later (Resets)");
+    while (outstanding != 0 && cycle - release_cycle < 20) begin
+      step();
+    end
+    response_mode = 0;
+    wait_ready(1500, "initialization after rst_core_n low for one cycle");
+    step(50);
+    stop_traffic();
+    generator_write_percent = 50;
+    write_entry(1'b0, 1, 33, table_entry(33));
+    expect_register(REG_STATUS, 32'h1, 32'h1F, "STATUS after a one-cycle core reset, write injection no longer armed (Error injection)");
+    expect_register(REG_SCRUB_INTERVAL, 32'd123, 32'hFFFF, "SCRUB_INTERVAL kept through a one-cycle rst_core_n");
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFF, "IRQ_STATUS after a one-cycle rst_core_n");
+    expect_counter(COUNT_ADDRESS_ERRORS, 0, "address errors after a one-cycle rst_core_n");
+    expect_counter(COUNT_ENTRIES_UNCORRECTABLE, 0, "uncorrectable table entries after a one-cycle rst_core_n");
+    write_line(0, 7, random_line());
+    read_line(0, 7, flags);
+    check(flags == 3'b000, "the first write after a one-cycle core reset carried the injection armed before it (Error injection)");
+    read_all_lines("after rst_core_n low for one cycle, every line reads zero");
+    pass_line("rst_core_n low at one clk_core edge with responses held and reads in flight: all lost, initialization run, configuration kept, status, counters and the write injection arm cleared");
 
     // configuration reset in mid-traffic
     axi_write(REG_CTRL, 32'h0);
@@ -2753,6 +3136,46 @@ module sru_tb;
     read_all_lines("after rst_cfg_n");
     pass_line("rst_cfg_n alone in mid-traffic: no request lost, registers and IRQ_STATUS reset, counters kept, the waiting read taken right after the reset");
 
+    // rst_cfg_n sampled low at exactly one clk_cfg edge
+    axi_write(REG_SCRUB_INTERVAL, 32'd66);
+    axi_write(REG_REMAP_THRESHOLD, 32'd7);
+    axi_write(REG_COLUMN_THRESHOLD, 32'd99);
+    axi_write(REG_IRQ_ENABLE, 32'h2);
+    axi_write(REG_INJ_READ_VALUE, 32'h3C);
+    axi_write(REG_MEM_SELECT, 32'h2AA);
+    write_entry(1'b0, 0, 44, table_entry(44) ^ 16'h0300);
+    entry_bad[0][44] = 1'b1;
+    read_line(0, 44, flags);
+    write_entry(1'b0, 0, 44, table_entry(44));
+    entry_bad[0][44] = 1'b0;
+    read_counter(COUNT_ENTRIES_UNCORRECTABLE, count_before);
+    step(8);
+    check(irq === 1'b1, "irq low with IRQ_STATUS[1] and IRQ_ENABLE[1] set");
+    generator_on = 1'b1;
+    step(100);
+    cfg_sample();
+    cfg_launch();
+    rst_cfg_n = 1'b0;
+    cfg_sample();
+    cfg_launch();
+    rst_cfg_n = 1'b1;
+    step(20);
+    forget_cfg_shadows();
+    check(irq === 1'b0, "irq still high after rst_cfg_n was low for one clk_cfg cycle (Resets)");
+    step(50);
+    stop_traffic();
+    expect_register(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after a one-cycle rst_cfg_n");
+    expect_register(REG_SCRUB_INTERVAL, 32'd256, 32'hFFFF, "SCRUB_INTERVAL after a one-cycle rst_cfg_n");
+    expect_register(REG_REMAP_THRESHOLD, 32'd8, 32'h3F, "REMAP_THRESHOLD after a one-cycle rst_cfg_n");
+    expect_register(REG_COLUMN_THRESHOLD, 32'd64, 32'h3FF, "COLUMN_THRESHOLD after a one-cycle rst_cfg_n");
+    expect_register(REG_IRQ_ENABLE, 32'h0, 32'hFF, "IRQ_ENABLE after a one-cycle rst_cfg_n");
+    expect_register(REG_INJ_READ_VALUE, 32'h0, 32'hFF, "INJ_READ_VALUE after a one-cycle rst_cfg_n");
+    expect_register(REG_MEM_SELECT, 32'h0, 32'h3FF, "MEM_SELECT after a one-cycle rst_cfg_n");
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFF, "IRQ_STATUS after a one-cycle rst_cfg_n");
+    expect_counter(COUNT_ENTRIES_UNCORRECTABLE, count_before, "uncorrectable table entries kept through a one-cycle rst_cfg_n");
+    read_all_lines("after rst_cfg_n low for one clk_cfg cycle");
+    pass_line("rst_cfg_n low at one clk_cfg edge in mid-traffic: no request lost, configuration, IRQ_STATUS and irq reset, counters kept");
+
     // TAP reset in mid-traffic, walked at once after trst_n rises
     generator_on = 1'b1;
     tap_instruction(IR_BYPASS);
@@ -2772,6 +3195,34 @@ module sru_tb;
     step(50);
     stop_traffic();
     pass_line("DR-17 trst_n alone in mid-traffic: the TAP walks from the first tck edge after release, IDCODE selected, no request lost");
+
+    // release to sts_ready, fixed for each reset input
+    begin
+      string listing;
+      int por_cycles;
+      int core_cycles;
+      bit same;
+      listing = "";
+      por_cycles = -1;
+      core_cycles = -1;
+      same = 1'b1;
+      foreach (init_cycles_seen[i]) begin
+        listing = {listing, $sformatf(", %s %0d", init_labels[i], init_cycles_seen[i])};
+        if (init_labels[i].substr(0, 9) == "rst_core_n") begin
+          same &= (core_cycles < 0 || core_cycles == init_cycles_seen[i]);
+          core_cycles = init_cycles_seen[i];
+        end else begin
+          same &= (por_cycles < 0 || por_cycles == init_cycles_seen[i]);
+          por_cycles = init_cycles_seen[i];
+        end
+      end
+      check(init_cycles_seen.size() == 5, $sformatf("bench: %0d releases of a core reset measured, expected 5%s", init_cycles_seen.size(), listing));
+      check(same, $sformatf("cycles from the release of one reset input to sts_ready differ between its resets%s (Resets)", listing));
+      check(por_cycles >= 512 && core_cycles >= 514, $sformatf("sts_ready rose before the synchronization and the 512 cycles of the initialization had passed%s (Resets)", listing));
+      $display("FIGURE init_cycles %0d", por_cycles);
+      $display("FIGURE core_init_cycles %0d", core_cycles);
+      pass_line($sformatf("cycles from the release of a reset to sts_ready%s", listing));
+    end
   endtask
 
   // test access port
@@ -2904,6 +3355,11 @@ module sru_tb;
   task automatic test_collisions();
     longint dropped_before;
     longint dropped_after;
+    longint passes_start;
+    longint passes_end;
+    int pointer_start;
+    int pointer_end;
+    int advance;
     int ids [10];
     axi_write(REG_REMAP_THRESHOLD, 32'd63);
     axi_write(REG_COLUMN_THRESHOLD, 32'd1023);
@@ -2944,9 +3400,28 @@ module sru_tb;
     check(outstanding == PLACES && req_ready === 1'b0, $sformatf("after the collisions %0d of 10 requests were admitted with rsp_ready low; every place must be free again (DR-5)", outstanding));
     response_mode = 0;
     drain();
-    clear_read_injection();
     pass_line($sformatf("DR-5 collisions with %0d corrector(s): every host read answered, %0d scrub lines dropped, all 10 places free afterwards",
                         correctors, dropped_after - dropped_before));
+
+    // corrected reads to bank 0 alone, so that its scrub lines find the correctors taken
+    generator_bank_mode = 1;
+    generator_write_percent = 0;
+    generator_on = 1'b1;
+    step(50);
+    scrub_pointer(0, pointer_start);
+    read_counter(COUNT_PASSES_0, passes_start);
+    read_counter(COUNT_SCRUB_DROPPED, dropped_before);
+    step(4000);
+    scrub_pointer(0, pointer_end);
+    read_counter(COUNT_PASSES_0, passes_end);
+    read_counter(COUNT_SCRUB_DROPPED, dropped_after);
+    stop_traffic();
+    advance = (pointer_end - pointer_start + 512) % 512 + 512 * int'(passes_end - passes_start);
+    check(advance >= 3, $sformatf("bank 0 scrubber completed %0d rows in 4,000 cycles of corrected reads to bank 0 alone, %0d scrub lines dropped; a starved scrubber closes the port after 1,024 cycles (Scrub, classification and remap)",
+                                  advance, dropped_after - dropped_before));
+    clear_read_injection();
+    pass_line($sformatf("corrected reads to bank 0 alone with %0d corrector(s): bank 0 scrubber completed %0d rows in 4,000 cycles, %0d scrub lines dropped",
+                        correctors, advance, dropped_after - dropped_before));
   endtask
 
   // ordering

@@ -14,6 +14,8 @@ BENCH_MODELS := $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_b
 BENCH_SOURCES := $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 BENCH_RUNS ?= workload latency bist errors remap column scrub backpressure resets tap collisions ordering
 BENCH_JOBS ?= 2
+BENCH_DIR ?= build/bench
+CORRECTORS_DIR ?= build/bench_c
 BENCH_PERIOD_NS ?= 8
 VERILATOR ?= verilator
 VERILATOR_BENCH := $(VERILATOR) --binary --timing -j 4 -Wno-fatal --top-module sru_tb -DFUNCTIONAL
@@ -22,27 +24,27 @@ run_bench = $(PYTHON) tests/run_bench.py --period-ns $(BENCH_PERIOD_NS) --jobs $
 	$(foreach run,$(2),--run +test=$(run)) -- $(3)
 
 # every run in Verilator
-build/bench/obj/sru_tb: $(BENCH_SOURCES)
-	mkdir -p build/bench
-	$(VERILATOR_BENCH) -Mdir build/bench/obj -o sru_tb $(BENCH_SOURCES) > build/bench/build.log 2>&1 || { grep -m 20 '%Error' build/bench/build.log; exit 1; }
+$(BENCH_DIR)/obj/sru_tb: $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
+	$(VERILATOR_BENCH) -Mdir $(BENCH_DIR)/obj -o sru_tb $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
 .PHONY: bench bench-4state bench-correctors
-bench: build/bench/obj/sru_tb
-	$(call run_bench,build/bench/logs,$(BENCH_RUNS),build/bench/obj/sru_tb)
+bench: $(BENCH_DIR)/obj/sru_tb
+	$(call run_bench,$(BENCH_DIR)/logs,$(BENCH_RUNS),$(BENCH_DIR)/obj/sru_tb)
 
 # every run in the simulator named in tools/
-build/bench/sources.f: $(BENCH_SOURCES)
-	mkdir -p build/bench
+$(BENCH_DIR)/sources.f: $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
 	printf '%s\n' -DFUNCTIONAL --top sru_tb $(BENCH_SOURCES) > $@
 
-bench-4state: build/bench/sources.f
-	$(call run_bench,build/bench/4state-logs,$(BENCH_RUNS),$(call SIM4_BENCH,build/bench/sources.f,build/bench/4state-cache))
+bench-4state: $(BENCH_DIR)/sources.f
+	$(call run_bench,$(BENCH_DIR)/4state-logs,$(BENCH_RUNS),$(call SIM4_BENCH,$(BENCH_DIR)/sources.f,$(BENCH_DIR)/4state-cache))
 
 # the collisions and latency runs at CORRECTORS = 1 and 3
-build/bench_c%/obj/sru_tb: $(BENCH_SOURCES)
-	mkdir -p build/bench_c$*
-	$(VERILATOR_BENCH) +define+SRU_TB_CORRECTORS=$* -Mdir build/bench_c$*/obj -o sru_tb $(BENCH_SOURCES) > build/bench_c$*/build.log 2>&1 || { grep -m 20 '%Error' build/bench_c$*/build.log; exit 1; }
+$(CORRECTORS_DIR)%/obj/sru_tb: $(BENCH_SOURCES)
+	mkdir -p $(CORRECTORS_DIR)$*
+	$(VERILATOR_BENCH) +define+SRU_TB_CORRECTORS=$* -Mdir $(CORRECTORS_DIR)$*/obj -o sru_tb $(BENCH_SOURCES) > $(CORRECTORS_DIR)$*/build.log 2>&1 || { grep -m 20 '%Error' $(CORRECTORS_DIR)$*/build.log; exit 1; }
 
-bench-correctors: build/bench_c1/obj/sru_tb build/bench_c3/obj/sru_tb
-	$(call run_bench,build/bench_c1/logs,collisions latency,build/bench_c1/obj/sru_tb)
-	$(call run_bench,build/bench_c3/logs,collisions latency,build/bench_c3/obj/sru_tb)
+bench-correctors: $(CORRECTORS_DIR)2/obj/sru_tb $(CORRECTORS_DIR)3/obj/sru_tb
+	$(call run_bench,$(CORRECTORS_DIR)2/logs,collisions latency,$(CORRECTORS_DIR)2/obj/sru_tb)
+	$(call run_bench,$(CORRECTORS_DIR)3/logs,collisions latency,$(CORRECTORS_DIR)3/obj/sru_tb)
