@@ -6,32 +6,35 @@ Narooma-SRU is the symbol-ECC scrub and spare-row remap unit of the payload proc
 
 ## Status
 
-The design is not signed off. The trial netlist is complete: the RTL at full size, the reference model, the testbench, the constraints of the five modes and the flow through placement and global route. Routing, the clock tree, scan stitching, the GDS and the whole sign-off run are the next work.
+The design is not signed off. The trial netlist is complete: the RTL of every unit at full size, the reference model, the Murphi protocol models, the testbench, the constraints of the five modes and the flow through placement and global route. The clock tree, scan stitching, routing, the GDS and the whole sign-off run are the next work.
 
-Figures come from commit FIGURE_COMMIT unless a row names another; the run names refer to runs/.
+The layout figures come from run K, which laid out the RTL of commit a536781; the RTL has not changed since. The bench and mutant figures come from commit 7453272. Run names refer to runs/.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| clk_core 125 MHz, setup at the slow corner | slack >= 0 in every mode after routing | +0.181 ns after placement (ideal clocks, 5% derates, 0.24 ns uncertainty); -2.08 ns at global route | run J (d4e1a1e), runs/placement.rst |
+| clk_core 125 MHz, setup at the slow corner | slack >= 0 in every mode after routing | -0.006 ns after placement with ideal clocks (5% derates, 0.24 ns uncertainty), on one macro read path that the early macro clock of the clock plan covers; -1.67 ns at global route | run K, runs/placement.rst |
 | hold at the slow and fast corners | slack >= 0 | not measured: no clock tree yet | open |
 | static IR drop at the BIST power | 1.6% per rail | not measured: no routed layout | open |
 | scan chain lengths | within 1% | chains not stitched | open |
 | hold buffers | under 2% of cell area | not measured | open |
-| clean read latency | 7 cycles | BENCH_CLEAN | bench test=latency |
-| corrected read latency | 22 cycles | BENCH_CORR | bench test=latency |
-| BIST length | under 6,000 cycles | BENCH_BIST | bench test=bist |
-| throughput | 1,000 lines per 1,000 cycles | BENCH_LINES | bench test=workload |
-| outline | under 7 mm2, height 1.29 to 1.31 times the width | 2260.80 x 2937.06 um, 6.640 mm2, 1.299 | run J |
-| utilization | 62% of the core outside the macros | 62.06% (scan-inserted netlist), 67.4% after placement | run J, floorplan check |
-| region density | no region above 70% | 201 of 397 regions above 70% | run J; open (signoff/pending) |
-| global route overflow on Metal2 and Metal4 | none (DR-10) | 98,686 and 85,902 tracks | run J; open |
-| cells | about 105,000 planned; CORRECTORS within 1 to 3 nearest to it | 134,089 at CORRECTORS = 1 (161,000 at 2, 189,000 at 3) | runs/synthesis.rst |
-| testbench | every run ends BENCH PASS | BENCH_RESULT | signoff --only bench |
-| mutants | 26 of 30 and 14 of 20 caught | MUTANT_RESULT | signoff --only mutants |
+| clean read latency | 7 cycles | 6 | bench test=latency |
+| corrected read latency | 22 cycles | 19 | bench test=latency |
+| BIST length | under 6,000 cycles | 5,219 from the TAP, 5,133 from AXI4-Lite | bench test=bist |
+| throughput | 1,000 lines per 1,000 cycles | 1,000 | bench test=workload |
+| corrected-read rates (DR-4, stated, not a target) | | 456 lines per 1,000 cycles with every read corrected, 636 with one stuck column | bench test=latency |
+| outline | under 7 mm2, height 1.29 to 1.31 times the width | 2268.00 x 2948.40 um, 6.687 mm2, 1.300 | run K |
+| utilization | 62% of the core outside the macros | 62.00% (scan-inserted netlist), 66.6% after placement | run K, floorplan check |
+| region density | no region above 70% | 311 of 403 regions above 70%, worst 86.5% | run K; open, signoff/pending |
+| global route overflow on Metal2 and Metal4 (DR-10) | none | 95,449 and 87,582 tracks | run K; open |
+| cells | about 105,000 planned; CORRECTORS 1 to 3, nearest to it | 135,366 at CORRECTORS = 1 (about 161,000 at 2 and 189,000 at 3) | run K, runs/synthesis.rst |
+| testbench | every run ends BENCH PASS | 12 of 12 runs pass in 10 s | signoff --only bench |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | signoff --only mutants |
 
-What is closed: the specification (doc/), the reference model and its known vectors, the Murphi models, the RTL of every unit at full size, the testbench with its twelve runs and the regression at CORRECTORS = 2 and 3, the constraints of the five modes, and the flow through placement with the trial target met (setup slack no worse than -0.40 ns after placement).
+Five mutants survive. Two cannot be seen at the ports (a BIST read enable stuck high during BIST writes, and a log macro's BIST compare, since read injection reaches only the data macros); one is held by the initialization (a log grant to the scrubber while it is held); one releases the core reset a cycle early at power-on, which the bench could not make visible; and one shortens the table window's wait before its port closure, which the interface now bounds but the bench does not yet check.
 
-What is open: region density and global-route overflow (DR-10), the clock tree, hold, scan stitching, routing, GDS, the whole sign-off run in every mode, IR drop, coverage and equivalence. signoff/pending lists the open items that the project's own checks report.
+What is closed: the specification (doc/), the reference model and its known vectors, the Murphi models, the RTL of every unit at full size, the testbench with its twelve runs, the regression at CORRECTORS = 2 and 3, the mutation check, the constraints of the five modes, and the flow through placement within the trial target (setup slack no worse than -0.40 ns after placement).
+
+What is open: region density and global-route overflow (DR-10), the clock tree and hold, scan stitching, routing, GDS, the whole sign-off run in every mode, IR drop, coverage and equivalence. signoff/pending lists the open items that the project's own checks report.
 
 ## Documents
 
@@ -53,7 +56,7 @@ The sign-off command `signoff` (1.6 or later) judges the design; only its SIGNOF
 
     make ci
 
-`.ci/run` installs what it uses and runs this. It runs the model's tests, the unit benches, the sign-off command's lock, design and bench checks, the flow at full size through placement, the floorplan check on the placed layout and the sign-off command's early check on it.
+`.ci/run` installs what it uses and runs this. It runs the model's tests and vectors, the unit benches, the testbench regression at CORRECTORS = 2 and 3, the self-tests of the floorplan check and the chain tracer, the sign-off command's lock, design, bench and mutant checks, the flow at full size through global route, the floorplan check on the placed layout, the sign-off command's early check on it, and the netlist simulations of reset, TAP and BIST. `make model` runs the Murphi models outside CI.
 
 ## Layout of the repository
 
