@@ -126,8 +126,13 @@ test: model-test vectors-check unit-ecc unit-test-units unit-core bench-correcto
 ci-signoff:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants -j 8 --out build/signoff_ci
 
+# legal placement, macros and supplies of the placed layout, by the sign-off command
+.PHONY: placed-check
+placed-check: $(STAMPS)/place
+	signoff run signoff/$(BLOCK).toml --only placement,macros,grid -D layout=$(BUILD)/place/$(BLOCK).def -j 8 --out build/signoff_placed
+
 # the flow at full size as far as it goes, the floorplan check, the early sign-off and the netlist simulations
-ci-flow: groute floorplan-check early netlist-x netlist-tap netlist-bist
+ci-flow: groute floorplan-check placed-check early netlist-x netlist-tap netlist-bist
 
 ci: test ci-signoff ci-flow
 	@echo "ci: every stage passed"

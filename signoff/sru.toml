@@ -1,9 +1,13 @@
 include = "signoff/sru.limits.toml"
 design = "design.json"
 
+[vars]
+# the routed layout; CI points it at the placed one for the supply and macro checks
+layout = "build/flow/final/sru.def"
+
 [files]
 synth = "build/flow/synth-c1/sru.v"
-def = "build/flow/final/sru.def"
+def = "$layout"
 gds = "build/flow/final/sru.gds"
 
 [[macro]]
