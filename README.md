@@ -56,7 +56,7 @@ The sign-off command `signoff` (1.6 or later) judges the design; only its SIGNOF
 
     make ci
 
-`.ci/run` installs what it uses and runs this. It runs the model's tests and vectors, the unit benches, the testbench regression at CORRECTORS = 2 and 3, the self-tests of the floorplan check and the chain tracer, the sign-off command's lock, design, bench and mutant checks, the flow at full size through global route, the floorplan check on the placed layout, the sign-off command's early check on it, and the netlist simulations of reset, TAP and BIST. `make model` runs the Murphi models outside CI.
+`.ci/run` installs what it uses and runs this. It runs the model's tests and vectors, the unit benches, the testbench regression at CORRECTORS = 2 and 3, the self-tests of the floorplan check and the chain tracer, the sign-off command's lock, design, bench and mutant checks, the flow at full size through global route, the floorplan check on the placed layout, the sign-off command's placement, macro and supply checks and its early check on it, and the netlist simulations of reset, TAP and BIST. `make model` runs the Murphi models outside CI.
 
 ## Layout of the repository
 
