@@ -116,6 +116,7 @@ clean:
 -include model/model.mk
 -include model/murphi/model.mk
 -include tests/netlist/netlist.mk
+-include flow/stitch.mk
 
 # test, bench and model targets
 .PHONY: test ci ci-sources ci-signoff ci-flow
