@@ -6,7 +6,7 @@ Narooma-SRU is the symbol-ECC scrub and spare-row remap unit of the payload proc
 
 ## Status
 
-The design is not signed off. The trial netlist is complete: the RTL of every unit at full size, the reference model, the Murphi protocol models, the testbench, the constraints of the five modes and the flow through placement and global route. The clock tree, scan stitching, routing, the GDS and the whole sign-off run are the next work.
+The design is not signed off. The trial netlist is complete: the RTL of every unit at full size, the reference model, the Murphi protocol models, the testbench, the constraints of the five modes and the flow through placement and global route. A first scan stitching stage runs on the placed layout. The clock tree, routing, the GDS and the whole sign-off run are the next work.
 
 The layout figures come from run K, which laid out the RTL of commit a536781; the RTL has not changed since. The bench and mutant figures come from commit 7453272. Run names refer to runs/.
 
@@ -15,7 +15,7 @@ The layout figures come from run K, which laid out the RTL of commit a536781; th
 | clk_core 125 MHz, setup at the slow corner | slack >= 0 in every mode after routing | -0.006 ns after placement with ideal clocks (5% derates, 0.24 ns uncertainty), on one macro read path that the early macro clock of the clock plan covers; -1.67 ns at global route | run K, runs/placement.rst |
 | hold at the slow and fast corners | slack >= 0 | not measured: no clock tree yet | open |
 | static IR drop at the BIST power | 1.6% per rail | not measured: no routed layout | open |
-| scan chain lengths | within 1% | chains not stitched | open |
+| scan chain lengths | within 1% | 2,081 to 2,082 flops in 8 chains, with 16 lockup latches; chain tracer and scan shift simulation pass | stitching stage on run K's layout, runs/scan.rst; not yet in the CI flow |
 | hold buffers | under 2% of cell area | not measured | open |
 | clean read latency | 7 cycles | 6 | bench test=latency |
 | corrected read latency | 22 cycles | 19 | bench test=latency |
@@ -34,7 +34,7 @@ Five mutants survive. Two cannot be seen at the ports (a BIST read enable stuck 
 
 What is closed: the specification (doc/), the reference model and its known vectors, the Murphi models, the RTL of every unit at full size, the testbench with its twelve runs, the regression at CORRECTORS = 2 and 3, the mutation check, the constraints of the five modes, and the flow through placement within the trial target (setup slack no worse than -0.40 ns after placement).
 
-What is open: region density and global-route overflow (DR-10), the clock tree and hold, scan stitching, routing, GDS, the whole sign-off run in every mode, IR drop, coverage and equivalence. signoff/pending lists the open items that the project's own checks report.
+What is open: region density and global-route overflow (DR-10), the clock tree and hold, scan stitching inside the full flow, routing, GDS, the whole sign-off run in every mode, IR drop, coverage and equivalence. signoff/pending lists the open items that the project's own checks report.
 
 ## Documents
 
