@@ -77,7 +77,6 @@ module sru_bank #(
   logic         bist_inject;
   logic         bist_read;
   logic         inject_read;
-  logic [575:0] inject_pattern;
   logic [575:0] partials;
   logic         e3_host;
   logic         e3_scrub;
@@ -110,11 +109,6 @@ module sru_bank #(
 
   assign inject_read = (functional_read && (read_all_rows || read_row == read_inject_row)) || bist_read;
 
-  // read injection pattern per strip
-  for (genvar s = 0; s < 72; s++) begin : g_inject
-    assign inject_pattern[8*s +: 8] = inject_mask[s] ? inject_value : 8'd0;
-  end
-
   sru_strip #(
     .STRIP (0)
   ) u_strip0 (
@@ -127,7 +121,8 @@ module sru_bank #(
     .addr            (addr),
     .din             (din[63:0]),
     .inject_read     (inject_read),
-    .inject_pattern  (inject_pattern[63:0]),
+    .inject_value    (inject_value),
+    .inject_mask     (inject_mask[7:0]),
     .line            (line[63:0]),
     .partial         (partials[63:0]),
     .bist_en         (bist_en),
@@ -155,7 +150,8 @@ module sru_bank #(
     .addr            (addr),
     .din             (din[127:64]),
     .inject_read     (inject_read),
-    .inject_pattern  (inject_pattern[127:64]),
+    .inject_value    (inject_value),
+    .inject_mask     (inject_mask[15:8]),
     .line            (line[127:64]),
     .partial         (partials[127:64]),
     .bist_en         (bist_en),
@@ -183,7 +179,8 @@ module sru_bank #(
     .addr            (addr),
     .din             (din[191:128]),
     .inject_read     (inject_read),
-    .inject_pattern  (inject_pattern[191:128]),
+    .inject_value    (inject_value),
+    .inject_mask     (inject_mask[23:16]),
     .line            (line[191:128]),
     .partial         (partials[191:128]),
     .bist_en         (bist_en),
@@ -211,7 +208,8 @@ module sru_bank #(
     .addr            (addr),
     .din             (din[255:192]),
     .inject_read     (inject_read),
-    .inject_pattern  (inject_pattern[255:192]),
+    .inject_value    (inject_value),
+    .inject_mask     (inject_mask[31:24]),
     .line            (line[255:192]),
     .partial         (partials[255:192]),
     .bist_en         (bist_en),
@@ -239,7 +237,8 @@ module sru_bank #(
     .addr            (addr),
     .din             (din[319:256]),
     .inject_read     (inject_read),
-    .inject_pattern  (inject_pattern[319:256]),
+    .inject_value    (inject_value),
+    .inject_mask     (inject_mask[39:32]),
     .line            (line[319:256]),
     .partial         (partials[319:256]),
     .bist_en         (bist_en),
@@ -267,7 +266,8 @@ module sru_bank #(
     .addr            (addr),
     .din             (din[383:320]),
     .inject_read     (inject_read),
-    .inject_pattern  (inject_pattern[383:320]),
+    .inject_value    (inject_value),
+    .inject_mask     (inject_mask[47:40]),
     .line            (line[383:320]),
     .partial         (partials[383:320]),
     .bist_en         (bist_en),
@@ -295,7 +295,8 @@ module sru_bank #(
     .addr            (addr),
     .din             (din[447:384]),
     .inject_read     (inject_read),
-    .inject_pattern  (inject_pattern[447:384]),
+    .inject_value    (inject_value),
+    .inject_mask     (inject_mask[55:48]),
     .line            (line[447:384]),
     .partial         (partials[447:384]),
     .bist_en         (bist_en),
@@ -323,7 +324,8 @@ module sru_bank #(
     .addr            (addr),
     .din             (din[511:448]),
     .inject_read     (inject_read),
-    .inject_pattern  (inject_pattern[511:448]),
+    .inject_value    (inject_value),
+    .inject_mask     (inject_mask[63:56]),
     .line            (line[511:448]),
     .partial         (partials[511:448]),
     .bist_en         (bist_en),
@@ -351,7 +353,8 @@ module sru_bank #(
     .addr            (addr),
     .din             (din[575:512]),
     .inject_read     (inject_read),
-    .inject_pattern  (inject_pattern[575:512]),
+    .inject_value    (inject_value),
+    .inject_mask     (inject_mask[71:64]),
     .line            (line[575:512]),
     .partial         (partials[575:512]),
     .bist_en         (bist_en),

@@ -14,7 +14,8 @@ module sru_strip #(
 
   // read injection, decided at the read edge
   input  logic        inject_read,
-  input  logic [63:0] inject_pattern,
+  input  logic [7:0]  inject_value,
+  input  logic [7:0]  inject_mask,
 
   // read path after E4
   output logic [63:0] line,
@@ -43,6 +44,9 @@ module sru_strip #(
   logic [63:0] dout;
   logic [63:0] captured;
   logic        inject;
+  logic [7:0]  inject_value_copy;
+  logic [7:0]  inject_mask_copy;
+  logic [63:0] inject_pattern;
 
   sru_sram_512x64 u_sram (
     .clk       (clk),
@@ -66,9 +70,16 @@ module sru_strip #(
     captured <= dout;
   end
 
-  // each strip keeps its own copy of the injection flag, so that no flag drives the whole line
+  // each strip keeps its own copy of the injection flag and settings, so that no setting drives the whole line;
+  // sampled at the capture edge, the copies hold the settings as registered at the read edge
   always_ff @(posedge clk) begin
     inject <= inject_read;
+    inject_value_copy <= inject_value;
+    inject_mask_copy <= inject_mask;
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_inject
+    assign inject_pattern[8*s +: 8] = inject_mask_copy[s] ? inject_value_copy : 8'd0;
   end
 
   assign line = captured ^ (inject ? inject_pattern : 64'd0);
