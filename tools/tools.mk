@@ -26,3 +26,5 @@ endef
 SIM4 ?= $(POPPY) sim
 SIM4_FLAGS ?= -nospecify --threads 2
 SIM4_BENCH = $(POPPY) sim -f $(1) --cache $(2)
+# four-state simulation of a netlist bench: top, file list
+SIM4_NETLIST = $(SIM4) $(SIM4_FLAGS) --top-module $(1) -f $(2)
