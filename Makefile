@@ -50,7 +50,7 @@ $(foreach unit,$(UNITS),$(eval $(call unit_rule,$(unit))))
 
 # layout stages, each from the database of the one before
 FLOW_ENV := FLOW_BLOCK=$(BLOCK) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_BUILD=$(BUILD)
-FLOW_COMMON := flow/lib/setup.tcl flow/lib/report.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/settings.tcl
+FLOW_COMMON := flow/lib/setup.tcl flow/lib/report.tcl flow/lib/supplies.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/settings.tcl
 
 FLOORPLAN_HASH := $(call hash,$(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/lib/pdn.tcl flow/lib/scan.tcl flow/$(BLOCK)/floorplan.tcl,$(SYNTH_HASH) $(LAYOUT_VERSION))
 PLACE_HASH := $(call hash,$(FLOW_COMMON) flow/lib/place.tcl flow/$(BLOCK)/settings_place.tcl,$(FLOORPLAN_HASH))
@@ -117,6 +117,7 @@ clean:
 -include model/murphi/model.mk
 -include tests/netlist/netlist.mk
 -include flow/stitch.mk
+-include flow/late.mk
 
 # test, bench and model targets
 .PHONY: test ci ci-sources ci-signoff ci-flow

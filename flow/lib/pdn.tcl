@@ -1,9 +1,4 @@
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+source flow/lib/supplies.tcl
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 set core_box [[ord::get_db_block] getCoreArea]

@@ -8,6 +8,16 @@ source flow/lib/report.tcl
 foreach lef $lef_files {
   read_lef $lef
 }
-foreach liberty $liberty_files {
-  read_liberty $liberty
+# stages from the clock tree on time and repair the slow and fast corners together
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+  define_corners {*}$::env(FLOW_CORNERS)
+  foreach corner $::env(FLOW_CORNERS) {
+    foreach liberty [dict get $corner_liberty $corner] {
+      read_liberty -corner $corner $liberty
+    }
+  }
+} else {
+  foreach liberty $liberty_files {
+    read_liberty $liberty
+  }
 }

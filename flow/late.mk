@@ -1,0 +1,58 @@
+# clock tree, routing, repair and the final views, each from the database of the one before
+LATE_ENV := $(FLOW_ENV) FLOW_CORNERS="slow fast"
+CTS_HASH := $(call hash,$(FLOW_COMMON) flow/lib/cts.tcl flow/$(BLOCK)/settings_place.tcl flow/$(BLOCK)/settings_cts.tcl,$(STITCH_HASH))
+ROUTE_HASH := $(call hash,$(FLOW_COMMON) flow/lib/route.tcl flow/$(BLOCK)/settings_route.tcl,$(CTS_HASH))
+ECO_HASH := $(call hash,$(FLOW_COMMON) flow/lib/eco.tcl,$(ROUTE_HASH))
+FINAL_HASH := $(call hash,$(FLOW_COMMON) flow/lib/final.tcl flow/lib/gds.py,$(ECO_HASH))
+
+GDS_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+GDS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: cts route eco final
+cts: $(STAMPS)/cts
+route: $(STAMPS)/route
+eco: $(STAMPS)/eco
+final: $(STAMPS)/final
+
+$(STAMPS)/cts: $(STAMPS)/stitch $(call stale,cts,$(CTS_HASH))
+	mkdir -p $(BUILD)/cts/tree
+	$(LATE_ENV) FLOW_CTS_INPUT=$(BUILD)/stitch/$(BLOCK).def $(call layout,flow/lib/cts.tcl,$(BUILD)/cts/cts.log)
+	echo $(CTS_HASH) > $@
+
+$(STAMPS)/route: $(STAMPS)/cts $(call stale,route,$(ROUTE_HASH))
+	mkdir -p $(BUILD)/route/groute
+	$(LATE_ENV) $(call layout,flow/lib/route.tcl,$(BUILD)/route/route.log)
+	echo $(ROUTE_HASH) > $@
+
+$(STAMPS)/eco: $(STAMPS)/route $(call stale,eco,$(ECO_HASH))
+	mkdir -p $(BUILD)/eco
+	$(LATE_ENV) $(call layout,flow/lib/eco.tcl,$(BUILD)/eco/eco.log)
+	echo $(ECO_HASH) > $@
+
+# the GDS is merged with the kit's cell and SRAM layouts by KLayout
+$(STAMPS)/final: $(STAMPS)/eco $(call stale,final,$(FINAL_HASH))
+	mkdir -p $(BUILD)/final
+	$(LATE_ENV) FLOW_FINAL_INPUT=$(BUILD)/eco/$(BLOCK).odb $(call layout,flow/lib/final.tcl,$(BUILD)/final/final.log)
+	$(KLAYOUT_PYTHON) flow/lib/gds.py --def $(BUILD)/final/$(BLOCK).def --tech $(GDS_TECH) --top $(BLOCK) \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach cells,$(GDS_CELLS),--cells $(cells)) \
+	  --out $(BUILD)/final/$(BLOCK).gds > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	echo $(FINAL_HASH) > $@
+
+# router DRC violations and negative slack fail unless signoff/pending lists them
+.PHONY: route-check route-check-selftest
+route-check: $(STAMPS)/final
+	$(PYTHON) scripts/route_check.py --figures $(BUILD)/final/figures.txt --drc $(BUILD)/final/drc.rpt --pending signoff/pending
+
+route-check-selftest:
+	mkdir -p $(BUILD)
+	! $(PYTHON) scripts/route_check.py --figures tests/cases/route_figures_bad.txt --drc tests/cases/route_drc_bad.rpt \
+	  --pending tests/cases/route_pending_none > $(BUILD)/route_check_bad.txt
+	grep -q "^FAIL route_drc: 2 " $(BUILD)/route_check_bad.txt
+	grep -q "^FAIL route_setup: " $(BUILD)/route_check_bad.txt
+	@echo "every planted fault is reported"

@@ -1,0 +1,39 @@
+source flow/lib/setup.tcl
+source flow/$block/settings_place.tcl
+source flow/$block/settings_cts.tcl
+
+read_def $::env(FLOW_CTS_INPUT)
+read_sdc $::env(FLOW_SDC)
+source $rc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# the macro clock lead is built as skew, then taken out of the constraints
+set macro_clocks [get_pins $macro_clock_pins]
+puts "macro clock pins: [llength $macro_clocks]"
+if {![llength $macro_clocks]} {
+  error "cts: no macro clock pin matches $macro_clock_pins"
+}
+set_clock_latency [expr {-$macro_clock_lead}] $macro_clocks
+clock_tree_synthesis -sink_clustering_size $cts_fanout -max_skew $cts_max_skew -max_slew $cts_max_slew -latency_as_skew
+
+# port budgets follow the tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_stage cts/tree
+report_clock_skew > $build/cts/tree/skew.txt
+
+# hold margin at the macro inputs, which the kit's views need
+set_clock_uncertainty -hold $macro_hold_margin [get_pins *.u_macro/A_CLK]
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage cts
+report_clock_skew > $build/cts/skew.txt
+write_db $build/cts/$block.odb

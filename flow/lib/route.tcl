@@ -1,0 +1,27 @@
+source flow/lib/setup.tcl
+source flow/$block/settings_place.tcl
+source flow/$block/settings_cts.tcl
+source flow/$block/settings_route.tcl
+
+read_db $build/cts/$block.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $rc_file
+set_dont_use $dont_use_cells
+set_clock_uncertainty -hold $macro_hold_margin [get_pins *.u_macro/A_CLK]
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
+  -congestion_report_file $build/route/congestion.rpt
+estimate_parasitics -global_routing
+report_stage route/groute
+
+# fillers go in before detailed routing, so that they are routed around
+filler_placement $fill_cells
+source flow/lib/supplies.tcl
+detailed_route -output_drc $build/route/drc.rpt -droute_end_iter $route_iterations \
+  -droute_time_limit $route_seconds -bottom_routing_layer Metal1 -top_routing_layer $highest_layer
+write_db $build/route/$block.odb
