@@ -17,6 +17,17 @@ TURNED = {"E", "W", "FE", "FW"}
 # edge that a macro's bottom edge lands on, by DEF orientation
 BOTTOM_EDGE_TO = {"N": "bottom", "FN": "bottom", "S": "top", "FS": "top"}
 DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+# cells without logic, by master name
+PHYSICAL = [("fill", re.compile(r"fill", re.I)), ("decap", re.compile(r"decap", re.I)),
+            ("antenna", re.compile(r"antenna", re.I)), ("tap", re.compile(r"tap", re.I))]
+
+
+def physical_class(master):
+    """The kind of a cell without logic (fill, decap, antenna or tap), or None for a logic cell."""
+    for kind, pattern in PHYSICAL:
+        if pattern.search(master):
+            return kind
+    return None
 
 
 def read_settings(path):
@@ -143,15 +154,16 @@ def read_pending(path):
 
 
 class Checks:
-    def __init__(self, pending):
+    def __init__(self, pending, prefix):
         self.failed = 0
         self.passed = 0
         self.open = 0
         self.pending = pending
+        self.prefix = prefix
 
     def report(self, name, ok, detail):
-        # a miss listed in the pending file under floorplan_<name> stays open, not failed
-        key = "floorplan_" + name.replace(" ", "_")
+        # a miss listed in the pending file under <prefix><name> stays open, not failed
+        key = self.prefix + name.replace(" ", "_")
         if ok:
             print(f"PASS {name}: {detail}")
             self.passed += 1
@@ -172,14 +184,15 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", help="DEF of the floorplan stage, for the utilization rule")
     parser.add_argument("--settings", required=True, help="the flow's settings (Tcl)")
-    parser.add_argument("--pending", help="the pending list, whose floorplan_* rows are open misses")
+    parser.add_argument("--pending", help="the pending list, whose rows under the key prefix are open misses")
+    parser.add_argument("--prefix", default="floorplan_", help="key prefix of this check's rows in the pending list")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     masters = read_lef(lef_paths())
     design = read_def(args.layout)
     dbu = design["dbu"]
-    checks = Checks(read_pending(args.pending))
+    checks = Checks(read_pending(args.pending), args.prefix)
 
     die = [v / dbu for v in design["die"]]
     die_width = die[2] - die[0]
@@ -206,6 +219,7 @@ def main():
     # macros and cells
     macros = []
     cells = []
+    physical = defaultdict(list)
     unplaced = [c["name"] for c in design["components"] if c["at"] is None]
     checks.report("every instance placed", not unplaced,
                   f"{len(design['components'])} instances" if not unplaced
@@ -219,15 +233,25 @@ def main():
         if component["orient"] in TURNED:
             width, height = height, width
         box = (x, y, x + width, y + height)
-        (macros if master["block"] else cells).append((component, box))
+        kind = None if master["block"] else physical_class(component["master"])
+        if master["block"]:
+            macros.append((component, box))
+        elif kind:
+            physical[kind].append((component, box))
+        else:
+            cells.append((component, box))
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, b in macros)
     cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, b in cells)
+    print("INFO cells without logic, left out of utilization and density: " +
+          ", ".join(f"{len(physical[kind])} {kind}" for kind, _ in PHYSICAL) +
+          f", {sum((b[2] - b[0]) * (b[3] - b[1]) for found in physical.values() for _, b in found):.0f} um2")
 
     # utilization: the scan-inserted netlist of the floorplan over the core outside the macros
     if args.floorplan_def:
         netlist = read_def(args.floorplan_def)
         netlist_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
-                           for c in netlist["components"] if not masters[c["master"]]["block"])
+                           for c in netlist["components"]
+                           if not masters[c["master"]]["block"] and not physical_class(c["master"]))
         rule = netlist_area / (core_area - macro_area)
         checks.report("utilization rule", abs(rule - settings["utilization"]) <= 0.005,
                       f"netlist cells {netlist_area:.0f} um2 over {core_area - macro_area:.0f} um2 = {rule:.4f}, "
@@ -279,12 +303,13 @@ def main():
     # keep-outs: no cell and no row inside a macro's halo
     grown = [(c["name"], (b[0] - halo + 1e-3, b[1] - halo + 1e-3, b[2] + halo - 1e-3, b[3] + halo - 1e-3)) for c, b in macros]
     inside = []
-    for component, box in cells:
+    every_cell = cells + [found for kind in physical.values() for found in kind]
+    for component, box in every_cell:
         for name, keep_out in grown:
             if overlaps(box, keep_out):
                 inside.append(f"{component['name']} at {name}")
                 break
-    checks.report("keep-out around macros", not inside, f"{len(cells)} cells outside every {halo:g} um halo"
+    checks.report("keep-out around macros", not inside, f"{len(every_cell)} cells outside every {halo:g} um halo"
                   if not inside else f"{len(inside)} cells inside, such as {inside[0]}")
     row_height = min(masters[m]["size"][1] for m in masters if not masters[m]["block"] and masters[m]["size"])
     rows_in = 0

@@ -28,7 +28,7 @@ define netlist_run
 @test -n "$(SIM4)" || { echo "SIM4 is not set; tools/tools.mk names the four-state simulator"; exit 1; }
 @test -f "$(NETLIST_SIM)" || { echo "no netlist at $(NETLIST_SIM)"; exit 1; }
 printf '%s\n' -DFUNCTIONAL $(2) $(NETLIST_SIM) tests/netlist/netlist_tb.sv > $(NETLIST_BUILD)/$(1).f
-timeout $(NETLIST_TIMEOUT) $(SIM4) $(SIM4_FLAGS) --top-module netlist_tb -f $(NETLIST_BUILD)/$(1).f $(3) \
+timeout $(NETLIST_TIMEOUT) $(call SIM4_NETLIST,netlist_tb,$(NETLIST_BUILD)/$(1).f) $(3) \
 	> $(NETLIST_BUILD)/$(1).log 2>&1 || { tail -30 $(NETLIST_BUILD)/$(1).log; echo "$(1): the simulation ended with errors or timed out"; exit 1; }
 @grep -E '^(\[|stuck)' $(NETLIST_BUILD)/$(1).log || true
 @grep '^NETLIST PASS' $(NETLIST_BUILD)/$(1).log || { tail -30 $(NETLIST_BUILD)/$(1).log; echo "$(1): no pass line"; exit 1; }
@@ -68,3 +68,6 @@ netlist-chains-selftest:
 	@echo "every planted fault is reported"
 
 netlist-checks: netlist-x netlist-tap netlist-bist netlist-scan
+
+# checks of the final netlist and layout
+include tests/netlist/final.mk

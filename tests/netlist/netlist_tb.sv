@@ -3,12 +3,23 @@
 module netlist_tb;
 
   localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h008;
+  localparam logic [11:0] REG_SCRUB_INTERVAL = 12'h00C;
+  localparam logic [11:0] REG_REMAP_THRESHOLD = 12'h010;
+  localparam logic [11:0] REG_COLUMN_THRESHOLD = 12'h014;
   localparam logic [11:0] REG_STATUS = 12'h018;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h01C;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h020;
   localparam logic [11:0] REG_BIST_CTRL = 12'h024;
   localparam logic [11:0] REG_BIST_STATUS = 12'h028;
   localparam logic [11:0] REG_BIST_FAIL_MAP = 12'h02C;
   localparam logic [11:0] REG_BIST_FAIL_SELECT = 12'h030;
   localparam logic [11:0] REG_BIST_FAIL_ADDR = 12'h034;
+  localparam logic [11:0] REG_SPARES = 12'h040;
+  localparam logic [11:0] REG_INJ_CTRL = 12'h100;
+  localparam logic [11:0] REG_INJ_WRITE_VALUE = 12'h104;
+  localparam logic [11:0] REG_INJ_READ_VALUE = 12'h114;
+  localparam logic [11:0] REG_MEM_SELECT = 12'h200;
   localparam logic [31:0] ID_VALUE = 32'h5352_0100;
   localparam logic [31:0] IDCODE_VALUE = 32'h1535_2001;
   localparam logic [3:0]  IR_IDCODE = 4'b0010;
@@ -110,6 +121,7 @@ module netlist_tb;
   function automatic void fail(input string message);
     error_count++;
     $error("cycle %0d: %s", cycle, message);
+    $display("NETLIST ERROR cycle %0d: %s", cycle, message);
     if (error_count >= 30) begin
       $display("NETLIST FAIL %s: too many errors", test_name);
       $finish;
@@ -170,6 +182,11 @@ module netlist_tb;
       known(sts_bist_fail, "sts_bist_fail");
       known(cfg_phase, "cfg_phase");
       known(tdo_en, "tdo_en");
+      known(tdo, "tdo");
+      known(s_axi_bresp[0], "s_axi_bresp[0]");
+      known(s_axi_bresp[1], "s_axi_bresp[1]");
+      known(s_axi_rresp[0], "s_axi_rresp[0]");
+      known(s_axi_rresp[1], "s_axi_rresp[1]");
       if (scan_out !== 8'h00 && !reported.exists("scan_out")) begin
         reported["scan_out"] = 1'b1;
         fail($sformatf("scan_out is %b outside test mode", scan_out));
@@ -502,6 +519,27 @@ module netlist_tb;
     tap_move(1'b0);
   endtask
 
+  // the scan stops in Pause-DR after the first bits and goes on from Exit2-DR
+  task automatic tap_dr_paused(input int length, input int first, input logic [255:0] data_in, output logic [255:0] data_out);
+    data_out = '0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < first; i++) begin
+      tap_clock(i == first - 1, data_in[i], data_out[i]);
+    end
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    for (int i = first; i < length; i++) begin
+      tap_clock(i == length - 1, data_in[i], data_out[i]);
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
   task automatic tap_reset_by_tms();
     repeat (5) tap_move(1'b1);
     tap_move(1'b0);
@@ -772,6 +810,29 @@ module netlist_tb;
     expect_idcode("after trst_n");
     tap_instruction(IR_IDCODE);
     note("Test-Logic-Reset by tms and by trst_n");
+
+    // a scan paused in Pause-DR keeps its bits, with tdo_en low in the pause
+    tap_dr_paused(32, 13, '0, out);
+    check(out[31:0] === IDCODE_VALUE, $sformatf("IDCODE through Pause-DR reads 0x%08x, expected 0x%08x", out[31:0], IDCODE_VALUE));
+    note("IDCODE through Pause-DR and Exit2-DR");
+
+    // por_n alone resets the TAP and clears test_mode
+    tap_instruction(IR_SCAN_SETUP);
+    in_test_mode = 1'b1;
+    tap_dr(1, 256'h1, out);
+    tap_instruction(IR_BYPASS);
+    @(negedge tck);
+    por_n = 1'b0;
+    step(6);
+    por_n = 1'b1;
+    step(2);
+    in_test_mode = 1'b0;
+    expect_idcode("after por_n, without an instruction scan");
+    tap_instruction(IR_SCAN_SETUP);
+    tap_dr(1, 256'h0, out);
+    check(out[0] === 1'b0, "test_mode still set after por_n");
+    wait_ready(1000, "initialization after por_n");
+    note("Test-Logic-Reset and test_mode cleared by por_n");
   endtask
 
   // scan: shift through every chain in test mode, then back to work
@@ -814,6 +875,27 @@ module netlist_tb;
     end
     startup();
     write_line(10'd10, {16{32'h0F1E_2D3C}});
+
+    // configuration away from its reset values, so that the reset after test mode shows
+    axi_write(REG_REMAP_THRESHOLD, 32'd20);
+    axi_write(REG_IRQ_ENABLE, 32'hFF);
+    axi_write(REG_INJ_WRITE_VALUE, 32'h5A);
+    axi_write(REG_MEM_SELECT, 32'h105);
+
+    // scan_en alone changes nothing outside test mode
+    @(negedge clk_core);
+    scan_en = 1'b1;
+    scan_in = '1;
+    read_line(10'd10, {16{32'h0F1E_2D3C}}, "line read with scan_en high outside test mode");
+    write_line(10'd11, {16{32'h1234_5678}});
+    read_line(10'd11, {16{32'h1234_5678}}, "line written with scan_en high outside test mode");
+    step(100);
+    check(sts_ready === 1'b1, "sts_ready fell while scan_en was high outside test mode");
+    expect_register(REG_REMAP_THRESHOLD, 32'd20, 32'h3F);
+    @(negedge clk_core);
+    scan_en = 1'b0;
+    scan_in = '0;
+    note("scan_en high outside test mode: lines, registers and scan_out unchanged");
 
     // enter test mode through the TAP, with the block idle and scan_en low
     in_test_mode = 1'b1;
@@ -875,6 +957,20 @@ module netlist_tb;
     end
     note("pattern shifted through every chain");
 
+    // the chains end full of a second pattern, so that only the reset can bring the block back
+    for (int t = 0; t < longest; t++) begin
+      logic [CHAINS-1:0] data_in;
+      foreach (data_in[i]) begin
+        data_in[i] = chain_bit(i + CHAINS, t);
+      end
+      shift(data_in, seen);
+    end
+
+    // test_mode must hold through the shift; a scanned copy of it would take a neighbour's bit
+    tap_instruction(IR_SCAN_SETUP);
+    tap_dr(1, 256'h1, out);
+    check(out[0] === 1'b1, $sformatf("SCAN_SETUP reads test_mode %b after %0d shift cycles", out[0], 5 * longest + 33));
+
     // leave test mode; the block must reset and initialize
     @(negedge clk_core);
     scan_en = 1'b0;
@@ -897,11 +993,33 @@ module netlist_tb;
       end
     end
     note($sformatf("sts_ready high %0d cycles after test mode ended", cycle - exit_cycle));
-    check(cycle - exit_cycle >= 500, "the port reopened before a whole initialization could have run after test mode");
+    check(cycle - exit_cycle >= 512, "the port reopened before a whole initialization could have run after test mode");
     tap_instruction(IR_IDCODE);
     read_line(10'd10, '0, "line written before test mode");
     read_line(10'd991, '0, "last line after test mode");
     expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+
+    // registers and counters back at their reset values, whatever the chains held
+    expect_register(REG_CTRL, 32'h1, 32'h1);
+    expect_register(REG_SCRUB_INTERVAL, 32'd256, 32'hFFFF);
+    expect_register(REG_REMAP_THRESHOLD, 32'd8, 32'h3F);
+    expect_register(REG_COLUMN_THRESHOLD, 32'd64, 32'h3FF);
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFF);
+    expect_register(REG_IRQ_ENABLE, 32'h0, 32'hFF);
+    expect_register(REG_BIST_STATUS, 32'h0, 32'h7);
+    expect_register(REG_BIST_FAIL_MAP, 32'h0, 32'h3F_FFFF);
+    expect_register(REG_BIST_FAIL_SELECT, 32'h0, 32'h1F);
+    expect_register(REG_SPARES, 32'h0, 32'h1F_001F);
+    expect_register(REG_INJ_CTRL, 32'h0, 32'h1F_F00F);
+    expect_register(REG_INJ_WRITE_VALUE, 32'h0, 32'hFF);
+    expect_register(REG_INJ_READ_VALUE, 32'h0, 32'hFF);
+    expect_register(REG_MEM_SELECT, 32'h0, 32'h3FF);
+    for (logic [11:0] address = 12'h084; address <= 12'h0BC; address += 12'h004) begin
+      expect_register(address, 32'h0, 32'hFFFF_FFFF);
+    end
+    check(irq === 1'b0 && sts_bist_done === 1'b0 && sts_bist_fail === 1'b0,
+          $sformatf("after test mode irq is %b, sts_bist_done %b and sts_bist_fail %b", irq, sts_bist_done, sts_bist_fail));
+    note("lines, registers, counters and status outputs at their reset values after test mode");
   endtask
 
   initial begin
