@@ -56,3 +56,8 @@ route-check-selftest:
 	grep -q "^FAIL route_drc: 2 " $(BUILD)/route_check_bad.txt
 	grep -q "^FAIL route_setup: " $(BUILD)/route_check_bad.txt
 	@echo "every planted fault is reported"
+
+# the sign-off configuration's supply sources are the floorplan's tap points, and lie on their nets
+.PHONY: power-sources-check
+power-sources-check: $(STAMPS)/final
+	$(PYTHON) scripts/power_sources.py --check --def $(BUILD)/final/$(BLOCK).def $(BUILD)/floorplan/power_sources.txt signoff/$(BLOCK).toml

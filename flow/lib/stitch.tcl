@@ -241,7 +241,7 @@ for {set i 0} {$i < $scan_chains} {incr i} {
 proc hop_buffer {data previous chain} {
   global scan_hop_buffer fanout_limit long_hops moved_loads
   set name "scan_hop_${chain}_$long_hops"
-  set buffer [add_cell $scan_hop_buffer $name [center_of $previous]]
+  set buffer [add_cell $scan_hop_buffer ${name}_buffer [center_of $previous]]
   set nearest ""
   if {[load_count $data] >= $fanout_limit} {
     foreach term [$data getITerms] {
@@ -319,22 +319,10 @@ for {set i 0} {$i < $scan_chains} {incr i} {
 }
 puts "lockup latches: $latches, hops buffered: $long_hops, loads moved behind them: $moved_loads"
 
-# scan_out is held low outside test mode; the tie behind each port goes
-set test_mode_flop ""
-foreach inst [$layout getInsts] {
-  if {[string match $test_mode_register [$inst getName]]} {
-    set test_mode_flop $inst
-  }
-}
-if {$test_mode_flop eq ""} {
-  error "stitch: no test_mode register $test_mode_register"
-}
-set test_mode_net [add_net scan_test_mode]
-set buffer [add_cell $test_mode_buffer scan_test_mode_buffer [center_of $test_mode_flop]]
-attach $buffer A [output_net $test_mode_flop Q]
-attach $buffer X $test_mode_net
-
+# scan_out follows its chain only while the internal scan enable is high, which needs test mode. The
+# static test_mode register changes on a tck edge, so gating by it would move scan_out off the clk_core edges
 set unused {}
+set scan_out_gates {}
 for {set i 0} {$i < $scan_chains} {incr i} {
   set port [$layout findBTerm "scan_out\[$i\]"]
   set net [$port getNet]
@@ -352,8 +340,8 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   set tail [add_net scan_end_$i]
   attach $buffer X $tail
   attach $gate A $tail
-  attach $gate B $test_mode_net
   attach $gate X $net
+  lappend scan_out_gates $gate
 }
 
 # cells left without loads, back to the ties
@@ -508,7 +496,7 @@ while {1} {
       set location [center_of [[driver_of $root] getInst]]
     }
     set name scan_enable_${level}_$index
-    set buffer [add_cell $master $name $location]
+    set buffer [add_cell $master ${name}_buffer $location]
     set net [add_net $name]
     attach $buffer X $net
     foreach item $group {
@@ -525,6 +513,9 @@ while {1} {
 }
 [lindex $items 0 2] connect $root
 puts "scan enable tree: $added buffers in $level levels"
+foreach gate $scan_out_gates {
+  attach $gate B $root
+}
 
 # supplies of the new cells and legal places
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -216,7 +216,7 @@ edge_ports bottom $core_lx [expr {$core_lx + $west_strip}] [dict get $pin_edges 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20
 
 # power taps at a sixth, a half and five sixths of the width, on both edges
-set power_trunks {}
-foreach fraction {0.16667 0.5 0.83333} width [list $west_trunk_width $column_trunk_width $column_trunk_width] {
-  lappend power_trunks [snap [expr {$fraction * $die_width}] $site_width] $width
+set tap_columns {}
+foreach fraction {0.16667 0.5 0.83333} {
+  lappend tap_columns [snap [expr {$fraction * $die_width}] $site_width]
 }

@@ -39,17 +39,15 @@ set port_stretch 1200.0
 
 # power grid
 set rail_width 0.44
-set west_trunk_width 20.0
-set column_trunk_width 40.0
-set trunk_spacing 5.0
 set strap_width 4.0
 set strap_pitch 100.0
+set strap_offset 20.0
 set strap_via_columns 4
-set macro_strap_width 2.0
-set macro_strap_pitch 40.0
 set top_strap_width 10.0
 set top_strap_pitch 120.0
-set edge_strap_width 20.0
+set top_strap_offset 10.0
+set macro_strap_width 2.0
+set macro_strap_pitch 40.0
 
 # scan
 set scan_exclude {u_tap.*}

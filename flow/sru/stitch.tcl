@@ -1,7 +1,6 @@
 # scan chains
 set scan_chains 8
 set scan_cfg_gate *u_cfg_gate*
-set test_mode_register {u_tap.test_mode$*}
 
 # a chain must not end on a synchronizer's first stage
 set chain_end_exclude {*.stage1$*}
@@ -10,7 +9,6 @@ set chain_end_exclude {*.stage1$*}
 set lockup_latch sg13g2_dllrq_1
 set scan_out_gate sg13g2_and2_2
 set scan_port_buffer sg13g2_buf_4
-set test_mode_buffer sg13g2_buf_8
 
 # a hop that is long or leaves a loaded output gets a buffer, so that the scan
 # wire does not slow a functional path; at the library's fanout limit of 8 the
