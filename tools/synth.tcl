@@ -32,7 +32,12 @@ foreach assignment $env(SYNTH_PARAMETERS) {
 read_rtl -top $top {*}$parameters -ignore_assertions {*}$env(SYNTH_FILES)
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
-synthesize
+# inner stages guide the equivalence check and leave the netlist as it is
+set stages {}
+if {[info exists env(SYNTH_STAGES)] && $env(SYNTH_STAGES) ne ""} {
+  set stages [list -stages $env(SYNTH_STAGES)]
+}
+synthesize {*}$stages
 report_results > $reports/results.txt
 report_results
 report_cell_usage -flat > $reports/cells.txt
