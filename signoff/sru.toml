@@ -169,3 +169,13 @@ VSS = [
   ["TopMetal2", 1135.68, 2841.34],
   ["TopMetal2", 1893.12, 2841.34],
 ]
+
+[[coverage.exclude]]
+module = "sru_bist"
+text = ["default: begin"]
+reason = "phase takes five of the eight codes of its three-bit type; it is reset to IDLE and assigned only named phases, so no input reaches the default arm, which only recovers from an upset"
+
+[[coverage.exclude]]
+module = "sru_window"
+text = ["default: begin"]
+reason = "state takes five of the eight codes of its three-bit type; it is reset to IDLE and assigned only named states, so no input reaches the default arm, which only recovers from an upset"

@@ -788,6 +788,7 @@ module sru_tb;
   bit     axi_hold_data = 1'b0;
   bit     axi_release_data = 1'b0;
   int     axi_timeout_cycles = 20000;
+  bit     axi_abandon = 1'b0;
 
   task automatic cfg_sample();
     do begin
@@ -863,6 +864,9 @@ module sru_tb;
       b_taken = (s_axi_bvalid === 1'b1);
       response = s_axi_bresp;
       cfg_launch();
+      if (!b_taken && axi_abandon) begin
+        break;
+      end
       if (cycle - start > axi_timeout_cycles) begin
         fail($sformatf("AXI4-Lite write to 0x%03x got no response in %0d cycles", request.address, axi_timeout_cycles));
         break;
@@ -912,6 +916,9 @@ module sru_tb;
       data = s_axi_rdata;
       response = s_axi_rresp;
       cfg_launch();
+      if (!r_taken && axi_abandon) begin
+        break;
+      end
       if (cycle - start > axi_timeout_cycles) begin
         fail($sformatf("AXI4-Lite read of 0x%03x got no data in %0d cycles", request.address, axi_timeout_cycles));
         break;
@@ -1277,6 +1284,7 @@ module sru_tb;
   realtime    last_tck_fall = 0;
   bit         test_mode_expected = 1'b0;
   longint     tap_update_cycle = 0;
+  longint     tap_update_ns = 0;
   int         tdo_edge_errors = 0;
 
   always @(posedge tck or negedge trst_n or negedge por_n) begin
@@ -1317,6 +1325,7 @@ module sru_tb;
     data_out = tdo;
     if (next == UPDATE_DR) begin
       tap_update_cycle = cycle;
+      tap_update_ns = longint'($realtime);
     end
   endtask
 
@@ -1365,6 +1374,32 @@ module sru_tb;
     for (int i = 0; i < length; i++) begin
       tap_clock(i == length - 1, data_in[i], bit_out);
       data_out[i] = bit_out;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // scan paused after bit split - 1 and resumed through Exit2
+  task automatic tap_scan_paused(input bit instruction, input int length, input int split, input logic [255:0] data_in, output logic [255:0] data_out);
+    bit bit_out;
+    data_out = '0;
+    tap_idle();
+    tap_move(1'b1);
+    if (instruction) begin
+      tap_move(1'b1);
+    end
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < length; i++) begin
+      tap_clock(i == split - 1 || i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+      if (i == split - 1) begin
+        tap_move(1'b0);
+        tap_move(1'b0);
+        tap_move(1'b0);
+        tap_move(1'b1);
+        tap_move(1'b0);
+      end
     end
     tap_move(1'b1);
     tap_move(1'b0);
@@ -1557,6 +1592,12 @@ module sru_tb;
     step(window);
     rate = int'((accepted_count - first_count) * 1000 / (cycle - first_cycle));
   endtask
+
+  longint bist_done_ns = 0;
+
+  always @(posedge sts_bist_done) begin
+    bist_done_ns = longint'($realtime);
+  end
 
   // done stays high from the last run until the next start
   task automatic wait_bist_start(input longint start, input string how);
@@ -1763,6 +1804,7 @@ module sru_tb;
   task automatic test_bist();
     logic [255:0] out;
     longint start;
+    longint start_ns;
     longint done_cycle;
     longint closure_cycle;
     int axi_cycles;
@@ -1859,6 +1901,7 @@ module sru_tb;
     tap_instruction(IR_BIST_CTRL);
     tap_scan_dr(1, 256'h1, out);
     start = tap_update_cycle;
+    start_ns = tap_update_ns;
     wait_bist_start(start, "the TAP");
     while (cycle < start + 4900) begin
       step();
@@ -1875,6 +1918,8 @@ module sru_tb;
     end
     check(done_seen, "the TAP never captured BIST done");
     wait_bist_done(start, 8000, done_cycle);
+    $display("FIGURE bist_start_ns %0d", start_ns);
+    $display("FIGURE bist_end_ns %0d", bist_done_ns);
     tap_cycles = int'(done_cycle - start);
     check(tap_cycles < 6000, $sformatf("BIST started from the TAP took %0d cycles from Update-DR to done (BIST)", tap_cycles));
     check(sts_bist_fail === 1'b1, "sts_bist_fail low after a run with a failing macro");
@@ -2010,7 +2055,41 @@ module sru_tb;
     for (int i = 0; i < 8; i++) begin
       axi_write(REG_INJ_WRITE_VALUE + 12'(4 * i), 32'h0);
     end
+    strobe_checks();
     pass_line("register map: reset values, read-only and unmapped offsets, byte strobes, threshold ranges");
+  endtask
+
+  // byte strobes on every read and write register
+  // INJ_CTRL turns read injection on here, which corrupts nothing because the masks are zero by now
+  task automatic strobe_checks();
+    logic [11:0] address [16] = '{REG_CTRL, REG_SCRUB_INTERVAL, REG_REMAP_THRESHOLD, REG_COLUMN_THRESHOLD, REG_IRQ_ENABLE,
+                                  REG_BIST_FAIL_SELECT, REG_INJ_CTRL, REG_INJ_WRITE_VALUE, REG_INJ_WRITE_MASK_LO,
+                                  REG_INJ_WRITE_MASK_LO + 12'h4, REG_INJ_WRITE_MASK_LO + 12'h8, REG_INJ_READ_VALUE,
+                                  REG_INJ_READ_MASK_LO, REG_INJ_READ_MASK_LO + 12'h4, REG_INJ_READ_MASK_LO + 12'h8, REG_MEM_SELECT};
+    logic [31:0] field [16] = '{32'h1, 32'hFFFF, 32'h3F, 32'h3FF, 32'hFF, 32'h1F, 32'h001F_F00E, 32'hFF, 32'hFFFF_FFFF,
+                                32'hFFFF_FFFF, 32'hFF, 32'hFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFF, 32'h3FF};
+    logic [31:0] restore [16] = '{32'h1, 32'd256, 32'd8, 32'd64, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+                                  32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    logic [3:0] strobes [6] = '{4'b0000, 4'b1110, 4'b0001, 4'b0101, 4'b1010, 4'b0110};
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] wanted;
+    int misses;
+    misses = 0;
+    for (int r = 0; r < 16; r++) begin
+      for (int s = 0; s < 6; s++) begin
+        first = 32'h6B2D_9C47 & field[r];
+        second = 32'h94D2_63B8 & field[r];
+        for (int b = 0; b < 4; b++) begin
+          wanted[8*b +: 8] = strobes[s][b] ? second[8*b +: 8] : first[8*b +: 8];
+        end
+        axi_write(address[r], first);
+        axi_write(address[r], second, strobes[s]);
+        expect_register(address[r], wanted, field[r], $sformatf("write with s_axi_wstrb %04b (Register map)", strobes[s]));
+      end
+      axi_write(address[r], restore[r]);
+    end
+    pass_line("byte strobes: every read and write register keeps the bytes whose strobe is low, for six strobe patterns");
   endtask
 
   // one symbol at a time, each position of both banks
@@ -2656,23 +2735,25 @@ module sru_tb;
     logic [2:0] flags;
     bit seen;
 
-    // one row every SCRUB_INTERVAL cycles, for intervals that set bits 0 to 9
+    // one row every SCRUB_INTERVAL cycles, for intervals that set bits 0 to 9, and every 4 cycles below 4
     begin
-      int intervals [4] = '{7, 120, 256, 677};
-      int rows [4] = '{100, 20, 8, 3};
+      int intervals [6] = '{1, 3, 7, 120, 256, 677};
+      int rows [6] = '{100, 100, 100, 20, 8, 3};
+      int acting;
       int cycles [2];
       int counted [2];
       string listing;
       listing = "";
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 6; i++) begin
         scrub_period(intervals[i], rows[i], cycles, counted);
+        acting = (intervals[i] < 4) ? 4 : intervals[i];
         for (int b = 0; b < 2; b++) begin
           listing = {listing, $sformatf(" %0d:%0d/%0d", intervals[i], cycles[b], counted[b])};
-          check(counted[b] > 0 && cycles[b] >= counted[b] * intervals[i] - 24 && cycles[b] <= counted[b] * intervals[i] + 24,
+          check(counted[b] > 0 && cycles[b] >= counted[b] * acting - 24 && cycles[b] <= counted[b] * acting + 24,
                 $sformatf("bank %0d read %0d rows in %0d cycles at SCRUB_INTERVAL %0d (Scrub, classification and remap)", b, counted[b], cycles[b], intervals[i]));
         end
       end
-      pass_line($sformatf("idle port: scrub rows read every SCRUB_INTERVAL cycles, interval:cycles/rows for banks 0 and 1%s", listing));
+      pass_line($sformatf("idle port: scrub rows read every SCRUB_INTERVAL cycles, and every 4 cycles below 4, interval:cycles/rows for banks 0 and 1%s", listing));
     end
 
     set_scrub(1'b1, 4);
@@ -2732,6 +2813,7 @@ module sru_tb;
     end
     set_scrub(1'b1, 4);
     $display("FIGURE window_wait_cycles %0d", (window_waits[0] > window_waits[1]) ? window_waits[0] : window_waits[1]);
+    check(window_waits[0] >= 1024 && window_waits[0] <= 1024 + 40, $sformatf("table window read under a stream to bank 0 with the scrubber off took %0d cycles; it waits 1,024 cycles, then the port closes for one cycle (Requests and responses)", window_waits[0]));
     pass_line($sformatf("stream to bank 1 alone: one-cycle closures %0d to %0d cycles apart; table window reads completed under one-bank streams after %0d cycles (bank 0, scrubber off) and %0d cycles (bank 1)",
                         spacing_low, spacing_high, window_waits[0], window_waits[1]));
 
@@ -2763,6 +2845,20 @@ module sru_tb;
     read_line(1, row, flags);
     read_line(1, row + 1, flags);
     pass_line($sformatf("DR-20 rows %0d and %0d with one and two symbol errors scrubbed back to back: log word holds both counts", row, row + 1));
+
+    // count saturating at 63 below the threshold
+    axi_write(REG_REMAP_THRESHOLD, 32'd63);
+    pick_row_ahead(1, 100, row);
+    write_entry(1'b1, 1, row, log_entry(row, 62));
+    arm_write_injection(symbols(7, 40), 8'h5C);
+    write_line(1, row, random_line());
+    wait_row_visited(1, row, 4000);
+    expect_entry(1'b1, 1, row, log_entry(row, 63), "log entry of a row at count 62 after two more corrected symbols (Fault-log entries)");
+    expect_spares(0, 0, "spares after a count reached 63 below the threshold");
+    read_line(1, row, flags);
+    check(flags == 3'b000, $sformatf("row %0d does not read clean after its scrub write-back", row));
+    write_entry(1'b1, 1, row, log_entry(row, 0));
+    pass_line($sformatf("row %0d at count 62 with two symbol errors: count saturates at 63, no remap below the threshold", row));
 
     // host writes against pending write-backs
     axi_write(REG_REMAP_THRESHOLD, 32'd63);
@@ -2854,6 +2950,36 @@ module sru_tb;
     expect_counter(COUNT_LOG_PARITY, value + 3, "fault-log parity errors");
     read_all_lines("after log repairs");
     pass_line("log parity errors repaired: owner 150 found by the table search in bank 1, 511 for an unused spare, row 12 for itself");
+
+    // scrubber off for longer than any interval, so its next row is due as soon as it is on
+    begin
+      int first_rows [2];
+      int next_rows [2];
+      logic [31:0] pointers;
+      longint enabled;
+      bit moved;
+      set_scrub(1'b1, 4);
+      step(50);
+      set_scrub(1'b0, 1024);
+      axi_read(REG_SCRUB_POINTER, pointers);
+      first_rows = '{int'(pointers[8:0]), int'(pointers[24:16])};
+      step(65536 + 300);
+      axi_read(REG_SCRUB_POINTER, pointers);
+      check(pointers[8:0] == first_rows[0] && pointers[24:16] == first_rows[1], "scrub pointers moved with CTRL[0] low");
+      axi_write(REG_CTRL, 32'h1);
+      scrub_active = 1'b1;
+      enabled = axi_write_cycle;
+      moved = 1'b0;
+      while (!moved && cycle - enabled < 400) begin
+        axi_read(REG_SCRUB_POINTER, pointers);
+        next_rows = '{int'(pointers[8:0]), int'(pointers[24:16])};
+        moved = next_rows[0] != first_rows[0] && next_rows[1] != first_rows[1];
+      end
+      check(moved && axi_read_cycle - enabled < 120, $sformatf("after 65,836 cycles with the scrubber off, the first rows at SCRUB_INTERVAL 1024 were read %0d cycles after CTRL[0] rose (Scrub, classification and remap)",
+                                                              axi_read_cycle - enabled));
+      pass_line($sformatf("scrubber off for 65,836 cycles: both banks read their next row within %0d cycles of CTRL[0] rising", axi_read_cycle - enabled));
+      set_scrub(1'b1, 256);
+    end
   endtask
 
   // back-pressure
@@ -3176,6 +3302,55 @@ module sru_tb;
     read_all_lines("after rst_cfg_n low for one clk_cfg cycle");
     pass_line("rst_cfg_n low at one clk_cfg edge in mid-traffic: no request lost, configuration, IRQ_STATUS and irq reset, counters kept");
 
+    // a window write held over the initialization, then lost to a configuration reset
+    begin
+      longint issued;
+      int answered;
+      axi_write(REG_MEM_SELECT, 32'd12);
+      core_reset_pending = 1'b1;
+      rst_core_n = 1'b0;
+      step(4);
+      issued = cycle;
+      forked_done = 1'b0;
+      fork
+        begin
+          axi_write(REG_MEM_DATA, 32'hFFFF_FFFF);
+          forked_done = 1'b1;
+        end
+      join_none
+      step(12);
+      reset_label = "rst_core_n with a window write lost to rst_cfg_n";
+      rst_core_n = 1'b1;
+      step(100);
+      check(!forked_done && axi_write_cycle > issued, "bench: the window write was not taken and waiting when rst_cfg_n fell");
+      axi_abandon = 1'b1;
+      rst_cfg_n = 1'b0;
+      step(8);
+      rst_cfg_n = 1'b1;
+      while (!forked_done) begin
+        step();
+      end
+      axi_abandon = 1'b0;
+      forget_cfg_shadows();
+      check(sts_ready === 1'b0, "bench: the initialization ended before rst_cfg_n fell");
+      answered = 0;
+      release_cycle = cycle;
+      while ((sts_ready !== 1'b1 || cycle - release_cycle < 600) && cycle - release_cycle < 1500) begin
+        step();
+        answered += int'(s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1);
+      end
+      check(sts_ready === 1'b1, "sts_ready still low 1,500 cycles after a configuration reset during the initialization");
+      check(answered == 0, "a window write lost to rst_cfg_n was answered after the initialization (Resets)");
+      expect_register(REG_MEM_SELECT, 32'h0, 32'h3FF, "MEM_SELECT after rst_cfg_n during the initialization");
+      for (int w = 0; w <= 12; w += 12) begin
+        memory_read(1'b0, 0, w, value);
+        check(value == {table_entry(2 * w + 1), table_entry(2 * w)}, $sformatf("table word %0d of bank 0 reads 0x%08x after a window write was lost to rst_cfg_n, expected the initialized 0x%08x (Resets)",
+                                                                         w, value, {table_entry(2 * w + 1), table_entry(2 * w)}));
+      end
+      read_all_lines("after a window write lost to rst_cfg_n");
+      pass_line("window write waiting over the initialization after rst_core_n, then rst_cfg_n: the access is lost, never answered nor performed; table words 0 and 12 initialized");
+    end
+
     // TAP reset in mid-traffic, walked at once after trst_n rises
     generator_on = 1'b1;
     tap_instruction(IR_BYPASS);
@@ -3216,7 +3391,7 @@ module sru_tb;
           por_cycles = init_cycles_seen[i];
         end
       end
-      check(init_cycles_seen.size() == 5, $sformatf("bench: %0d releases of a core reset measured, expected 5%s", init_cycles_seen.size(), listing));
+      check(init_cycles_seen.size() == 6, $sformatf("bench: %0d releases of a core reset measured, expected 6%s", init_cycles_seen.size(), listing));
       check(same, $sformatf("cycles from the release of one reset input to sts_ready differ between its resets%s (Resets)", listing));
       check(por_cycles >= 512 && core_cycles >= 514, $sformatf("sts_ready rose before the synchronization and the 512 cycles of the initialization had passed%s (Resets)", listing));
       $display("FIGURE init_cycles %0d", por_cycles);
@@ -3314,6 +3489,19 @@ module sru_tb;
     tap_reset_by_tms();
     tap_read_idcode("five tms high from Exit2-DR");
     pass_line("DR-17 five tck cycles with tms high reach Test-Logic-Reset from Shift-DR, Pause-IR and Exit2-DR");
+
+    // scans paused and resumed through Exit2
+    tap_instruction(IR_BYPASS);
+    tap_scan_paused(1'b1, 4, 2, {252'd0, IR_IDCODE}, out);
+    check(out[3:0] == 4'b0101, $sformatf("instruction register captured %b in a scan paused after two bits, expected 0101 (Test access port)", out[3:0]));
+    pattern = {$urandom, $urandom};
+    tap_scan_paused(1'b0, 48, 13, {208'd0, pattern[47:0]}, out);
+    check(out[31:0] == IDCODE_VALUE, $sformatf("IDCODE read in a scan paused after 13 bits: 0x%08x, expected 0x%08x (Test access port)", out[31:0], IDCODE_VALUE));
+    check(out[47:32] == pattern[15:0], "a data scan paused after 13 bits lost or repeated bits: IDCODE is not 32 bits long between tdi and tdo");
+    tap_instruction(IR_BYPASS);
+    tap_scan_paused(1'b0, 20, 7, {236'd0, pattern[19:0]}, out);
+    check(out[19:1] == pattern[18:0] && out[0] == 1'b0, "BYPASS in a scan paused after 7 bits is not one bit long");
+    pass_line("instruction and data scans paused in Pause-IR and Pause-DR and resumed through Exit2: IDCODE loaded and read, BYPASS one bit");
 
     // walk at once after trst_n rises
     tap_instruction(IR_BYPASS);
@@ -3419,9 +3607,49 @@ module sru_tb;
     advance = (pointer_end - pointer_start + 512) % 512 + 512 * int'(passes_end - passes_start);
     check(advance >= 3, $sformatf("bank 0 scrubber completed %0d rows in 4,000 cycles of corrected reads to bank 0 alone, %0d scrub lines dropped; a starved scrubber closes the port after 1,024 cycles (Scrub, classification and remap)",
                                   advance, dropped_after - dropped_before));
-    clear_read_injection();
     pass_line($sformatf("corrected reads to bank 0 alone with %0d corrector(s): bank 0 scrubber completed %0d rows in 4,000 cycles, %0d scrub lines dropped",
                         correctors, advance, dropped_after - dropped_before));
+
+    // copies of bank 1 rows while corrected bank 0 reads hold the correctors
+    begin
+      logic [31:0] spares;
+      logic [511:0] data;
+      logic [2:0] flags;
+      int row;
+      int spare;
+      bit seen;
+      string moved;
+      moved = "";
+      for (int k = 0; k < 3; k++) begin
+        set_scrub(1'b0, 4);
+        axi_read(REG_SPARES, spares);
+        spare = SPARE_FIRST + int'(spares[20:16]);
+        pick_row_ahead(1, 3, row);
+        data = random_line();
+        arm_write_injection(symbols(k + 10, k + 50), 8'h3C);
+        write_line(1, row, data);
+        write_entry(1'b1, 1, row, log_entry(row, 63));
+        axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_REMAP_DONE);
+        line_relaxed[1][row] = 1'b1;
+        set_scrub(1'b1, 4);
+        generator_bank_mode = 1;
+        generator_write_percent = 0;
+        generator_on = 1'b1;
+        wait_irq(IRQ_REMAP_DONE, 12000, $sformatf("remap of bank 1 row %0d under corrected reads", row), seen);
+        stop_traffic();
+        line_row[1][row] = spare;
+        line_relaxed[1][row] = 1'b0;
+        expect_entry(1'b0, 1, row, table_entry(spare, 1'b1, 1'b1), "table entry of a line copied under corrected reads");
+        expect_entry(1'b1, 1, spare, log_entry(row, 0), "log entry of the spare");
+        expect_entry(1'b1, 1, row, log_entry(OWNER_RETIRED, 0), "log entry of the row given up");
+        read_line(1, row, flags);
+        check(flags == 3'b000, $sformatf("line %0d of bank 1 copied with two symbol errors does not read clean from spare %0d; the copy is corrected (Scrub, classification and remap)", row, spare));
+        moved = {moved, $sformatf(" %0d:%0d", row, spare)};
+      end
+      clear_read_injection();
+      read_all_lines("after copies under corrected reads");
+      pass_line($sformatf("bank 1 rows with two symbol errors copied while corrected bank 0 reads held %0d corrector(s): lines moved corrected, row:spare%s", correctors, moved));
+    end
   endtask
 
   // ordering

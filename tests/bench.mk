@@ -18,7 +18,8 @@ BENCH_DIR ?= build/bench
 CORRECTORS_DIR ?= build/bench_c
 BENCH_PERIOD_NS ?= 8
 VERILATOR ?= verilator
-VERILATOR_BENCH := $(VERILATOR) --binary --timing -j 4 -Wno-fatal --top-module sru_tb -DFUNCTIONAL
+BENCH_THREADS ?= 4
+VERILATOR_BENCH := $(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal --top-module sru_tb -DFUNCTIONAL
 
 run_bench = $(PYTHON) tests/run_bench.py --period-ns $(BENCH_PERIOD_NS) --jobs $(BENCH_JOBS) --log-dir $(1) \
 	$(foreach run,$(2),--run +test=$(run)) -- $(3)
