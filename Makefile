@@ -118,23 +118,30 @@ clean:
 -include tests/netlist/netlist.mk
 -include flow/stitch.mk
 -include flow/late.mk
+include tools/equiv.mk
 
 # test, bench and model targets
 .PHONY: test ci ci-sources ci-signoff ci-flow
 # checks of the sources alone
-test: model-test vectors-check unit-ecc unit-test-units unit-core bench-correctors floorplan-check-selftest netlist-chains-selftest
+test: model-test vectors-check unit-ecc unit-test-units unit-core bench-correctors floorplan-check-selftest netlist-chains-selftest route-check-selftest
 
-# the testbench and its mutants through the sign-off command
+# the testbench, its coverage and its mutants through the sign-off command
 ci-signoff:
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants -j 8 --out build/signoff_ci
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
 
 # legal placement, macros and supplies of the placed layout, by the sign-off command
 .PHONY: placed-check
 placed-check: $(STAMPS)/place
 	signoff run signoff/$(BLOCK).toml --only placement,macros,grid -D layout=$(BUILD)/place/$(BLOCK).def -j 8 --out build/signoff_placed
 
-# the flow at full size as far as it goes, the floorplan check, the early sign-off and the netlist simulations
-ci-flow: groute floorplan-check placed-check early netlist-x netlist-tap netlist-bist
+# the flow at full size through detailed routing, its router and slack check, the floorplan check and
+# the early sign-off on the placed layout, the own checks of the final netlist and layout, and equivalence
+ci-flow: ci-final floorplan-check placed-check early
+
+# checks of the final views start once they are written
+.PHONY: ci-final
+ci-final: $(STAMPS)/final
+	$(MAKE) --no-print-directory route-check power-sources-check final-checks final-checks-selftest equiv equiv-selftest
 
 ci: test ci-signoff ci-flow
 	@echo "ci: every stage passed"

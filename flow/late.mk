@@ -1,9 +1,12 @@
 # clock tree, routing, repair and the final views, each from the database of the one before
+upper = $(if $(filter route,$(1)),ROUTE,ECO)
 LATE_ENV := $(FLOW_ENV) FLOW_CORNERS="slow fast"
 CTS_HASH := $(call hash,$(FLOW_COMMON) flow/lib/cts.tcl flow/$(BLOCK)/settings_place.tcl flow/$(BLOCK)/settings_cts.tcl,$(STITCH_HASH))
 ROUTE_HASH := $(call hash,$(FLOW_COMMON) flow/lib/route.tcl flow/$(BLOCK)/settings_route.tcl,$(CTS_HASH))
 ECO_HASH := $(call hash,$(FLOW_COMMON) flow/lib/eco.tcl,$(ROUTE_HASH))
-FINAL_HASH := $(call hash,$(FLOW_COMMON) flow/lib/final.tcl flow/lib/gds.py,$(ECO_HASH))
+# the final views come from the routed database, or from the ECO stage's with FINAL_SOURCE=eco
+FINAL_SOURCE ?= route
+FINAL_HASH := $(call hash,$(FLOW_COMMON) flow/lib/final.tcl flow/lib/gds.py,$($(call upper,$(FINAL_SOURCE))_HASH) $(FINAL_SOURCE))
 
 GDS_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 GDS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -36,9 +39,9 @@ $(STAMPS)/eco: $(STAMPS)/route $(call stale,eco,$(ECO_HASH))
 	echo $(ECO_HASH) > $@
 
 # the GDS is merged with the kit's cell and SRAM layouts by KLayout
-$(STAMPS)/final: $(STAMPS)/eco $(call stale,final,$(FINAL_HASH))
+$(STAMPS)/final: $(STAMPS)/$(FINAL_SOURCE) $(call stale,final,$(FINAL_HASH))
 	mkdir -p $(BUILD)/final
-	$(LATE_ENV) FLOW_FINAL_INPUT=$(BUILD)/eco/$(BLOCK).odb $(call layout,flow/lib/final.tcl,$(BUILD)/final/final.log)
+	$(LATE_ENV) FLOW_FINAL_INPUT=$(BUILD)/$(FINAL_SOURCE)/$(BLOCK).odb $(call layout,flow/lib/final.tcl,$(BUILD)/final/final.log)
 	$(KLAYOUT_PYTHON) flow/lib/gds.py --def $(BUILD)/final/$(BLOCK).def --tech $(GDS_TECH) --top $(BLOCK) \
 	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach cells,$(GDS_CELLS),--cells $(cells)) \
 	  --out $(BUILD)/final/$(BLOCK).gds > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }

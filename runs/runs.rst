@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% derates and the flow SDC. Clocks are ideal up to global route, so hold figures only show where hold repair will work. Area is the standard-cell area, without macros. Overflow is the global router's total over Metal2 to Metal5, in tracks. No run has reached detailed routing, so there is no DRC count yet. The records beside this table tell what each run decided.
+Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% derates and the flow SDC. Clocks are ideal up to the clock tree, so hold figures before it only show where hold repair will work; from the clock tree on, clocks are propagated, and hold is the worse of the slow and fast corners. Area is the standard-cell area, without macros. Overflow is the global router's total over Metal2 to Metal5, in tracks. DRC is the count of violations that the router reports. The records beside this table tell what each run decided.
 
 .. list-table::
    :header-rows: 1
@@ -276,5 +276,131 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      -
      - 2.448
      - placement.rst
+   * - L
+     - synthesis, CORRECTORS = 1, 134,359 cells (123,224 without buffers)
+     -
+     -
+     -
+     -
+     -
+     - 2.048
+     - congestion.rst
+   * - L
+     - placement, 157,386 cells, 6.707 mm2 die
+     - -1.102
+     - -45.1
+     - -0.613
+     -
+     -
+     - 2.449
+     - congestion.rst
+   * - L
+     - global route
+     - -2.232
+     - -276.8
+     - -0.597
+     - 255,504
+     -
+     - 2.449
+     - congestion.rst
+   * - M
+     - placement with the kit's SRAM views, 159,688 cells
+     - -0.008
+     - -0.008
+     - -0.615
+     -
+     -
+     - 2.452
+     - congestion.rst
+   * - M
+     - clock tree and repair at slow and fast, 164,311 cells
+     - +0.416
+     - 0.0
+     - +0.050
+     -
+     -
+     - 2.549
+     - route.rst
+   * - M
+     - global route
+     - -2.098
+     - -227.0
+     - -0.541
+     - 257,643
+     -
+     - 2.549
+     - route.rst
+   * - M
+     - detailed route, stopped in its first pass
+     -
+     -
+     -
+     -
+     - 844,192
+     - 2.549
+     - route.rst
+   * - N1
+     - placement, spine 300 um, east column at the core edge
+     - +0.409
+     - 0.0
+     - -0.635
+     -
+     -
+     - 2.452
+     - congestion.rst
+   * - N1
+     - global route
+     - -2.721
+     - -159.8
+     - -0.628
+     - 266,497
+     -
+     - 2.452
+     - congestion.rst
+   * - N2
+     - placement with unit regions
+     - placement refused the regions
+     -
+     -
+     -
+     -
+     -
+     - congestion.rst
+   * - P
+     - clock tree and repair at slow and fast, 164,354 cells
+     - +0.065
+     - 0.0
+     - +0.055
+     -
+     -
+     - 2.534
+     - route.rst
+   * - P
+     - global route
+     - -2.029
+     - -163.3
+     - -0.549
+     - 260,851
+     -
+     - 2.534
+     - route.rst
+   * - P
+     - detailed route, first routing
+     -
+     -
+     -
+     -
+     - 676,642
+     - 2.534
+     - route.rst
+   * - P
+     - detailed route, one more pass
+     -
+     -
+     -
+     -
+     - 2,165,225
+     - 2.534
+     - route.rst
 
 Synthesis slack is the synthesis tool's timing with ideal clocks and wires by fan-out, and its worst path runs from ``u_clocks.test_history`` to ``s_axi_wready`` in runs E and H. Each run used the RTL as it stood when it started, and run H's synthesis, floorplan, placement, global route and pictures come from one state of it, which run I laid out at CORRECTORS = 1. Every global route stopped after 10 rounds of congestion repair with overflow left, which in run H was 80,535 tracks on Metal2, 46,347 on Metal3, 67,068 on Metal4 and 31,760 on Metal5. Run G is a measurement only, because its 8.728 mm2 outline breaks the limits.

@@ -1,4 +1,5 @@
 import argparse
+import os
 
 import klayout.db as db
 
@@ -17,7 +18,8 @@ technology.load(args.tech)
 options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = args.lef
-config.map_file = technology.correct_path(config.map_file)
+if not os.path.isabs(config.map_file):
+    config.map_file = os.path.join(os.path.dirname(os.path.abspath(args.tech)), config.map_file)
 
 # cell layouts replace the LEF abstracts
 cell_layouts = []

@@ -22,6 +22,8 @@ proc report_stage {stage {timed 1}} {
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
+      continue
     } else {
       incr cells
       set cell_area [expr {$cell_area + $area}]

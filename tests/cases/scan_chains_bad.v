@@ -24,9 +24,11 @@ module sru(clk_core, tck, scan_en, scan_in, scan_out);
   sg13g2_dfrbpq_1 \u_tap.test_mode$_DFF_  (.Q(test_mode), .CLK(tck_n), .D(tap_state), .RESET_B(1'b1));
   sg13g2_sdfrbpq_1 \u_tap.state[0]$_DFF_  (.Q(tap_state), .CLK(tck), .D(test_mode), .RESET_B(1'b1), .SCD(core_d), .SCE(enable));
 
+  wire core_a_inverted;
   sg13g2_buf_2 head_buffer (.X(head), .A(scan_in[0]));
   sg13g2_sdfrbpq_1 \u_core.a$_DFF_  (.Q(core_a), .CLK(clk_core), .D(cfg_b), .RESET_B(1'b1), .SCD(head), .SCE(enable));
-  sg13g2_sdfrbpq_1 \u_core.b$_DFF_  (.Q(core_b), .CLK(clk_core), .D(core_a), .RESET_B(1'b1), .SCD(core_a), .SCE(enable));
+  sg13g2_inv_1 odd_inverter (.Y(core_a_inverted), .A(core_a));
+  sg13g2_sdfrbpq_1 \u_core.b$_DFF_  (.Q(core_b), .CLK(clk_core), .D(core_a), .RESET_B(1'b1), .SCD(core_a_inverted), .SCE(enable));
   sg13g2_sdfrbpq_1 \u_cfg.a$_DFF_  (.Q(cfg_a), .CLK(clk_cfg), .D(core_b), .RESET_B(1'b1), .SCD(core_b), .SCE(enable));
   sg13g2_and2_1 out_gate_0 (.X(scan_out[0]), .A(cfg_a), .B(test_mode));
 

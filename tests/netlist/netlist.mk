@@ -56,7 +56,7 @@ netlist-scan: netlist-chains
 	$(call netlist_run,scan,$(NETLIST_MODELS),+test=scan +cycle_limit=200000 $$(cat $(NETLIST_BUILD)/chain_lengths.txt))
 
 # the tracer must pass the stitched case and report each fault planted in the bad one
-NETLIST_CHAIN_FAULTS := "without a lockup latch" "take scan enable from 1'b0" "TAP register" "is on no chain" "chain lengths 3 to 4"
+NETLIST_CHAIN_FAULTS := "inverts its data" "without a lockup latch" "take scan enable from 1'b0" "TAP register" "is on no chain" "chain lengths 3 to 4"
 
 netlist-chains-selftest:
 	@mkdir -p $(NETLIST_BUILD)

@@ -156,8 +156,11 @@ def trace(netlist, index, problems):
     chain = []
     latches = []
     at_end = True
+    inversions = 0
     while True:
         if net == start:
+            if inversions % 2:
+                problems.append(f"chain {index} inverts its data after {start}")
             break
         if netlist.ports.get(net) == "input":
             problems.append(f"chain {index} reaches the port {net}, not {start}")
@@ -177,6 +180,10 @@ def trace(netlist, index, problems):
             return None
         if BUFFER.match(cell):
             net = pins["A"]
+        elif INVERTER.match(cell):
+            # repair may put inverter pairs on a hop; an odd count would invert the scan data
+            inversions += 1
+            net = pins["A"]
         elif LATCH.match(cell) and pin == "Q":
             latches.append(source)
             net = pins["D"]
@@ -187,6 +194,9 @@ def trace(netlist, index, problems):
             if pins.get("SCD") == pins.get("Q"):
                 problems.append(f"{source} takes its own output as scan data: the netlist has no stitched scan chains")
                 return None
+            if inversions % 2:
+                problems.append(f"chain {index} inverts its data after {source}")
+            inversions = 0
             chain.append(source)
             at_end = False
             net = pins.get("SCD")
@@ -215,21 +225,27 @@ def reaches_chain(netlist, net, start):
             return False
         source, pin = driver
         cell = netlist.cells[source]
-        if BUFFER.match(cell) or (LATCH.match(cell) and pin == "Q"):
-            net = netlist.pins[source]["A" if BUFFER.match(cell) else "D"]
+        if BUFFER.match(cell) or INVERTER.match(cell) or (LATCH.match(cell) and pin == "Q"):
+            net = netlist.pins[source]["D" if LATCH.match(cell) else "A"]
         else:
             return bool(SCAN_FLOP.match(cell)) and pin == "Q"
     return False
 
 
 def source(netlist, net):
-    # the net behind any buffers
+    # the net behind any buffers and inverters, and whether an odd count of inverters lies between
+    inverted = False
     for _ in range(100):
         driver = netlist.drivers.get(net)
-        if driver is None or not BUFFER.match(netlist.cells[driver[0]]):
-            return net
+        if driver is None:
+            break
+        cell = netlist.cells[driver[0]]
+        if INVERTER.match(cell):
+            inverted = not inverted
+        elif not BUFFER.match(cell):
+            break
         net = netlist.pins[driver[0]]["A"]
-    return net
+    return net, inverted
 
 
 def between(netlist, chain):
@@ -295,7 +311,8 @@ def main():
 
     enables = defaultdict(list)
     for name in on_chain:
-        enables[source(netlist, netlist.pins[name].get("SCE", "unconnected"))].append(name)
+        net, inverted = source(netlist, netlist.pins[name].get("SCE", "unconnected"))
+        enables[f"{net} inverted" if inverted else net].append(name)
     if len(enables) > 1 or any(re.fullmatch(r"\d+'[bB][01]|unconnected", net) for net in enables):
         for net, names in sorted(enables.items(), key=lambda item: len(item[1])):
             problems.append(f"{len(names)} flops on chains take scan enable from {net}, such as {names[0]}")
