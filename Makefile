@@ -145,3 +145,8 @@ ci-final: $(STAMPS)/final
 
 ci: test ci-signoff ci-flow
 	@echo "ci: every stage passed"
+
+# the whole sign-off run on the final layout, outside CI
+.PHONY: signoff
+signoff: $(STAMPS)/final
+	signoff run signoff/$(BLOCK).toml -j 8 --out build/signoff_full

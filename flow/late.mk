@@ -64,3 +64,9 @@ route-check-selftest:
 .PHONY: power-sources-check
 power-sources-check: $(STAMPS)/final
 	$(PYTHON) scripts/power_sources.py --check --def $(BUILD)/final/$(BLOCK).def $(BUILD)/floorplan/power_sources.txt signoff/$(BLOCK).toml
+
+# pictures of the routed layout
+.PHONY: pictures-routed
+pictures-routed: $(STAMPS)/final
+	mkdir -p runs/pictures
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture_routed.tcl > $(BUILD)/pictures_routed.log 2>&1 || { tail -20 $(BUILD)/pictures_routed.log; exit 1; }
