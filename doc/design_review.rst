@@ -49,7 +49,7 @@ Serious findings
      - test_mode taken through a scanned synchronizer picks up a neighbour's scan bit on the first shift clock and drops scan_en, the clk_cfg gate override and the reset bypass.
      - serious
      - test_mode is a static test control from a TAP register, used without a synchronizer, kept off the chains and held by case analysis at the register output.
-     - constraints (case analysis in every mode); the netlist scan shift simulation entering test mode through the TAP (open until the chains are stitched)
+     - constraints (case analysis in every mode); the scan shift simulation of the routed netlist through all 8 chains, entering test mode through the TAP (make final-checks)
    * - DR-8
      - The cell area was under-counted, leaving the 7 mm2 outline no margin.
      - serious
@@ -64,7 +64,7 @@ Serious findings
      - All north-south bank traffic had to turn inside a 650 um west strip at 84 to 99% density.
      - serious
      - A vertical spine of about 150 um between the macro columns carries the bank buses, a center band between the banks holds syndromes, scrub, correctors and bank control, and no region is placed above 70% density.
-     - floorplan check script (region density from the placed DEF); global-route overflow on Metal2 and Metal4
+     - floorplan check script (region density from the placed DEF); global-route overflow on Metal2 and Metal4; open: the routed runs overflow by about 255,000 tracks (runs/congestion.rst)
 
 Moderate findings
 -----------------
@@ -117,12 +117,12 @@ Moderate findings
      - BIST results crossing into tck through per-bit synchronizers could show done with fail still 0.
      - moderate
      - done rises at least one core cycle after every result is final, and the TAP captures results only with the synchronized done.
-     - bench test=bist (a failing macro made by read injection, read through the TAP); the netlist BIST simulation with a faulty macro model (open)
+     - bench test=bist (a failing macro made by read injection, read through the TAP); the BIST simulation of the routed netlist with a faulty macro model, its failing address read through the TAP (make final-checks)
    * - DR-19
      - After scan the block kept whatever was shifted in.
      - moderate
      - Leaving test mode holds the core and cfg domains in reset for 8 cycles and the initialization runs.
-     - bench test=tap (leaving test mode, lines read zero); the netlist scan simulation followed by a functional access (open)
+     - bench test=tap (leaving test mode, lines read zero); the scan simulation of the routed netlist, after which the block must reset and initialize (make final-checks)
    * - DR-20
      - The remap threshold could be set where the 6-bit count never reaches it, and two updates of one log word could interleave.
      - moderate
@@ -137,17 +137,17 @@ Moderate findings
      - The SRAM input hold was understated, and per-pin BIST drivers would have taken the whole hold-buffer budget.
      - moderate
      - A_BIST_BM is tied high, A_BIST_DIN comes from one net per collar, and the macro clock arrives early.
-     - hold in func and bist modes at both corners; the hold-buffer area script (open until routing)
+     - hold in func and bist modes at both corners; the hold-buffer area script (make final-checks: 0.74% of the cell area in run Q)
    * - DR-23
      - The IR reasoning placed the macros nearest the taps, but the fifth rows and the center band sit at the worst point, the center line.
      - moderate
-     - The TopMetal1 trunks over the macro columns are sized for the BIST current, about 40 um each.
-     - sign-off ir on the BIST window with the drop map committed (open until routing)
+     - The grid's TopMetal1 and TopMetal2 straps run over the whole core, macro columns included, and the drop is taken on the BIST window with the twelve tap points as the only sources.
+     - sign-off ir on the BIST window with the drop map committed (runs/signoff.rst)
    * - DR-24
      - rsp_ready driving every queue entry would take about 2 ns of the 2.26 ns left.
      - moderate
      - rsp_ready drives only the response register's load enable and the queue's read pointer.
-     - sign-off port timing on rsp_ready (open until routing)
+     - sign-off port timing on rsp_ready (runs/signoff.rst)
    * - DR-25
      - One scrub line buffer per bank cannot hold a 4-cycle interval while a column fault makes every other row need correction.
      - moderate

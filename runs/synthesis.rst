@@ -142,3 +142,8 @@ The die column is the outline that the 62% rule gives with 2.900 mm2 of macros a
 A die of exactly 7 mm2 at a height of 1.3 times the width has a core of 6.887 mm2, which at 62% leaves 2.472 mm2 for the scan-inserted cells. At CORRECTORS = 2 the netlist must therefore lose 0.152 mm2 (5.8%), and at CORRECTORS = 1 it has 0.220 mm2 to spare. The largest shares at CORRECTORS = 2 are the corrector pool (0.712 mm2), the response places (0.639 mm2), the two banks (0.441 mm2, of which 0.425 mm2 are the eighteen strips), the two scrubbers (0.369 mm2) and the encoder (0.200 mm2). The response places hold 6,486 registers against the plan's 5,900.
 
 ``make synth-units`` and ``make synth CORRECTORS=N`` give these figures again for the current RTL, and ``build/flow/synth-cN/count.txt`` holds the counts.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 40f92d0, the last RTL change, which gave each strip a registered copy of the read-injection settings after run K's global route (-1.67 ns on their fan-out to all 18 strips). At CORRECTORS = 1 it synthesizes to 134,359 cells (123,224 without buffers) and 17,166 registers. The standard cells of the scan-inserted netlist take 2.297 mm2, which at 62% utilization with the 2.900 mm2 of macros gives an outline of 2271.84 x 2952.18 um (6.707 mm2, height 1.299 times the width). These figures come from ``build/flow/synth-c1/count.txt`` and the floorplan stage of runs L to Q. A later RTL change needs a reason from a report, a review or a failing test, recorded here.
