@@ -34,3 +34,5 @@ Global route left about the same overflow in every run: 249,614 tracks in run K,
 The vertical layers are full and Metal5 is half empty. Metal1 to Metal4 are blocked over the macros, so between the banks and the center band a vertical wire can pass only in the west strip, the spine and the east margin, about 650 um of the 2252 um core width. scripts/guide_cuts.py counts the global-route wires that cross a horizontal line. In run L a line at y = 2100 um, between the second and third macro rows of bank 0, is crossed by 2,298 nets, and one at y = 1000 um by 3,999. In the west strip and the spine the guides put 113 to 169 wires on each vertical layer in every 50 um, where a layer has 104 tracks. The nets that cross the first line join strips to the bank logic (736), or belong to the response queue alone (618) or to a scrubber (223). Those that cross the second line join strips (683), or belong to the scrubber of bank 1 (533), the request port (362) or the encoder (250), or join these. The placer spreads each of these large units over several hundred microns of height, since the die is filled to 66% everywhere, and their inner nets then run vertically too.
 
 No placement setting of this floorplan can bring that demand under the vertical tracks. Routing stays open, with DR-10's check (no overflow on Metal2 and Metal4) failing, until the units that read or write whole lines sit closer to the strips they serve or their lines reach the center band on fewer wires.
+
+Run R placed the netlist again with routability-driven global placement, which swells cells where the global router finds congestion. Overflow at global route fell from 255,407 to 245,879 tracks (4%) and region density did not change (208 regions above 70%, worst 97.5%), so the flow keeps timing-driven placement alone.

@@ -402,5 +402,68 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - 2,165,225
      - 2.534
      - route.rst
+   * - Q
+     - clock tree and repair at slow and fast, 165,111 cells
+     - -0.337
+     - -2.7
+     - +0.050
+     -
+     -
+     - 2.533
+     - route.rst
+   * - Q
+     - global route
+     - -2.134
+     - -360.1
+     - -0.483
+     - 255,407
+     -
+     - 2.533
+     - route.rst
+   * - Q
+     - detailed route, first routing
+     -
+     -
+     -
+     -
+     - 584,573
+     - 2.533
+     - route.rst
+   * - Q
+     - final, extracted
+     - -1.939
+     - -221.6
+     - -0.283
+     -
+     - 584,586
+     - 2.533
+     - signoff.rst
+   * - R
+     - placement, routability-driven
+     - -0.022
+     - -0.022
+     - -0.618
+     -
+     -
+     -
+     - congestion.rst
+   * - R
+     - global route
+     - -2.082
+     - -215.2
+     - -0.617
+     - 245,879
+     -
+     -
+     - congestion.rst
+   * - S
+     - final, extracted, 10 um TopMetal1 straps
+     - -1.687
+     - -147.0
+     - -0.359
+     -
+     - 581,543
+     - 2.549
+     - signoff.rst
 
 Synthesis slack is the synthesis tool's timing with ideal clocks and wires by fan-out, and its worst path runs from ``u_clocks.test_history`` to ``s_axi_wready`` in runs E and H. Each run used the RTL as it stood when it started, and run H's synthesis, floorplan, placement, global route and pictures come from one state of it, which run I laid out at CORRECTORS = 1. Every global route stopped after 10 rounds of congestion repair with overflow left, which in run H was 80,535 tracks on Metal2, 46,347 on Metal3, 67,068 on Metal4 and 31,760 on Metal5. Run G is a measurement only, because its 8.728 mm2 outline breaks the limits.
