@@ -2,39 +2,49 @@
 
 Narooma-SRU is the symbol-ECC scrub and spare-row remap unit of the payload processor's packet buffer. It stores 992 lines of 512 bits in two banks of nine 512x64 SRAM macros, protects each line with a Reed-Solomon RS(72,64) code over GF(2^8) that corrects four symbol errors, scrubs both banks in idle cycles, counts corrected symbols per row and per symbol position, reports column faults and moves rows that keep failing to spare rows through SEC-DED-protected translation tables. It has a valid/ready request and response port, an AXI4-Lite slave, an IEEE 1149.1 TAP, March C- BIST of all 22 macros and full scan. It is implemented flat in IHP SG13G2 at 125 MHz.
 
-![placed layout](runs/pictures/sru_placement.png)
+![routed layout](runs/pictures/sru_routed.png)
 
 ## Status
 
-The design is not signed off. The trial netlist is complete: the RTL of every unit at full size, the reference model, the Murphi protocol models, the testbench, the constraints of the five modes and the flow through placement and global route. A first scan stitching stage runs on the placed layout. The clock tree, routing, the GDS and the whole sign-off run are the next work.
+The design is not signed off. The full design has been taken through scan stitching, the clock tree, repair at the slow and fast corners, routing and a merged GDS, and the sign-off command has run whole on it, but the layout does not route clean: the floorplan cannot carry the vertical traffic between the macro rows and the center band (runs/congestion.rst), so the router leaves about 585,000 violations and timing after routing misses. RTL freeze is declared (below). signoff/pending lists every open item.
 
-The layout figures come from run K, which laid out the RTL of commit a536781; the RTL has not changed since. The bench and mutant figures come from commit 7453272. Run names refer to runs/.
+The layout figures come from run Q, the layout that the flow of commit 0868c1d builds from the RTL of commit 40f92d0; the RTL has not changed since. The bench, coverage and mutant figures come from commit b2c2d26. The whole sign-off run ran on run Q's layout and ended SIGNOFF FAIL, with 20 checks passed and routing, antenna, ir, drc, lvs, slack, clocks and electrical failed (runs/signoff.rst, runs/signoff_excerpt.txt). The CI run of commit 0868c1d in a fresh clone with an empty HOME passed in 40 minutes and gave the same final cells, area, slack and router violations as run Q. Run names refer to runs/.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| clk_core 125 MHz, setup at the slow corner | slack >= 0 in every mode after routing | -0.006 ns after placement with ideal clocks (5% derates, 0.24 ns uncertainty), on one macro read path that the early macro clock of the clock plan covers; -1.67 ns at global route | run K, runs/placement.rst |
-| hold at the slow and fast corners | slack >= 0 | not measured: no clock tree yet | open |
-| static IR drop at the BIST power | 1.6% per rail | not measured: no routed layout | open |
-| scan chain lengths | within 1% | 2,081 to 2,082 flops in 8 chains, with 16 lockup latches; chain tracer and scan shift simulation pass | stitching stage on run K's layout, runs/scan.rst; not yet in the CI flow |
-| hold buffers | under 2% of cell area | not measured | open |
+| clk_core 125 MHz, setup at the slow corner | slack >= 0 in every mode after routing | -2.868 ns in every mode on the routed layout (the flow's own extraction reads -1.939 ns); -0.337 ns after the clock tree and repair, +0.065 ns in run P | sign-off on run Q, runs/signoff.rst; open |
+| hold at the slow and fast corners | slack >= 0 | -0.345 ns at slow and -0.114 ns at fast on the routed layout; +0.050 ns after repair on estimated wires | sign-off on run Q; open |
+| static IR drop at the BIST power | 1.6% per rail | 1.97% on VDD, 1.85% on VSS at 288.6 mW, worst at the center line; drop map in runs/signoff.rst | sign-off on run Q; open |
+| scan chain lengths | within 1% | 2,117 to 2,118 flops in 8 chains, 16 lockup latches; chain tracer and scan shift simulation through the TAP pass on the routed netlist | run Q, final checks |
+| hold buffers | under 2% of cell area | 18,817 um2, 0.74% | run Q, final checks |
 | clean read latency | 7 cycles | 6 | bench test=latency |
 | corrected read latency | 22 cycles | 19 | bench test=latency |
 | BIST length | under 6,000 cycles | 5,219 from the TAP, 5,133 from AXI4-Lite | bench test=bist |
 | throughput | 1,000 lines per 1,000 cycles | 1,000 | bench test=workload |
 | corrected-read rates (DR-4, stated, not a target) | | 456 lines per 1,000 cycles with every read corrected, 636 with one stuck column | bench test=latency |
-| outline | under 7 mm2, height 1.29 to 1.31 times the width | 2268.00 x 2948.40 um, 6.687 mm2, 1.300 | run K |
-| utilization | 62% of the core outside the macros | 62.00% (scan-inserted netlist), 66.6% after placement | run K, floorplan check |
-| region density | no region above 70% | 311 of 403 regions above 70%, worst 86.5% | run K; open, signoff/pending |
-| global route overflow on Metal2 and Metal4 (DR-10) | none | 95,449 and 87,582 tracks | run K; open |
-| cells | about 105,000 planned; CORRECTORS 1 to 3, nearest to it | 135,366 at CORRECTORS = 1 (about 161,000 at 2 and 189,000 at 3) | run K, runs/synthesis.rst |
-| testbench | every run ends BENCH PASS | 12 of 12 runs pass in 10 s | signoff --only bench |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | signoff --only mutants |
+| outline | under 7 mm2, height 1.29 to 1.31 times the width | 2271.84 x 2952.18 um, 6.707 mm2, 1.299 | runs L to Q |
+| utilization | 62% of the core outside the macros | 62.05% (scan-inserted netlist); 66.8% after placement, 68.6% after the clock tree and repair | run Q |
+| region density | no region above 70% | 208 of 401 regions above 70% after placement (worst 97.5%), 227 in the final layout | run Q; open |
+| global route overflow on Metal2 and Metal4 (DR-10) | none | 255,407 tracks over Metal2 to Metal5 | run Q; open |
+| router violations | none | 584,586 | run Q; open |
+| macro clock lead | about 0.4 ns (0.3 to 0.5) | 0.142 to 0.423 ns, mean 0.269 ns | run Q, final checks; open |
+| cells | about 105,000 planned; CORRECTORS 1 to 3, nearest to it | 134,359 at CORRECTORS = 1 | runs/synthesis.rst |
+| testbench | every run ends BENCH PASS | 12 of 12 runs pass | signoff --only bench |
+| coverage | 90% of lines and branches | 1,589 of 1,589 lines and 744 of 744 branches, two unreachable default arms excluded with their reasons | signoff --only coverage, runs/coverage.rst |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff --only mutants |
+| equivalence of the routed netlist with the RTL | proved | proved (scan held off), 30 s; the sign-off command's equiv and rtl checks pass too | run Q, make equiv |
+| clock slew at the typical corner | 150 ps | 460 ps on 153 of 17,190 clock pins | sign-off on run Q; open |
+| port timing on rsp_ready (DR-24) | slack >= 0 | +0.330 ns setup, +0.275 ns hold | sign-off on run Q |
 
-Five mutants survive. Two cannot be seen at the ports (a BIST read enable stuck high during BIST writes, and a log macro's BIST compare, since read injection reaches only the data macros); one is held by the initialization (a log grant to the scrubber while it is held); one releases the core reset a cycle early at power-on, which the bench could not make visible; and one shortens the table window's wait before its port closure, which the interface now bounds but the bench does not yet check.
+Three mutants survive. Two cannot be seen at the ports (a BIST read enable stuck high during BIST writes, and a log macro's BIST compare, since read injection reaches only the data macros), and one releases the core reset a cycle early at power-on, which the bench could not make visible.
 
-What is closed: the specification (doc/), the reference model and its known vectors, the Murphi models, the RTL of every unit at full size, the testbench with its twelve runs, the regression at CORRECTORS = 2 and 3, the mutation check, the constraints of the five modes, and the flow through placement within the trial target (setup slack no worse than -0.40 ns after placement).
+RTL freeze: the RTL is frozen at commit 40f92d0. At CORRECTORS = 1 it synthesizes to 134,359 cells, with 2.297 mm2 of standard cells in the scan-inserted netlist, which gives an outline of 2271.84 x 2952.18 um (6.707 mm2) at 62% utilization. A later RTL change needs a reason from a report, a review or a failing test (runs/synthesis.rst).
 
-What is open: region density and global-route overflow (DR-10), the clock tree and hold, scan stitching inside the full flow, routing, GDS, the whole sign-off run in every mode, IR drop, coverage and equivalence. signoff/pending lists the open items that the project's own checks report.
+What is closed: the specification (doc/), the reference model and its known vectors, the Murphi models, the RTL of every unit at full size, the testbench with its twelve runs and full line and branch coverage, the regression at CORRECTORS = 2 and 3, the mutation check, the constraints of the five modes, the flow from synthesis to a routed and merged GDS with scan stitching in placement order, the clock tree from the clock plan and repair at both corners, the scripted ECO stage (make eco), equivalence of the routed netlist with the RTL, the own checks of the final netlist (scan shift through the TAP and reset after test mode, unknown outputs, TAP, BIST with a faulty macro, chain lengths, hold-buffer area, clock arrivals, utilization and density), and the sign-off configuration for all five modes at three corners.
+
+What is open: routing. The west strip and the spine are asked for about 1.5 times the vertical tracks they have (runs/congestion.rst), so the route is not clean, and the timing, antenna, DRC and LVS results of the routed layout are not yet meaningful. The fix is in the floorplan and the partition of the datapath: the units that read or write whole lines (the scrubbers' line buffers, the response places and the encoder) must sit by the strips they serve or reach them on fewer wires. Until then region density, DR-10's overflow check, the macro clock lead, setup and hold after routing and the sign-off failures stay open in signoff/pending.
+
+![violations left by the router](runs/pictures/sru_violations.png)
 
 ## Documents
 
@@ -56,7 +66,7 @@ The sign-off command `signoff` (1.6 or later) judges the design; only its SIGNOF
 
     make ci
 
-`.ci/run` installs what it uses and runs this. It runs the model's tests and vectors, the unit benches, the testbench regression at CORRECTORS = 2 and 3, the self-tests of the floorplan check and the chain tracer, the sign-off command's lock, design, bench and mutant checks, the flow at full size through global route, the floorplan check on the placed layout, the sign-off command's placement, macro and supply checks and its early check on it, and the netlist simulations of reset, TAP and BIST. `make model` runs the Murphi models outside CI.
+`.ci/run` installs what it uses and runs this. It runs the model's tests and vectors, the unit benches, the testbench regression at CORRECTORS = 2 and 3, the self-tests of the floorplan check, the chain tracer and the route check, and the sign-off command's lock, design, bench, coverage and mutant checks. It then runs the flow at full size through detailed routing and the GDS, and fails on router violations or negative slack that signoff/pending does not list (scripts/route_check.py). On the placed layout it runs the floorplan check and the sign-off command's placement, macro and supply checks and its early check. On the final netlist and layout it runs the supply sources check, the own checks and their planted faults (make final-checks, final-checks-selftest) and the equivalence check with its planted faults (make equiv, equiv-selftest). `make model` runs the Murphi models and `make signoff` the whole sign-off run, both outside CI.
 
 ## Layout of the repository
 
@@ -67,7 +77,7 @@ The sign-off command `signoff` (1.6 or later) judges the design; only its SIGNOF
 | model/ | the Python reference model and the Murphi protocol models |
 | tests/ | unit benches, netlist simulations, project tests and their inputs (tests/cases) |
 | constraints/ | SDC by clock and interface, one file per mode |
-| flow/ | the Tcl flow library and the block's floorplan, clock and ECO files |
-| scripts/ | the project's own checks (floorplan, chain lengths, areas) |
+| flow/ | the Tcl flow library, the block's settings by stage and the GDS merge |
+| scripts/ | the project's own checks and reports (floorplan, route, hold buffers, clock tree, supply sources, cut lines, areas) |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
