@@ -10,6 +10,9 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# sign-off wants a buffer between every switching port and the logic
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin

@@ -39,7 +39,8 @@ set port_stretch 1200.0
 
 # power grid
 set rail_width 0.44
-set strap_width 4.0
+# the straps that carry the north-south current from the edge taps (run Q: 1.97% drop with 4 um)
+set strap_width 10.0
 set strap_pitch 100.0
 set strap_offset 20.0
 set strap_via_columns 4
