@@ -7,6 +7,9 @@ EQUIV_THREADS ?= 3
 EQUIV_BUDGET ?= 3600
 EQUIV_FAULT_BUDGET ?= 900
 EQUIV_NAME ?= final
+# the gate fault goes behind one output, so that the proof finds it in a few cycles; the first gate of all
+# outputs can lie where only a long sequence shows it (a response register's load), which ends in no answer
+EQUIV_FAULT_GATE_PORT ?= rsp_addr_err
 
 # eqcheck refuses a path through a symbolic link, and build may be one
 EQUIV_DIR := $(shell realpath -m build/equiv)
@@ -22,7 +25,7 @@ EQUIV_CONSTANTS := scan_en=0
 EQUIV_REMOVED := scan_out
 EQUIV_CLOCKS := clk_core tck
 
-# one proof: folder, netlist, planted fault, expected verdict, budget in seconds
+# one proof: folder, netlist, planted fault, expected verdict, budget in seconds, output behind the fault
 define equiv_run
 rm -rf $(EQUIV_DIR)/$(1)
 mkdir -p $(EQUIV_DIR)/$(1)/in
@@ -30,7 +33,7 @@ $(GATESYN) ref --top $(BLOCK) -G CORRECTORS=$(CORRECTORS) $(addprefix --lib ,$(E
   $(addprefix --remove-port ,$(EQUIV_REMOVED)) --ignore-assertions --threads $(EQUIV_THREADS) \
   --findings $(EQUIV_DIR)/$(1)/findings.txt -o $(EQUIV_DIR)/$(1)/in/ref.v $(EQUIV_RTL) \
   > $(EQUIV_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/$(1)/ref.log; exit 1; }
-$(PYTHON) tools/equiv.py candidate $(2) $(addprefix --remove-port ,$(EQUIV_REMOVED)) --fault $(3) \
+$(PYTHON) tools/equiv.py candidate $(2) $(addprefix --remove-port ,$(EQUIV_REMOVED)) --fault $(3) $(if $(6),--fault-port $(6)) \
   --output $(EQUIV_DIR)/$(1)/in/net.v --counts $(EQUIV_DIR)/$(1)/counts.json
 $(if $(EQUIV_HINTS),cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/$(1)/in/stages)
 $(PYTHON) tools/equiv.py job --output $(EQUIV_DIR)/$(1)/job.yaml --top $(BLOCK) \
@@ -48,6 +51,6 @@ equiv: $(EQUIV_AFTER)
 
 # the same netlist with one fault each, after it was proved as it is
 equiv-selftest: equiv
-	$(call equiv_run,$(EQUIV_NAME)_fault_gate,$(EQUIV_NETLIST),gate,fail,$(EQUIV_FAULT_BUDGET))
+	$(call equiv_run,$(EQUIV_NAME)_fault_gate,$(EQUIV_NETLIST),gate,fail,$(EQUIV_FAULT_BUDGET),$(EQUIV_FAULT_GATE_PORT))
 	$(call equiv_run,$(EQUIV_NAME)_fault_scan_enable,$(EQUIV_NETLIST),scan-enable,fail,$(EQUIV_FAULT_BUDGET))
 	@echo "equiv-selftest: every planted fault fails the proof"
