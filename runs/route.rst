@@ -46,3 +46,5 @@ Runs M, P and Q took the netlist of commit 40f92d0 through the clock tree, repai
 Run M aimed the tree at a slew of 0.5 ns at the registers, which at the typical corner would break the sign-off limit of 150 ps; from run P on the aim is 0.2 ns. The tree still leaves slews up to 0.36 to 0.40 ns where the rows have no room for its buffers.
 
 Detailed routing cannot close on this floorplan (see congestion.rst). In run M the first routing took 13 minutes and the first pass raised the violations from 713,915 to 844,192; the run was stopped there. Run P allowed three passes: the first routing left 676,642 violations, the first pass 2,165,225, and the run was stopped in the second. Run Q keeps the first routing alone, which takes under 5 minutes and leaves the fewest violations, so that the flow reaches its final views and the sign-off can run on a routed layout; 15,883 of the first 20,000 violations in the report are shorts. Run Q also has the new power grid and the scan fixes of commit b6ec093.
+
+Run T is the flow of commit 2156e47: every port gets a buffer in placement, and the TopMetal1 straps are 10 um wide (run S measured the wider straps alone, see signoff.rst). After the clock tree and repair it reaches -0.127 ns of setup and +0.050 ns of hold, with 918 hold buffers (0.89% of the cell area). The clk_core tree has 1.59 to 2.31 ns of latency and slews up to 0.39 ns at its registers. Global route overflows by 253,348 tracks, and the first routing leaves 591,909 violations. On extracted wires setup is -1.588 ns and hold -0.223 ns.

@@ -465,5 +465,41 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - 581,543
      - 2.549
      - signoff.rst
+   * - T
+     - placement with port buffers, 161,294 cells
+     - -1.206
+     - -17.6
+     - -0.634
+     -
+     -
+     - 2.481
+     - route.rst
+   * - T
+     - clock tree and repair at slow and fast, 164,435 cells
+     - -0.127
+     - -1.1
+     - +0.050
+     -
+     -
+     - 2.524
+     - route.rst
+   * - T
+     - global route
+     - -1.774
+     - -1200.1
+     - -0.168
+     - 253,348
+     -
+     - 2.524
+     - route.rst
+   * - T
+     - final, extracted
+     - -1.588
+     - -295.6
+     - -0.223
+     -
+     - 591,906
+     - 2.524
+     - signoff.rst
 
 Synthesis slack is the synthesis tool's timing with ideal clocks and wires by fan-out, and its worst path runs from ``u_clocks.test_history`` to ``s_axi_wready`` in runs E and H. Each run used the RTL as it stood when it started, and run H's synthesis, floorplan, placement, global route and pictures come from one state of it, which run I laid out at CORRECTORS = 1. Every global route stopped after 10 rounds of congestion repair with overflow left, which in run H was 80,535 tracks on Metal2, 46,347 on Metal3, 67,068 on Metal4 and 31,760 on Metal5. Run G is a measurement only, because its 8.728 mm2 outline breaks the limits.

@@ -53,3 +53,8 @@ The drop map below is drawn by scripts/ir_map.py from the sign-off command's vol
 .. image:: pictures/sru_ir_drop.png
 
 Most failures follow from the router's violations (runs/route.rst, runs/congestion.rst): the shorts, the deck's spacing rules, the extracted shorts, the antenna nets the router never cured, and the slew, load and slack misses on nets detoured round the overflow. Two are of the flow alone and are open for the next pass: the ports have no buffers (the flow calls no port buffering), and the clock tree leaves sharp edges only where the rows have room for its buffers.
+
+Run S: the drop with 10 um TopMetal1 straps
+-------------------------------------------
+
+Run S is run Q's flow with the TopMetal1 straps widened from 4 um to 10 um at the same pitch, and nothing else changed. Only the power and ir checks were run on it (``--only power,ir``). At 297.4 mW on the same BIST window the drop is 1.087% on VDD (13.0 mV at (489.0, 1473.9) um) and 0.992% on VSS, within the 1.6% limit. Commit 2156e47 takes the wider straps into the flow.

@@ -8,26 +8,26 @@ Narooma-SRU is the symbol-ECC scrub and spare-row remap unit of the payload proc
 
 The design is not signed off. The full design has been taken through scan stitching, the clock tree, repair at the slow and fast corners, routing and a merged GDS, and the sign-off command has run whole on it, but the layout does not route clean: the floorplan cannot carry the vertical traffic between the macro rows and the center band (runs/congestion.rst), so the router leaves about 585,000 violations and timing after routing misses. RTL freeze is declared (below). signoff/pending lists every open item.
 
-The layout figures come from run Q, the layout that the flow of commit 0868c1d builds from the RTL of commit 40f92d0; the RTL has not changed since. The bench, coverage and mutant figures come from commit b2c2d26. The whole sign-off run ran on run Q's layout and ended SIGNOFF FAIL, with 20 checks passed and routing, antenna, ir, drc, lvs, slack, clocks and electrical failed (runs/signoff.rst, runs/signoff_excerpt.txt). The CI run of commit 0868c1d in a fresh clone with an empty HOME passed in 40 minutes and gave the same final cells, area, slack and router violations as run Q. Run names refer to runs/.
+The layout figures come from run T, the layout that the flow of commit 2156e47 builds from the RTL of commit 40f92d0; the RTL has not changed since. The bench, coverage and mutant figures come from commit b2c2d26. The whole sign-off run ran on run Q's layout and ended SIGNOFF FAIL, with 20 checks passed and routing, antenna, ir, drc, lvs, slack, clocks and electrical failed (runs/signoff.rst, runs/signoff_excerpt.txt). The CI run of commit 0868c1d in a fresh clone with an empty HOME passed in 40 minutes and gave the same final cells, area, slack and router violations as run Q. Run names refer to runs/.
 
 | target | limit | measured | where |
 |---|---|---|---|
 | clk_core 125 MHz, setup at the slow corner | slack >= 0 in every mode after routing | -2.868 ns in every mode on the routed layout (the flow's own extraction reads -1.939 ns); -0.337 ns after the clock tree and repair, +0.065 ns in run P | sign-off on run Q, runs/signoff.rst; open |
 | hold at the slow and fast corners | slack >= 0 | -0.345 ns at slow and -0.114 ns at fast on the routed layout; +0.050 ns after repair on estimated wires | sign-off on run Q; open |
 | static IR drop at the BIST power | 1.6% per rail | 1.97% on VDD, 1.85% on VSS at 288.6 mW, worst at the center line; drop map in runs/signoff.rst | sign-off on run Q; open |
-| scan chain lengths | within 1% | 2,117 to 2,118 flops in 8 chains, 16 lockup latches; chain tracer and scan shift simulation through the TAP pass on the routed netlist | run Q, final checks |
-| hold buffers | under 2% of cell area | 18,817 um2, 0.74% | run Q, final checks |
+| scan chain lengths | within 1% | 2,117 to 2,118 flops in 8 chains, 16 lockup latches; chain tracer and scan shift simulation through the TAP pass on the routed netlist | runs Q and T, final checks |
+| hold buffers | under 2% of cell area | 22,586 um2, 0.89% | run T, final checks |
 | clean read latency | 7 cycles | 6 | bench test=latency |
 | corrected read latency | 22 cycles | 19 | bench test=latency |
 | BIST length | under 6,000 cycles | 5,219 from the TAP, 5,133 from AXI4-Lite | bench test=bist |
 | throughput | 1,000 lines per 1,000 cycles | 1,000 | bench test=workload |
 | corrected-read rates (DR-4, stated, not a target) | | 456 lines per 1,000 cycles with every read corrected, 636 with one stuck column | bench test=latency |
 | outline | under 7 mm2, height 1.29 to 1.31 times the width | 2271.84 x 2952.18 um, 6.707 mm2, 1.299 | runs L to Q |
-| utilization | 62% of the core outside the macros | 62.05% (scan-inserted netlist); 66.8% after placement, 68.6% after the clock tree and repair | run Q |
-| region density | no region above 70% | 208 of 401 regions above 70% after placement (worst 97.5%), 227 in the final layout | run Q; open |
-| global route overflow on Metal2 and Metal4 (DR-10) | none | 255,407 tracks over Metal2 to Metal5 | run Q; open |
-| router violations | none | 584,586 | run Q; open |
-| macro clock lead | about 0.4 ns (0.3 to 0.5) | 0.142 to 0.423 ns, mean 0.269 ns | run Q, final checks; open |
+| utilization | 62% of the core outside the macros | 62.05% (scan-inserted netlist); 67.1% after placement, 68.3% after the clock tree and repair | run T |
+| region density | no region above 70% | 199 of 401 regions above 70% after placement (worst 100%, at the south end of the spine) | run T; open |
+| global route overflow on Metal2 and Metal4 (DR-10) | none | 253,348 tracks over Metal2 to Metal5 | run T; open |
+| router violations | none | 591,906 | run T; open |
+| macro clock lead | about 0.4 ns (0.3 to 0.5) | 0.073 to 0.517 ns, mean 0.267 ns | run T, final checks; open |
 | cells | about 105,000 planned; CORRECTORS 1 to 3, nearest to it | 134,359 at CORRECTORS = 1 | runs/synthesis.rst |
 | testbench | every run ends BENCH PASS | 12 of 12 runs pass | signoff --only bench |
 | coverage | 90% of lines and branches | 1,589 of 1,589 lines and 744 of 744 branches, two unreachable default arms excluded with their reasons | signoff --only coverage, runs/coverage.rst |
