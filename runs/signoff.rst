@@ -1,7 +1,52 @@
-Sign-off run on run Q
-=====================
+Sign-off runs
+=============
 
-The whole sign-off (``signoff run signoff/sru.toml -j 8 --record``) ran on run Q's final layout: the netlist of commit 40f92d0, laid out by the flow of commit b6ec093 through its first detailed routing. It took 87 minutes and ended ``SIGNOFF FAIL``: 20 checks passed, and routing, antenna, ir, drc, lvs, slack, clocks and electrical failed. Every failure is listed in signoff/pending under the check's name. ``runs/signoff.csv`` holds the run's figures as ``--record`` wrote them; a later whole run is held to them within 2%.
+Run T
+-----
+
+The whole sign-off (``signoff run signoff/sru.toml -j 8 --record``) ran on run T's final layout: the netlist of commit 40f92d0, laid out by the flow of commit 2156e47 (port buffers, 10 um TopMetal1 straps) through its first detailed routing. It took 90 minutes, beside a CI run, and ended ``SIGNOFF FAIL``: 20 checks passed; routing, antenna, drc, lvs, slack, clocks and electrical stayed open on their pending rows; ir passed, and failed only on run Q's pending row, which no longer had a failure under it and has been removed since. Every failure is listed in signoff/pending under the check's name, and ``runs/signoff.csv`` holds the run's figures as ``--record`` wrote them; a later whole run is held to them within 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run T
+     - run Q
+   * - design, size, structure, equiv, rtl, crossings, bench, gatesim, coverage, mutants, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, power, goals
+     - pass
+     - pass
+   * - power on the BIST window (55,621 to 96,741 ns)
+     - 284.9 mW
+     - 288.6 mW
+   * - ir
+     - pass: 1.007% on VDD, 0.924% on VSS
+     - 1.972% and 1.855%
+   * - slack, worst of all modes
+     - setup -2.346 ns (816 endpoints), hold -0.062 ns at slow and -0.052 ns at fast, recovery -0.619 ns
+     - setup -2.868 ns, hold -0.345 ns and -0.114 ns, recovery -0.448 ns
+   * - clocks
+     - clock slew 331 ps at the typical corner on 280 of 17,190 pins, against 150 ps
+     - 460 ps on 153 pins
+   * - electrical
+     - 80 slew and 108 load misses at the slow corner; 14 AXI4-Lite address ports still without a buffer
+     - 86 slew and 122 load misses, 584 ports without a buffer
+   * - antenna
+     - 532 nets (worst ratio 243 against 200)
+     - 681 nets
+   * - routing, drc, lvs
+     - 454,654 shorts; 14 deck rules; 5,279 extracted shorts
+     - 445,646 shorts; 16 deck rules; 5,336 extracted shorts
+
+The widened TopMetal1 straps bring the drop within its limit, and the port buffers leave 14 unbuffered ports of 584. Port timing on rsp_ready (DR-24) meets in the func mode: setup +0.304 ns at the slow corner (to ``u_rsp_queue.rsp_shown[0]``) and hold +0.152 ns at the fast corner, over 155 endpoints behind the port buffer. The remaining failures follow from the router's violations, as in run Q.
+
+.. image:: pictures/sru_ir_drop.png
+
+The drop map above is run T's, drawn by scripts/ir_map.py from the command's voltage tables (VDD left, VSS right, blue no drop, red the worst 12.1 mV); its worst figures equal the command's. The drop is worst along the center line, the point farthest from the twelve taps on the north and south edges, as DR-23 foresaw.
+
+Run Q
+-----
+
+The whole sign-off (``signoff run signoff/sru.toml -j 8 --record``) ran on run Q's final layout: the netlist of commit 40f92d0, laid out by the flow of commit b6ec093 through its first detailed routing. It took 87 minutes and ended ``SIGNOFF FAIL``: 20 checks passed, and routing, antenna, ir, drc, lvs, slack, clocks and electrical failed. Every failure is listed in signoff/pending under the check's name. Its figures were recorded in ``runs/signoff.csv`` and then replaced by run T's.
 
 .. list-table::
    :header-rows: 1
@@ -48,13 +93,11 @@ The whole sign-off (``signoff run signoff/sru.toml -j 8 --record``) ran on run Q
 
 Port timing on rsp_ready (DR-24) meets in the func mode at the slow corner even on these wires: setup +0.330 ns to ``u_rsp_queue.rsp_rdata[106]`` and hold +0.275 ns, over 569 endpoints, the response register's load enable and the queue's read pointer.
 
-The drop map below is drawn by scripts/ir_map.py from the sign-off command's voltage tables (VDD left, VSS right, blue no drop, red the worst 23.7 mV); its worst figures equal the command's. The drop is worst along the center line beside the west strip, the point farthest from the twelve taps on the north and south edges, as DR-23 foresaw. North-south current flows only in the TopMetal1 straps, 4 um wide at a pitch of 100 um, since the TopMetal2 straps run east-west.
-
-.. image:: pictures/sru_ir_drop.png
+In run Q the drop was worst along the center line beside the west strip (23.7 mV). North-south current flows only in the TopMetal1 straps, then 4 um wide at a pitch of 100 um, since the TopMetal2 straps run east-west.
 
 Most failures follow from the router's violations (runs/route.rst, runs/congestion.rst): the shorts, the deck's spacing rules, the extracted shorts, the antenna nets the router never cured, and the slew, load and slack misses on nets detoured round the overflow. Two are of the flow alone and are open for the next pass: the ports have no buffers (the flow calls no port buffering), and the clock tree leaves sharp edges only where the rows have room for its buffers.
 
-Run S: the drop with 10 um TopMetal1 straps
--------------------------------------------
+Run S
+-----
 
 Run S is run Q's flow with the TopMetal1 straps widened from 4 um to 10 um at the same pitch, and nothing else changed. Only the power and ir checks were run on it (``--only power,ir``). At 297.4 mW on the same BIST window the drop is 1.087% on VDD (13.0 mV at (489.0, 1473.9) um) and 0.992% on VSS, within the 1.6% limit. Commit 2156e47 takes the wider straps into the flow.

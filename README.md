@@ -6,15 +6,15 @@ Narooma-SRU is the symbol-ECC scrub and spare-row remap unit of the payload proc
 
 ## Status
 
-The design is not signed off. The full design has been taken through scan stitching, the clock tree, repair at the slow and fast corners, routing and a merged GDS, and the sign-off command has run whole on it, but the layout does not route clean: the floorplan cannot carry the vertical traffic between the macro rows and the center band (runs/congestion.rst), so the router leaves about 585,000 violations and timing after routing misses. RTL freeze is declared (below). signoff/pending lists every open item.
+The design is not signed off. The full design has been taken through scan stitching, the clock tree, repair at the slow and fast corners, routing and a merged GDS, and the sign-off command has run whole on it, but the layout does not route clean: the floorplan cannot carry the vertical traffic between the macro rows and the center band (runs/congestion.rst), so the router leaves about 592,000 violations and timing after routing misses. RTL freeze is declared (below). signoff/pending lists every open item.
 
-The layout figures come from run T, the layout that the flow of commit 2156e47 builds from the RTL of commit 40f92d0; the RTL has not changed since. The bench, coverage and mutant figures come from commit b2c2d26. The whole sign-off run ran on run Q's layout and ended SIGNOFF FAIL, with 20 checks passed and routing, antenna, ir, drc, lvs, slack, clocks and electrical failed (runs/signoff.rst, runs/signoff_excerpt.txt). The CI run of commit 0868c1d in a fresh clone with an empty HOME passed in 40 minutes and gave the same final cells, area, slack and router violations as run Q. Run names refer to runs/.
+The layout figures come from run T, the layout that the flow of commit 2156e47 builds from the RTL of commit 40f92d0; the RTL has not changed since. The bench, coverage and mutant figures come from commit b2c2d26. The whole sign-off ran on run T's layout and passed 20 checks, with ir passing and routing, antenna, drc, lvs, slack, clocks and electrical open on their pending rows (runs/signoff.rst, runs/signoff_excerpt.txt); its verdict was SIGNOFF FAIL only because the pending row of run Q's drop, which run T cleared, was still there, and that row is removed. The CI run of commit 30eb131 in a fresh clone with an empty HOME passed and gave the same final cells, area, slack and router violations as run T. Run names refer to runs/.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| clk_core 125 MHz, setup at the slow corner | slack >= 0 in every mode after routing | -2.868 ns in every mode on the routed layout (the flow's own extraction reads -1.939 ns); -0.337 ns after the clock tree and repair, +0.065 ns in run P | sign-off on run Q, runs/signoff.rst; open |
-| hold at the slow and fast corners | slack >= 0 | -0.345 ns at slow and -0.114 ns at fast on the routed layout; +0.050 ns after repair on estimated wires | sign-off on run Q; open |
-| static IR drop at the BIST power | 1.6% per rail | 1.97% on VDD, 1.85% on VSS at 288.6 mW, worst at the center line; drop map in runs/signoff.rst | sign-off on run Q; open |
+| clk_core 125 MHz, setup at the slow corner | slack >= 0 in every mode after routing | -2.346 ns in every mode on the routed layout (the flow's own extraction reads -1.588 ns); -0.127 ns after the clock tree and repair | sign-off on run T, runs/signoff.rst; open |
+| hold at the slow and fast corners | slack >= 0 | -0.062 ns at slow and -0.052 ns at fast on the routed layout; +0.050 ns after repair on estimated wires | sign-off on run T; open |
+| static IR drop at the BIST power | 1.6% per rail | 1.007% on VDD, 0.924% on VSS at 284.9 mW, worst at the center line; drop map in runs/signoff.rst | sign-off on run T |
 | scan chain lengths | within 1% | 2,117 to 2,118 flops in 8 chains, 16 lockup latches; chain tracer and scan shift simulation through the TAP pass on the routed netlist | runs Q and T, final checks |
 | hold buffers | under 2% of cell area | 22,586 um2, 0.89% | run T, final checks |
 | clean read latency | 7 cycles | 6 | bench test=latency |
@@ -32,9 +32,9 @@ The layout figures come from run T, the layout that the flow of commit 2156e47 b
 | testbench | every run ends BENCH PASS | 12 of 12 runs pass | signoff --only bench |
 | coverage | 90% of lines and branches | 1,589 of 1,589 lines and 744 of 744 branches, two unreachable default arms excluded with their reasons | signoff --only coverage, runs/coverage.rst |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff --only mutants |
-| equivalence of the routed netlist with the RTL | proved | proved (scan held off), 30 s; the sign-off command's equiv and rtl checks pass too | run Q, make equiv |
-| clock slew at the typical corner | 150 ps | 460 ps on 153 of 17,190 clock pins | sign-off on run Q; open |
-| port timing on rsp_ready (DR-24) | slack >= 0 | +0.330 ns setup, +0.275 ns hold | sign-off on run Q |
+| equivalence of the routed netlist with the RTL | proved | proved (scan held off), 26 s; the sign-off command's equiv and rtl checks pass too | run T, make equiv |
+| clock slew at the typical corner | 150 ps | 331 ps on 280 of 17,190 clock pins | sign-off on run T; open |
+| port timing on rsp_ready (DR-24) | slack >= 0 | +0.304 ns setup at slow, +0.152 ns hold at fast | sign-off on run T, runs/signoff.rst |
 
 Three mutants survive. Two cannot be seen at the ports (a BIST read enable stuck high during BIST writes, and a log macro's BIST compare, since read injection reaches only the data macros), and one releases the core reset a cycle early at power-on, which the bench could not make visible.
 
@@ -42,7 +42,7 @@ RTL freeze: the RTL is frozen at commit 40f92d0. At CORRECTORS = 1 it synthesize
 
 What is closed: the specification (doc/), the reference model and its known vectors, the Murphi models, the RTL of every unit at full size, the testbench with its twelve runs and full line and branch coverage, the regression at CORRECTORS = 2 and 3, the mutation check, the constraints of the five modes, the flow from synthesis to a routed and merged GDS with scan stitching in placement order, the clock tree from the clock plan and repair at both corners, the scripted ECO stage (make eco), equivalence of the routed netlist with the RTL, the own checks of the final netlist (scan shift through the TAP and reset after test mode, unknown outputs, TAP, BIST with a faulty macro, chain lengths, hold-buffer area, clock arrivals, utilization and density), and the sign-off configuration for all five modes at three corners.
 
-What is open: routing. The west strip and the spine are asked for about 1.5 times the vertical tracks they have (runs/congestion.rst), so the route is not clean, and the timing, antenna, DRC and LVS results of the routed layout are not yet meaningful. The fix is in the floorplan and the partition of the datapath: the units that read or write whole lines (the scrubbers' line buffers, the response places and the encoder) must sit by the strips they serve or reach them on fewer wires. Until then region density, DR-10's overflow check, the macro clock lead, setup and hold after routing and the sign-off failures stay open in signoff/pending.
+What is open: routing. The west strip and the spine are asked for about 1.5 times the vertical tracks they have (runs/congestion.rst), so the route is not clean, and the timing, antenna, DRC and LVS results of the routed layout are not yet meaningful. The fix is in the floorplan and the partition of the datapath: the units that read or write whole lines (the scrubbers' line buffers, the response places and the encoder) must sit by the strips they serve or reach them on fewer wires. Until then region density, DR-10's overflow check, the macro clock lead, setup and hold after routing and the sign-off failures stay open in signoff/pending. The clock tree's slew where rows are crowded, and 14 AXI4-Lite address ports that placement left without a buffer, are open too.
 
 ![violations left by the router](runs/pictures/sru_violations.png)
 
