@@ -12,6 +12,7 @@
     "rtl/sru_corrector_pool.sv",
     "rtl/sru_counters.sv",
     "rtl/sru_encoder.sv",
+    "rtl/sru_encoder_slice.sv",
     "rtl/sru_entry_strip.sv",
     "rtl/sru_fault_log.sv",
     "rtl/sru_init.sv",

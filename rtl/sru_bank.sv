@@ -124,6 +124,7 @@ module sru_bank #(
     .inject_value    (inject_value),
     .inject_mask     (inject_mask[7:0]),
     .line            (line[63:0]),
+    .partial_in      (64'd0),
     .partial         (partials[63:0]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -153,6 +154,7 @@ module sru_bank #(
     .inject_value    (inject_value),
     .inject_mask     (inject_mask[15:8]),
     .line            (line[127:64]),
+    .partial_in      (partials[63:0]),
     .partial         (partials[127:64]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -182,6 +184,7 @@ module sru_bank #(
     .inject_value    (inject_value),
     .inject_mask     (inject_mask[23:16]),
     .line            (line[191:128]),
+    .partial_in      (partials[127:64]),
     .partial         (partials[191:128]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -211,6 +214,7 @@ module sru_bank #(
     .inject_value    (inject_value),
     .inject_mask     (inject_mask[31:24]),
     .line            (line[255:192]),
+    .partial_in      (partials[191:128]),
     .partial         (partials[255:192]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -240,6 +244,7 @@ module sru_bank #(
     .inject_value    (inject_value),
     .inject_mask     (inject_mask[39:32]),
     .line            (line[319:256]),
+    .partial_in      (partials[383:320]),
     .partial         (partials[319:256]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -269,6 +274,7 @@ module sru_bank #(
     .inject_value    (inject_value),
     .inject_mask     (inject_mask[47:40]),
     .line            (line[383:320]),
+    .partial_in      (partials[447:384]),
     .partial         (partials[383:320]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -298,6 +304,7 @@ module sru_bank #(
     .inject_value    (inject_value),
     .inject_mask     (inject_mask[55:48]),
     .line            (line[447:384]),
+    .partial_in      (partials[511:448]),
     .partial         (partials[447:384]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -327,6 +334,7 @@ module sru_bank #(
     .inject_value    (inject_value),
     .inject_mask     (inject_mask[63:56]),
     .line            (line[511:448]),
+    .partial_in      (64'd0),
     .partial         (partials[511:448]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -356,6 +364,7 @@ module sru_bank #(
     .inject_value    (inject_value),
     .inject_mask     (inject_mask[71:64]),
     .line            (line[575:512]),
+    .partial_in      (partials[255:192]),
     .partial         (partials[575:512]),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -371,9 +380,12 @@ module sru_bank #(
   );
 
   // syndromes (E5)
+  // the partial syndromes gather along the strips toward the middle row, 0 to 3 and the check strip
+  // from the north and 7 to 4 from the south
   sru_syndrome u_syndrome (
     .clk      (clk),
-    .partials (partials),
+    .north    (partials[575:512]),
+    .south    (partials[319:256]),
     .syndrome (syndrome),
     .nonzero  (syndrome_nonzero)
   );

@@ -4,6 +4,7 @@ module sru_partial_syndrome
   parameter int STRIP = 0
 ) (
   input  logic [63:0] strip_data,
+  input  logic [63:0] upstream,
   output logic [63:0] partial
 );
 
@@ -11,7 +12,7 @@ module sru_partial_syndrome
 
   always_comb begin
     for (int b = 0; b < 64; b++) begin
-      partial[b] = ^(strip_data & PARTIAL_MASK[b]);
+      partial[b] = upstream[b] ^ (^(strip_data & PARTIAL_MASK[b]));
     end
   end
 

@@ -19,6 +19,7 @@ module sru_strip #(
 
   // read path after E4
   output logic [63:0] line,
+  input  logic [63:0] partial_in,
   output logic [63:0] partial,
 
   // bist broadcast
@@ -88,6 +89,7 @@ module sru_strip #(
     .STRIP (STRIP)
   ) u_partial (
     .strip_data (line),
+    .upstream   (partial_in),
     .partial    (partial)
   );
 

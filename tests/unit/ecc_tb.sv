@@ -228,16 +228,20 @@ module ecc_tb;
     .codeword (codeword)
   );
 
+  // strips chained as the bank chains them
   for (genvar m = 0; m < 9; m++) begin : strip
+    localparam int UPSTREAM = m == 0 || m == 7 ? -1 : (m == 8 ? 3 : (m < 4 ? m - 1 : m + 1));
     sru_partial_syndrome #(.STRIP(m)) partial_syndrome (
       .strip_data (codeword[64*m +: 64]),
+      .upstream   (UPSTREAM < 0 ? 64'd0 : partials[64*UPSTREAM +: 64]),
       .partial    (partials[64*m +: 64])
     );
   end
 
   sru_syndrome syndrome_unit (
     .clk      (clk),
-    .partials (partials),
+    .north    (partials[575:512]),
+    .south    (partials[319:256]),
     .syndrome (syndrome),
     .nonzero  (nonzero)
   );

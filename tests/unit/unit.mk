@@ -5,6 +5,7 @@ UNIT_ECC_TIMEOUT ?= 1200
 UNIT_ECC_RTL := \
   rtl/sru_ecc_pkg.sv \
   rtl/sru_encoder.sv \
+  rtl/sru_encoder_slice.sv \
   rtl/sru_partial_syndrome.sv \
   rtl/sru_syndrome.sv \
   rtl/sru_corrector.sv \
@@ -23,7 +24,7 @@ unit-ecc: unit-ecc-lint $(UNIT_ECC_BUILD)/ecc/Vecc_tb $(UNIT_ECC_BUILD)/secded/V
 
 unit-ecc-lint:
 	verilator --lint-only -Wall rtl/sru_ecc_pkg.sv rtl/sru_corrector.sv --top-module sru_corrector
-	for unit in sru_encoder sru_partial_syndrome sru_syndrome sru_pattern_apply; do \
+	for unit in sru_encoder sru_encoder_slice sru_partial_syndrome sru_syndrome sru_pattern_apply; do \
 	  verilator --lint-only -Wall $(UNIT_ECC_ALONE) $(UNIT_ECC_RTL) --top-module $$unit || exit 1; \
 	done
 
