@@ -25,6 +25,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# the parity terms of each slice stay whole, so that placement can keep them in their slice's rows
+set_keep_hierarchy -in_place {sru_partial_syndrome sru_encoder_slice}
+
 set parameters {}
 foreach assignment $env(SYNTH_PARAMETERS) {
   lappend parameters -parameter $assignment
