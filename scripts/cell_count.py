@@ -51,14 +51,44 @@ def library_sizes():
 
 
 def read_masters(netlist):
-    masters = Counter()
-    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+    """Cells of the top module, with the cells of the modules that synthesis kept counted once per instance."""
+    modules = {}
+    current = None
+    order = []
+    instance = re.compile(r"^\s*([\w$]+)\s+(\\\S+|\w+)\s*\(")
+    header = re.compile(r"^\s*module\s+([\w$]+)")
     with open(netlist) as text:
         for line in text:
+            started = header.match(line)
+            if started:
+                current = started.group(1)
+                modules[current] = Counter()
+                order.append(current)
+                continue
             found = instance.match(line)
-            if found and found.group(1) not in ("module", "input", "output", "wire", "inout", "assign"):
-                masters[found.group(1)] += 1
-    return masters
+            if found and current and found.group(1) not in ("module", "input", "output", "wire", "inout", "assign"):
+                modules[current][found.group(1)] += 1
+    if not order:
+        raise SystemExit(f"cell_count: no module in {netlist}")
+
+    def flatten(name, depth=0):
+        if depth > 32:
+            raise SystemExit(f"cell_count: module {name} nests too deeply")
+        masters = Counter()
+        for master, count in modules[name].items():
+            if master in modules:
+                for inner, inner_count in flatten(master, depth + 1).items():
+                    masters[inner] += inner_count * count
+            else:
+                masters[master] += count
+        return masters
+
+    # the top is the module that no other instantiates
+    used = {master for cells in modules.values() for master in cells}
+    tops = [name for name in order if name not in used]
+    if len(tops) != 1:
+        raise SystemExit(f"cell_count: {len(tops)} top modules in {netlist}: {' '.join(tops)}")
+    return flatten(tops[0])
 
 
 def is_buffer(master):
