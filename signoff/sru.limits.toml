@@ -104,6 +104,12 @@ driver = "sg13g2_buf_2"
 figure = "die_area_um2"
 max = 7000000.0
 
+# outline at RTL freeze: 2271.84 x 2952.18 um, the 62% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 6687000.0
+max = 6727000.0
+
 [[goal]]
 figure = "die_aspect"
 value = "die_height_um / die_width_um"
