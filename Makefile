@@ -53,7 +53,7 @@ FLOW_ENV := FLOW_BLOCK=$(BLOCK) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_BUI
 FLOW_COMMON := flow/lib/setup.tcl flow/lib/report.tcl flow/lib/supplies.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/settings.tcl
 
 FLOORPLAN_HASH := $(call hash,$(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/lib/pdn.tcl flow/lib/scan.tcl flow/$(BLOCK)/floorplan.tcl,$(SYNTH_HASH) $(LAYOUT_VERSION))
-PLACE_HASH := $(call hash,$(FLOW_COMMON) flow/lib/place.tcl flow/$(BLOCK)/settings_place.tcl,$(FLOORPLAN_HASH))
+PLACE_HASH := $(call hash,$(FLOW_COMMON) flow/lib/place.tcl flow/$(BLOCK)/settings_place.tcl $(wildcard flow/$(BLOCK)/anchors.tcl),$(FLOORPLAN_HASH))
 GROUTE_HASH := $(call hash,$(FLOW_COMMON) flow/lib/groute.tcl flow/$(BLOCK)/settings_route.tcl,$(PLACE_HASH))
 
 .PHONY: floorplan place groute
@@ -90,12 +90,15 @@ floorplan-check: $(STAMPS)/place
 	$(FLOORPLAN_CHECK) --def $(BUILD)/place/$(BLOCK).def --floorplan-def $(BUILD)/floorplan/$(BLOCK).def --pending signoff/pending
 
 # each fault planted in the bad case must be reported
-BAD_FLOORPLAN_FAULTS := "die area" "die aspect" "macro overlap and halo" "no macro turned by 90 degrees" \
-  "macro pins face the center line" "keep-out around macros" "pin edges" "signal layers Metal1 to Metal5" "region density"
+BAD_FLOORPLAN_FAULTS := "def read" "masters" "die area" "die aspect" "every instance placed" "utilization rule" \
+  "slice rows" "macro columns" "entries row" "no macro turned by 90 degrees" "macro orientation" "row orientations" \
+  "pins face across channels" "macros inside core" "macro overlap and halo" "keep-out around macros" \
+  "rows cut at the halos" "pin edges" "data pins at their rows" "data pins in bit order" \
+  "west control pins at mid-height" "signal layers Metal1 to Metal5" "region density" "response places by slice"
 
 floorplan-check-selftest:
 	mkdir -p $(BUILD)
-	! $(FLOORPLAN_CHECK) --def tests/cases/floorplan_bad.def > $(BUILD)/floorplan_bad.txt
+	! $(FLOORPLAN_CHECK) --def tests/cases/floorplan_bad.def --floorplan-def tests/cases/floorplan_bad.def > $(BUILD)/floorplan_bad.txt
 	for fault in $(BAD_FLOORPLAN_FAULTS); do \
 	  grep -q "^FAIL $$fault:" $(BUILD)/floorplan_bad.txt || { echo "not reported: $$fault"; exit 1; }; \
 	done

@@ -75,6 +75,11 @@ set b [expr {2*$my + 2*$a*$mx}]
 set die_width [expr {($b + sqrt($b*$b - 4*$a*(4*$mx*$my - $core_target))) / (2*$a)}]
 set core_width [snap [expr {$die_width - 2*$mx}] $site_width]
 set core_height [snap [expr {$a*$die_width - 2*$my}] $row_height]
+# the outline frozen with the RTL stays when later changes move the cell area
+if {[info exists frozen_die]} {
+  set core_width [snap [expr {[lindex $frozen_die 0] - 2*$mx}] $site_width]
+  set core_height [snap [expr {[lindex $frozen_die 1] - 2*$my}] $row_height]
+}
 set die_width [expr {$core_width + 2*$mx}]
 set die_height [expr {$core_height + 2*$my}]
 set core_lx $mx
@@ -111,55 +116,65 @@ if {$scan_enable_net eq "" || $scan_enable_net eq "NULL"} {
 # scan flops in place of plain ones, before any instance is placed or grouped
 puts "scan flops swapped: [scan_swap $scan_enable_net]"
 
-# two macro columns on the east side, with the spine between them
-set east_x [snap_down [expr {$core_ux - $east_margin - $macro_width}] $site_width]
-set west_x [snap_down [expr {$east_x - $spine_width - $macro_width}] $site_width]
-set west_strip [expr {$west_x - $macro_halo - $core_lx}]
+# slice rows: strip k of both banks in one macro row, bank 0 in the west column and bank 1 in
+# the east column at the core's east edge; pairs of rows face their pin edges across a channel
+set east_x [snap_down [expr {$core_ux - $halo_back - $macro_width}] $site_width]
+set west_x [snap_down [expr {$east_x - 2 * $halo_back - $column_gap - $macro_width}] $site_width]
+set west_strip [expr {$west_x - $halo_back - $core_lx}]
 if {$west_strip < $min_west_strip} {
   error "floorplan: west strip of [format %.0f $west_strip] um is under $min_west_strip um"
 }
-set center_y [expr {($core_ly + $core_uy) / 2.0}]
 
-# banks: bank 0 north in R0 and bank 1 south in MX, so that the pins on each
-# macro's bottom edge face the channel on its side toward the center line
-set macro_pitch [expr {$macro_height + $channel_width}]
-dict for {bank strips} [data_macros] {
-  dict for {strip name} $strips {
-    if {$strip == 8} {
-      set ring 4
-      set x $east_x
-    } else {
-      set ring [expr {$strip / 2}]
-      set x [expr {$strip % 2 ? $east_x : $west_x}]
+# row heights north to south, and the channel that the free height leaves each pair
+set row_heights {}
+foreach row $slice_rows {
+  lappend row_heights [expr {$row eq "entries" ? $entry_height : $macro_height}]
+}
+set fixed [expr {2 * $halo_back + [tcl::mathop::+ {*}$row_heights]}]
+set pairs [expr {[llength $slice_rows] / 2}]
+for {set pair 1} {$pair < $pairs} {incr pair} {
+  set below [lindex $slice_rows [expr {2 * $pair - 1}]]
+  set fixed [expr {$fixed + ($below eq "entries" ? $entry_seam : 2 * $halo_back)}]
+}
+# each row's snap to the row grid can take up to a row height
+set channel [expr {($core_uy - $core_ly - $fixed - [llength $slice_rows] * $row_height) / $pairs}]
+puts [format "slice rows: %d pairs, channels of %.1f um between pin edges" $pairs $channel]
+
+# each row's macros, north to south, on the row grid
+set data [data_macros]
+set entries [entry_macros]
+set top [expr {$core_uy - $halo_back}]
+set row_spans {}
+for {set index 0} {$index < [llength $slice_rows]} {incr index} {
+  set row [lindex $slice_rows $index]
+  set height [lindex $row_heights $index]
+  set orientation [lindex {R0 MX} [expr {$index % 2}]]
+  set y [expr {$core_ly + [snap_down [expr {$top - $height - $core_ly}] $row_height]}]
+  dict set row_spans $row [list $y [expr {$y + $height}] $orientation]
+  if {$row eq "entries"} {
+    # bank 1's pair against the east edge, bank 0's pair west of it over the west strip
+    set x [expr {$core_ux - $halo_back}]
+    foreach {bank role} {1 log 1 table 0 log 0 table} {
+      set x [snap_down [expr {$x - $entry_width}] $site_width]
+      place_macro -macro_name [dict get $entries $bank $role] -location [list $x $y] -orientation $orientation -exact
+      set x [expr {$x - 2 * $halo_back}]
     }
-    if {$bank == 0} {
-      set top [expr {$core_uy - $macro_halo - $ring * $macro_pitch}]
-      set y [expr {$core_ly + [snap_down [expr {$top - $macro_height - $core_ly}] $row_height]}]
-      set orientation R0
-    } else {
-      set bottom [expr {$core_ly + $macro_halo + $ring * $macro_pitch}]
-      set y [expr {$core_ly + $row_height * ceil(($bottom - $core_ly) / $row_height - 1e-9)}]
-      set orientation MX
-    }
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  } else {
+    set strip [string range $row 5 end]
+    place_macro -macro_name [dict get $data 0 $strip] -location [list $west_x $y] -orientation $orientation -exact
+    place_macro -macro_name [dict get $data 1 $strip] -location [list $east_x $y] -orientation $orientation -exact
+  }
+  if {$orientation eq "R0"} {
+    set top [expr {$y - $channel}]
+  } else {
+    set top [expr {$y - ($row eq "entries" ? $entry_seam : 2 * $halo_back)}]
   }
 }
-
-# tables and logs at the west end of the center band, pins facing the center line
-dict for {bank roles} [entry_macros] {
-  dict for {role name} $roles {
-    set x [expr {$role eq "table" ? $west_x : $west_x + [snap $entry_width $site_width] + [snap $table_gap $site_width]}]
-    if {$bank == 0} {
-      set y [expr {$core_ly + $row_height * ceil(($center_y + $center_channel_width / 2.0 - $core_ly) / $row_height - 1e-9)}]
-      set orientation R0
-    } else {
-      set top [expr {$center_y - $center_channel_width / 2.0}]
-      set y [expr {$core_ly + [snap_down [expr {$top - $entry_height - $core_ly}] $row_height]}]
-      set orientation MX
-    }
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  }
+set bottom_margin [expr {[lindex [dict get $row_spans [lindex $slice_rows end]] 0] - $core_ly}]
+if {$bottom_margin < $halo_back} {
+  error "floorplan: the last row ends [format %.1f $bottom_margin] um above the core edge"
 }
+puts [format "slice rows: %.1f um left under the last row" $bottom_margin]
 
 foreach inst [$layout getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -167,50 +182,103 @@ foreach inst [$layout getInsts] {
   }
 }
 
-# keep-out around every macro
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# the registers of each macro's strip stay in a band of rows along its pins, as
-# deep as they need at channel_fill, so that the rest of the channel stays free
-set members {}
+# keep-out around every macro, deeper on the pin edge so that the router reaches the pins from the channel
+cut_rows -halo_width_x $halo_back -halo_width_y $halo_back
 foreach inst [$layout getInsts] {
-  set strip [join [lrange [split [$inst getName] .] 0 1] .]
   if {![[$inst getMaster] isBlock]} {
-    dict lappend members $strip $inst
-  }
-}
-foreach macro [$layout getInsts] {
-  if {![[$macro getMaster] isBlock]} {
     continue
   }
-  set strip [regsub {\.u_sram\.u_macro$} [$macro getName] ""]
-  set area 0.0
-  foreach inst [dict get $members $strip] {
-    set area [expr {$area + [master_area [$inst getMaster]]}]
-  }
-  set box [$macro getBBox]
-  set width [expr {[$box dx] / double($dbu)}]
-  set rows [expr {max(2, int(ceil($area / ($width * $channel_fill) / $row_height)))}]
-  set near [expr {round($macro_halo * $dbu)}]
-  set far [expr {round(($macro_halo + $rows * $row_height) * $dbu)}]
-  if {[$macro getOrient] eq "R0"} {
-    set band [list [$box xMin] [expr {[$box yMin] - $far}] [$box xMax] [expr {[$box yMin] - $near}]]
+  set box [$inst getBBox]
+  set near [expr {round($halo_back * $dbu)}]
+  set far [expr {round($halo_pin * $dbu)}]
+  set x_low [expr {[$box xMin] - $near}]
+  set x_high [expr {[$box xMax] + $near}]
+  if {[$inst getOrient] eq "R0"} {
+    odb::dbBlockage_create $layout $x_low [expr {[$box yMin] - $far}] $x_high [$box yMin]
   } else {
-    set band [list [$box xMin] [expr {[$box yMax] + $near}] [$box xMax] [expr {[$box yMax] + $far}]]
-  }
-  set region [odb::dbRegion_create $layout $strip]
-  odb::dbBox_create $region {*}$band
-  set group [odb::dbGroup_create $region $strip]
-  foreach inst [dict get $members $strip] {
-    $group addInst $inst
+    odb::dbBlockage_create $layout $x_low [$box yMax] $x_high [expr {[$box yMax] + $far}]
   }
 }
 
-# pins: request, response and clock mid-west, configuration and status north over
-# the configuration unit, test access and scan south under the TAP
-place_pin -pin_name clk_core -layer $pin_layer_horizontal -location [list 0 $center_y] -force_to_die_boundary
-edge_ports left [expr {$center_y - $port_stretch / 2}] [expr {$center_y + $port_stretch / 2}] \
-  [lsearch -all -inline -not [dict get $pin_edges left] clk_core]
+# the rows between the columns take repair buffers only, since the placer would otherwise fill them
+# with logic that the vertical wires of bank 1 then have to pass
+set gap_blockage [odb::dbBlockage_create $layout [expr {round(($west_x + $macro_width + $halo_back) * $dbu)}] \
+  [expr {round($core_ly * $dbu)}] [expr {round(($east_x - $halo_back) * $dbu)}] [expr {round($core_uy * $dbu)}]]
+$gap_blockage setSoft
+
+# each strip's own registers in a band along its macro's pins, filled to strip_band_fill
+if {$strip_band_fill > 0} {
+  set members {}
+  foreach inst [$layout getInsts] {
+    set strip [join [lrange [split [$inst getName] .] 0 1] .]
+    if {![[$inst getMaster] isBlock]} {
+      dict lappend members $strip $inst
+    }
+  }
+  foreach macro [$layout getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set strip [regsub {\.u_sram\.u_macro$} [$macro getName] ""]
+    set area 0.0
+    foreach inst [dict get $members $strip] {
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+    set box [$macro getBBox]
+    set width [expr {[$box dx] / double($dbu)}]
+    set rows [expr {max(2, int(ceil($area / ($width * $strip_band_fill) / $row_height)))}]
+    set near [expr {round($halo_pin * $dbu)}]
+    set far [expr {round(($halo_pin + $rows * $row_height) * $dbu)}]
+    if {[$macro getOrient] eq "R0"} {
+      set band [list [$box xMin] [expr {[$box yMin] - $far}] [$box xMax] [expr {[$box yMin] - $near}]]
+    } else {
+      set band [list [$box xMin] [expr {[$box yMax] + $near}] [$box xMax] [expr {[$box yMax] + $far}]]
+    }
+    set region [odb::dbRegion_create $layout $strip]
+    odb::dbBox_create $region {*}$band
+    set group [odb::dbGroup_create $region $strip]
+    foreach inst [dict get $members $strip] {
+      $group addInst $inst
+    }
+  }
+}
+
+# west-edge pins by slice: request and response data bits 64k to 64k+63 in bit order over the
+# height of strip k's row and the near half of its channel, north to south
+set pin_pitch [expr {2 * $track_pitch_y}]
+foreach row $slice_rows {
+  if {![regexp {^strip([0-7])$} $row -> slice]} {
+    continue
+  }
+  lassign [dict get $row_spans $row] y_low y_high orientation
+  if {$orientation eq "R0"} {
+    set y_low [expr {$y_low - $channel / 2.0}]
+  } else {
+    set y_high [expr {$y_high + $channel / 2.0}]
+  }
+  set step [expr {($y_high - $y_low) / 128.0}]
+  set y [expr {$y_high - $step / 2.0}]
+  for {set bit [expr {64 * $slice}]} {$bit < 64 * ($slice + 1)} {incr bit} {
+    foreach port [list req_wdata\[$bit\] rsp_rdata\[$bit\]] {
+      place_pin -pin_name $port -layer $pin_layer_horizontal -pin_size $pin_size \
+        -location [list 0 [snap $y $track_pitch_y]] -force_to_die_boundary
+      set y [expr {$y - $step}]
+    }
+  }
+}
+
+# control pins of both ports, the core clock and resets at mid-height, beside the middle channel
+lassign [dict get $row_spans entries] entries_low entries_high
+lassign [dict get $row_spans strip8] check_low check_high
+set center_y [snap [expr {($entries_high + $check_low) / 2.0}] $track_pitch_y]
+place_pin -pin_name clk_core -layer $pin_layer_horizontal -pin_size $pin_size -location [list 0 $center_y] -force_to_die_boundary
+set control {}
+foreach port [port_names [dict get $pin_edges left]] {
+  if {$port ne "clk_core" && ![string match req_wdata* $port] && ![string match rsp_rdata* $port]} {
+    lappend control $port
+  }
+}
+set_io_pin_constraint -pin_names $control -region left:[format %.2f $entries_low]-[format %.2f $check_high]
 edge_ports top $core_lx [expr {$core_lx + $west_strip}] [dict get $pin_edges top]
 edge_ports bottom $core_lx [expr {$core_lx + $west_strip}] [dict get $pin_edges bottom]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20

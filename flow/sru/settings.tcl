@@ -2,17 +2,22 @@
 set utilization 0.62
 set aspect_ratio 1.30
 set max_die_area 7000000.0
+# outline at RTL freeze, from the 62% rule on the netlist of that day
+set frozen_die {2271.84 2952.18}
 set core_margin_x 10.08
 set core_margin_y 11.34
-set macro_halo 10.0
-set channel_width 50.0
-set center_channel_width 80.0
-set channel_fill 0.5
-set spine_width 150.0
-set east_margin 20.0
-set table_gap 20.0
-set min_west_strip 400.0
-set max_region_density 0.70
+# keep-outs: deeper on the macros' pin edges, where the router reaches the pins
+set halo_pin 10.0
+set halo_back 5.0
+set macro_halo $halo_back
+# slice rows north to south, the seam under the table and log row, and the rows between the columns
+set slice_rows {strip0 strip1 strip2 strip3 strip8 entries strip4 strip5 strip6 strip7}
+set entry_seam 20.0
+set column_gap 40.0
+set min_west_strip 600.0
+# each strip's registers in a band along its macro's pins, at this fill (0: no bands)
+set strip_band_fill 0.5
+set max_region_density 0.80
 set region_size 100.0
 
 # macros and pin edges
@@ -35,7 +40,7 @@ set pin_edges {
   top {s_axi_* rst_cfg_n irq sts_* cfg_phase}
   bottom {tck tms tdi trst_n tdo tdo_en scan_*}
 }
-set port_stretch 1200.0
+set pin_size {0.72 0.2}
 
 # power grid
 set rail_width 0.44
