@@ -13,7 +13,24 @@ foreach {layer adjustment} $layer_adjustment {
 # sign-off wants a buffer between every switching port and the logic
 buffer_ports -inputs -outputs
 
-global_placement -timing_driven -density $place_density
+if {[info exists anchor_groups]} {
+  source flow/$block/anchors.tcl
+  set anchored [anchor_slice_registers]
+  if {[info exists anchor_chains] && $anchor_chains} {
+    lappend anchored {*}[anchor_syndrome_chain]
+  }
+}
+set placement_modes [list -timing_driven {*}[expr {$place_routability ? "-routability_driven" : ""}]]
+global_placement {*}$placement_modes -density $place_density
+if {[info exists compact_units]} {
+  foreach {pattern box} $compact_units {
+    lappend anchored {*}[compact_unit $pattern $box]
+  }
+  global_placement {*}$placement_modes -density $place_density
+}
+if {[info exists anchor_groups]} {
+  release_anchors $anchored
+}
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
