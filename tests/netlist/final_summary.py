@@ -11,7 +11,7 @@ WHAT = {
     "scan": "scan shift through the TAP and the reset after test mode, final netlist",
     "x": "control outputs after reset, four-state run of the final netlist",
     "tap": "TAP instructions on the final netlist",
-    "bist": "BIST from the TAP and AXI4-Lite with a faulty macro, final netlist",
+    "bist": "BIST from the TAP and AXI4-Lite, clean and with a faulty data macro and a faulty log macro, final netlist",
     "hold-buffers": "hold-buffer area of the final layout",
     "clock-tree": "clock arrivals of the final layout",
     "floorplan": "floorplan rule on the final layout",

@@ -459,10 +459,27 @@ module netlist_tb;
     tck_fall = $realtime;
   end
 
-  always @(tdo or tdo_en) begin
-    if (trst_n === 1'b1 && por_n === 1'b1 && !(tck === 1'b0 && $realtime == tck_fall)) begin
-      fail($sformatf("tdo or tdo_en changed at %0t ps, away from a falling edge of tck", $realtime));
+  // moves on falling edges are counted, so that the tap test sees both outputs move
+  int tdo_moves = 0;
+  int tdo_en_moves = 0;
+
+  function automatic bit moved_on_falling_edge(input string name);
+    if (trst_n !== 1'b1 || por_n !== 1'b1) begin
+      return 1'b0;
     end
+    if (tck === 1'b0 && $realtime == tck_fall) begin
+      return 1'b1;
+    end
+    fail($sformatf("%s changed at %0t ps, away from a falling edge of tck", name, $realtime));
+    return 1'b0;
+  endfunction
+
+  always @(tdo) begin
+    tdo_moves += moved_on_falling_edge("tdo");
+  end
+
+  always @(tdo_en) begin
+    tdo_en_moves += moved_on_falling_edge("tdo_en");
   end
 
   always @(negedge tck) begin
@@ -570,20 +587,39 @@ module netlist_tb;
   endtask
 
   // bist: one run from AXI4-Lite and one from the TAP
+  localparam int DATA_MACROS = 18;
+  localparam int MARCH_WRITES = 5;
+  localparam int MARCH_READS = 5;
+
   int          stuck_index = -1;
   int          stuck_address = 0;
+  int          log_stuck_index = -1;
+  int          log_stuck_address = 0;
   logic [21:0] fail_map_wanted;
+  logic [8:0]  fail_address_wanted [MACROS];
+  int          bist_runs = 0;
 
   function automatic logic [255:0] status_wanted();
     logic [255:0] wanted;
     wanted = '0;
     wanted[0] = 1'b1;
-    wanted[1] = stuck_index >= 0;
+    wanted[1] = fail_map_wanted != '0;
     wanted[23:2] = fail_map_wanted;
-    if (stuck_index >= 0) begin
-      wanted[24 + 9 * stuck_index +: 9] = 9'(stuck_address);
+    for (int m = 0; m < MACROS; m++) begin
+      wanted[24 + 9 * m +: 9] = fail_address_wanted[m];
     end
     return wanted;
+  endfunction
+
+  function automatic string failing_addresses(input logic [255:0] status);
+    string text;
+    text = "";
+    for (int m = 0; m < MACROS; m++) begin
+      if (status[2 + m] !== 1'b0) begin
+        text = {text, $sformatf(", first failing address of macro %0d %0d", m, status[24 + 9 * m +: 9])};
+      end
+    end
+    return text;
   endfunction
 
   longint done_cycle = 0;
@@ -627,26 +663,83 @@ module netlist_tb;
   task automatic check_bist_result(input string origin);
     logic [255:0] out;
     logic [255:0] wanted;
+    logic [31:0]  value;
+    logic [31:0]  status;
+    logic [31:0]  map;
+    string        addresses;
     wanted = status_wanted();
-    check(sts_bist_fail === (stuck_index >= 0), $sformatf("BIST from %s: sts_bist_fail is %b", origin, sts_bist_fail));
-    expect_register(REG_BIST_STATUS, {29'd0, 1'b0, stuck_index >= 0, 1'b1}, 32'h7);
-    expect_register(REG_BIST_FAIL_MAP, {10'd0, fail_map_wanted}, 32'hFFFF_FFFF);
-    if (stuck_index >= 0) begin
-      axi_write(REG_BIST_FAIL_SELECT, 32'(stuck_index));
-      expect_register(REG_BIST_FAIL_ADDR, 32'(stuck_address), 32'h1FF);
+    check_bist_operations(origin);
+    check(sts_bist_fail === wanted[1], $sformatf("BIST from %s: sts_bist_fail is %b", origin, sts_bist_fail));
+
+    // axi4-lite: status, map and the first failing address of every macro
+    axi_read(REG_BIST_STATUS, status);
+    check((status & 32'h7) === {29'd0, 1'b0, wanted[1:0]},
+          $sformatf("BIST from %s: BIST_STATUS reads 0x%08x through AXI4-Lite, wanted done 1, fail %b, running 0", origin, status, wanted[1]));
+    axi_read(REG_BIST_FAIL_MAP, map);
+    check(map === {10'd0, fail_map_wanted},
+          $sformatf("BIST from %s: BIST_FAIL_MAP reads 0x%08x through AXI4-Lite, wanted 0x%08x", origin, map, {10'd0, fail_map_wanted}));
+    addresses = "";
+    for (int m = 0; m < MACROS; m++) begin
+      axi_write(REG_BIST_FAIL_SELECT, 32'(m));
+      axi_read(REG_BIST_FAIL_ADDR, value);
+      check(value[8:0] === fail_address_wanted[m],
+            $sformatf("BIST from %s: first failing address of macro %0d reads %0d through AXI4-Lite, wanted %0d",
+                      origin, m, value[8:0], fail_address_wanted[m]));
+      if (map[m] !== 1'b0) begin
+        addresses = {addresses, $sformatf(", first failing address of macro %0d %0d", m, value[8:0])};
+      end
     end
+    note($sformatf("BIST from %s: AXI4-Lite reads BIST_STATUS 0x%01x, BIST_FAIL_MAP 0x%06x%s", origin, status[2:0], map[21:0], addresses));
+
+    // tap: the whole BIST_STATUS register
     tap_instruction(IR_BIST_STATUS);
     tap_dr(STATUS_BITS, '0, out);
-    check(out[STATUS_BITS-1:0] === wanted[STATUS_BITS-1:0],
-          $sformatf("BIST from %s: BIST_STATUS through the TAP reads done %b, fail %b, map %06x, wanted done 1, fail %b, map %06x",
-                    origin, out[0], out[1], out[23:2], wanted[1], wanted[23:2]));
+    check(out[1:0] === wanted[1:0],
+          $sformatf("BIST from %s: BIST_STATUS through the TAP reads done %b, fail %b, wanted done 1, fail %b",
+                    origin, out[0], out[1], wanted[1]));
     for (int m = 0; m < MACROS; m++) begin
+      check(out[2 + m] === wanted[2 + m],
+            $sformatf("BIST from %s: fail bit of macro %0d reads %b through the TAP, wanted %b", origin, m, out[2 + m], wanted[2 + m]));
       check(out[24 + 9 * m +: 9] === wanted[24 + 9 * m +: 9],
             $sformatf("BIST from %s: first failing address of macro %0d reads %0d through the TAP, wanted %0d",
                       origin, m, out[24 + 9 * m +: 9], wanted[24 + 9 * m +: 9]));
     end
     note($sformatf("BIST from %s: the TAP reads done %b, fail %b, map %06x%s", origin, out[0], out[1], out[23:2],
-                   stuck_index >= 0 ? $sformatf(", first failing address of macro %0d %0d", stuck_index, out[24 + 9 * stuck_index +: 9]) : ""));
+                   failing_addresses(out)));
+  endtask
+
+  // every macro took the whole march at its BIST port, 5 writes and 5 reads at each address
+  task automatic check_bist_operations(input string origin);
+    int data_models;
+    int entry_models;
+    int errors_before;
+    data_models = 0;
+    entry_models = 0;
+    errors_before = error_count;
+    bist_runs++;
+    foreach (netlist_bist_pkg::operations[name]) begin
+      netlist_bist_pkg::operations_t seen;
+      seen = netlist_bist_pkg::operations[name];
+      data_models += seen.words == 512;
+      entry_models += seen.words == 256;
+      check(seen.unknown == 0 && seen.fewest_writes == MARCH_WRITES && seen.most_writes == MARCH_WRITES
+            && seen.fewest_reads == MARCH_READS && seen.most_reads == MARCH_READS,
+            $sformatf("BIST from %s: %s saw %0d writes and %0d reads (%0d to %0d writes and %0d to %0d reads an address, %0d with unknown controls), wanted %0d and %0d at each of %0d addresses",
+                      origin, name, seen.writes, seen.reads, seen.fewest_writes, seen.most_writes, seen.fewest_reads,
+                      seen.most_reads, seen.unknown, MARCH_WRITES, MARCH_READS, seen.words));
+      check(seen.enable_changes == 2 * bist_runs,
+            $sformatf("BIST from %s: %s saw A_BIST_EN change %0d times in %0d BIST runs", origin, name, seen.enable_changes, bist_runs));
+      check(seen.loud_changes == 0,
+            $sformatf("BIST from %s: %s saw A_BIST_EN change %0d times with A_MEN or A_BIST_MEN high in the cycle before, of or after the change",
+                      origin, name, seen.loud_changes));
+    end
+    check(data_models == DATA_MACROS && entry_models == MACROS - DATA_MACROS,
+          $sformatf("BIST from %s: %0d data and %0d table and log macro models counted, wanted %0d and %0d",
+                    origin, data_models, entry_models, DATA_MACROS, MACROS - DATA_MACROS));
+    if (error_count == errors_before) begin
+      note($sformatf("BIST from %s: %0d data and %0d table and log macros, each address written %0d and read %0d times at the BIST port, every memory enable low around each change of A_BIST_EN",
+                     origin, data_models, entry_models, MARCH_WRITES, MARCH_READS));
+    end
   endtask
 
   // each capture reads nothing before done, and the whole result with it
@@ -677,10 +770,28 @@ module netlist_tb;
     int port_before;
     void'($value$plusargs("stuck_index=%d", stuck_index));
     void'($value$plusargs("stuck_address=%d", stuck_address));
+    void'($value$plusargs("log_stuck_index=%d", log_stuck_index));
+    void'($value$plusargs("log_stuck_address=%d", log_stuck_address));
     fail_map_wanted = '0;
+    foreach (fail_address_wanted[m]) begin
+      fail_address_wanted[m] = '0;
+    end
+    if (stuck_index >= DATA_MACROS || log_stuck_index >= MACROS || (log_stuck_index >= 0 && log_stuck_index < DATA_MACROS)) begin
+      fail($sformatf("stuck data macro %0d or table or log macro %0d out of range", stuck_index, log_stuck_index));
+      return;
+    end
     if (stuck_index >= 0) begin
       fail_map_wanted[stuck_index] = 1'b1;
-      note($sformatf("macro %0d reads one stuck bit at address %0d", stuck_index, stuck_address));
+      fail_address_wanted[stuck_index] = 9'(stuck_address);
+      note($sformatf("data macro %0d reads one stuck bit at address %0d", stuck_index, stuck_address));
+    end
+    if (log_stuck_index >= 0) begin
+      fail_map_wanted[log_stuck_index] = 1'b1;
+      fail_address_wanted[log_stuck_index] = 9'(log_stuck_address);
+      note($sformatf("table or log macro %0d reads one stuck bit at address %0d", log_stuck_index, log_stuck_address));
+    end
+    if (fail_map_wanted == '0) begin
+      note("every macro model is sound");
     end
     startup();
 
@@ -716,32 +827,62 @@ module netlist_tb;
     read_line(10'd8, '0, "after BIST from the TAP");
   endtask
 
+  // the register that a code selects, told by its length between tdi and tdo and by its capture
+  task automatic check_code(input logic [3:0] code, input string name, input int length, input logic [255:0] captured);
+    logic [255:0] pattern;
+    logic [255:0] out;
+    logic [255:0] mask;
+    int shifted;
+    int found;
+    shifted = length + 32;
+    foreach (pattern[i]) begin
+      pattern[i] = chain_bit(CHAINS + code, i);
+    end
+    // BIST_CTRL and SCAN_SETUP update with the last bit shifted in, so it is 0
+    pattern[shifted - 1] = 1'b0;
+    tap_instruction(code);
+    tap_dr(shifted, pattern, out);
+    found = -1;
+    for (int k = 0; k + 24 <= shifted && found < 0; k++) begin
+      if (out[k +: 24] === pattern[23:0]) begin
+        found = k;
+      end
+    end
+    mask = (256'd1 << length) - 1;
+    if (found < 0) begin
+      fail($sformatf("code %b selects no register of %0d bits or fewer, expected %s of %0d bits", code, shifted - 24, name, length));
+    end else begin
+      check(found == length && (out & mask) === (captured & mask),
+            $sformatf("code %b selects a register of %0d bits capturing 0x%0h, expected %s of %0d bits capturing 0x%0h",
+                      code, found, out & mask, name, length, captured & mask));
+    end
+  endtask
+
   // tap: instructions, registers and tdo timing
   task automatic run_tap();
     logic [255:0] out;
-    logic [255:0] pattern;
-    logic [3:0] bypass_codes [4];
     longint start;
     int cycles;
-    bypass_codes = '{IR_BYPASS, 4'b0000, 4'b0111, 4'b1100};
+    int ready_before;
+    bit done_before;
     startup();
 
     expect_idcode("after trst_n, without an instruction scan");
     tap_instruction(IR_IDCODE);
     expect_idcode("IDCODE instruction");
 
-    // bypass delays tdi by one bit, and unused codes select it too
-    pattern = {8{32'h9E37_79B9}};
-    foreach (pattern[i]) begin
-      pattern[i] = pattern[i] ^ (i % 3 == 0);
+    // all 16 codes; every code without an instruction of its own selects BYPASS
+    for (int code = 0; code < 16; code++) begin
+      case (4'(code))
+        IR_IDCODE:      check_code(4'(code), "IDCODE", 32, 256'(IDCODE_VALUE));
+        IR_BIST_CTRL:   check_code(4'(code), "BIST_CTRL", 1, '0);
+        IR_BIST_STATUS: check_code(4'(code), "BIST_STATUS before any run", STATUS_BITS, '0);
+        IR_SCAN_SETUP:  check_code(4'(code), "SCAN_SETUP", 1, '0);
+        default:        check_code(4'(code), "BYPASS", 1, '0);
+      endcase
     end
-    foreach (bypass_codes[k]) begin
-      tap_instruction(bypass_codes[k]);
-      tap_dr(40, pattern, out);
-      check(out[0] === 1'b0 && out[39:1] === pattern[38:0],
-            $sformatf("code %b: 40 bits through BYPASS give %010x for %010x", bypass_codes[k], out[39:0], pattern[39:0]));
-    end
-    note("IDCODE, and BYPASS by codes 1111, 0000, 0111 and 1100");
+    check(sts_ready === 1'b1, "the instruction scans took the port out of service");
+    note("16 codes: IDCODE 32 bits, BIST_STATUS 222, BIST_CTRL, SCAN_SETUP and BYPASS by the other 12 codes 1 bit, each with its capture");
 
     // bist_ctrl with 0 starts nothing, with 1 starts a run
     tap_instruction(IR_BIST_CTRL);
@@ -800,16 +941,42 @@ module netlist_tb;
     tap_reset_by_tms();
     expect_idcode("five tck with tms high from Pause-IR");
 
-    // trst_n alone
+    // trst_n alone resets the TAP and nothing else; a reset of the start toggle would start a BIST run
     tap_instruction(IR_BYPASS);
+    ready_before = ready_rises;
+    done_before = sts_bist_done;
     @(negedge tck);
     trst_n = 1'b0;
     #60;
     trst_n = 1'b1;
     tap_move(1'b0);
     expect_idcode("after trst_n");
+    step(40);
+    check(sts_ready === 1'b1 && ready_rises == ready_before && sts_bist_done === done_before,
+          $sformatf("trst_n alone reached the block: sts_ready %b, %0d rises, sts_bist_done %b",
+                    sts_ready, ready_rises - ready_before, sts_bist_done));
     tap_instruction(IR_IDCODE);
     note("Test-Logic-Reset by tms and by trst_n");
+
+    // trst_n clears test_mode, and the block then resets and initializes
+    tap_instruction(IR_SCAN_SETUP);
+    in_test_mode = 1'b1;
+    tap_dr(1, 256'h1, out);
+    tap_instruction(IR_BYPASS);
+    @(negedge tck);
+    trst_n = 1'b0;
+    #60;
+    trst_n = 1'b1;
+    tap_move(1'b0);
+    step(4);
+    in_test_mode = 1'b0;
+    expect_idcode("after trst_n in test mode");
+    tap_instruction(IR_SCAN_SETUP);
+    tap_dr(1, 256'h0, out);
+    check(out[0] === 1'b0, "test_mode still set after trst_n");
+    wait_ready(1000, "initialization after trst_n ended test mode");
+    tap_instruction(IR_IDCODE);
+    note("test_mode cleared by trst_n");
 
     // a scan paused in Pause-DR keeps its bits, with tdo_en low in the pause
     tap_dr_paused(32, 13, '0, out);
@@ -833,6 +1000,9 @@ module netlist_tb;
     check(out[0] === 1'b0, "test_mode still set after por_n");
     wait_ready(1000, "initialization after por_n");
     note("Test-Logic-Reset and test_mode cleared by por_n");
+
+    check(tdo_moves > 0 && tdo_en_moves > 0, $sformatf("tdo moved %0d times and tdo_en %0d times", tdo_moves, tdo_en_moves));
+    note($sformatf("tdo moved %0d times and tdo_en %0d times, each on a falling edge of tck", tdo_moves, tdo_en_moves));
   endtask
 
   // scan: shift through every chain in test mode, then back to work

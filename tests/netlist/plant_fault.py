@@ -4,8 +4,9 @@
 import argparse
 import re
 import sys
+from collections import defaultdict
 
-from scan_chains import BUFFER, FLOP, SCAN_FLOP, Netlist
+from scan_chains import BUFFER, FLOP, OUTPUT_PINS, SCAN_FLOP, Netlist, source
 
 
 def instance_span(text, name):
@@ -67,13 +68,44 @@ def driving_register(netlist, port):
     raise SystemExit(f"no register drives {port} through buffers alone")
 
 
+def tap_reset_gate(netlist):
+    """The gate that joins trst_n and por_n into the TAP reset, with the pins that each reaches."""
+    loads = defaultdict(list)
+    for name, pins in netlist.pins.items():
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS:
+                loads[net].append((name, pin))
+    gates = []
+    nets = [netlist.net("trst_n")]
+    while nets:
+        for name, pin in loads[nets.pop()]:
+            if BUFFER.match(netlist.cells[name]):
+                nets.append(netlist.pins[name]["X"])
+            else:
+                gates.append((name, pin))
+    if len(gates) != 1 or not netlist.cells[gates[0][0]].startswith("sg13g2_and2"):
+        raise SystemExit(f"trst_n reaches {gates}, not one two-input and")
+    gate, trst_pin = gates[0]
+    por_pin = "B" if trst_pin == "A" else "A"
+    if source(netlist, netlist.pins[gate][por_pin]) != ("por_n", False):
+        raise SystemExit(f"the other input of {gate} does not come from por_n through buffers")
+    return gate, trst_pin, por_pin
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--fault", required=True,
-                        choices=["reset-free", "scanned-test-mode", "chain-break", "no-test-exit", "instruction-bit"])
+                        choices=["reset-free", "scanned-test-mode", "chain-break", "no-test-exit", "instruction-bit",
+                                 "tdo-rising-edge", "tap-reset-trst", "tap-reset-por", "toggle-reset-trst", "collar-fail",
+                                 "bist-select"])
     parser.add_argument("--port", default="tdo", help="the output whose register loses its reset (reset-free)")
+    parser.add_argument("--bit", type=int, default=3, help="the instruction register bit held at 0 (instruction-bit)")
+    parser.add_argument("--collar", default="u_log1.u_log.u_collar", help="the collar whose fail flag never sets (collar-fail)")
+    parser.add_argument("--macro", default="u_remap0.u_table.u_sram.u_macro",
+                        help="the macro whose BIST port select is held (bist-select)")
+    parser.add_argument("--value", type=int, choices=[0, 1], default=0, help="the level of that select (bist-select)")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -105,10 +137,34 @@ def main():
         register = instance_named(text, "u_clocks.test_history[0]$")
         text = reconnect(text, register, "D", "1'b0")
         note = f"{register} never sees test_mode, so leaving test mode resets nothing"
-    else:
-        register = instance_named(text, "u_tap.instruction[3]$")
+    elif args.fault == "instruction-bit":
+        register = instance_named(text, f"u_tap.instruction[{args.bit}]$")
         text = reconnect(text, register, "D", "1'b0")
         note = f"{register} is stuck at 0"
+    elif args.fault == "tdo-rising-edge":
+        # the tdo register takes the rising-edge tck tree of the controller
+        register = instance_named(text, "u_tap.tdo$")
+        clock = connection(text, instance_named(text, "u_tap.state[0]$"), "CLK")
+        text = reconnect(text, register, "CLK", clock)
+        note = f"{register} is clocked by {clock.strip()}, on the rising edge of tck"
+    elif args.fault in ("tap-reset-trst", "tap-reset-por"):
+        gate, trst_pin, por_pin = tap_reset_gate(Netlist(args.netlist))
+        pin = trst_pin if args.fault == "tap-reset-trst" else por_pin
+        text = reconnect(text, gate, pin, "1'b1")
+        note = f"{gate} no longer takes {'trst_n' if pin == trst_pin else 'por_n'} into the TAP reset"
+    elif args.fault == "toggle-reset-trst":
+        # the start toggle takes the TAP reset, so a trst_n after a start from the TAP reads as another start
+        gate = tap_reset_gate(Netlist(args.netlist))[0]
+        register = instance_named(text, "u_tap.bist_start_toggle$")
+        text = reconnect(text, register, "RESET_B", connection(text, gate, "X"))
+        note = f"{register} is reset by trst_n as well as por_n"
+    elif args.fault == "collar-fail":
+        register = instance_named(text, f"{args.collar}.fail$")
+        text = reconnect(text, register, "D", "1'b0")
+        note = f"{register} never sets"
+    else:
+        text = reconnect(text, args.macro, "A_BIST_MEN", f"1'b{args.value}")
+        note = f"{args.macro} has A_BIST_MEN held at {args.value}"
 
     with open(args.output, "w") as handle:
         handle.write(text)
