@@ -17,9 +17,10 @@ SYNTH_PARAMETERS='$(4)' SYNTH_FILES='$(5)' SYNTH_THREADS=$(SYNTH_THREADS) \
   $(GATESYN) tools/synth.tcl > $(dir $(2))synth.log 2>&1 || { tail -20 $(dir $(2))synth.log; exit 1; }
 endef
 
-# layout step: script, log; the flow's variables go through the environment
+# layout step: script, log; the flow's variables go through the environment, and the procedures that
+# use the layout tool's own options come from the hooks file
 define layout
-$(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
+FLOW_HOOKS=tools/layout_hooks.tcl $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
 # four-state simulation of netlists (tests/netlist) and of the testbench (tests/bench.mk)
