@@ -4,6 +4,7 @@ set build $::env(FLOW_BUILD)
 source flow/$block/setup.tcl
 source flow/$block/settings.tcl
 source flow/lib/report.tcl
+source $::env(FLOW_HOOKS)
 
 foreach lef $lef_files {
   read_lef $lef
