@@ -50,7 +50,7 @@ $(foreach unit,$(UNITS),$(eval $(call unit_rule,$(unit))))
 
 # layout stages, each from the database of the one before
 FLOW_ENV := FLOW_BLOCK=$(BLOCK) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_BUILD=$(BUILD)
-FLOW_COMMON := flow/lib/setup.tcl flow/lib/report.tcl flow/lib/supplies.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/settings.tcl
+FLOW_COMMON := tools/layout_hooks.tcl flow/lib/setup.tcl flow/lib/report.tcl flow/lib/supplies.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/settings.tcl
 
 FLOORPLAN_HASH := $(call hash,$(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/lib/pdn.tcl flow/lib/scan.tcl flow/$(BLOCK)/floorplan.tcl,$(SYNTH_HASH) $(LAYOUT_VERSION))
 PLACE_HASH := $(call hash,$(FLOW_COMMON) flow/lib/place.tcl flow/$(BLOCK)/settings_place.tcl $(wildcard flow/$(BLOCK)/anchors.tcl),$(FLOORPLAN_HASH))
@@ -121,12 +121,14 @@ clean:
 -include tests/netlist/netlist.mk
 -include flow/stitch.mk
 -include flow/late.mk
+-include flow/views.mk
 include tools/equiv.mk
 
 # test, bench and model targets
 .PHONY: test ci ci-sources ci-signoff ci-flow
 # checks of the sources alone
-test: model-test vectors-check unit-ecc unit-test-units unit-core bench-correctors floorplan-check-selftest netlist-chains-selftest route-check-selftest
+test: model-test vectors-check unit-ecc unit-test-units unit-core bench-correctors bench-faults floorplan-check-selftest \
+  netlist-chains-selftest route-check-selftest views-check-selftest model-timing-selftest
 
 # the testbench, its coverage and its mutants through the sign-off command
 ci-signoff:
@@ -149,7 +151,15 @@ ci-final: $(STAMPS)/final
 ci: test ci-signoff ci-flow
 	@echo "ci: every stage passed"
 
-# the whole sign-off run on the final layout, outside CI
 .PHONY: signoff
-signoff: $(STAMPS)/final
-	signoff run signoff/$(BLOCK).toml -j 8 --out build/signoff_full
+# the whole sign-off run on the final layout and the own checks, outside CI; every step runs, and any
+# miss fails the target
+SIGNOFF_OWN := route-check power-sources-check final-checks equiv handover-sims views-check model-timing
+
+signoff: $(STAMPS)/final views
+	status=0; \
+	signoff run signoff/$(BLOCK).toml -j 8 --out build/signoff_full || status=1; \
+	for check in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status

@@ -529,3 +529,50 @@ estimate_parasitics -placement
 report_stage stitch
 write_def $build/stitch/$block.def
 write_verilog $build/stitch/$block.v
+
+# chain definition, traced back from each scan_out through the scan data pins and written in shift order
+set entries {}
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set scan_in "scan_in\[$i\]"
+  set net [[$layout findBTerm "scan_out\[$i\]"] getNet]
+  set cells {}
+  set latches {}
+  while {$scan_in ni [lmap port [$net getBTerms] {$port getName}]} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "stitch: chain $i stops at [$net getName], which has no driver"
+    }
+    set inst [$driver getInst]
+    set name [string map {\\ {}} [$inst getName]]
+    set master [master_of $inst]
+    if {[string match {sg13g2_sdf*} $master]} {
+      lappend cells $name
+      set pin SCD
+    } elseif {$master eq $lockup_latch} {
+      lappend latches [list $name [llength $cells]]
+      set pin D
+    } elseif {[is_buffer $inst] || [$inst getName] eq "scan_out_gate_$i"} {
+      set pin A
+    } else {
+      error "stitch: chain $i passes through $master [$inst getName]"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      error "stitch: $pin of [$inst getName] on chain $i is not connected"
+    }
+  }
+  set cells [lreverse $cells]
+  set length [llength $cells]
+  set placed {}
+  foreach latch [lreverse $latches] {
+    lassign $latch name downstream
+    set next [expr {$length - $downstream}]
+    lappend placed "\{\"cell\": \"$name\", \"after\": \"[lindex $cells $next-1]\", \"before\": \"[lindex $cells $next]\"\}"
+  }
+  set fields [list "\"chain\": $i" "\"scan_in\": \"$scan_in\"" "\"scan_out\": \"scan_out\[$i\]\"" "\"length\": $length" \
+    "\"lockup_latches\": \[[join $placed {, }]\]" "\"cells\": \[\"[join $cells {", "}]\"\]"]
+  lappend entries "  \{[join $fields {, }]\}"
+}
+set definition [open $build/stitch/scan_chains.json w]
+puts $definition "\{\"design\": \"$block\", \"chains\": \[\n[join $entries ",\n"]\n\]\}"
+close $definition

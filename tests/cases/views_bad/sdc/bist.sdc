@@ -1,0 +1,5 @@
+set sru_mode bist
+set sdc_dir [file dirname [info script]]
+source [file join $sdc_dir clocks.sdc]
+source [file join $sdc_dir ports_core.sdc]
+source [file join $sdc_dir ports_test.sdc]

@@ -1,0 +1,2 @@
+create_clock -name clk_core -period 8.0 [get_ports clk_core]
+create_clock -name tck -period 50.0 [get_ports tck]

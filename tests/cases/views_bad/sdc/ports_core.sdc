@@ -1,0 +1,5 @@
+set_input_delay 5.2 -clock clk_core [get_ports -filter "direction == input" {req_* scan_*}]
+set_output_delay 5.2 -clock clk_core [get_ports {rsp_valid scan_out*}]
+set_input_delay 5.2 -clock clk_core [get_ports req_tag*]
+set_input_delay 20.0 -clock tck [get_ports {tms tdi}]
+set_output_delay 20.0 -clock tck [get_ports tdo]
