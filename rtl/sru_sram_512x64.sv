@@ -39,6 +39,14 @@ module sru_sram_512x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
+  // the collar's march issues plain reads and plain writes, never a write-through
+  always_ff @(posedge clk) begin
+    if (bist_en && bist_men) begin
+      assert (!(bist_ren && bist_wen))
+        else $error("sru_sram_512x64: bist read and write enables together");
+    end
+  end
+
   // data sheet: no access in the cycle before, of and after a change of A_BIST_EN
   always_ff @(posedge clk) begin
     if (bist_en != $past(bist_en)) begin
