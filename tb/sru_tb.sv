@@ -251,6 +251,7 @@ module sru_tb;
   longint       sts_ready_rise_cycle = 0;
   longint       first_accept_cycle = -1;
   longint       first_ready_cycle = -1;
+  longint       first_high_cycle = -1;
   bit           watch_first_ready = 1'b0;
   int           closure_length = 0;
   int           closure_count = 0;
@@ -770,12 +771,14 @@ module sru_tb;
   always @(posedge por_n) begin
     if (rst_core_n === 1'b1) begin
       reset_release_cycle = core_edges;
+      first_high_cycle = cycle + 1;
     end
   end
 
   always @(posedge rst_core_n) begin
     if (por_n === 1'b1) begin
       reset_release_cycle = core_edges;
+      first_high_cycle = cycle + 1;
     end
   end
 
@@ -3023,7 +3026,7 @@ module sru_tb;
   endtask
 
   // resets
-  task automatic expect_first_access(input string what);
+  task automatic expect_first_access(input string what, input int wanted);
     longint start;
     start = cycle;
     while (first_accept_cycle < 0 && cycle - start < 100) begin
@@ -3031,6 +3034,9 @@ module sru_tb;
     end
     check(first_accept_cycle >= 0 && first_accept_cycle == first_ready_cycle,
           $sformatf("%s: the waiting request was accepted at cycle %0d, req_ready first rose for cycle %0d", what, first_accept_cycle, first_ready_cycle));
+    check(first_accept_cycle - first_high_cycle == wanted,
+          $sformatf("%s: the waiting request was accepted at the %0dth clk_core edge after the first edge with the reset input high, expected the %0dth (Resets)",
+                    what, first_accept_cycle - first_high_cycle, wanted));
     watch_first_ready = 1'b0;
   endtask
 
@@ -3065,7 +3071,7 @@ module sru_tb;
     first_ready_cycle = -1;
     watch_first_ready = 1'b1;
     wait_ready(1500, "initialization after por_n");
-    expect_first_access("power-on reset");
+    expect_first_access("power-on reset", POR_TO_ACCEPT);
     step(50);
     stop_traffic();
     forget_cfg_shadows();
@@ -3074,7 +3080,7 @@ module sru_tb;
     tap_move(1'b0);
     tap_read_idcode("after por_n the TAP selects IDCODE");
     read_all_lines("after por_n");
-    pass_line("por_n alone in mid-traffic: responses lost, the waiting request accepted in the first ready cycle, configuration and TAP reset");
+    pass_line($sformatf("por_n alone in mid-traffic: responses lost, the waiting request accepted in the first ready cycle, %0d edges after the first with por_n high, configuration and TAP reset", POR_TO_ACCEPT));
 
     // por_n low for a quarter of a cycle, between two clk_core edges
     axi_write(REG_SCRUB_INTERVAL, 32'd88);
@@ -3088,9 +3094,13 @@ module sru_tb;
     #(period_ns * 0.25);
     reset_label = "por_n for a quarter cycle";
     por_n = 1'b1;
+    first_accept_cycle = -1;
+    first_ready_cycle = -1;
+    watch_first_ready = 1'b1;
     #(period_ns * 0.05);
     check(rsp_valid === 1'b0 && req_ready === 1'b0 && sts_ready === 1'b0, "rsp_valid, req_ready or sts_ready high after a por_n pulse between two clk_core edges (Resets)");
     wait_ready(1500, "initialization after a short por_n pulse");
+    expect_first_access("short power-on reset", POR_TO_ACCEPT);
     step(50);
     stop_traffic();
     forget_cfg_shadows();
@@ -3099,7 +3109,7 @@ module sru_tb;
     tap_move(1'b0);
     tap_read_idcode("after a short por_n pulse the TAP selects IDCODE");
     read_all_lines("after a short por_n pulse");
-    pass_line("por_n low for a quarter of a clk_core cycle in mid-traffic, no clock edge inside: every domain reset, initialization run, lines zero");
+    pass_line($sformatf("por_n low for a quarter of a clk_core cycle in mid-traffic, no clock edge inside: every domain reset, initialization run, the waiting request accepted %0d edges after release, lines zero", POR_TO_ACCEPT));
 
     // core reset in mid-traffic with a table read held over the initialization
     axi_write(REG_SCRUB_INTERVAL, 32'd99);
@@ -3135,7 +3145,7 @@ module sru_tb;
     first_ready_cycle = -1;
     watch_first_ready = 1'b1;
     wait_ready(1500, "initialization after rst_core_n");
-    expect_first_access("core reset");
+    expect_first_access("core reset", CORE_RESET_TO_ACCEPT);
     while (!forked_done) begin
       step();
     end
@@ -3153,7 +3163,7 @@ module sru_tb;
     expect_counter(COUNT_ADDRESS_ERRORS, 0, "address errors after rst_core_n");
     expect_counter(COUNT_ENTRIES_UNCORRECTABLE, 0, "uncorrectable table entries after rst_core_n");
     read_all_lines("after rst_core_n, every line reads zero");
-    pass_line("DR-21 rst_core_n alone in mid-traffic: a table read issued during the reset completed after the initialization with the initialized word; configuration kept, status and counters cleared, first ready cycle used");
+    pass_line($sformatf("DR-21 rst_core_n alone in mid-traffic: a table read issued during the reset completed after the initialization with the initialized word; configuration kept, status and counters cleared, the waiting request accepted in the first ready cycle, %0d edges after the first with rst_core_n high", CORE_RESET_TO_ACCEPT));
 
     // rst_core_n sampled low at exactly one edge, responses held and reads in flight
     axi_write(REG_SCRUB_INTERVAL, 32'd123);
@@ -3393,7 +3403,9 @@ module sru_tb;
       end
       check(init_cycles_seen.size() == 6, $sformatf("bench: %0d releases of a core reset measured, expected 6%s", init_cycles_seen.size(), listing));
       check(same, $sformatf("cycles from the release of one reset input to sts_ready differ between its resets%s (Resets)", listing));
-      check(por_cycles >= 512 && core_cycles >= 514, $sformatf("sts_ready rose before the synchronization and the 512 cycles of the initialization had passed%s (Resets)", listing));
+      check(por_cycles == POR_TO_ACCEPT && core_cycles == CORE_RESET_TO_ACCEPT,
+            $sformatf("sts_ready rose %0d and %0d clk_core edges after the release of por_n and rst_core_n, expected %0d and %0d%s (Resets)",
+                      por_cycles, core_cycles, POR_TO_ACCEPT, CORE_RESET_TO_ACCEPT, listing));
       $display("FIGURE init_cycles %0d", por_cycles);
       $display("FIGURE core_init_cycles %0d", core_cycles);
       pass_line($sformatf("cycles from the release of a reset to sts_ready%s", listing));

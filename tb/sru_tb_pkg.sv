@@ -73,6 +73,10 @@ package sru_tb_pkg;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam int BIST_STATUS_BITS = 222;
 
+  // first accepting clk_core edge, counted from the first edge with the reset input high
+  localparam int POR_TO_ACCEPT = 517;
+  localparam int CORE_RESET_TO_ACCEPT = 515;
+
   // response flag combinations {addr_err, uncorrectable, corrected}
   localparam logic [7:0] ALLOW_CLEAN = 8'b0000_0001;
   localparam logic [7:0] ALLOW_CORRECTED = 8'b0000_0010;

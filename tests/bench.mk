@@ -49,3 +49,22 @@ $(CORRECTORS_DIR)%/obj/sru_tb: $(BENCH_SOURCES)
 bench-correctors: $(CORRECTORS_DIR)2/obj/sru_tb $(CORRECTORS_DIR)3/obj/sru_tb
 	$(call run_bench,$(CORRECTORS_DIR)2/logs,collisions latency,$(CORRECTORS_DIR)2/obj/sru_tb)
 	$(call run_bench,$(CORRECTORS_DIR)3/logs,collisions latency,$(CORRECTORS_DIR)3/obj/sru_tb)
+
+# planted faults in a copy of the RTL, each of which must fail its run with its own message
+BENCH_FAULTS := bist_write_through core_reset_early
+FAULT_RUN_bist_write_through := bist
+FAULT_SAYS_bist_write_through := bist read and write enables together
+FAULT_RUN_core_reset_early := resets
+FAULT_SAYS_core_reset_early := after the first edge with the reset input high, expected the 517th
+
+$(BENCH_DIR)/fault-%/obj/sru_tb: tb/faults/%.patch $(BENCH_SOURCES)
+	rm -rf $(BENCH_DIR)/fault-$*
+	mkdir -p $(BENCH_DIR)/fault-$*
+	cp -r rtl $(BENCH_DIR)/fault-$*/rtl
+	patch -s -p0 -d $(BENCH_DIR)/fault-$* < tb/faults/$*.patch
+	$(VERILATOR_BENCH) -Mdir $(BENCH_DIR)/fault-$*/obj -o sru_tb $(BENCH_MODELS) $(addprefix $(BENCH_DIR)/fault-$*/,$(BENCH_RTL)) $(BENCH_TB) > $(BENCH_DIR)/fault-$*/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_DIR)/fault-$*/build.log; exit 1; }
+
+.PHONY: bench-faults
+bench-faults: $(foreach fault,$(BENCH_FAULTS),$(BENCH_DIR)/fault-$(fault)/obj/sru_tb)
+	$(foreach fault,$(BENCH_FAULTS),$(PYTHON) tests/run_bench.py --period-ns $(BENCH_PERIOD_NS) --log-dir $(BENCH_DIR)/fault-$(fault)/logs \
+		--expect-fail "$(FAULT_SAYS_$(fault))" --run +test=$(FAULT_RUN_$(fault)) -- $(BENCH_DIR)/fault-$(fault)/obj/sru_tb &&) true

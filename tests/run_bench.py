@@ -30,7 +30,7 @@ def run_one(command, plusargs, period_ns, log_dir, timeout):
     last = bench_lines[-1] if bench_lines else (lines[-1] if lines else "(no output)")
     errors = [line for line in lines if "%Error" in line or line.upper().startswith("ERROR") or "BENCH FAIL" in line]
     passed = status == 0 and bench_lines and bench_lines[-1] == "BENCH PASS" and not errors
-    return name, passed, last, seconds, log_path, errors
+    return name, passed, last, seconds, log_path, errors, output
 
 
 def main():
@@ -40,6 +40,8 @@ def main():
     parser.add_argument("--log-dir", required=True)
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=600, help="seconds allowed for one run")
+    parser.add_argument("--expect-fail", metavar="TEXT",
+                        help="for a bench built on a planted fault: each run must fail with TEXT in its log")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="simulator command, after --")
     options = parser.parse_args()
     command = options.command[1:] if options.command[:1] == ["--"] else options.command
@@ -55,8 +57,19 @@ def main():
 
     total = 0.0
     failures = 0
-    for name, passed, last, seconds, log_path, errors in results:
+    for name, passed, last, seconds, log_path, errors, output in results:
         total += seconds
+        if options.expect_fail is not None:
+            said = [line for line in output.splitlines() if options.expect_fail in line]
+            if passed or not said:
+                failures += 1
+                print(f"{name:28s} {seconds:7.2f} s  fault not caught: {last}")
+                print(f"    no failure that says: {options.expect_fail}")
+                print(f"    log: {log_path}")
+            else:
+                print(f"{name:28s} {seconds:7.2f} s  fault caught")
+                print(f"    {said[0].strip()}")
+            continue
         print(f"{name:28s} {seconds:7.2f} s  {last}")
         if not passed:
             failures += 1
