@@ -6,7 +6,7 @@ import re
 import sys
 from collections import defaultdict
 
-from scan_chains import BUFFER, FLOP, OUTPUT_PINS, SCAN_FLOP, Netlist, source
+from scan_chains import BUFFER, FLOP, INVERTER, OUTPUT_PINS, SCAN_FLOP, Netlist, source
 
 
 def instance_span(text, name):
@@ -54,18 +54,22 @@ def add_cells(text, wires, cells):
 
 
 def driving_register(netlist, port):
+    """The register behind a port, through buffers and pairs of inverters that repair puts there."""
     net = netlist.net(port)
+    inverted = False
     for _ in range(20):
         driver = netlist.drivers.get(net)
         if driver is None:
             break
         cell = netlist.cells[driver[0]]
-        if FLOP.match(cell):
+        if FLOP.match(cell) and not inverted:
             return driver[0]
-        if not BUFFER.match(cell):
+        if INVERTER.match(cell):
+            inverted = not inverted
+        elif not BUFFER.match(cell):
             break
         net = netlist.pins[driver[0]]["A"]
-    raise SystemExit(f"no register drives {port} through buffers alone")
+    raise SystemExit(f"no register drives {port} through buffers and inverter pairs alone")
 
 
 def tap_reset_gate(netlist):
