@@ -58,13 +58,13 @@ Serious findings
    * - DR-9
      - One data macro plus the table and log macros did not fit beside the west strip in the fifth macro row.
      - serious
-     - The table and log macros sit at the west end of the center band with their pins facing the center line; halos are 10 um.
-     - floorplan check script (inside the core, no overlap, halos, pin edges); the flow's illegal-macro check
+     - The table and log macros take a macro row of their own in the middle of the slice rows (see DR-26); keep-outs are 10 um on pin edges and 5 um on the others.
+     - floorplan check script (inside the core, no overlap, keep-outs by edge, the table and log row); the flow's illegal-macro check
    * - DR-10
      - All north-south bank traffic had to turn inside a 650 um west strip at 84 to 99% density.
      - serious
-     - A vertical spine of about 150 um between the macro columns carries the bank buses, a center band between the banks holds syndromes, scrub, correctors and bank control, and no region is placed above 70% density.
-     - floorplan check script (region density from the placed DEF); global-route overflow on Metal2 and Metal4; open: the routed runs overflow by about 255,000 tracks (runs/congestion.rst)
+     - The spine and center band of the first floorplan did not route (runs/congestion.rst). The slice-row floorplan puts strip k of both banks in one macro row, so that a line's bits never travel vertically, and the placement holds each slice's registers in its rows. Placement is accepted only with zero global-route overflow on every layer and no 100 um region above 80% density (70% cannot be met under the 62% rule, because keep-outs and the clock tree raise the average density to about 68%).
+     - floorplan check script (slice rows, region density from the placed DEF); global-route overflow; open: run W13 overflows by 87,809 tracks against 253,348 in run T (runs/slice_rows.rst)
 
 Moderate findings
 -----------------
@@ -153,6 +153,36 @@ Moderate findings
      - moderate
      - The interval is a minimum; the pass length under a column fault is stated and measured.
      - bench test=column (figure column_pass_cycles)
+
+Slice-row floorplan
+-------------------
+
+The floorplan was revised after the first full pass and read again against its budgets. These findings changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-26
+     - The table and log row is wider than the two macro columns with their keep-outs, so it cannot put each bank's pair under its own column and it closes the gap between the columns, through which bank 1's row address, clock, reset, scan and partial syndromes of strips 4 to 7 would have to squeeze.
+     - moderate
+     - Bank 1's pair stands against the east edge and bank 0's pair west of it, overhanging the west strip by 98 um; the gap carries bank 1's vertical signals only between rows 1 and 5, and the seam under the row is 20 um. The south chain of partial syndromes ends at strip 4, so rows 7 to 10 send only the sum north.
+     - floorplan check script (table and log row); global-route overflow and scripts/guide_cuts.py across the row; open: overflow is not yet zero (runs/slice_rows.rst)
+   * - DR-27
+     - The west strip at mid-height holds fewer cells at the 80% cap than the corrector needs, and the strip's named contents leave no room for the encoder and scrubbers.
+     - moderate
+     - The corrector is drawn into a box that reaches into the heights of rows 4 and 7, the response places of slices 3 and 4 may sit up to one row pitch off their rows, and the scrub line buffers stand in the channels by slice.
+     - floorplan check script (response places by slice, region density); open: the corrector's box reaches 99% density in run W13
+   * - DR-28
+     - With the response registers spread down the west edge by slice, rsp_ready drives load enables up to about 1.4 mm from its pin.
+     - watched
+     - None needed by estimate while DR-24 holds.
+     - rsp_ready port slack read at every closure run (runs/slice_rows.rst) and in the sign-off port budgets
 
 Second reading
 --------------

@@ -3,6 +3,25 @@ Narooma-SRU integration notes
 
 Narooma-SRU is delivered as one flat hard block, ``sru``, in IHP SG13G2. This document tells the chip integrator how to connect, clock, reset and test it. The ports and registers are specified in the interface document and the construction in the plan.
 
+Pins
+----
+
+The block is 2271.84 x 2952.18 um. Its signal pins are on Metal3 (west edge) and Metal4 (north and south edges). The request and response data pins follow the macro rows, so that each 64-bit slice of a line enters and leaves beside the strip that stores it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, north to south or west to east
+   * - west
+     - req_wdata and rsp_rdata bits 0 to 255 in bit order, req_wdata[b] above rsp_rdata[b], 128 pins beside each of the rows of slices 0 to 3; the control pins of both ports, por_n, rst_core_n and clk_core at mid-height, between y = 1232 um and 1741 um; bits 256 to 511 beside the rows of slices 4 to 7
+   * - north
+     - AXI4-Lite, rst_cfg_n, irq, sts_ready, sts_bist_done, sts_bist_fail and cfg_phase, over the west 622 um
+   * - south
+     - tck, tms, tdi, trst_n, tdo, tdo_en, scan_en, scan_in and scan_out, over the west 622 um
+
+The east edge has no pins.
+
 Clocks
 ------
 

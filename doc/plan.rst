@@ -215,6 +215,85 @@ Full scan uses 8 chains stitched in placement order after global placement, with
 
 BIST runs March C- {up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)} on all 22 macros at once through their BIST ports, one operation per clk_core cycle. A 512-word macro needs 10 x 512 = 5,120 operations, so a run ends under 6,000 cycles. Each collar compares a read one cycle after its capture and keeps its pass or fail and its first failing address.
 
+Floorplan
+---------
+
+The die is 2271.84 x 2952.18 um (6.707 mm2, 1.30 times taller than wide), the outline that the 62% rule gave for the netlist at RTL freeze. Later RTL changes move the cell area, and the outline stays.
+
+The macros stand in slice rows, so that the bits of a line never travel vertically. Strip k of both banks (data bytes 8k to 8k+7, or the check bytes for strip 8) sits in one macro row, bank 0 in the west column and bank 1 in the east column against the core's east edge. Rows pair up, R0 over MX, so that the pin edges of two rows face one channel. The free height is shared equally by the five channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 10
+
+   * - row
+     - west column (bank 0)
+     - east column (bank 1)
+     - orientation
+   * - 1
+     - strip 0
+     - strip 0
+     - R0
+   * - 2
+     - strip 1
+     - strip 1
+     - MX
+   * - 3
+     - strip 2
+     - strip 2
+     - R0
+   * - 4
+     - strip 3
+     - strip 3
+     - MX
+   * - 5
+     - strip 8
+     - strip 8
+     - R0
+   * - 6
+     - table 0 and log 0
+     - table 1 and log 1
+     - MX
+   * - 7
+     - strip 4
+     - strip 4
+     - R0
+   * - 8
+     - strip 5
+     - strip 5
+     - MX
+   * - 9
+     - strip 6
+     - strip 6
+     - R0
+   * - 10
+     - strip 7
+     - strip 7
+     - MX
+
+The four table and log macros are wider than the two columns, so bank 1's pair stands against the east edge, bank 0's pair west of it, and the row overhangs the west strip by 98 um. The columns stand 50 um apart. The rows between them take only repair buffers and carry bank 1's vertical signals (row address, control, the partial syndromes of strips 0 to 3, clock, reset and scan) between rows 1 and 5. The west strip, 622 um wide, holds the response places and request registers of each slice at the height of its row, the encoder's registers, the corrector at mid-height beside the middle channel, and the configuration, counters, BIST and TAP logic.
+
+The request and response data pins follow their slices down the west edge in bit order, 128 pins over the height of strip k's row and the half of its channel on the pin side for bits 64k to 64k+63. The control pins of both ports, the core resets and clk_core sit at mid-height, between the bottom of the table and log row and the top of the check strip's row. The AXI4-Lite, interrupt and status pins are on the north edge and the TAP and scan pins on the south edge, over the west strip.
+
+Only narrow signals run vertically. Each strip adds its partial syndrome to the sum of the strips before it, 0 to 3 and 8 from the north and 7 to 4 from the south, and the encoder joins its slices' check terms the same way, so 64 bits per bank cross between slice rows. The registers that hold one slice of the line (response places, the response register, request data, both encoder stages and both scrub line buffers) are held in their slice's rows while the rest of the logic is placed, and the corrector is drawn into its box at mid-height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - derivation
+   * - keep-outs
+     - 10 um on a macro's pin edge, for pin access from the channel, and 5 um on the other edges, because keep-out area is lost to the 62% rule
+   * - channels
+     - (2929.50 um core height - 9 x 191.34 um - 118.78 um - 3 x 10 um seams - 20 um seam under the table and log row - 2 x 5 um - 10 x 3.78 um of row snap) / 5 = 198.2 um between pin edges
+   * - west strip
+     - 2251.68 um core width - 2 x 784.48 um - 40 um between the columns - 4 x 5 um keep-outs = 622 um
+   * - placed density
+     - under 80% in every 100 um region; 70% cannot be met under the 62% rule, because keep-outs, repair and the clock tree raise the average to about 68%
+   * - placement acceptance
+     - zero global-route overflow on every layer before detailed routing
+
 Sizes and margins
 -----------------
 

@@ -501,5 +501,79 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - 591,906
      - 2.524
      - signoff.rst
+   * - U3
+     - placement, slice-row floorplan, RTL of run T
+     - +0.397
+     - 
+     - 
+     - 228,973
+     - 
+     - 
+     - slice_rows.rst
+   * - V1
+     - placement, slice registers held in their rows
+     - +0.269
+     - 
+     - 
+     - 320,159
+     - 
+     - 
+     - slice_rows.rst
+   * - W1
+     - synthesis, parity by slice, 137,036 cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2.312 with scan flops
+     - slice_rows.rst
+   * - W1
+     - placement
+     - -1.123
+     - -123.4
+     - -0.663
+     - 112,445
+     - 
+     - 
+     - slice_rows.rst
+   * - W13, Y
+     - placement, chains at the west ends, corrector in its box, 163,794 cells
+     - -0.006
+     - -0.006
+     - -0.628
+     - 87,809
+     - 
+     - 2.506
+     - slice_rows.rst
+   * - X2, Y
+     - clock tree and repair at slow and fast, 169,931 cells
+     - +0.080
+     - 0
+     - +0.050
+     - 
+     - 
+     - 2.586
+     - slice_rows.rst
+   * - X2, Y
+     - global route
+     - -3.975
+     - -251.3
+     - -0.468
+     - 98,225
+     - 
+     - 2.586
+     - slice_rows.rst
+   * - X2, Y
+     - final, extracted
+     - -2.988
+     - -116.8
+     - -0.110
+     - 
+     - 215,652
+     - 2.586
+     - slice_rows.rst
 
 Synthesis slack is the synthesis tool's timing with ideal clocks and wires by fan-out, and its worst path runs from ``u_clocks.test_history`` to ``s_axi_wready`` in runs E and H. Each run used the RTL as it stood when it started, and run H's synthesis, floorplan, placement, global route and pictures come from one state of it, which run I laid out at CORRECTORS = 1. Every global route stopped after 10 rounds of congestion repair with overflow left, which in run H was 80,535 tracks on Metal2, 46,347 on Metal3, 67,068 on Metal4 and 31,760 on Metal5. Run G is a measurement only, because its 8.728 mm2 outline breaks the limits.
+
+Run Y is the CI run of commit 2b35772 in a fresh clone; its placement, clock tree, routing and final figures equal those of runs W13 and X2, which laid out the same flow at 4 and 8 threads.

@@ -1,0 +1,224 @@
+Slice rows: runs U to X2
+========================
+
+Run T, the first full pass, did not route: every 576-bit line travelled vertically from its strips to the center band and the west strip, and global route overflowed by 253,348 tracks (runs/congestion.rst). These runs replace the floorplan with slice rows (the plan's Floorplan section), then restructure the parity logic and guide the placement until the vertical traffic is narrow. Each run was judged at global route. Run T's global route was drawn again from its placed DEF (run T2) so that the same script reads both.
+
+Floorplan alone
+---------------
+
+Runs U1 to U3 placed the netlist of run T in the slice-row floorplan with the flow of run T. U1 stopped in detailed placement (DPL-0036, 119 sites short): the strip bands, filled to 75%, had no room for the repair buffers, so the bands stay at 50%. U2 had no bands. Overflow stayed where it was (338,000 and 229,000 tracks). The placement picture of U3 showed why: the response places sat in four blocks of the west strip, and the cut counts showed the request data and the encoder crossing every line.
+
+::
+
+  cut at y = 2240 um (run U3): 2853 nets
+      897  u_req_port
+      374  unknown
+      356  u_encoder + u_req_port
+      224  u_rsp_queue
+
+Run V1 held the registers of each slice (response places, response register, request data, encoder stages, scrub line buffers) in their slice's rows through global placement. The places then stood in their rows, and overflow rose to 320,159 tracks: the encoder's parity network, which synthesis had built with terms shared across all slices, gathered at mid-height and pulled all 512 data bits there.
+
+Parity by slice
+---------------
+
+Synthesis shares parity terms freely, so the check symbols and the syndromes were each one network over the whole line. The encoder now computes each slice's check terms in a module of its own and joins them from slice to slice toward the middle, and each strip adds its partial syndrome to the sum of the strips before it. Synthesis keeps these modules whole. The sums are the same, so the bench and the unit ECC vectors pass unchanged, and 64 bits per bank cross between slice rows. The netlist grew from 134,359 to 137,036 cells (2.297 to 2.312 mm2 of scan-inserted cells, 62.5% of the frozen outline), because the networks are no longer shared.
+
+Run W1, with this RTL and the anchors of V1, fell to 112,445 tracks, and Metal2 use fell from 82% to 56%.
+
+Guided placement
+----------------
+
+The later runs changed one cause at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change against the run before it
+     - overflow (tracks)
+     - gcell edges short
+     - Metal2 / 3 / 4 / 5 use
+     - setup at placement (ns)
+   * - T2
+     - run T's placement, first floorplan
+     - 261,093
+     - 56,244
+     - 82 / 75 / 79 / 49%
+     - -1.206
+   * - U3
+     - slice rows, bands at 50%
+     - 228,973
+     - 76,652
+     - 81 / 83 / 72 / 54%
+     - +0.397
+   * - V1
+     - slice registers held in their rows
+     - 320,159
+     - 83,197
+     - 81 / 73 / 73 / 53%
+     - +0.269
+   * - W1
+     - parity by slice
+     - 112,445
+     - 61,454
+     - 56 / 66 / 59 / 44%
+     - -1.123
+   * - W2
+     - scrub counters held in the channels by symbol
+     - 213,357
+     - 88,304
+     - 69 / 67 / 71 / 51%
+     - -0.463
+   * - W3
+     - W1 and the syndromes held in the middle channel
+     - 94,025
+     - 45,549
+     - 52 / 66 / 57 / 44%
+     - -0.858
+   * - W4
+     - W3, syndromes along their columns, 40 um of rows between the columns
+     - 89,743
+     - 40,595
+     - 55 / 65 / 58 / 42%
+     - -0.444
+   * - W6
+     - W4 and the corrector drawn into its box
+     - 94,815
+     - 43,109
+     - 55 / 66 / 57 / 45%
+     - +0.175
+   * - W8
+     - W6 without strip bands
+     - 98,937
+     - 51,627
+     - 51 / 64 / 54 / 45%
+     - +0.180
+   * - W10
+     - W6 with 80 um between the columns
+     - 102,329
+     - 30,204
+     - 58 / 76 / 61 / 51%
+     - -0.018
+   * - W11
+     - W6, registers, counters, TAP and BIST drawn to their pins
+     - 111,819
+     - 32,344
+     - 63 / 80 / 66 / 53%
+     - -0.375
+   * - W12
+     - W6 and a soft blockage between the columns
+     - 100,425
+     - 31,386
+     - 62 / 80 / 66 / 52%
+     - -0.831
+   * - W13
+     - W12 and the partial syndrome chains at the west ends of their bands
+     - 87,809
+     - 19,655
+     - 63 / 78 / 67 / 51%
+     - -0.006
+   * - W14
+     - W13, registers, TAP and BIST at mid-height, encoder slices in their bands
+     - 111,976
+     - 24,106
+     - 63 / 80 / 65 / 52%
+     - -0.012
+   * - W15
+     - W13, scrub counters in the channels, scrub control in the middle channel
+     - 225,339
+     - 83,054
+     - 78 / 76 / 79 / 54%
+     - +0.116
+   * - W16
+     - W13 and encoder slices in their bands
+     - 108,568
+     - 26,530
+     - 63 / 79 / 65 / 50%
+     - -0.102
+   * - W18
+     - W13 with a corrector box of 0.52 mm2 instead of 0.32
+     - 93,178
+     - 21,876
+     - 62 / 79 / 66 / 53%
+     - +0.165
+
+W13 is the flow as committed. W9 turned on the placer's routability mode over W6 and gave the same placement; the setting stays off. W7 filled the strip bands to 35% and its placement failed timing by 7.6 ns, and W17 combined two changes, so neither is listed.
+
+Cut lines
+---------
+
+scripts/guide_cuts.py counts the global-route wires that cross a horizontal line, on Metal2 and Metal4. On run T's lines, y = 2100 um and y = 1000 um, the slice-row floorplan has channels, so its counts there are dominated by the strips' own short vertical wires ("strip"). The lines through macro rows, where only the west strip and the rows between the columns can carry vertical wires, show the traffic between rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - run T2 nets
+     - run W13 nets
+     - largest groups in W13
+   * - y = 2100 um
+     - 2,597 (u_rsp_queue 877, strip 502, u_scrub0 249)
+     - 3,838
+     - strip 1,943, u_encoder 392, u_scrub1 280, u_rsp_queue 270
+   * - y = 1000 um
+     - 4,319 (u_req_port 778, strip 754, u_scrub1 676)
+     - 4,043
+     - strip 1,780, u_corrector_pool 736, u_rsp_queue 272
+   * - y = 2240 um
+     - 2,918
+     - 1,561
+     - in the west strip 1,366 (comb logic 325, encoder slices 109), between the columns 162
+   * - y = 700 um
+     - 3,682
+     - 1,831
+     -
+
+The lines at y = 2240 um and y = 700 um cross macro rows in both floorplans. The nets that cross them fall by about half, but the west strip carries as many as in run T (1,366 against 1,357 at y = 2240 um), so the remaining cut is there and between the columns.
+
+Where overflow remains
+----------------------
+
+In run W13 the overflow lies in three places. The channels overflow horizontally at the west end of bank 0's column (46,220 tracks over all channels), where the strips' partial syndrome networks, which span the macro width, meet the lines of bank 1 on their way west. The rows between the columns overflow vertically (13,457), and the west strip overflows vertically at mid-height and in the south (12,756), where the corrector, the scrub results (about 150 nets) and the results of all 22 BIST collars (220 nets, read by both the registers and the TAP) run. The corrector's box reaches 99.4% density, the worst region (157 of 385 regions of 100 um are above 80%).
+
+The full flow on W13 (run X2, below) confirms that this is too much for the router.
+
+Run X2: the full flow on W13
+----------------------------
+
+Run X2 took W13 through stitching, the clock tree, routing and the final views, with the flow as committed. Run Y, the CI run of commit 2b35772 in a fresh clone, laid out the same flow from synthesis on at 8 threads and gave the same figures at every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - cells
+     - utilization
+   * - placement (W13)
+     - -0.006
+     - 
+     - 
+     - 0.678
+   * - clock tree and repair
+     - +0.080
+     - +0.050
+     - 169,931
+     - 0.700
+   * - global route
+     - -3.975
+     - -0.468
+     - 169,931
+     - 0.700
+   * - final, extracted
+     - -2.988
+     - -0.110
+     - 169,931
+     - 0.700
+
+Global route after the tree overflowed by 98,225 tracks. The router's first routing left 215,652 violations, against 591,906 in run T. Timing is met after the tree at both corners, so the misses after routing come from wires detoured round the overflow; most are on the syndrome paths from the strips to the syndrome registers. Hold buffers take 1.20% of the cell area.
+
+What failed or went unchecked
+-----------------------------
+
+No placement here meets DR-10's acceptance (zero overflow on every layer), so detailed routing was run once to measure, with its first routing kept. The whole sign-off run was not repeated on these layouts. W13's placed density is above 80% in 157 regions.
