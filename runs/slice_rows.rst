@@ -218,6 +218,42 @@ Run X2 took W13 through stitching, the clock tree, routing and the final views, 
 
 Global route after the tree overflowed by 98,225 tracks. The router's first routing left 215,652 violations, against 591,906 in run T. Timing is met after the tree at both corners, so the misses after routing come from wires detoured round the overflow; most are on the syndrome paths from the strips to the syndrome registers. Hold buffers take 1.20% of the cell area.
 
+Where the router fails
+----------------------
+
+The router's violations in run Y are not where global route put its overflow. Of 215,652, 174,091 lie in the western 400 um of the west strip, mostly shorts on Metal2 (61,188) and Metal5 (47,351). That is where the 1,024 data pins, their buffers and port registers and the response places stand, at 90 to 100% placed density. Three variants of W13 were taken through the first routing to test causes there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change against W13
+     - overflow at placement
+     - router violations
+     - of which in the western 400 um
+   * - Y (W13)
+     - 
+     - 87,809
+     - 215,652
+     - 174,091
+   * - W20
+     - strip bands filled to 65% instead of 50%
+     - 84,268
+     - 193,415
+     - 156,811
+   * - W21
+     - W20, encoder stages in the channels along both columns
+     - 120,971
+     - 249,371
+     - 194,732
+   * - W23
+     - W20, response places in columns by bit
+     - 122,029
+     - 259,507
+     - 209,022
+
+The denser bands free rows for other cells and help a little; moving the encoder or rearranging the places does not. The west strip holds 1.5 mm2 of cells in 1.81 mm2, so the next step is to move cells out of it or to widen it.
+
 What failed or went unchecked
 -----------------------------
 
