@@ -221,7 +221,11 @@ Global route after the tree overflowed by 98,225 tracks. The router's first rout
 Where the router fails
 ----------------------
 
-The router's violations in run Y are not where global route put its overflow. Of 215,652, 174,091 lie in the western 400 um of the west strip, mostly shorts on Metal2 (61,188) and Metal5 (47,351). That is where the 1,024 data pins, their buffers and port registers and the response places stand, at 90 to 100% placed density. Three variants of W13 were taken through the first routing to test causes there.
+Run Y's report of the router (build/flow/route/drc.rpt, rebuilt from an empty build folder at commit ce718bd, with the same 215,652 violations) was counted by the lower-left corner of each marker. 102,549 violations lie in the west strip (x below 640 um) and 113,103 east of it. Across the west strip they are nearly even, 7,000 to 8,500 for every 50 um of width, with a peak of 24,007 between 550 and 650 um, where the channels open into the strip; down the strip they rise at mid-height (8,645 between 1,500 and 1,600 um). In the western 400 um there are 56,591, mostly Metal2 shorts (32,185), Metal2 spacing (8,631) and Metal4 shorts (7,531). East of the strip they follow the channels, highest at the west end of bank 0's column (9,990 to 12,444 for every 100 um between 800 and 1,100 um) and in the rows between the columns (11,244 between 1,400 and 1,500 um).
+
+An earlier version of this record put 174,091 violations in the western 400 um and gave the same count for three variants. The recount above does not support it, and those figures are withdrawn; the variants' databases were not kept, so only their totals stand.
+
+The placed cells explain the west strip: in run Y it holds 1.60 mm2 of cells (scratch count by 50 um columns of the placed DEF), 85 to 95% of every 50 um column, while the channels and the rows between the columns hold 0.91 mm2 in about 1.55 mm2 of free area (about 59%). Of the west strip's cells, 0.75 mm2 are 11,751 scan flops (the response places, the port registers, the encoder, the corrector and the counters), and 0.14 mm2 are buffers that timing repair added on long nets.
 
 .. list-table::
    :header-rows: 1
@@ -229,30 +233,47 @@ The router's violations in run Y are not where global route put its overflow. Of
    * - run
      - change against W13
      - overflow at placement
+     - setup at placement (ns)
+     - cells in the west strip (mm2)
      - router violations
-     - of which in the western 400 um
    * - Y (W13)
      - 
      - 87,809
+     - -0.006
+     - 1.60
      - 215,652
-     - 174,091
    * - W20
      - strip bands filled to 65% instead of 50%
      - 84,268
+     - not kept
+     - not kept
      - 193,415
-     - 156,811
    * - W21
      - W20, encoder stages in the channels along both columns
      - 120,971
+     - not kept
+     - not kept
      - 249,371
-     - 194,732
    * - W23
      - W20, response places in columns by bit
      - 122,029
+     - not kept
+     - not kept
      - 259,507
-     - 209,022
+   * - Z1
+     - the placer stops at 5% overflow instead of 10%
+     - 97,446
+     - -0.495
+     - 1.60
+     - not routed
+   * - Z2
+     - Z1, bands at 65%, 20 um between the columns
+     - 101,198
+     - -0.830
+     - 1.49
+     - not routed
 
-The denser bands free rows for other cells and help a little; moving the encoder or rearranging the places does not. The west strip holds 1.5 mm2 of cells in 1.81 mm2, so the next step is to move cells out of it or to widen it.
+Z1 tested whether the placer's overflow tolerance packs the west strip. It does not: the strip's cells stay at 1.60 mm2, and the spreading elsewhere costs overflow and setup. Z2 moves 0.11 mm2 out of the strip, but overflow and setup get worse. The denser bands of W20 help a little; moving the encoder or rearranging the places does not. The placer keeps the line logic in the west strip because its registers are held there and the rest is wired to them; the channels have room but carry the line's horizontal traffic. Neither change is taken into the flow.
 
 What failed or went unchecked
 -----------------------------
