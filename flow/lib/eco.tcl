@@ -10,8 +10,7 @@ set_dont_use $dont_use_cells
 set_clock_uncertainty -hold $macro_hold_margin [get_pins *.u_macro/A_CLK]
 
 # the last setup and hold misses, repaired on extracted wires and routed again
-repair_routed_timing -rounds $eco_rounds -setup_margin 0.0 -hold_margin $cts_hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -droute_end_iter $route_iterations -droute_time_limit $eco_route_seconds]
+repair_on_routed $eco_rounds 0.0 $cts_hold_margin $platform/rcx_patterns.rules \
+  [list -droute_end_iter $route_iterations {*}[route_time_limit $eco_route_seconds]]
 source flow/lib/supplies.tcl
 write_db $build/eco/$block.odb

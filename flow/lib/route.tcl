@@ -23,5 +23,5 @@ report_stage route/groute
 filler_placement $fill_cells
 source flow/lib/supplies.tcl
 detailed_route -output_drc $build/route/drc.rpt -droute_end_iter $route_iterations \
-  -droute_time_limit $route_seconds -bottom_routing_layer Metal1 -top_routing_layer $highest_layer
+  {*}[route_time_limit $route_seconds] -bottom_routing_layer Metal1 -top_routing_layer $highest_layer
 write_db $build/route/$block.odb
