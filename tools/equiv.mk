@@ -7,9 +7,10 @@ EQUIV_THREADS ?= 3
 EQUIV_BUDGET ?= 3600
 EQUIV_FAULT_BUDGET ?= 900
 EQUIV_NAME ?= final
-# the gate fault goes behind one output, so that the proof finds it in a few cycles; the first gate of all
-# outputs can lie where only a long sequence shows it (a response register's load), which ends in no answer
-EQUIV_FAULT_GATE_PORT ?= rsp_addr_err
+# both faults go behind one output, so that the proof finds them in a few cycles; the first gate of all
+# outputs can lie where only a long sequence shows it (a response register's load), and the scan enable of
+# the register behind rsp_rdata[0] too: both ended in no answer
+EQUIV_FAULT_PORT ?= rsp_addr_err
 
 # eqcheck refuses a path through a symbolic link, and build may be one
 EQUIV_DIR := $(shell realpath -m build/equiv)
@@ -51,6 +52,6 @@ equiv: $(EQUIV_AFTER)
 
 # the same netlist with one fault each, after it was proved as it is
 equiv-selftest: equiv
-	$(call equiv_run,$(EQUIV_NAME)_fault_gate,$(EQUIV_NETLIST),gate,fail,$(EQUIV_FAULT_BUDGET),$(EQUIV_FAULT_GATE_PORT))
-	$(call equiv_run,$(EQUIV_NAME)_fault_scan_enable,$(EQUIV_NETLIST),scan-enable,fail,$(EQUIV_FAULT_BUDGET))
+	$(call equiv_run,$(EQUIV_NAME)_fault_gate,$(EQUIV_NETLIST),gate,fail,$(EQUIV_FAULT_BUDGET),$(EQUIV_FAULT_PORT))
+	$(call equiv_run,$(EQUIV_NAME)_fault_scan_enable,$(EQUIV_NETLIST),scan-enable,fail,$(EQUIV_FAULT_BUDGET),$(EQUIV_FAULT_PORT))
 	@echo "equiv-selftest: every planted fault fails the proof"
