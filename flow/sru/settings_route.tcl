@@ -4,10 +4,11 @@ set congestion_iterations 10
 # fill without decap cells, which break the kit's Metal1 rules
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
-# detailed route; with the overflow of the present floorplan the router does not converge (run P: 676,642
-# violations after the first routing, 2,165,225 after one more pass), so the first routing is kept, and the
-# time limit only guards the run's length
-set route_iterations 0
+# detailed route: on the old floorplan the router did not converge (run P: 676,642 violations after the
+# first routing, 2,165,225 after one more pass), but on the slice rows its passes gain (run R1: from run Y's
+# 215,652 after the first routing to under 30,000 after five iterations and the passes that followed); the
+# time limit guards the run's length and may end the route at a different pass on a slower machine
+set route_iterations 5
 set route_seconds 3600
 
 # repair on the routed design
