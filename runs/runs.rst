@@ -573,7 +573,36 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - 215,652
      - 2.586
      - slice_rows.rst
+   * - Z1
+     - placement, the placer stopping at 5% overflow, 165,277 cells
+     - -0.495
+     - -45.3
+     - -0.628
+     - 97,446
+     - 
+     - 2.520
+     - slice_rows.rst
+   * - Z2
+     - placement as Z1, bands at 65%, 20 um between the columns, 160,573 cells
+     - -0.830
+     - -84.7
+     - -0.676
+     - 101,198
+     - 
+     - 2.488
+     - slice_rows.rst
+   * - R1
+     - run Y's route, five more iterations of the router
+     - 
+     - 
+     - 
+     - 
+     - 23,164
+     - 2.586
+     - slice_rows.rst
 
 Synthesis slack is the synthesis tool's timing with ideal clocks and wires by fan-out, and its worst path runs from ``u_clocks.test_history`` to ``s_axi_wready`` in runs E and H. Each run used the RTL as it stood when it started, and run H's synthesis, floorplan, placement, global route and pictures come from one state of it, which run I laid out at CORRECTORS = 1. Every global route stopped after 10 rounds of congestion repair with overflow left, which in run H was 80,535 tracks on Metal2, 46,347 on Metal3, 67,068 on Metal4 and 31,760 on Metal5. Run G is a measurement only, because its 8.728 mm2 outline breaks the limits.
 
 Run Y is the CI run of commit 2b35772 in a fresh clone; its placement, clock tree, routing and final figures equal those of runs W13 and X2, which laid out the same flow at 4 and 8 threads.
+
+Runs Z1 and Z2 were laid out from run Y's synthesis at 4 threads and taken to global route only; their overflow is that of the placement stage's global route. Run R1 read run Y's routed database and routed it again, so it has no timing of its own.

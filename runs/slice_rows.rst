@@ -275,7 +275,63 @@ The placed cells explain the west strip: in run Y it holds 1.60 mm2 of cells (sc
 
 Z1 tested whether the placer's overflow tolerance packs the west strip. It does not: the strip's cells stay at 1.60 mm2, and the spreading elsewhere costs overflow and setup. Z2 moves 0.11 mm2 out of the strip, but overflow and setup get worse. The denser bands of W20 help a little; moving the encoder or rearranging the places does not. The placer keeps the line logic in the west strip because its registers are held there and the rest is wired to them; the channels have room but carry the line's horizontal traffic. Neither change is taken into the flow.
 
+Router passes (run R1)
+----------------------
+
+The routing stage had kept the router's first routing, because on the old floorplan one more pass had tripled the violations (run P). Run R1 tested that on the slice rows: it read run Y's routed database (215,652 violations) and called the router again with five iterations, at 6 threads. The router converged. The log gives the count after each iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of run R1
+     - violations
+   * - run Y, first routing
+     - 215,652
+   * - R1, iteration 0 on the loaded wires
+     - 183,781
+   * - iteration 1
+     - 63,870
+   * - iteration 2
+     - 50,288
+   * - iteration 3
+     - 44,087
+   * - iteration 4
+     - 38,282
+   * - iteration 5 and the passes within it while they gained
+     - 23,164
+
+The call took 1,715 s of wall time (3,660 s of CPU). The router's last lines::
+
+   Violations left: 5824 Short on Metal2, 4013 Short on Metal5, 3911 Short on Metal3, 2581 Short on Metal4, 1622 Metal Spacing on Metal3, 1526 Metal Spacing on Metal2, 1374 Short on Metal1, 1075 Metal Spacing on Metal5.
+   [WARNING DRT-9910] 23164 violations are left after 5 rounds; this call does not close the route.
+   [INFO DRT-9984] Why: the iterations of -droute_end_iter are spent. Cure: allow more iterations. A further call goes on from these wires and may close the route.
+
+A further call with 20 iterations reached 19,038 after its first iteration and was then stopped to free the cores for the release run.
+
+The 23,164 violations that are left gather in a few places, counted by 100 um squares of the router's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - violations
+     - nets most often named
+   * - rows between the columns, where bank 1's table closes them (x 1,400 to 1,500 um, y 1,200 to 1,400 um)
+     - 5,536
+     - repair buffers' nets, the scrubbers' table write data (fix_data)
+   * - east edge of the west strip at the middle channel (x 500 to 700 um, y 1,300 to 1,600 um)
+     - 5,018
+     - the syndromes, the check strip's captures, the scrub buffers, the encoder's check bits
+   * - east end of the bottom row of bank 1 (x 2,200 um and more, y below 300 um)
+     - 1,692
+     - bank 1 strip 7's captures and scrub buffer bits, placed in the rows under the last macro row
+   * - the rest, spread over the channels
+     - 10,918
+     - 
+
+Each of the first three has a cause in the floorplan. The table and log row closes the rows between the columns, so the vertical wires of bank 1's southern strips have no way through it. The middle channel is where both banks' syndromes, the check bits and the corrector meet. The 19 um of rows left under the last macro row take cells that the wires can reach only round the macros' ends. Run F1 (below, if recorded) tests a slot through the table and log row and a blockage on those rows.
+
 What failed or went unchecked
 -----------------------------
 
-No placement here meets DR-10's acceptance (zero overflow on every layer), so detailed routing was run once to measure, with its first routing kept. The whole sign-off run was not repeated on these layouts. W13's placed density is above 80% in 157 regions.
+No placement here meets DR-10's acceptance (zero overflow on every layer). Detailed routing was run to measure, with the first routing kept up to run Y and with five iterations in run R1. The whole sign-off run was not repeated on these layouts. W13's placed density is above 80% in 157 regions.
