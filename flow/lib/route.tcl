@@ -22,6 +22,11 @@ report_stage route/groute
 # fillers go in before detailed routing, so that they are routed around
 filler_placement $fill_cells
 source flow/lib/supplies.tcl
+
+# the passes go on from the first routing's wires in a second call: within one call they rip up and route
+# again from the guides, which on the slice rows raised the violations instead
+detailed_route -output_drc $build/route/drc_first.rpt -droute_end_iter 0 \
+  {*}[route_time_limit $route_seconds] -bottom_routing_layer Metal1 -top_routing_layer $highest_layer
 detailed_route -output_drc $build/route/drc.rpt -droute_end_iter $route_iterations \
   {*}[route_time_limit $route_seconds] -bottom_routing_layer Metal1 -top_routing_layer $highest_layer
 write_db $build/route/$block.odb

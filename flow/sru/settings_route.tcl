@@ -5,9 +5,10 @@ set congestion_iterations 10
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # detailed route: on the old floorplan the router did not converge (run P: 676,642 violations after the
-# first routing, 2,165,225 after one more pass), but on the slice rows its passes gain (run R1: from run Y's
-# 215,652 after the first routing to under 30,000 after five iterations and the passes that followed); the
-# time limit guards the run's length and may end the route at a different pass on a slower machine
+# first routing, 2,165,225 after one more pass), but on the slice rows a second call that starts from the
+# first routing's wires does (run R1: from run Y's 215,652 to 23,164 in five iterations and the passes
+# within the last); the time limit guards each call's length and may end it at a different pass on a
+# slower machine
 set route_iterations 5
 set route_seconds 3600
 
