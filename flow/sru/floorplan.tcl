@@ -157,7 +157,7 @@ for {set index 0} {$index < [llength $slice_rows]} {incr index} {
     foreach {bank role} {1 log 1 table 0 log 0 table} {
       set x [snap_down [expr {$x - $entry_width}] $site_width]
       place_macro -macro_name [dict get $entries $bank $role] -location [list $x $y] -orientation $orientation -exact
-      set x [expr {$x - 2 * $halo_back}]
+      set x [expr {$x - 2 * $halo_back - ($bank == 1 && $role eq "table" ? $entry_slot : 0)}]
     }
   } else {
     set strip [string range $row 5 end]
@@ -197,6 +197,16 @@ foreach inst [$layout getInsts] {
     odb::dbBlockage_create $layout $x_low [expr {[$box yMin] - $far}] $x_high [$box yMin]
   } else {
     odb::dbBlockage_create $layout $x_low [$box yMax] $x_high [expr {[$box yMax] + $far}]
+  }
+}
+
+# no cells in the rows left under the last row and over the first row beside the columns, which the wires
+# could reach only round the macros' ends
+foreach {low high} [list $core_ly [lindex [dict get $row_spans [lindex $slice_rows end]] 0] \
+    [lindex [dict get $row_spans [lindex $slice_rows 0]] 1] $core_uy] {
+  if {$high > $low} {
+    odb::dbBlockage_create $layout [expr {round(($west_x - $halo_back) * $dbu)}] [expr {round($low * $dbu)}] \
+      [expr {round($core_ux * $dbu)}] [expr {round($high * $dbu)}]
   }
 }
 

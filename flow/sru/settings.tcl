@@ -13,6 +13,8 @@ set macro_halo $halo_back
 # slice rows north to south, the seam under the table and log row, and the rows between the columns
 set slice_rows {strip0 strip1 strip2 strip3 strip8 entries strip4 strip5 strip6 strip7}
 set entry_seam 20.0
+# the gap between the columns runs on through the table and log row, between the two banks' pairs
+set entry_slot 40.0
 set column_gap 40.0
 set min_west_strip 600.0
 # each strip's registers in a band along its macro's pins, at this fill (0: no bands)
