@@ -171,8 +171,8 @@ The floorplan was revised after the first full pass and read again against its b
    * - DR-26
      - The table and log row is wider than the two macro columns with their keep-outs, so it cannot put each bank's pair under its own column and it closes the gap between the columns, through which bank 1's row address, clock, reset, scan and partial syndromes of strips 4 to 7 would have to squeeze.
      - moderate
-     - Bank 1's pair stands against the east edge and bank 0's pair west of it, overhanging the west strip by 98 um; the gap carries bank 1's vertical signals only between rows 1 and 5, and the seam under the row is 20 um. The south chain of partial syndromes ends at strip 4, so rows 7 to 10 send only the sum north.
-     - floorplan check script (table and log row); global-route overflow and scripts/guide_cuts.py across the row; open: overflow is not yet zero (runs/slice_rows.rst)
+     - Bank 1's pair stands against the east edge and bank 0's pair west of it, with a 40 um slot between the pairs just west of the gap, so that bank 0's table starts 118 um west of its column (78 um before the slot), and the seam under the row is 20 um. The south chain of partial syndromes ends at strip 4, so rows 7 to 10 send only the sum north. Without the slot the router's violations gathered where the row closes the gap (run R1), and the slot was added in run F1.
+     - floorplan check script (table and log row); the router's violations by place (runs/slice_rows.rst); open while the route is not clean
    * - DR-27
      - The west strip at mid-height holds fewer cells at the 80% cap than the corrector needs, and the strip's named contents leave no room for the encoder and scrubbers.
      - moderate

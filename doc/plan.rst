@@ -271,7 +271,7 @@ The macros stand in slice rows, so that the bits of a line never travel vertical
      - strip 7
      - MX
 
-The four table and log macros are wider than the two columns, so bank 1's pair stands against the east edge, bank 0's pair west of it, and the row overhangs the west strip by 98 um. The columns stand 50 um apart. The rows between them take only repair buffers and carry bank 1's vertical signals (row address, control, the partial syndromes of strips 0 to 3, clock, reset and scan) between rows 1 and 5. The west strip, 622 um wide, holds the response places and request registers of each slice at the height of its row, the encoder's registers, the corrector at mid-height beside the middle channel, and the configuration, counters, BIST and TAP logic.
+The four table and log macros are wider than the two columns, so bank 1's pair stands against the east edge and bank 0's pair west of it, 40 um apart, so that bank 0's table starts 118 um west of bank 0's column, in the west strip. The columns stand 50 um apart. The rows between them take only repair buffers and carry bank 1's vertical signals (row address, control, the partial syndromes, clock, reset and scan). The 40 um slot between the two pairs, just west of the rows between the columns, lets these signals pass the table and log row; without it they had no way through, and the router's violations gathered there (run R1). The 19 um of rows under the last macro row, and any rows over the first, take no cells beside the columns, because wires could reach such cells only round the macros' ends. The west strip, 622 um wide, holds the response places and request registers of each slice at the height of its row, the encoder's registers, the corrector at mid-height beside the middle channel, and the configuration, counters, BIST and TAP logic.
 
 The request and response data pins follow their slices down the west edge in bit order, 128 pins over the height of strip k's row and the half of its channel on the pin side for bits 64k to 64k+63. The control pins of both ports, the core resets and clk_core sit at mid-height, between the bottom of the table and log row and the top of the check strip's row. The AXI4-Lite, interrupt and status pins are on the north edge and the TAP and scan pins on the south edge, over the west strip.
 
@@ -289,6 +289,8 @@ Only narrow signals run vertically. Each strip adds its partial syndrome to the 
      - (2929.50 um core height - 9 x 191.34 um - 118.78 um - 3 x 10 um seams - 20 um seam under the table and log row - 2 x 5 um - 10 x 3.78 um of row snap) / 5 = 198.2 um between pin edges
    * - west strip
      - 2251.68 um core width - 2 x 784.48 um - 40 um between the columns - 4 x 5 um keep-outs = 622 um
+   * - table and log row
+     - 4 x 416.64 um + 3 x 10 um keep-outs + 40 um slot = 1736.6 um from 5 um inside the east edge (to the site grid), so bank 0's table starts at x = 519.36 um, 118 um west of bank 0's column
    * - placed density
      - under 80% in every 100 um region; 70% cannot be met under the 62% rule, because keep-outs, repair and the clock tree raise the average to about 68%
    * - placement acceptance
