@@ -329,7 +329,48 @@ The 23,164 violations that are left gather in a few places, counted by 100 um sq
      - 10,918
      - 
 
-Each of the first three has a cause in the floorplan. The table and log row closes the rows between the columns, so the vertical wires of bank 1's southern strips have no way through it. The middle channel is where both banks' syndromes, the check bits and the corrector meet. The 19 um of rows left under the last macro row take cells that the wires can reach only round the macros' ends. Run F1 (below, if recorded) tests a slot through the table and log row and a blockage on those rows.
+Each of the first three has a cause in the floorplan. The table and log row closes the rows between the columns, so the vertical wires of bank 1's southern strips have no way through it. The middle channel is where both banks' syndromes, the check bits and the corrector meet. The 19 um of rows left under the last macro row take cells that the wires can reach only round the macros' ends. Run F1 (below) tests a slot through the table and log row and a blockage on those rows.
+
+Run F1: a slot through the table and log row
+--------------------------------------------
+
+Run F1 changed the floorplan at two of the places that run R1 showed, and routed in two calls, the first routing and then five iterations from its wires, which is the routing stage as committed since. Bank 0's table and log stand 40 um further west, so that a 40 um slot opens between the two banks' pairs just west of the rows between the columns, and a hard blockage keeps cells out of the 19 um of rows under the last macro row beside the columns. It ran at 6 threads from run Y's synthesis. The release run, laid out from an empty build folder at 8 threads, gave the same figures at every stage up to the router's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run Y (with R1 for the passes)
+     - run F1
+   * - setup after placement
+     - -0.006 ns
+     - +0.086 ns
+   * - cells after placement
+     - 163,794
+     - 161,591
+   * - setup and hold after the clock tree
+     - +0.080 and +0.050 ns
+     - +0.130 and +0.050 ns
+   * - global route overflow after the tree
+     - 98,225 tracks
+     - 79,655 tracks
+   * - first routing
+     - 215,652
+     - 196,634
+   * - after five more iterations
+     - 23,164 (R1)
+     - 5,922
+   * - setup and hold on extracted wires, final stage
+     - -2.988 and -0.110 ns (first routing)
+     - -3.644 and -0.135 ns
+
+The second call took 1,291 s at 6 threads. Its iterations gave 164,518, 44,946, 26,463, 19,975, 16,491 and 6,325 violations, and 5,922 after the last passes::
+
+   Violations left: 1368 Short on Metal5, 1017 Short on Metal3, 979 Short on Metal2, 637 Short on Metal4, 500 Metal Spacing on Metal2, 438 Metal Spacing on Metal3, 416 Short on Metal1, 300 Metal Spacing on Metal4.
+
+Of the 5,922, 2,939 still lie between x = 1,300 and 1,500 um and y = 1,000 and 1,400 um, where bank 1's vertical wires leave the rows between the columns for the slot, and the scrubbers' table write data (fix_data of bank 0's scrubber, whose registers the placer puts near the gap) is named in 446 of them. The slot moved the rest of that hotspot, and the east end of the bottom row is clean.
+
+Setup on the extracted wires is worse than in run Y although the route is cleaner. The worst path runs from a strip's injection register through strip 1's partial syndrome to bank 0's syndrome register, where one xnor2_1 gate of strip 1's partial drives 0.368 pF with a 4.68 ns slew: the router took that net far round a crowded place, and nothing repaired it after routing, because the final stage takes the routed database as it is. The ECO stage (repair on the routed design) exists for this and was not yet run on this layout.
 
 What failed or went unchecked
 -----------------------------
