@@ -3,7 +3,7 @@ Hand-over simulations of the routed netlist
 
 The hand-over includes simulations of the final routed netlist for BIST, the TAP and scan. ``make handover-sims`` runs them one after another on ``FINAL_NETLIST`` (by default ``build/flow/final/sru.v``) with the netlist bench, and ``tests/netlist/handover_summary.py`` writes ``build/handover/summary.txt`` with the result of each run and the lines that the bench and the chain tracer print for the record. The summary fails when a run failed, left no log or no pass line, or when a BIST run gave other than two cycle counts or one of 6,000 cycles or more.
 
-The netlist is simulated with the PDK's cell models and the functional SRAM models, with specify blocks off and no SDF. Every cell therefore switches in zero time, so the runs show function and the clock edge at which each output moves, but no delay. Timing is covered by the slack check of the sign-off run.
+The netlist is simulated with the PDK's cell models and the functional SRAM models, with specify blocks off and no SDF. Every cell therefore switches in zero time, so the runs show function and the clock edge at which each output moves, but no delay. None of these runs is annotated with timing; timing is left to the slack check of the sign-off run, which is still open.
 
 Run T
 -----

@@ -147,3 +147,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 40f92d0, the last RTL change, which gave each strip a registered copy of the read-injection settings after run K's global route (-1.67 ns on their fan-out to all 18 strips). At CORRECTORS = 1 it synthesizes to 134,359 cells (123,224 without buffers) and 17,166 registers. The standard cells of the scan-inserted netlist take 2.297 mm2, which at 62% utilization with the 2.900 mm2 of macros gives an outline of 2271.84 x 2952.18 um (6.707 mm2, height 1.299 times the width). These figures come from ``build/flow/synth-c1/count.txt`` and the floorplan stage of runs L to Q. A later RTL change needs a reason from a report, a review or a failing test, recorded here.
+
+One RTL change was made under the freeze. Commit d05dc81 builds the encoder's check terms and the strips' partial syndromes by slice, chained toward the middle row, so that only 64 bits per bank cross between the slice rows. Its reason is run T's congestion report (runs/congestion.rst), which showed every line crossing the free width vertically, and the change goes with the slice-row floorplan (runs/slice_rows.rst). The sums are unchanged. The netlist grew to 137,036 cells (128,290 without buffers) and 2.312 mm2 of scan-inserted cells, 62.5% of the frozen outline, which stays.
