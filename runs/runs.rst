@@ -600,9 +600,83 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - 23,164
      - 2.586
      - slice_rows.rst
+   * - F1, 1.0
+     - placement, slot through the table and log row, bottom rows blocked, 161,591 cells
+     - +0.086
+     - 0
+     - -0.609
+     - 
+     - 
+     - 2.500
+     - slice_rows.rst, release.rst
+   * - F1, 1.0
+     - clock tree and repair at slow and fast, 169,139 cells
+     - +0.130
+     - 0
+     - +0.050
+     - 
+     - 
+     - 2.573
+     - slice_rows.rst, release.rst
+   * - F1, 1.0
+     - global route
+     - -3.474
+     - -285.4
+     - -0.696
+     - 79,655
+     - 
+     - 2.573
+     - slice_rows.rst, release.rst
+   * - F1, 1.0
+     - final, extracted, after the first routing and five iterations from its wires
+     - -3.644
+     - -189.0
+     - -0.135
+     - 
+     - 5,922
+     - 2.573
+     - slice_rows.rst, release.rst
+   * - F1 with the ECO
+     - final, extracted, after the ECO stage (its repair undone, its routing kept)
+     - -3.650
+     - -189.3
+     - -0.135
+     - 
+     - 3,245
+     - 2.573
+     - release.rst
+   * - F2
+     - clock tree, F1 with the scrubbers' table registers drawn beside their tables, 167,999 cells
+     - +0.035
+     - 0
+     - +0.050
+     - 98,915
+     - 
+     - 2.573
+     - release.rst
+   * - F3
+     - global route, F1 with repair on the global route and a second global route, 174,577 cells
+     - -4.202
+     - -685.6
+     - -1.198
+     - 102,695
+     - 
+     - 2.631
+     - release.rst
+   * - F4
+     - final, extracted, the release flow with the stitcher's fix, 170,326 cells
+     - -3.607
+     - -204.7
+     - -0.391
+     - 
+     - 6,076
+     - 2.585
+     - release.rst
 
 Synthesis slack is the synthesis tool's timing with ideal clocks and wires by fan-out, and its worst path runs from ``u_clocks.test_history`` to ``s_axi_wready`` in runs E and H. Each run used the RTL as it stood when it started, and run H's synthesis, floorplan, placement, global route and pictures come from one state of it, which run I laid out at CORRECTORS = 1. Every global route stopped after 10 rounds of congestion repair with overflow left, which in run H was 80,535 tracks on Metal2, 46,347 on Metal3, 67,068 on Metal4 and 31,760 on Metal5. Run G is a measurement only, because its 8.728 mm2 outline breaks the limits.
 
 Run Y is the CI run of commit 2b35772 in a fresh clone; its placement, clock tree, routing and final figures equal those of runs W13 and X2, which laid out the same flow at 4 and 8 threads.
 
 Runs Z1 and Z2 were laid out from run Y's synthesis at 4 threads and taken to global route only; their overflow is that of the placement stage's global route. Run R1 read run Y's routed database and routed it again, so it has no timing of its own.
+
+Run 1.0 is the release run of commit 7da5f97, laid out from an empty build folder at 8 threads; its figures equal those of run F1, which laid out the same flow at 6 threads. Runs F2 and F3 were stopped before the end of routing, F2 at 44,315 violations in its third iteration and F3 after its global route, because both were already worse than F1.
