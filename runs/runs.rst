@@ -650,6 +650,15 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - +0.035
      - 0
      - +0.050
+     - 
+     - 
+     - 2.573
+     - release.rst
+   * - F2
+     - global route
+     - -3.823
+     - -471.3
+     - -1.016
      - 98,915
      - 
      - 2.573
