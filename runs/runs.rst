@@ -656,9 +656,9 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - release.rst
    * - F2
      - global route
-     - -3.823
-     - -471.3
-     - -1.016
+     - -2.076
+     - -298.1
+     - -1.353
      - 98,915
      - 
      - 2.573
