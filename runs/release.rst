@@ -1,0 +1,102 @@
+Release 1.0: run 1.0
+====================
+
+Release 1.0 is the layout that ``make signoff`` built and judged in the project's working copy at commit 7da5f97, with no uncommitted changes and an empty build folder. The run started at 09:00 and rebuilt every result from committed files: synthesis, the floorplan, placement, scan stitching, the clock tree, routing, the final views and the GDS, the hand-off views, the whole sign-off run (``signoff run signoff/sru.toml -j 8``, which compared the locked limits beside the working copy) and the own checks. The layout is that of run F1 (runs/slice_rows.rst), laid out here at 8 threads with the same figures at every stage.
+
+Two earlier starts were stopped in routing and their results thrown away. The first, at commit 2216150, routed in one call with five iterations, and the violations rose from 249,256 after the first routing to 271,285 after the first iteration. The second, at commit 068e67d, routed in two calls as run R1 had, and was stopped when run F1 showed the slot through the table and log row.
+
+«VERDICT_PARAGRAPH»
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - synthesis
+     - 137,036 cells (128,290 without buffers), 17,166 registers, 2.312 mm2 of scan-inserted cells
+   * - floorplan
+     - 2271.84 x 2952.18 um, utilization 62.47% of the free core by the netlist's cells
+   * - placement
+     - setup +0.086 ns, 161,591 cells, 2.500 mm2 (67.6%); 166 of 384 regions of 100 um above 80%, worst 99.6%
+   * - scan stitching
+     - 8 chains of 2,117 and 2,118 flops, 2 lockup latches each, 1,141 hops buffered
+   * - clock tree and repair
+     - setup +0.130 ns, hold +0.050 ns, 169,139 cells, 2.573 mm2 (69.6%)
+   * - global route
+     - 79,655 tracks of overflow, setup -3.474 ns on its estimates
+   * - detailed route
+     - 196,634 violations after the first routing, 5,922 after five iterations from its wires
+   * - final stage, extracted
+     - setup -3.644 ns, hold -0.135 ns at the slow and fast corners
+
+The router's last lines::
+
+   Violations left: 1368 Short on Metal5, 1017 Short on Metal3, 979 Short on Metal2, 637 Short on Metal4, 500 Metal Spacing on Metal2, 438 Metal Spacing on Metal3, 416 Short on Metal1, 300 Metal Spacing on Metal4.
+   [WARNING DRT-9910] 5922 violations are left after 5 rounds; this call does not close the route.
+
+Hand-off views
+--------------
+
+``make views`` built every view from the final routed database into build/views, and ``make views-check`` found them present and consistent::
+
+   PASS views present: 17 files
+   PASS netlist: 1197 ports, 386817 instances
+   PASS supply netlist: ports with VDD and VSS, same instances
+   PASS LEF pins: 1197 pins, as the netlist's ports
+   PASS LEF supply pins: VDD and VSS on TopMetal2
+   PASS gds: top cell sru, 2271.84 x 2952.18 um as the LEF
+   PASS liberty slow: 1197 pins, 1172 clock-to-output tables, 1.08 V, 125.0 C
+   PASS liberty typical: 1197 pins, 1172 clock-to-output tables, 1.20 V, 25.0 C
+   PASS liberty fast: 1197 pins, 1172 clock-to-output tables, 1.32 V, -40.0 C
+   PASS liberty corners: every clock-to-output delay falls from slow to typical to fast
+   PASS spef slow: 1197 ports
+   PASS spef typical: 1197 ports
+   PASS spef fast: 1197 ports
+   PASS constraints: 11 files, every sourced file and port pattern found
+   PASS scan chains: 8 chains, 16938 scan flops in the netlist's order
+   PASS tap: 5 instructions, IDCODE 0x15352001, registers as in the netlist
+   PASS views: every view is present and agrees with the netlist
+
+Sign-off
+--------
+
+«SIGNOFF_TABLE»
+
+Own checks
+----------
+
+«OWN_CHECKS»
+
+Attempts after the release layout
+---------------------------------
+
+Four runs started from the release layout or its flow, to find the next step on its open classes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - F1 with the ECO
+     - the ECO stage (repair on the routed design, one round) on the routed database
+     - the router went on to 3,326 violations before the repair (3,245 at the final stage); the round's repair left 49,008 more violations where its cells went, so the tool undid it (``RCX-0912``), and setup stayed at -3.650 ns
+   * - F2
+     - the scrubbers' table write registers drawn into boxes beside their tables
+     - setup +0.183 ns at placement, but 98,915 tracks of overflow after the tree and 44,315 violations in the third iteration against 19,975; stopped
+   * - F3
+     - repair of setup and hold on the global route's estimates, then a second global route
+     - repair reached -1.783 ns on the first global route, but the 5,438 added cells raised the overflow to 102,695 tracks, and the second global route read -4.202 ns and -1.198 ns of hold; stopped
+   * - F4
+     - the stitcher's fix for the crossings failure (below)
+     - the crossings check passes on its stitched layout; the full flow gives 6,076 violations, setup -3.607 ns and hold -0.391 ns (BIST collar paths into the SRAMs) at the final stage
+
+The crossings failure of the release came from the scan stitcher: chain 6's clk_cfg section ended on ``u_clocks.u_cfg_reset.stage1``, a synchronizer's first stage, which then fed the lockup latch before the chain's clk_core flops. The stitcher kept such stages off the end of a chain, but not off the end of a clock domain's section. It now keeps them off both. The sign-off command's crossings check passes on run F4's stitched layout (17 of 17 items) and fails on the release's stitched layout with the same item as the release run, so the check was seen to fail on the bad input. The fix is in the flow after the release commit.
+
+What failed or went unchecked
+-----------------------------
+
+«UNCHECKED»
