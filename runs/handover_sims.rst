@@ -5,6 +5,104 @@ The hand-over includes simulations of the final routed netlist for BIST, the TAP
 
 The netlist is simulated with the PDK's cell models and the functional SRAM models, with specify blocks off and no SDF. Every cell therefore switches in zero time, so the runs show function and the clock edge at which each output moves, but no delay. None of these runs is annotated with timing; timing is left to the slack check of the sign-off run, which is still open.
 
+Release run 1.0
+---------------
+
+The release run (runs/release.rst) ran the set as one of its own checks on the final netlist of commit 7da5f97, 31,165,773 bytes with SHA-256 ``5fe95a25f7ac7554cc1ac06c3db121c68fab9399b9e9602910cf4ad11c24aa83``. All six runs passed. The summary, without the eight per-chain lines of the tracer (each 2 clock crossings and 2 lockup latches)::
+
+   netlist: build/flow/final/sru.v, 31165773 bytes, sha256 5fe95a25f7ac7554cc1ac06c3db121c68fab9399b9e9602910cf4ad11c24aa83
+   timing: none annotated; every cell and SRAM model switches in zero time, so the runs show function and the clock edge on which each output moves, not delays
+
+   PASS chains: scan chains traced in the netlist, 10 s
+     scan enable: _003387_
+     flops: 16938 of clk_core and clk_cfg, 16938 of them on chains; 236 TAP registers
+     lengths 2117 to 2118, spread 0.05% (at most 1.00%)
+     PASS every chain runs from scan_in to scan_out
+
+   PASS scan: scan shift through all 8 chains in test mode set through the TAP, then the reset and initialization, 25 s
+     [29 ns, cycle 4] resets asserted, control outputs checked from here
+     [4189 ns, cycle 524] initialization after power-on: sts_ready high after 506 cycles
+     [5584 ns, cycle 698] scan_en high outside test mode: lines, registers and scan_out unchanged
+     [7355 ns, cycle 904] test mode, shifting at 50 ns
+     [220804 ns, cycle 5172] chain lengths by simulation: 2118 2118 2117 2117 2117 2117 2117 2117
+     [432604 ns, cycle 9408] pattern shifted through every chain
+     [544386 ns, cycle 12165] sts_ready high 518 cycles after test mode ended
+     [546954 ns, cycle 12486] lines, registers, counters and status outputs at their reset values after test mode
+     NETLIST PASS scan
+
+   PASS tap: every TAP instruction, IDCODE after reset, BYPASS, tdo and tdo_en on the falling edge of tck, trst_n and por_n, 13 s
+     [29 ns, cycle 4] resets asserted, control outputs checked from here
+     [4189 ns, cycle 524] initialization after power-on: sts_ready high after 506 cycles
+     [59392 ns, cycle 7424] 16 codes: IDCODE 32 bits, BIST_STATUS 222, BIST_CTRL, SCAN_SETUP and BYPASS by the other 12 codes 1 bit, each with its capture
+     [118301 ns, cycle 14788] initialization after BIST: sts_ready high after 514 cycles
+     [129642 ns, cycle 16205] BIST_CTRL and BIST_STATUS
+     [135381 ns, cycle 16923] initialization after test mode: sts_ready high after 168 cycles
+     [135381 ns, cycle 16923] SCAN_SETUP
+     [144392 ns, cycle 18049] Test-Logic-Reset by tms and by trst_n
+     [149885 ns, cycle 18736] initialization after trst_n ended test mode: sts_ready high after 168 cycles
+     [150392 ns, cycle 18799] test_mode cleared by trst_n
+     [152492 ns, cycle 19062] IDCODE through Pause-DR and Exit2-DR
+     [157997 ns, cycle 19750] initialization after por_n: sts_ready high after 182 cycles
+     [157997 ns, cycle 19750] Test-Logic-Reset and test_mode cleared by por_n
+     [157997 ns, cycle 19750] tdo moved 564 times and tdo_en 148 times, each on a falling edge of tck
+     NETLIST PASS tap
+
+   PASS bist-clean: BIST from AXI4-Lite and from the TAP with every macro sound, 13 s
+     [1 ns, cycle 0] every macro model is sound
+     [29 ns, cycle 4] resets asserted, control outputs checked from here
+     [4189 ns, cycle 524] initialization after power-on: sts_ready high after 506 cycles
+     [47042 ns, cycle 5880] 29 captures of BIST_STATUS before done
+     [47042 ns, cycle 5880] BIST from AXI4-Lite: done after 5133 cycles
+     [49413 ns, cycle 6177] initialization after BIST from AXI4-Lite: sts_ready high after 297 cycles
+     [49413 ns, cycle 6177] BIST from AXI4-Lite: 18 data and 4 table and log macros, each address written 5 and read 5 times at the BIST port, every memory enable low around each change of A_BIST_EN
+     [52349 ns, cycle 6544] BIST from AXI4-Lite: AXI4-Lite reads BIST_STATUS 0x1, BIST_FAIL_MAP 0x000000
+     [64192 ns, cycle 8024] BIST from AXI4-Lite: the TAP reads done 1, fail 0, map 000000
+     [106085 ns, cycle 13261] BIST from the TAP: done after 5131 cycles
+     [110197 ns, cycle 13775] initialization after BIST from the TAP: sts_ready high after 514 cycles
+     [110197 ns, cycle 13775] BIST from the TAP: 18 data and 4 table and log macros, each address written 5 and read 5 times at the BIST port, every memory enable low around each change of A_BIST_EN
+     [113133 ns, cycle 14142] BIST from the TAP: AXI4-Lite reads BIST_STATUS 0x1, BIST_FAIL_MAP 0x000000
+     [124992 ns, cycle 15624] BIST from the TAP: the TAP reads done 1, fail 0, map 000000
+     NETLIST PASS bist
+
+   PASS bist-data: BIST from AXI4-Lite and from the TAP with a stuck bit in data macro 14, 9 s
+     stuck bit 37 at address 167, value 1, in netlist_tb.dut.u_bank1.u_strip5.u_sram.u_macro
+     [1 ns, cycle 0] data macro 14 reads one stuck bit at address 167
+     [29 ns, cycle 4] resets asserted, control outputs checked from here
+     [4189 ns, cycle 524] initialization after power-on: sts_ready high after 506 cycles
+     [47042 ns, cycle 5880] 29 captures of BIST_STATUS before done
+     [47042 ns, cycle 5880] BIST from AXI4-Lite: done after 5133 cycles
+     [49413 ns, cycle 6177] initialization after BIST from AXI4-Lite: sts_ready high after 297 cycles
+     [49413 ns, cycle 6177] BIST from AXI4-Lite: 18 data and 4 table and log macros, each address written 5 and read 5 times at the BIST port, every memory enable low around each change of A_BIST_EN
+     [52349 ns, cycle 6544] BIST from AXI4-Lite: AXI4-Lite reads BIST_STATUS 0x3, BIST_FAIL_MAP 0x004000, first failing address of macro 14 167
+     [64192 ns, cycle 8024] BIST from AXI4-Lite: the TAP reads done 1, fail 1, map 004000, first failing address of macro 14 167
+     [106085 ns, cycle 13261] BIST from the TAP: done after 5131 cycles
+     [110197 ns, cycle 13775] initialization after BIST from the TAP: sts_ready high after 514 cycles
+     [110197 ns, cycle 13775] BIST from the TAP: 18 data and 4 table and log macros, each address written 5 and read 5 times at the BIST port, every memory enable low around each change of A_BIST_EN
+     [113133 ns, cycle 14142] BIST from the TAP: AXI4-Lite reads BIST_STATUS 0x3, BIST_FAIL_MAP 0x004000, first failing address of macro 14 167
+     [124992 ns, cycle 15624] BIST from the TAP: the TAP reads done 1, fail 1, map 004000, first failing address of macro 14 167
+     NETLIST PASS bist
+
+   PASS bist-log: BIST from AXI4-Lite and from the TAP with a stuck bit in log macro 21, 10 s
+     stuck bit 21 at address 203, value 0, in netlist_tb.dut.u_log1.u_log.u_sram.u_macro
+     [1 ns, cycle 0] table or log macro 21 reads one stuck bit at address 203
+     [29 ns, cycle 4] resets asserted, control outputs checked from here
+     [4189 ns, cycle 524] initialization after power-on: sts_ready high after 506 cycles
+     [47042 ns, cycle 5880] 29 captures of BIST_STATUS before done
+     [47042 ns, cycle 5880] BIST from AXI4-Lite: done after 5133 cycles
+     [49413 ns, cycle 6177] initialization after BIST from AXI4-Lite: sts_ready high after 297 cycles
+     [49413 ns, cycle 6177] BIST from AXI4-Lite: 18 data and 4 table and log macros, each address written 5 and read 5 times at the BIST port, every memory enable low around each change of A_BIST_EN
+     [52349 ns, cycle 6544] BIST from AXI4-Lite: AXI4-Lite reads BIST_STATUS 0x3, BIST_FAIL_MAP 0x200000, first failing address of macro 21 203
+     [64192 ns, cycle 8024] BIST from AXI4-Lite: the TAP reads done 1, fail 1, map 200000, first failing address of macro 21 203
+     [106085 ns, cycle 13261] BIST from the TAP: done after 5131 cycles
+     [110197 ns, cycle 13775] initialization after BIST from the TAP: sts_ready high after 514 cycles
+     [110197 ns, cycle 13775] BIST from the TAP: 18 data and 4 table and log macros, each address written 5 and read 5 times at the BIST port, every memory enable low around each change of A_BIST_EN
+     [113133 ns, cycle 14142] BIST from the TAP: AXI4-Lite reads BIST_STATUS 0x3, BIST_FAIL_MAP 0x200000, first failing address of macro 21 203
+     [124992 ns, cycle 15624] BIST from the TAP: the TAP reads done 1, fail 1, map 200000, first failing address of macro 21 203
+     NETLIST PASS bist
+
+   BIST cycles from the start to done (limit 6,000): bist-clean from AXI4-Lite 5133, bist-clean from the TAP 5131, bist-data from AXI4-Lite 5133, bist-data from the TAP 5131, bist-log from AXI4-Lite 5133, bist-log from the TAP 5131
+   6 passed, 0 failed
+
 Run T
 -----
 

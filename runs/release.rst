@@ -5,7 +5,7 @@ Release 1.0 is the layout that ``make signoff`` built and judged in the project'
 
 Two earlier starts were stopped in routing and their results thrown away. The first, at commit 2216150, routed in one call with five iterations, and the violations rose from 249,256 after the first routing to 271,285 after the first iteration. The second, at commit 068e67d, routed in two calls as run R1 had, and was stopped when run F1 showed the slot through the table and log row.
 
-«VERDICT_PARAGRAPH»
+The run took from 09:00 to «END»: the flow and views about 37 minutes, the sign-off command 2 hours 9 minutes (7,742 s, most of it in the routing check), and the own checks «OWNTIME». The sign-off command ended ``SIGNOFF FAIL sru (not signed off): 21 passed; failed: crossings, record; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults``. Crossings and record were not on the pending list when the run started; both are listed now with their causes. ``make signoff`` therefore failed, as it must while any check fails. The block is not signed off.
 
 Flow
 ----
@@ -63,12 +63,74 @@ Hand-off views
 Sign-off
 --------
 
-«SIGNOFF_TABLE»
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - lock, size, design, structure, placement, grid, bench, coverage, equiv, gatesim, rtl, power, macros, parasitics, corners, ir, mutants, sdc, constrained, exceptions, goals
+     - pass
+     - 137,044 cells (size); bench 16 of 16, 100% of lines and branches, mutants 29 of 30 and 19 of 20; 284.5 mW on the BIST window (55,621 to 96,741 ns); drop 1.041% on VDD and 1.000% on VSS against 1.6%; every goal of the locked limits met
+   * - routing
+     - open
+     - 8,920 rule violations and 3,983 shorts (Metal5 shorts 2,546, Metal3 1,520, Metal2 1,471, Metal4 987)
+   * - drc
+     - open
+     - 1,540 on 6 rules: M2.b 580, M3.b 458, M4.b 313, M5.b 180, M1.b 7, M2.a 2
+   * - lvs
+     - open
+     - 489 shorts; no open, no fault at a macro's edge, every port and device as the netlist
+   * - antenna
+     - open
+     - 226 nets, worst req_addr[2] at a ratio of 1,007 against 200
+   * - slack
+     - open
+     - setup -4.704 ns at slow in func, capture, bist and tap (1,162 endpoints), +1.093 ns in shift; hold -0.136 ns at slow, -0.163 ns at typical and fast; output setup -0.079 ns (sts_bist_fail); output hold -0.098 ns (irq, shift, fast); recovery, removal and pulse width met
+   * - clocks
+     - open
+     - clock pin slew 158.9 ps at typical on 10 of 17,190 pins; clock skew 0.956 ns; port skew passes
+   * - electrical
+     - open
+     - 291 slew and 92 load misses at slow (worst 7.0 ns and 663 fF), tck fanout 16 against 8, 12 scan ports without a buffer
+   * - crossings
+     - fail
+     - 16 of 17: ``stage 1 of 2 (u_clocks.u_cfg_reset.stage1) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_6_1, u_clocks.u_cfg_reset.stage2``
+   * - record
+     - fail
+     - 30 of 32: ``setup_slack_ns: -4.7044, recorded as -2.3464``, ``wire_length_um: 1.8268e+07, recorded as 1.9317e+07``
+   * - frozen, rebuilt, levels, faults
+     - N/A
+     - nothing to judge
+
+The drop map of the release layout, drawn by scripts/ir_map.py from the command's voltage tables (VDD left, VSS right, blue no drop, red the worst 12.5 mV), shows the drop worst at mid-height in the west strip, the place farthest from the twelve taps on the north and south edges:
+
+.. image:: pictures/sru_ir_drop.png
+
+Port timing on rsp_ready (DR-28) was read in a timing session on the views (the final DEF, each corner's SPEF and the func SDC): +0.29 ns of setup at the slow corner to ``u_rsp_queue.rsp_shown[2]`` and +0.36 ns of hold at the fast corner. That session could not attach the SPEF's parasitics to the nets inside the kept parity modules, whose names the SPEF writes with a hierarchy separator; rsp_ready's paths do not pass through them.
 
 Own checks
 ----------
 
-«OWN_CHECKS»
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - route check
+     - open on its pending rows: 5,857 router violations at the final stage, setup -3.644 ns, hold -0.135 ns
+   * - supply sources
+     - pass: the twelve taps of the sign-off configuration match the floorplan's and lie on their nets
+   * - final checks
+     - chains, scan shift through the TAP with the reset after test mode, no unknown control output, TAP and BIST pass; hold buffers 32,721 um2 (1.27%); the macro clock lead (0.275 to 0.733 ns, mean 0.519 ns) and region density (176 of 384 regions above 80%) fail on their pending rows
+   * - equivalence
+     - the routed netlist proved equal to the RTL with scan held off
+   * - hand-over simulations
+     - chains, scan, TAP and BIST with sound macros, with a stuck bit in data macro 14 and with a stuck bit in log macro 21 all pass; BIST takes 5,131 cycles from the TAP and 5,133 from AXI4-Lite (runs/handover_sims.rst)
+   * - views check
+     - pass: 17 files, every view agrees with the netlist
+   * - timing models against the routed block
+     - «MODELTIMING»
 
 Attempts after the release layout
 ---------------------------------
@@ -99,4 +161,9 @@ The crossings failure of the release came from the scan stitcher: chain 6's clk_
 What failed or went unchecked
 -----------------------------
 
-«UNCHECKED»
+- The layout does not route clean, so the routed figures (slack, electrical, clocks, antenna, DRC, LVS) describe wires that still break rules. The timing models and the SPEF of the views carry the same caveat.
+- The release layout's crossings failure is fixed in the stitcher after the release, and run F4 shows the check passing on the stitched layout, but no whole run has been made on that flow.
+- runs/signoff.csv still holds run T's figures; it is to be renewed with ``--record`` once the layout closes.
+- The rsp_ready timing was read outside the sign-off command, in a session that left the kept parity modules' nets without parasitics.
+- None of the netlist simulations was annotated with timing.
+- The ECO stage was run only on run F1's routed database, not as part of the release flow, whose final views come from the routed database.

@@ -1,6 +1,11 @@
 Sign-off runs
 =============
 
+Release run 1.0
+---------------
+
+The whole sign-off of release 1.0 ran inside ``make signoff`` at commit 7da5f97 on run 1.0's layout, and ended ``SIGNOFF FAIL``: 21 checks passed; routing, antenna, drc, lvs, slack, clocks and electrical stayed open on their pending rows; crossings and record failed. runs/release.rst gives every check's figures, and runs/signoff_excerpt.txt holds the run's lines. runs/signoff.csv still holds run T's figures, which the record check compared.
+
 Run T
 -----
 
