@@ -207,7 +207,7 @@ The block keeps 2.8 ns of each request and response path, from the pin to the fi
 Supplies
 --------
 
-The grid has Metal1 rails, TopMetal1 straps of 10 um at a 100 um pitch and TopMetal2 straps of 10 um at a 120 um pitch, with VDD and VSS alternating. The TopMetal2 straps run east to west across the whole block and are its supply pins. In run T's abstract VDD and VSS come out as 26 and 25 straps on TopMetal2. TopMetal1 and TopMetal2 are obstructed over the rest of the block. The chip must join its supply to these pins and route no other TopMetal2 across the block.
+The grid has Metal1 rails, TopMetal1 straps of 10 um at a 100 um pitch and TopMetal2 straps of 10 um at a 120 um pitch, with VDD and VSS alternating. The TopMetal2 straps run east to west across the whole block and are its supply pins. In the abstract of release 1.0 VDD and VSS come out as 26 and 25 straps on TopMetal2. TopMetal1 and TopMetal2 are obstructed over the rest of the block. The chip must join its supply to these pins and route no other TopMetal2 across the block.
 
 The drop analysis feeds the grid at twelve taps, which are its only sources. Each rail has three taps on its southmost and three on its northmost TopMetal2 strap, at a sixth, a half and five sixths of the width. The chip's supply must reach the block at these points, because the drop figures below hold for these sources alone. Coordinates are in um from the block's lower-left corner. They are listed in the sign-off configuration as the power sources, and the supply sources check compares them with the tap points that the floorplan stage writes.
 
@@ -269,25 +269,25 @@ The drop analysis feeds the grid at twelve taps, which are its only sources. Eac
 
 At 1.25 times the block's BIST power, the static drop from the chip's supply to the cells of the block must not exceed 2% of the supply. The chip's drop to the taps and the block's drop from the taps share this 2%. The sign-off check holds the block alone to 1.6% at its BIST power.
 
-The drop was measured by the sign-off run on run T at the BIST power, 284.9 mW over the BIST window of the workload run (55,621 ns to 96,741 ns), the power peak. Because static drop is proportional to current, the figures at 1.25 times that power (356.1 mW) are scaled from the measured ones.
+The drop was measured by the sign-off run of release 1.0 at the BIST power, 284.5 mW over the BIST window of the workload run (55,621 ns to 96,741 ns), the power peak. Because static drop is proportional to current, the figures at 1.25 times that power (355.6 mW) are scaled from the measured ones.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block drop at 284.9 mW, measured (run T)
-     - block drop at 356.1 mW, scaled
+     - block drop at 284.5 mW, measured (release 1.0)
+     - block drop at 355.6 mW, scaled
      - left for the chip's drop to the taps
    * - VDD
-     - 1.007%
-     - 1.259%
-     - 0.741%
+     - 1.041%
+     - 1.301%
+     - 0.699%
    * - VSS
-     - 0.924%
-     - 1.155%
-     - 0.845%
+     - 1.000%
+     - 1.250%
+     - 0.750%
 
-The worst drop in run T, 12.1 mV, lies along the center line of the block, the place farthest from the taps.
+The worst drop of release 1.0, 12.5 mV, lies at mid-height in the west strip, the place farthest from the taps.
 
 Production test
 ---------------
@@ -303,8 +303,8 @@ Full scan covers the clk_core and clk_cfg registers in eight chains. Chain i run
    * - chain
      - scan input
      - scan output
-     - flops (run T)
-     - lockup latches (run T)
+     - flops (release 1.0)
+     - lockup latches (release 1.0)
    * - 0
      - scan_in[0]
      - scan_out[0]
@@ -355,7 +355,7 @@ A scan test runs as follows.
 #. With the block idle and scan_en low, load SCAN_SETUP (1010) into the instruction register and shift a 1 into its data register. Update-DR sets test_mode.
 #. Raise scan_en and shift on clk_core at up to 20 MHz. The clk_cfg gate is held open while scan_en is high, so both domains shift together. The request and AXI4-Lite inputs must be held still during shift.
 #. Lower scan_en for capture. Capture is timed at 125 MHz with clk_cfg at half that rate, and scan_in must be held still outside shift.
-#. To leave test mode, lower scan_en with the block idle and load SCAN_SETUP with a 0, or reset the TAP. The block then holds the core and cfg domains in reset for 8 clk_core cycles and runs the initialization. In run T's scan simulation sts_ready rose 518 cycles after test mode ended.
+#. To leave test mode, lower scan_en with the block idle and load SCAN_SETUP with a 0, or reset the TAP. The block then holds the core and cfg domains in reset for 8 clk_core cycles and runs the initialization. In the scan simulation of release 1.0 sts_ready rose 518 cycles after test mode ended.
 
 In test mode the core and cfg resets come straight from por_n, and the tester must change por_n only with the clocks stopped. Test-Logic-Reset, trst_n and por_n clear test_mode. The TAP must therefore stay out of Test-Logic-Reset during a scan test. Inside the block scan_en acts only in test mode. Run T's scan simulation showed that scan_en high outside test mode changes no line, register or scan_out.
 
@@ -398,14 +398,14 @@ The IDCODE 0x15352001 carries version 1, part number 0x5352 and a manufacturer f
 BIST
 ~~~~
 
-BIST runs March C- on all 22 macros at once through their BIST ports, one operation per clk_core cycle. It is started by Update-DR of BIST_CTRL with a 1 or by a write of 1 to the BIST_CTRL register (offset 0x024). A start during a run or during the initialization is ignored. The run closes the request port, completes the requests already accepted, runs the test and then the initialization. The memory contents are lost. A run ends in under 6,000 clk_core cycles. In the simulations of run T's netlist it took 5,133 cycles from AXI4-Lite and 5,131 from the TAP, counted from the edge that takes the start to the rise of sts_bist_done.
+BIST runs March C- on all 22 macros at once through their BIST ports, one operation per clk_core cycle. It is started by Update-DR of BIST_CTRL with a 1 or by a write of 1 to the BIST_CTRL register (offset 0x024). A start during a run or during the initialization is ignored. The run closes the request port, completes the requests already accepted, runs the test and then the initialization. The memory contents are lost. A run ends in under 6,000 clk_core cycles. In the simulations of the netlist of release 1.0 it took 5,133 cycles from AXI4-Lite and 5,131 from the TAP, counted from the edge that takes the start to the rise of sts_bist_done.
 
 The result is shown on sts_bist_done and sts_bist_fail, in the TAP's BIST_STATUS register and in the BIST_STATUS, BIST_FAIL_MAP, BIST_FAIL_SELECT and BIST_FAIL_ADDR registers. Macros 0 to 8 are the data macros of bank 0 and 9 to 17 those of bank 1, 18 and 19 are the tables of banks 0 and 1, and 20 and 21 their fault logs.
 
 Simulations of the routed netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handover-sims`` simulates the final netlist for scan, the TAP and BIST. It uses the cell models and functional SRAM models with zero delay and no annotated timing. The runs show function and the clock edge at which each output moves, but no delay. The runs on run T's netlist gave these results.
+``make handover-sims`` simulates the final netlist for scan, the TAP and BIST. It uses the cell models and functional SRAM models with zero delay and no annotated timing. The runs show function and the clock edge at which each output moves, but no delay. The runs on the netlist of release 1.0 gave these results.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +414,7 @@ Simulations of the routed netlist
    * - run
      - checked
      - result
-     - figures (run T)
+     - figures (release 1.0)
    * - chains
      - chains traced from scan_out to scan_in in the netlist
      - pass
@@ -488,9 +488,9 @@ Each model is written in a session that reads only the libraries of its corner, 
 Building the views
 ~~~~~~~~~~~~~~~~~~
 
-``make views`` runs the flow through the final stage where needed. It copies the GDS, the netlist and the chain definition, copies the mode constraints, writes the models' constraints, runs one layout session for the abstract and the supply netlist and one session per corner for the SPEF and the model, writes ``tap.json`` from the TAP's RTL and its instance in the top module, and ends with the consistency check. With FINAL_SOURCE=eco the views come from the ECO stage's database instead of the routed one. On run T the views took 2 minutes 17 seconds on 4 threads, without the flow.
+``make views`` runs the flow through the final stage where needed. It copies the GDS, the netlist and the chain definition, copies the mode constraints, writes the models' constraints, runs one layout session for the abstract and the supply netlist and one session per corner for the SPEF and the model, writes ``tap.json`` from the TAP's RTL and its instance in the top module, and ends with the consistency check. With FINAL_SOURCE=eco the views come from the ECO stage's database instead of the routed one. On run T the views took 2 minutes 17 seconds on 4 threads, without the flow; in the release run they were built after the final stage.
 
-``make views-check`` runs the consistency check again on ``build/views``. It requires each view to be present and to agree with the netlist. The LEF pins and the ports of each model and SPEF must be the netlist's ports with the same directions, and the supply netlist must add VDD and VSS to the same instances. The supply pins must lie on TopMetal1 or TopMetal2, and the GDS must have the top cell ``sru`` at the LEF's size. Clock-to-output delays must fall from the slow to the typical to the fast model. Each file that a mode constraint sources must be present, and each port pattern must match a port. The chains must hold each scan flop once in the netlist's order, and the TAP registers must have as many flops in the netlist as the definition gives. On run T's views the check passed with 1,197 LEF pins and 16,938 scan flops on 8 chains. ``make views-check-selftest`` runs the check on a set of views with 15 planted faults and requires each to be reported.
+``make views-check`` runs the consistency check again on ``build/views``. It requires each view to be present and to agree with the netlist. The LEF pins and the ports of each model and SPEF must be the netlist's ports with the same directions, and the supply netlist must add VDD and VSS to the same instances. The supply pins must lie on TopMetal1 or TopMetal2, and the GDS must have the top cell ``sru`` at the LEF's size. Clock-to-output delays must fall from the slow to the typical to the fast model. Each file that a mode constraint sources must be present, and each port pattern must match a port. The chains must hold each scan flop once in the netlist's order, and the TAP registers must have as many flops in the netlist as the definition gives. On the views of release 1.0 the check passed with 1,197 LEF pins and 16,938 scan flops on 8 chains. ``make views-check-selftest`` runs the check on a set of views with 15 planted faults and requires each to be reported.
 
 ``make model-timing`` compares the slow and fast models with the routed block and its parasitics, arc by arc, and writes its reports to ``build/views/timing``. ``make signoff`` builds the views and runs both checks after the sign-off command.
 
@@ -545,13 +545,13 @@ TAP definition
 Not checked
 -----------
 
-The block is not signed off. Its layout does not yet route clean, and the sign-off pending list names the open items. The figures below are those of the latest records and will be replaced by the release run.
+The block is not signed off. Its layout does not yet route clean, and the sign-off pending list names the open items. The figures below are those of release 1.0 (commit 7da5f97).
 
-- Routing. The slice-row floorplan described in this document was laid out in run Y. Its first routing left 215,652 router violations, global route after the clock tree overflowed by 98,225 tracks, and the extracted wires gave setup -2.988 ns and hold -0.110 ns at the slow corner. The data macros led their capture registers by 0.403 to 0.837 ns (mean 0.512 ns) against 0.4 ns plus or minus 0.1 ns, and 169 of 385 regions of 100 um stayed above 80% density.
-- Sign-off. The whole sign-off ran only on run T, which has the first floorplan, and left routing, antenna, DRC, LVS, slack, clocks and electrical open. Run T had 454,654 shorts from the router, 14 broken rules of the kit's DRC deck, 5,279 shorts in LVS, 532 nets over the antenna ratio, setup -2.346 ns, hold -0.062 ns at slow and -0.052 ns at fast, recovery -0.619 ns, clock slew up to 331 ps against 150 ps, and 14 AXI4-Lite address ports without a buffer. The slack check covered all five modes.
-- Views. ``make views`` ran only on run T's layout, which has the first floorplan and its pin positions, not the pin map given under Pins. Run T's routing has shorts, so its SPEF files describe a layout that is not clean. The extraction rules hold one process model, and the three SPEF files carry the same parasitics.
+- Routing. The router leaves 5,922 violations, and the sign-off routing check counts 8,920 rule violations and 3,983 shorts. Global route after the clock tree overflows by 79,655 tracks, and 176 of 384 regions of 100 um stay above 80% density after the tree. The data macros lead their capture registers by 0.275 to 0.733 ns (mean 0.519 ns) against 0.4 ns plus or minus 0.1 ns.
+- Sign-off. The whole sign-off ran on release 1.0 and ended SIGNOFF FAIL. Routing, antenna (226 nets), DRC (1,540 on 6 rules), LVS (489 shorts), slack, clocks (159 ps on 10 pins against 150 ps) and electrical (291 slew and 92 load misses, tck at a fanout of 16, 12 scan ports without a buffer) are open, and crossings and record failed. Setup misses by 4.704 ns at the slow corner in every mode but shift, and hold by 0.163 ns at the typical and fast corners. The crossings failure, a scan chain that ran from a synchronizer's first stage into a lockup latch, is fixed in the stitcher after the release and has not been through a whole run.
+- Views. The views of release 1.0 come from a routing that still has violations, so its SPEF files describe a layout that is not clean. The extraction rules hold one process model, and the three SPEF files carry the same parasitics.
 - Models. ``make model-timing`` failed at both corners on run T's views, with 12 arcs beyond its 30 ps limit (the setup and hold arcs of scan_en, the setup arcs of s_axi_araddr[5] to [9] and the hold arc of s_axi_awaddr[4]). The model gives the larger figure in each, up to 1.361 ns for scan_en at the slow corner, and the cause is not known. 46 arcs held by timing exceptions were not compared, and the typical model was not compared at all.
 - Chip use of the views. No chip-level timing run has read the models, no chip floorplan has read the LEF, the supply netlist has not been through LVS, and the GDS was checked only for its top cell and size.
-- Scan. The chain lengths given here are run T's. The current netlist, with the encoder and syndromes built by slice, has not had its chain lengths recorded. Run T's chain definition was written by running the writer alone on run T's stitched DEF, not inside a stitching stage. scan_en is held constant in each mode, so its change between shift and capture is not timed by the mode constraints. Capture was not simulated, and no test patterns have been run.
-- Simulations. The hand-over simulations ran on run T's netlist alone, with zero delay and no annotated timing. They show neither the hold margins of the chains and lockup latches nor the settling of tdo against the tester's strobe. The TAP ran at one tck phase against clk_core, BIST started only with the block idle, and the faulty macro models had one stuck bit at one address.
-- Supply drop. The drop was measured only on run T's layout at the BIST power, and its figure at 1.25 times that power is scaled, not measured. The drop of the slice-row layout is not yet measured. The chip's drop to the taps is not known to the block.
+- Scan. The chain lengths given here are those of release 1.0, whose stitching stage wrote the chain definition. The stitcher's fix after the release changes the order of a few flops in the chains. scan_en is held constant in each mode, so its change between shift and capture is not timed by the mode constraints. Capture was not simulated, and no test patterns have been run.
+- Simulations. The hand-over simulations ran on the netlist of release 1.0, with zero delay and no annotated timing. They show neither the hold margins of the chains and lockup latches nor the settling of tdo against the tester's strobe. The TAP ran at one tck phase against clk_core, BIST started only with the block idle, and the faulty macro models had one stuck bit at one address.
+- Supply drop. The drop was measured on the layout of release 1.0 at the BIST power, and its figure at 1.25 times that power is scaled, not measured. The chip's drop to the taps is not known to the block.
