@@ -49,7 +49,7 @@ signoff/pending lists each open item with its figure and cause, and runs/ holds 
 | macro clock lead | 0.4 +- 0.1 ns | 0.275 to 0.733 ns, mean 0.519 ns | final checks; open |
 | clock slew at the typical corner | 150 ps | 159 ps on 10 of 17,190 pins | sign-off clocks; open |
 | slew, load, fanout, port buffers | Liberty's and the SDC's limits; every port buffered | 291 slew and 92 load misses at the slow corner, tck fanout 16, 12 scan ports unbuffered | sign-off electrical; open |
-| cells | about 105,000 planned, at most 1.5 times that | 137,044 at CORRECTORS = 1 | sign-off size; plan corrected in runs/synthesis.rst |
+| cells | about 105,000 planned, at most 1.5 times that | 137,044 at CORRECTORS = 1 by the sign-off command, 137,036 by the project's own count | sign-off size; the plan's estimate corrected in doc/plan.rst |
 | testbench | every run ends BENCH PASS | 16 of 16 items | sign-off bench |
 | coverage | 90% of lines and branches | 100% of lines and of branches, two unreachable default arms excluded with their reasons | sign-off coverage |
 | mutants | 85% of 30 and 70% of 20 caught | 29 of 30 (96.7%) and 19 of 20 (95%) | sign-off mutants |
