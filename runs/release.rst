@@ -5,7 +5,7 @@ Release 1.0 is the layout that ``make signoff`` built and judged in the project'
 
 Two earlier starts were stopped in routing and their results thrown away. The first, at commit 2216150, routed in one call with five iterations, and the violations rose from 249,256 after the first routing to 271,285 after the first iteration. The second, at commit 068e67d, routed in two calls as run R1 had, and was stopped when run F1 showed the slot through the table and log row.
 
-The run took from 09:00 to «END»: the flow and views about 37 minutes, the sign-off command 2 hours 9 minutes (7,742 s, most of it in the routing check), and the own checks «OWNTIME». The sign-off command ended ``SIGNOFF FAIL sru (not signed off): 21 passed; failed: crossings, record; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults``. Crossings and record were not on the pending list when the run started; both are listed now with their causes. ``make signoff`` therefore failed, as it must while any check fails. The block is not signed off.
+The run took from 09:00 to 12:09: the flow and views about 37 minutes, the sign-off command 2 hours 9 minutes (7,742 s, most of it in the routing check), and the own checks about 22 minutes. The sign-off command ended ``SIGNOFF FAIL sru (not signed off): 21 passed; failed: crossings, record; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults``. Crossings and record were not on the pending list when the run started; both are listed now with their causes. ``make signoff`` therefore failed, as it must while any check fails. The block is not signed off.
 
 Flow
 ----
@@ -130,7 +130,7 @@ Own checks
    * - views check
      - pass: 17 files, every view agrees with the netlist
    * - timing models against the routed block
-     - «MODELTIMING»
+     - fail: 4 of 4,764 arcs at each corner differ by more than 30 ps, all on scan_en, where the model is the larger (up to 0.994 ns of hold and 0.576 ns of setup at the slow corner); every other arc is within 14 ps at the slow corner and 10 ps at the fast one (46 arcs under timing exceptions not compared)
 
 Attempts after the release layout
 ---------------------------------

@@ -1,7 +1,19 @@
-Hand-off views: run T
-=====================
+Hand-off views
+==============
 
 The ``views`` target of ``flow/views.mk`` builds the block's hand-off to chip integration in ``build/views`` from the final routed database (``build/flow/route/sru.odb`` while FINAL_SOURCE is ``route``) and the final stage's outputs. It was run once on run T's final layout, the netlist of commit 40f92d0 laid out by the flow of commit 2156e47, without running the flow again (``make -f Makefile -f flow/views.mk -o build/flow/stamps/final views LAYOUT_THREADS=4``). It took 2 minutes 17 seconds on 4 threads.
+
+Release run 1.0
+---------------
+
+``make signoff`` built the views of release 1.0 (commit 7da5f97) from its final routed database, and ran the views check and the comparison of the timing models with the routed block as own checks (runs/release.rst). The views check passed on all 17 files, with 1,197 LEF pins and 16,938 scan flops on 8 chains. The model comparison failed at both corners on 4 of 4,764 arcs, all on scan_en::
+
+   port to register   hold     1210                   0.9944  scan_en clk_core hold_rising fall: model 1.0548, routed 0.0604
+   port to register   setup    1210                   0.5760  scan_en clk_core setup_rising fall: model 1.6437, routed 1.0678
+   register to port   max      1156                   0.0056  sts_bist_done clk_core rising_edge rise: model 5.0793, routed 5.0737
+   FAIL 4 of 4764 arcs differ by more than 0.030 ns, 0 could not be compared
+
+These are the slow corner's lines; at the fast corner the largest differences were 0.6679 ns (scan_en hold) and 0.1548 ns (scan_en setup). Apart from scan_en, no arc differed by more than 14 ps at the slow corner or 10 ps at the fast one (the figures files of the comparison). Run T's views had 12 arcs beyond the limit. The sections below describe the views and their checks as first built on run T.
 
 Views
 -----

@@ -56,7 +56,7 @@ signoff/pending lists each open item with its figure and cause, and runs/ holds 
 | equivalence of the routed netlist | proved | proved by the sign-off command's equiv and rtl checks and by the project's own proof (scan held off) | sign-off, make equiv |
 | clock-domain crossings | every crossing by a listed scheme | 16 of 17; chain 6 fed a lockup latch from a synchronizer's first stage | sign-off crossings; fixed after the release |
 | hand-off views | built by make, each agreeing with the others | 17 files, every view check passes | make views, views-check |
-| timing models against the routed block | within a few tens of picoseconds | «MODELTIMING» | make model-timing |
+| timing models against the routed block | within a few tens of picoseconds | 4 of 4,764 arcs at each corner differ by more than 30 ps, all on scan_en, where the model is the larger (up to 0.994 ns of hold and 0.576 ns of setup at the slow corner); every other arc is within 14 ps at the slow corner and 10 ps at the fast one; open | make model-timing |
 
 DR-4 stays open as stated: with every read corrected, the 10 response places admit 456 lines per 1,000 cycles, and 636 with one stuck column; the port rate of 1,000 lines per 1,000 cycles holds for clean reads.
 
