@@ -161,6 +161,35 @@ proc split_counts {n parts} {
   return $counts
 }
 
+# a synchronizer's first stage may feed only its second stage, so it neither ends a chain nor stands
+# before a lockup latch at the end of a clock domain's section
+proc keep_off_end {flops} {
+  global chain_end_exclude
+  set last [expr {[llength $flops] - 1}]
+  set end $last
+  while {$end >= 0} {
+    set excluded 0
+    foreach pattern $chain_end_exclude {
+      if {[string match $pattern [[lindex $flops $end] getName]]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded} {
+      break
+    }
+    incr end -1
+  }
+  if {$last >= 0 && $end < 0} {
+    error "stitch: a section holds only flops that must not end it"
+  }
+  if {$end != $last} {
+    set moved [lindex $flops $end]
+    set flops [lreplace $flops $end $end]
+    lappend flops $moved
+  }
+  return $flops
+}
+
 # scan flops by clock domain
 set domain_of_net {}
 set core_flops {}
@@ -211,29 +240,7 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   set section [snake [lrange $cfg_sorted $cfg_start [expr {$cfg_start + $count - 1}]] 0]
   incr cfg_start $count
 
-  set chain [concat $up $section $down]
-  set last [expr {[llength $chain] - 1}]
-  set end $last
-  while {$end >= 0} {
-    set excluded 0
-    foreach pattern $chain_end_exclude {
-      if {[string match $pattern [[lindex $chain $end] getName]]} {
-        set excluded 1
-      }
-    }
-    if {!$excluded} {
-      break
-    }
-    incr end -1
-  }
-  if {$end < 0} {
-    error "stitch: chain $i holds only flops that must not end a chain"
-  }
-  if {$end != $last} {
-    set moved [lindex $chain $end]
-    set chain [lreplace $chain $end $end]
-    lappend chain $moved
-  }
+  set chain [concat [keep_off_end $up] [keep_off_end $section] [keep_off_end $down]]
   lappend chains $chain
 }
 

@@ -2,7 +2,7 @@
 set scan_chains 8
 set scan_cfg_gate *u_cfg_gate*
 
-# a chain must not end on a synchronizer's first stage
+# a synchronizer's first stage ends no chain and no clock domain's section of one
 set chain_end_exclude {*.stage1$*}
 
 # cells
