@@ -31,6 +31,37 @@ report_clock_skew > $build/cts/tree/skew.txt
 set_clock_uncertainty -hold $macro_hold_margin [get_pins *.u_macro/A_CLK]
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
+
+# a clock port that the repairs left driving more cells than the fanout limit (the tree's root buffer
+# taken out) gets buffers in front of its loads, a group of loads each, nearest first along the row
+set layout [ord::get_db_block]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {![get_property $source is_port]} {
+      continue
+    }
+    set net [[$layout findBTerm [get_full_name $source]] getNet]
+    set loads {}
+    foreach term [$net getITerms] {
+      lappend loads [list [lindex [$term getAvgXY] 1] [lindex [$term getAvgXY] 2] [$term getName]]
+    }
+    if {[llength $loads] <= $cts_fanout} {
+      continue
+    }
+    set loads [lsort -real -index 0 $loads]
+    set groups [expr {([llength $loads] + $cts_fanout - 1) / $cts_fanout}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set pins {}
+      foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+        lappend pins [get_pins [string map {: /} [lindex $load 2]]]
+      }
+      insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins \
+        -buffer_name clkroot_[get_full_name $source]_$group -net_name clkroot_[get_full_name $source]_$group
+    }
+    puts "clock port [get_full_name $source]: [llength $loads] loads behind $groups buffers"
+  }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -290,6 +290,13 @@ for {set i 0} {$i < $scan_chains} {incr i} {
     set data [add_net "scan_in\[$i\]"]
     $port connect $data
   }
+  # the port meets a buffer beside its pin, and the chain starts behind it
+  set pin [$port getBBox]
+  set buffer [add_cell $scan_port_buffer scan_in_buffer_$i \
+    [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[$pin yMax] + 2000}]]]
+  attach $buffer A $data
+  set data [add_net scan_in_$i]
+  attach $buffer X $data
   set previous ""
   set crossings 0
   set hops_before $long_hops
@@ -347,7 +354,12 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   set tail [add_net scan_end_$i]
   attach $buffer X $tail
   attach $gate A $tail
-  attach $gate X $net
+  # and the port is driven by a buffer beside its pin, behind the gate
+  set gated [add_net scan_out_gated_$i]
+  attach $gate X $gated
+  set out_buffer [add_cell $scan_port_buffer scan_out_buffer_$i $location]
+  attach $out_buffer A $gated
+  attach $out_buffer X $net
   lappend scan_out_gates $gate
 }
 

@@ -11,3 +11,6 @@ set macro_clock_lead 0.4
 set cts_setup_margin 0.05
 set cts_hold_margin 0.05
 set macro_hold_margin 0.1
+
+# the buffers in front of a clock port's loads where it drives more than the fanout limit
+set clock_root_buffer sg13g2_buf_8
