@@ -3,9 +3,9 @@ upper = $(if $(filter route,$(1)),ROUTE,ECO)
 LATE_ENV := $(FLOW_ENV) FLOW_CORNERS="slow fast"
 CTS_HASH := $(call hash,$(FLOW_COMMON) flow/lib/cts.tcl flow/$(BLOCK)/settings_place.tcl flow/$(BLOCK)/settings_cts.tcl,$(STITCH_HASH))
 ROUTE_HASH := $(call hash,$(FLOW_COMMON) flow/lib/route.tcl flow/$(BLOCK)/settings_route.tcl,$(CTS_HASH))
-ECO_HASH := $(call hash,$(FLOW_COMMON) flow/lib/eco.tcl,$(ROUTE_HASH))
-# the final views come from the routed database, or from the ECO stage's with FINAL_SOURCE=eco
-FINAL_SOURCE ?= route
+ECO_HASH := $(call hash,$(FLOW_COMMON) flow/lib/eco.tcl flow/$(BLOCK)/settings_place.tcl flow/$(BLOCK)/settings_cts.tcl flow/$(BLOCK)/settings_route.tcl,$(ROUTE_HASH))
+# the final views come from the ECO stage's database, or from the routed one with FINAL_SOURCE=route
+FINAL_SOURCE ?= eco
 FINAL_HASH := $(call hash,$(FLOW_COMMON) flow/lib/final.tcl flow/lib/gds.py,$($(call upper,$(FINAL_SOURCE))_HASH) $(FINAL_SOURCE))
 
 GDS_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt

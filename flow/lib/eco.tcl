@@ -1,4 +1,5 @@
 source flow/lib/setup.tcl
+source flow/$block/settings_place.tcl
 source flow/$block/settings_cts.tcl
 source flow/$block/settings_route.tcl
 
@@ -8,9 +9,87 @@ read_sdc $::env(FLOW_SDC)
 source $rc_file
 set_dont_use $dont_use_cells
 set_clock_uncertainty -hold $macro_hold_margin [get_pins *.u_macro/A_CLK]
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set layout [ord::get_db_block]
+set rules $platform/rcx_patterns.rules
 
-# the last setup and hold misses, repaired on extracted wires and routed again
-repair_on_routed $eco_rounds 0.0 $cts_hold_margin $platform/rcx_patterns.rules \
-  [list -droute_end_iter $route_iterations {*}[route_time_limit $eco_route_seconds]]
-source flow/lib/supplies.tcl
+proc eco_figures {label} {
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts [format "eco %s: setup %.3f ns, hold %.3f ns, %d slew and %d load violations" $label \
+    [sta::worst_slack -max] [sta::worst_slack -min] $slews $loads]
+}
+
+proc cell_places {layout} {
+  set places {}
+  foreach inst [$layout getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} {
+      continue
+    }
+    dict set places [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+# the new and resized cells are placed among the old ones, held still, and the nets on their pins are
+# routed again from the incremental global route
+proc eco_round {round} {
+  global layout rules fill_cells slew_margin cts_hold_margin route_iterations eco_route_seconds highest_layer
+  extract_for_timing $rules
+  eco_figures "round $round before"
+  set before [cell_places $layout]
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin
+  repair_timing -hold -hold_margin $cts_hold_margin
+  set changed {}
+  foreach inst [$layout getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} {
+      continue
+    }
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$master getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$layout getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set nets {}
+  foreach inst $changed {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco round $round: [llength $changed] cells new or changed, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  filler_placement $fill_cells
+  source flow/lib/supplies.tcl
+  detailed_route -droute_end_iter $route_iterations {*}[route_time_limit $eco_route_seconds] \
+    -bottom_routing_layer Metal1 -top_routing_layer $highest_layer
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  eco_round $round
+}
+extract_for_timing $rules
+eco_figures "after"
 write_db $build/eco/$block.odb

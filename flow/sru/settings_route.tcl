@@ -12,6 +12,7 @@ set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 5
 set route_seconds 3600
 
-# repair on the routed design
+# repair of limits and hold on the routed design; at 4 threads the route after one round needed more
+# than 1,200 s for its five iterations (run ECO1)
 set eco_rounds 1
-set eco_route_seconds 1200
+set eco_route_seconds 2400
