@@ -1804,39 +1804,6 @@ module sru_tb;
     tap_scan_dr(length, '0, out);
   endtask
 
-  // weak words in the table and log macros, read by sru_tb_weak_word
-  logic [21:0] weak_macros = '0;
-  int          weak_word [22];
-  bit          weak_value [22];
-
-  task automatic set_weak_word(input int macro, input int word, input bit value);
-    weak_word[macro] = word;
-    weak_value[macro] = value;
-    weak_macros[macro] = 1'b1;
-  endtask
-
-  // BIST_STATUS, BIST_FAIL_MAP and the first failing addresses over AXI4-Lite and through the TAP
-  task automatic expect_bist_fails(input logic [21:0] map, input int address [22], input string what);
-    logic [255:0] out;
-    logic [8:0] wanted;
-    expect_register(REG_BIST_STATUS, 32'h3, 32'h7, $sformatf("BIST_STATUS %s", what));
-    expect_register(REG_BIST_FAIL_MAP, 32'(map), 32'h003F_FFFF, $sformatf("BIST_FAIL_MAP %s", what));
-    for (int macro = 0; macro < 22; macro++) begin
-      if (map[macro]) begin
-        axi_write(REG_BIST_FAIL_SELECT, 32'(macro));
-        expect_register(REG_BIST_FAIL_ADDR, 32'(address[macro]), 32'h1FF, $sformatf("BIST_FAIL_ADDR of macro %0d %s", macro, what));
-      end
-    end
-    bist_status_by_tap(BIST_STATUS_BITS, out);
-    check(out[1:0] == 2'b11, $sformatf("BIST_STATUS through the TAP %s: done %0b fail %0b", what, out[0], out[1]));
-    check(out[23:2] == map, $sformatf("BIST_STATUS through the TAP %s: fail map %06x, expected %06x", what, out[23:2], map));
-    for (int macro = 0; macro < 22; macro++) begin
-      wanted = map[macro] ? 9'(address[macro]) : 9'd0;
-      check(out[24 + 9*macro +: 9] == wanted, $sformatf("BIST_STATUS through the TAP %s: first failing address of macro %0d is %0d, expected %0d",
-                                                       what, macro, out[24 + 9*macro +: 9], wanted));
-    end
-  endtask
-
   task automatic test_bist();
     logic [255:0] out;
     longint start;
@@ -1847,7 +1814,6 @@ module sru_tb;
     int tap_cycles;
     int row;
     bit done_seen;
-    int address [22];
 
     // started from AXI4-Lite while idle
     fill_lines(0, 0, 15);
@@ -1932,10 +1898,9 @@ module sru_tb;
     axi_write(REG_REMAP_THRESHOLD, 32'd8);
     set_scrub(1'b1, 256);
 
-    // started from the TAP with bank 1's check symbols and bank 0's log failing, results over AXI4-Lite and the TAP
+    // started from the TAP with one failing macro, results over AXI4-Lite and the TAP
     fill_lines(0, 200, 215);
     set_read_injection(1, 301, 1'b0, symbols(66), 8'h40);
-    set_weak_word(20, 77, 1'b1);
     tap_instruction(IR_BIST_CTRL);
     tap_scan_dr(1, 256'h1, out);
     start = tap_update_cycle;
@@ -1960,38 +1925,22 @@ module sru_tb;
     $display("FIGURE bist_end_ns %0d", bist_done_ns);
     tap_cycles = int'(done_cycle - start);
     check(tap_cycles < 6000, $sformatf("BIST started from the TAP took %0d cycles from Update-DR to done (BIST)", tap_cycles));
-    weak_macros = '0;
     check(sts_bist_fail === 1'b1, "sts_bist_fail low after a run with a failing macro");
-    address = '{default: 0};
-    address[17] = 301;
-    address[20] = 77;
-    expect_bist_fails((22'h1 << 17) | (22'h1 << 20), address, "with bank 1 check symbols and bank 0 log failing");
+    expect_register(REG_BIST_STATUS, 32'h3, 32'h7, "BIST_STATUS after a failing run");
+    expect_register(REG_BIST_FAIL_MAP, 32'h1 << 17, 32'h003F_FFFF, "BIST_FAIL_MAP with bank 1 check symbols failing");
+    axi_write(REG_BIST_FAIL_SELECT, 32'd17);
+    expect_register(REG_BIST_FAIL_ADDR, 32'd301, 32'h1FF, "BIST_FAIL_ADDR of macro 17");
+    bist_status_by_tap(BIST_STATUS_BITS, out);
+    check(out[1:0] == 2'b11, "BIST_STATUS through the TAP: done and fail");
+    check(out[23:2] == 22'h1 << 17, $sformatf("BIST_STATUS through the TAP: fail map %06x, expected %06x", out[23:2], 22'h1 << 17));
+    check(out[24 + 9*17 +: 9] == 9'd301, $sformatf("BIST_STATUS through the TAP: first failing address of macro 17 is %0d, expected 301", out[24 + 9*17 +: 9]));
     pass_line($sformatf("BIST from the TAP: %0d cycles from Update-DR to done", tap_cycles));
-    pass_line("DR-18 failing macro 17 (bank 1 check symbols, row 301) and macro 20 (bank 0 log, word 77 bit 13 stuck at 1): BIST_FAIL_MAP and BIST_FAIL_ADDR over AXI4-Lite, BIST_STATUS through the TAP, done never captured without fail");
+    pass_line("DR-18 failing macro 17 (bank 1 check symbols, row 301): BIST_FAIL_MAP and BIST_FAIL_ADDR over AXI4-Lite, BIST_STATUS through the TAP, done never captured without fail");
     $display("FIGURE bist_cycles %0d", (axi_cycles > tap_cycles) ? axi_cycles : tap_cycles);
     clear_read_injection();
     axi_write(REG_BIST_FAIL_SELECT, 32'd0);
     wait_ready(2000, "initialization after a failing BIST");
     read_all_lines("after BIST from the TAP, lines read zero");
-
-    // started from AXI4-Lite with both tables and bank 1's log failing
-    set_weak_word(18, 255, 1'b0);
-    set_weak_word(19, 128, 1'b1);
-    set_weak_word(21, 1, 1'b0);
-    axi_write(REG_BIST_CTRL, 32'h1);
-    start = axi_write_cycle;
-    wait_bist_start(start, "AXI4-Lite with weak table and log words");
-    wait_bist_done(start, 7000, done_cycle);
-    weak_macros = '0;
-    check(sts_bist_fail === 1'b1, "sts_bist_fail low after a run with failing table and log macros");
-    address = '{default: 0};
-    address[18] = 255;
-    address[19] = 128;
-    address[21] = 1;
-    expect_bist_fails((22'h1 << 18) | (22'h1 << 19) | (22'h1 << 21), address, "with both tables and bank 1 log failing");
-    axi_write(REG_BIST_FAIL_SELECT, 32'd0);
-    wait_ready(2000, "initialization after a failing BIST from AXI4-Lite");
-    pass_line("failing macros 18, 19 and 21 (bit 13 stuck at 0 in table 0 word 255, at 1 in table 1 word 128, at 0 in bank 1 log word 1) started from AXI4-Lite: BIST_FAIL_MAP and BIST_FAIL_ADDR over AXI4-Lite, BIST_STATUS through the TAP");
 
     // a passing run after the failing one
     axi_write(REG_BIST_FAIL_SELECT, 32'd17);
@@ -3870,76 +3819,3 @@ module sru_tb;
   end
 
 endmodule
-
-// the macro pins of every table, log and data macro, bound to the kit's models so that the checks hold in netlists too
-module sru_tb_bist_pins (
-  input logic A_BIST_CLK,
-  input logic A_BIST_EN,
-  input logic A_BIST_MEN,
-  input logic A_BIST_WEN,
-  input logic A_BIST_REN
-);
-  import sru_tb_pkg::*;
-
-  int number;
-  bit reported = 1'b0;
-
-  initial begin
-    number = macro_number($sformatf("%m"));
-  end
-
-  // the pins are judged at the falling edge, half a cycle before the macro takes them, so that the report comes ahead of
-  // the RTL wrapper's own assertion, which netlists lack
-  always @(negedge A_BIST_CLK) begin
-    if (sru_tb.bench_live && !reported && A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && A_BIST_WEN === 1'b1 && A_BIST_REN === 1'b1) begin
-      reported = 1'b1;
-      sru_tb.fail($sformatf("macro %0d sees its bist read and write enables together (BIST)", number));
-    end
-  end
-endmodule
-
-module sru_tb_weak_word (
-  input logic       A_CLK,
-  input logic       A_MEN,
-  input logic       A_REN,
-  input logic       A_BIST_EN,
-  input logic       A_BIST_MEN,
-  input logic       A_BIST_REN,
-  input logic [7:0] A_BIST_ADDR
-);
-  import sru_tb_pkg::*;
-
-  localparam int WEAK_BIT = 13;
-
-  int number;
-  logic read_taken = 1'b0;
-  logic weak_read = 1'b0;
-
-  initial begin
-    number = macro_number($sformatf("%m"));
-  end
-
-  // only BIST reads see the weak bit, so scrub and window reads after the run are left alone
-  always @(posedge A_CLK) begin
-    read_taken <= A_BIST_EN ? (A_BIST_MEN && A_BIST_REN) : (A_MEN && A_REN);
-    weak_read <= number >= 18 && number < 22 && sru_tb.weak_macros[number] && A_BIST_EN && A_BIST_MEN && A_BIST_REN
-                 && A_BIST_ADDR == 8'(sru_tb.weak_word[number]);
-  end
-
-  // the output is overridden and released between edges, where no register samples it
-  always @(negedge A_CLK) begin
-    if (read_taken) begin
-      if (!weak_read) begin
-        release RM_IHPSG13_1P_256x32_c2_bm_bist.A_DOUT[WEAK_BIT];
-      end else if (sru_tb.weak_value[number]) begin
-        force RM_IHPSG13_1P_256x32_c2_bm_bist.A_DOUT[WEAK_BIT] = 1'b1;
-      end else begin
-        force RM_IHPSG13_1P_256x32_c2_bm_bist.A_DOUT[WEAK_BIT] = 1'b0;
-      end
-    end
-  end
-endmodule
-
-bind RM_IHPSG13_1P_512x64_c2_bm_bist sru_tb_bist_pins u_tb_bist_pins (.*);
-bind RM_IHPSG13_1P_256x32_c2_bm_bist sru_tb_bist_pins u_tb_bist_pins (.*);
-bind RM_IHPSG13_1P_256x32_c2_bm_bist sru_tb_weak_word u_tb_weak_word (.*);

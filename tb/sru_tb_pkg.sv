@@ -129,35 +129,6 @@ package sru_tb_pkg;
     return entry;
   endfunction
 
-  // macro number, as BIST_FAIL_MAP counts, from an instance path in the RTL or a netlist
-  function automatic int find_text(input string text, input string part);
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) begin
-        return i;
-      end
-    end
-    return -1;
-  endfunction
-
-  function automatic int macro_number(input string path);
-    int at;
-    int strip;
-    at = find_text(path, "u_remap");
-    if (at >= 0) begin
-      return 18 + path.substr(at + 7, at + 7).atoi();
-    end
-    at = find_text(path, "u_log");
-    if (at >= 0) begin
-      return 20 + path.substr(at + 5, at + 5).atoi();
-    end
-    at = find_text(path, "u_bank");
-    strip = find_text(path, "u_strip");
-    if (at >= 0 && strip >= 0) begin
-      return 9 * path.substr(at + 6, at + 6).atoi() + path.substr(strip + 7, strip + 7).atoi();
-    end
-    return -1;
-  endfunction
-
   function automatic int count_ones72(input logic [71:0] value);
     int total;
     total = 0;

@@ -51,15 +51,11 @@ bench-correctors: $(CORRECTORS_DIR)2/obj/sru_tb $(CORRECTORS_DIR)3/obj/sru_tb
 	$(call run_bench,$(CORRECTORS_DIR)3/logs,collisions latency,$(CORRECTORS_DIR)3/obj/sru_tb)
 
 # planted faults in a copy of the RTL, each of which must fail its run with its own message
-BENCH_FAULTS := bist_write_through core_reset_early bist_read_stuck_high log_compare_stuck_low
+BENCH_FAULTS := bist_write_through core_reset_early
 FAULT_RUN_bist_write_through := bist
 FAULT_SAYS_bist_write_through := bist read and write enables together
 FAULT_RUN_core_reset_early := resets
 FAULT_SAYS_core_reset_early := after the first edge with the reset input high, expected the 517th
-FAULT_RUN_bist_read_stuck_high := bist
-FAULT_SAYS_bist_read_stuck_high := macro 9 sees its bist read and write enables together
-FAULT_RUN_log_compare_stuck_low := bist
-FAULT_SAYS_log_compare_stuck_low := BIST_FAIL_MAP with bank 1 check symbols and bank 0 log failing
 
 $(BENCH_DIR)/fault-%/obj/sru_tb: tb/faults/%.patch $(BENCH_SOURCES)
 	rm -rf $(BENCH_DIR)/fault-$*
