@@ -545,13 +545,13 @@ TAP definition
 Not checked
 -----------
 
-The block is not signed off. Its layout does not yet route clean, and the sign-off pending list names the open items. The figures below are those of release 1.0 (commit 7da5f97).
+The block is not signed off. Its layout does not yet route clean, and the sign-off pending list names the open items. The figures below are those of release 1.1 (commit 6bd37b0) unless they name release 1.0 (commit 7da5f97).
 
-- Routing. The router leaves 5,922 violations, and the sign-off routing check counts 8,920 rule violations and 3,983 shorts. Global route after the clock tree overflows by 79,655 tracks, and 176 of 384 regions of 100 um stay above 80% density after the tree. The data macros lead their capture registers by 0.275 to 0.733 ns (mean 0.519 ns) against 0.4 ns plus or minus 0.1 ns.
-- Sign-off. The whole sign-off ran on release 1.0 and ended SIGNOFF FAIL. Routing, antenna (226 nets), DRC (1,540 on 6 rules), LVS (489 shorts), slack, clocks (159 ps on 10 pins against 150 ps) and electrical (291 slew and 92 load misses, tck at a fanout of 16, 12 scan ports without a buffer) are open, and crossings and record failed. Setup misses by 4.704 ns at the slow corner in every mode but shift, and hold by 0.163 ns at the typical and fast corners. The crossings failure, a scan chain that ran from a synchronizer's first stage into a lockup latch, is fixed in the stitcher after the release and has not been through a whole run.
-- Views. The views of release 1.0 come from a routing that still has violations, so its SPEF files describe a layout that is not clean. The extraction rules hold one process model, and the three SPEF files carry the same parasitics.
-- Models. ``make model-timing`` failed at both corners on the views of release 1.0, with 4 of 4,764 arcs beyond its 30 ps limit, all setup and hold arcs of scan_en, where the model gives the larger figure (up to 0.994 ns for hold at the slow corner); the cause is not known. Every other arc is within 14 ps of the routed block at the slow corner and 10 ps at the fast one. 46 arcs held by timing exceptions were not compared, and the typical model was not compared at all.
+- Routing. The router leaves 5,351 violations, and the sign-off routing check counts 8,314 rule violations and 3,656 shorts. The routing stage's global route overflows by 101,082 tracks, and 178 of 384 regions of 100 um stay above 80% density at the end. The data macros lead their capture registers by 0.241 to 0.486 ns (mean 0.336 ns) against 0.4 ns plus or minus 0.1 ns.
+- Sign-off. The whole sign-off ran on release 1.1 and ended SIGNOFF FAIL. Routing, antenna (208 nets), DRC (1,189 on 6 rules), LVS (310 shorts), slack, clocks (159 ps on 19 pins against 150 ps), electrical (62 slew and 16 load misses, tdi without a buffer) and record are open. Setup misses by 3.915 ns at the slow corner in every mode but shift, recovery by 2.720 ns on the core reset tree, and hold by 0.051 ns at the fast corner. Design failed on a testbench that reached inside the design, which was taken back after the run, and crossings failed only on a pending row that no longer named a failure.
+- Views. The views of release 1.1 come from a routing that still has violations, so its SPEF files describe a layout that is not clean. The extraction rules hold one process model, and the three SPEF files carry the same parasitics.
+- Models. ``make model-timing`` failed at both corners on the views of release 1.1, as on those of release 1.0, with 4 of 4,764 arcs beyond its 30 ps limit, all setup and hold arcs of scan_en, where the model gives the larger figure (up to 1.005 ns for setup at the slow corner); the cause is not known. Every other arc is within 7 ps of the routed block at the slow corner and 3 ps at the fast one. 46 arcs held by timing exceptions were not compared, and the typical model was not compared at all.
 - Chip use of the views. No chip-level timing run has read the models, no chip floorplan has read the LEF, the supply netlist has not been through LVS, and the GDS was checked only for its top cell and size.
-- Scan. The chain lengths given here are those of release 1.0, whose stitching stage wrote the chain definition. The stitcher's fix after the release changes the order of a few flops in the chains. scan_en is held constant in each mode, so its change between shift and capture is not timed by the mode constraints. Capture was not simulated, and no test patterns have been run.
-- Simulations. The hand-over simulations ran on the netlist of release 1.0, with zero delay and no annotated timing. They show neither the hold margins of the chains and lockup latches nor the settling of tdo against the tester's strobe. The TAP ran at one tck phase against clk_core, BIST started only with the block idle, and the faulty macro models had one stuck bit at one address.
+- Scan. The chain lengths given here are those of release 1.0, and release 1.1's stitching stage wrote the same lengths and lockup latches, with a few flops in another order and a buffer at every scan port. scan_en is held constant in each mode, so its change between shift and capture is not timed by the mode constraints. Capture was not simulated, and no test patterns have been run.
+- Simulations. The hand-over simulations ran on the netlists of releases 1.0 and 1.1, with zero delay and no annotated timing. They show neither the hold margins of the chains and lockup latches nor the settling of tdo against the tester's strobe. The TAP ran at one tck phase against clk_core, BIST started only with the block idle, and the faulty macro models had one stuck bit at one address.
 - Supply drop. The drop was measured on the layout of release 1.0 at the BIST power, and its figure at 1.25 times that power is scaled, not measured. The chip's drop to the taps is not known to the block.

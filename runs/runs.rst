@@ -681,6 +681,87 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - 6,076
      - 2.585
      - release.rst
+   * - ECO1
+     - final, extracted, the ECO stage on the release's routed database, 170,393 cells
+     - -2.464
+     - -219.0
+     - +0.046
+     - 
+     - 3,941
+     - 2.586
+     - burn_down.rst
+   * - C1
+     - route, the release placement with port buffers and the tck root buffers
+     - -4.638
+     - 
+     - -0.243
+     - 
+     - 11,948
+     - 
+     - burn_down.rst
+   * - C1
+     - final, extracted, after the ECO stage, 170,726 cells
+     - -2.604
+     - -235.3
+     - +0.022
+     - 
+     - 5,351
+     - 2.601
+     - burn_down.rst
+   * - 1.1
+     - clock tree, the release 1.0 placement, port buffers and the tck root, 169,442 cells
+     - +0.160
+     - 0
+     - +0.060
+     - 
+     - 
+     - 2.586
+     - release_1_1.rst
+   * - 1.1
+     - global route
+     - -6.050
+     - -420.6
+     - -0.858
+     - 101,082
+     - 
+     - 2.586
+     - release_1_1.rst
+   * - 1.1
+     - final, extracted, after the ECO stage, 170,726 cells
+     - -2.604
+     - -235.3
+     - +0.022
+     - 
+     - 5,351
+     - 2.601
+     - release_1_1.rst
+   * - G1
+     - global route, seam 50 um, no placed cells in the slot
+     - 
+     - 
+     - 
+     - 104,110
+     - 
+     - 
+     - burn_down.rst
+   * - G2
+     - global route, G1 with 60 um between the columns
+     - 
+     - 
+     - 
+     - 135,857
+     - 
+     - 
+     - burn_down.rst
+   * - G3
+     - route, G1 with no cells in the seam
+     - 
+     - 
+     - 
+     - 125,938
+     - 41,475
+     - 
+     - burn_down.rst
 
 Synthesis slack is the synthesis tool's timing with ideal clocks and wires by fan-out, and its worst path runs from ``u_clocks.test_history`` to ``s_axi_wready`` in runs E and H. Each run used the RTL as it stood when it started, and run H's synthesis, floorplan, placement, global route and pictures come from one state of it, which run I laid out at CORRECTORS = 1. Every global route stopped after 10 rounds of congestion repair with overflow left, which in run H was 80,535 tracks on Metal2, 46,347 on Metal3, 67,068 on Metal4 and 31,760 on Metal5. Run G is a measurement only, because its 8.728 mm2 outline breaks the limits.
 
@@ -689,3 +770,7 @@ Run Y is the CI run of commit 2b35772 in a fresh clone; its placement, clock tre
 Runs Z1 and Z2 were laid out from run Y's synthesis at 4 threads and taken to global route only; their overflow is that of the placement stage's global route. Run R1 read run Y's routed database and routed it again, so it has no timing of its own.
 
 Run 1.0 is the release run of commit 7da5f97, laid out from an empty build folder at 8 threads; its figures equal those of run F1, which laid out the same flow at 6 threads. Runs F2 and F3 were stopped before the end of routing, F2 at 44,315 violations in its third iteration and F3 after its global route, because both were already worse than F1.
+
+Runs G1 to G3 and C1 were laid out at 5 threads and run ECO1 at 4. The overflow of runs G1 to G3 is the total of the routing stage's final congestion report, which reads 101,082 tracks for the release. Runs G1 and G2 were stopped during detailed routing and G3 during its ECO stage; run C1's setup and hold at the route stage are those that its ECO stage read on extracted wires before its repair.
+
+Run 1.1 is the release run of commit 6bd37b0, laid out from an empty build folder at 8 threads; its figures equal those of run C1, which laid out the same flow at 5 threads from the same placement. Its overflow is that of the routing stage's final congestion report.

@@ -1,10 +1,15 @@
 Sign-off runs
 =============
 
+Release run 1.1
+---------------
+
+The whole sign-off of release 1.1 ran inside ``make signoff`` at commit 6bd37b0 on run 1.1's layout, and ended ``SIGNOFF FAIL``: 20 checks passed; routing, antenna, drc, lvs, slack, clocks, electrical and record stayed open on their pending rows; design failed on the testbench's binds into the SRAM models, and crossings on its pending row, under which nothing failed any more. runs/release_1_1.rst gives every check's figures, and runs/signoff_excerpt.txt holds the run's lines. A partial run (``--only design,bench,coverage,mutants``) on commit 5a73835, whose testbench is that of release 1.0 again, passed all four checks.
+
 Release run 1.0
 ---------------
 
-The whole sign-off of release 1.0 ran inside ``make signoff`` at commit 7da5f97 on run 1.0's layout, and ended ``SIGNOFF FAIL``: 21 checks passed; routing, antenna, drc, lvs, slack, clocks and electrical stayed open on their pending rows; crossings and record failed. runs/release.rst gives every check's figures, and runs/signoff_excerpt.txt holds the run's lines. runs/signoff.csv still holds run T's figures, which the record check compared.
+The whole sign-off of release 1.0 ran inside ``make signoff`` at commit 7da5f97 on run 1.0's layout, and ended ``SIGNOFF FAIL``: 21 checks passed; routing, antenna, drc, lvs, slack, clocks and electrical stayed open on their pending rows; crossings and record failed. runs/release.rst gives every check's figures; runs/signoff_excerpt.txt now holds the lines of release run 1.1. runs/signoff.csv still holds run T's figures, which the record check compared.
 
 Run T
 -----
