@@ -1,7 +1,7 @@
 # clock tree, routing, repair and the final views, each from the database of the one before
 upper = $(if $(filter route,$(1)),ROUTE,ECO)
 LATE_ENV := $(FLOW_ENV) FLOW_CORNERS="slow fast"
-CTS_HASH := $(call hash,$(FLOW_COMMON) flow/lib/cts.tcl flow/$(BLOCK)/settings_place.tcl flow/$(BLOCK)/settings_cts.tcl,$(STITCH_HASH))
+CTS_HASH := $(call hash,$(FLOW_COMMON) flow/lib/cts.tcl flow/lib/reset_tree.tcl flow/lib/port_buffers.tcl flow/$(BLOCK)/settings_place.tcl flow/$(BLOCK)/settings_cts.tcl,$(STITCH_HASH))
 ROUTE_HASH := $(call hash,$(FLOW_COMMON) flow/lib/route.tcl flow/$(BLOCK)/settings_route.tcl,$(CTS_HASH))
 ECO_HASH := $(call hash,$(FLOW_COMMON) flow/lib/eco.tcl flow/$(BLOCK)/settings_place.tcl flow/$(BLOCK)/settings_cts.tcl flow/$(BLOCK)/settings_route.tcl,$(ROUTE_HASH))
 # the final views come from the ECO stage's database, or from the routed one with FINAL_SOURCE=route
@@ -24,7 +24,7 @@ eco: $(STAMPS)/eco
 final: $(STAMPS)/final
 
 $(STAMPS)/cts: $(STAMPS)/stitch $(call stale,cts,$(CTS_HASH))
-	mkdir -p $(BUILD)/cts/tree
+	mkdir -p $(BUILD)/cts/tree $(BUILD)/cts/reset_tree
 	$(LATE_ENV) FLOW_CTS_INPUT=$(BUILD)/stitch/$(BLOCK).def $(call layout,flow/lib/cts.tcl,$(BUILD)/cts/cts.log)
 	echo $(CTS_HASH) > $@
 

@@ -27,9 +27,33 @@ estimate_parasitics -placement
 report_stage cts/tree
 report_clock_skew > $build/cts/tree/skew.txt
 
+# reset and constant trees rebuilt, and the reset trees held through setup repair
+source flow/lib/reset_tree.tcl
+set reset_roots [reset_roots $reset_pin $reset_tree_min_loads]
+foreach root $reset_roots {
+  rebuild_reset_tree $root $reset_buffer $reset_inverter $reset_fanout
+}
+rebuild_tie_trees $tie_high $tie_low $tie_fanout
+repair_design -slew_margin $slew_margin
+detailed_placement
+estimate_parasitics -placement
+report_stage cts/reset_tree
+set held {}
+foreach root $reset_roots {
+  lappend held {*}[tree_nets $root]
+}
+foreach net $held {
+  $net setDoNotTouch 1
+}
+
 # hold margin at the macro inputs, which the kit's views need
-set_clock_uncertainty -hold $macro_hold_margin [get_pins *.u_macro/A_CLK]
+set_clock_uncertainty -hold $macro_hold_margin [get_pins $macro_hold_pins]
 repair_timing -setup -setup_margin $cts_setup_margin
+foreach net $held {
+  $net setDoNotTouch 0
+}
+source flow/lib/port_buffers.tcl
+restore_port_buffers $port_buffer
 repair_timing -hold -hold_margin $cts_hold_margin
 
 # a clock port that the repairs left driving more cells than the fanout limit (the tree's root buffer
