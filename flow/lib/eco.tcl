@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $rc_file
 set_dont_use $dont_use_cells
-set_clock_uncertainty -hold $macro_hold_margin [get_pins *.u_macro/A_CLK]
+set_clock_uncertainty -hold $macro_hold_margin [get_pins $macro_hold_pins]
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -39,6 +39,7 @@ proc cell_places {layout} {
 # routed again from the incremental global route
 proc eco_round {round} {
   global layout rules fill_cells slew_margin cts_hold_margin route_iterations eco_route_seconds highest_layer
+  global antenna_diode antenna_margin
   extract_for_timing $rules
   eco_figures "round $round before"
   set before [cell_places $layout]
@@ -46,6 +47,9 @@ proc eco_round {round} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin
   repair_timing -hold -hold_margin $cts_hold_margin
+
+  # diodes from the detailed routes; their nets are routed again with the rest
+  repair_antennas $antenna_diode -diode_only -ratio_margin $antenna_margin
   set changed {}
   foreach inst [$layout getInsts] {
     set name [$inst getName]

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $rc_file
 set_dont_use $dont_use_cells
-set_clock_uncertainty -hold $macro_hold_margin [get_pins *.u_macro/A_CLK]
+set_clock_uncertainty -hold $macro_hold_margin [get_pins $macro_hold_pins]
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -18,6 +18,10 @@ global_route -allow_congestion -verbose -congestion_iterations $congestion_itera
   -congestion_report_file $build/route/congestion.rpt
 estimate_parasitics -global_routing
 report_stage route/groute
+
+# diodes on the global routes, with a margin for the detours of detailed routing
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
 
 # fillers go in before detailed routing, so that they are routed around
 filler_placement $fill_cells

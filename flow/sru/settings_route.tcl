@@ -1,6 +1,10 @@
 # global route
 set congestion_iterations 10
 
+# antenna diodes after global routing
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
 # fill without decap cells, which break the kit's Metal1 rules
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
