@@ -155,10 +155,12 @@ ci: test ci-signoff ci-flow
 # the whole sign-off run on the final layout and the own checks, outside CI; every step runs, and any
 # miss fails the target
 SIGNOFF_OWN := route-check power-sources-check final-checks equiv handover-sims views-check model-timing
+# --record renews runs/signoff.csv from the run, after a change that moves the main figures
+SIGNOFF_RECORD ?=
 
 signoff: $(STAMPS)/final views
 	status=0; \
-	signoff run signoff/$(BLOCK).toml -j 8 --out build/signoff_full || status=1; \
+	signoff run signoff/$(BLOCK).toml -j 8 --out build/signoff_full $(SIGNOFF_RECORD) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
