@@ -81,7 +81,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=bist",
+      "+test=bist +sram_fault=20 +sram_fault_word=77",
       "+test=errors",
       "+test=remap",
       "+test=column",

@@ -1804,6 +1804,40 @@ module sru_tb;
     tap_scan_dr(length, '0, out);
   endtask
 
+  // a macro model named by +sram_fault reads bit 0 of word +sram_fault_word as 1 in BIST runs after its first
+  int sram_fault = -1;
+  int sram_fault_word = 0;
+
+  initial begin
+    void'($value$plusargs("sram_fault=%d", sram_fault));
+    void'($value$plusargs("sram_fault_word=%d", sram_fault_word));
+  end
+
+  // BIST_STATUS, BIST_FAIL_MAP and the first failing addresses over AXI4-Lite and through the TAP
+  task automatic expect_bist_result(input logic [21:0] map, input int address [22], input string what);
+    logic [255:0] out;
+    logic [1:0] status;
+    logic [8:0] wanted;
+    status = {map != '0, 1'b1};
+    expect_register(REG_BIST_FAIL_MAP, 32'(map), 32'h003F_FFFF, $sformatf("BIST_FAIL_MAP %s", what));
+    expect_register(REG_BIST_STATUS, 32'(status), 32'h7, $sformatf("BIST_STATUS %s", what));
+    check(sts_bist_fail === status[1], $sformatf("sts_bist_fail is %b %s", sts_bist_fail, what));
+    for (int macro = 0; macro < 22; macro++) begin
+      if (map[macro]) begin
+        axi_write(REG_BIST_FAIL_SELECT, 32'(macro));
+        expect_register(REG_BIST_FAIL_ADDR, 32'(address[macro]), 32'h1FF, $sformatf("BIST_FAIL_ADDR of macro %0d %s", macro, what));
+      end
+    end
+    bist_status_by_tap(BIST_STATUS_BITS, out);
+    check(out[1:0] == status, $sformatf("BIST_STATUS through the TAP %s: done %0b fail %0b", what, out[0], out[1]));
+    check(out[23:2] == map, $sformatf("BIST_STATUS through the TAP %s: fail map %06x, expected %06x", what, out[23:2], map));
+    for (int macro = 0; macro < 22; macro++) begin
+      wanted = map[macro] ? 9'(address[macro]) : 9'd0;
+      check(out[24 + 9*macro +: 9] == wanted, $sformatf("BIST_STATUS through the TAP %s: first failing address of macro %0d is %0d, expected %0d",
+                                                       what, macro, out[24 + 9*macro +: 9], wanted));
+    end
+  endtask
+
   task automatic test_bist();
     logic [255:0] out;
     longint start;
@@ -1814,6 +1848,20 @@ module sru_tb;
     int tap_cycles;
     int row;
     bit done_seen;
+    logic [21:0] fault_map;
+    int address [22];
+    string fault_text;
+
+    fault_map = '0;
+    address = '{default: 0};
+    fault_text = "";
+    if (sram_fault >= 0) begin
+      check(sram_fault < 22 && sram_fault != 17, $sformatf("+sram_fault=%0d: the bist run takes macros 0 to 21 other than 17, which its read injection fails", sram_fault));
+      check(sram_fault_word >= 0 && sram_fault_word < (sram_fault >= 18 ? 256 : 512), $sformatf("+sram_fault_word=%0d is not a word of macro %0d", sram_fault_word, sram_fault));
+      fault_map[sram_fault] = 1'b1;
+      address[sram_fault] = sram_fault_word;
+      fault_text = $sformatf(" with macro %0d faulty", sram_fault);
+    end
 
     // started from AXI4-Lite while idle
     fill_lines(0, 0, 15);
@@ -1884,10 +1932,15 @@ module sru_tb;
     note($sformatf("BIST start taken %0d cycles after the remap of row %0d closed the port", axi_write_cycle - closure_cycle + 3, row));
     wait_bist_start(axi_write_cycle, "AXI4-Lite in mid-traffic");
     wait_bist_done(axi_write_cycle, 8000, done_cycle);
-    check(sts_bist_fail === 1'b0, "BIST in mid-traffic failed");
     generator_on = 1'b0;
     wait_ready(2000, "initialization after BIST in mid-traffic");
     drain();
+    expect_bist_result(fault_map, address, {"after BIST in mid-traffic", fault_text});
+    axi_write(REG_BIST_FAIL_SELECT, 32'd0);
+    if (sram_fault >= 0) begin
+      pass_line($sformatf("macro %0d failing from the second BIST run on (word %0d, bit 0 stuck at 1): BIST_STATUS, BIST_FAIL_MAP and BIST_FAIL_ADDR over AXI4-Lite, BIST_STATUS through the TAP",
+                          sram_fault, sram_fault_word));
+    end
     expect_register(REG_STATUS, 32'h1, 32'h1F, "STATUS after BIST in mid-traffic");
     expect_register(REG_SPARES, 32'h0, 32'h001F_001F, "SPARES after BIST and initialization");
     expect_entry(1'b0, 0, row, table_entry(row), "table after an abandoned remap");
@@ -1925,17 +1978,11 @@ module sru_tb;
     $display("FIGURE bist_end_ns %0d", bist_done_ns);
     tap_cycles = int'(done_cycle - start);
     check(tap_cycles < 6000, $sformatf("BIST started from the TAP took %0d cycles from Update-DR to done (BIST)", tap_cycles));
-    check(sts_bist_fail === 1'b1, "sts_bist_fail low after a run with a failing macro");
-    expect_register(REG_BIST_STATUS, 32'h3, 32'h7, "BIST_STATUS after a failing run");
-    expect_register(REG_BIST_FAIL_MAP, 32'h1 << 17, 32'h003F_FFFF, "BIST_FAIL_MAP with bank 1 check symbols failing");
-    axi_write(REG_BIST_FAIL_SELECT, 32'd17);
-    expect_register(REG_BIST_FAIL_ADDR, 32'd301, 32'h1FF, "BIST_FAIL_ADDR of macro 17");
-    bist_status_by_tap(BIST_STATUS_BITS, out);
-    check(out[1:0] == 2'b11, "BIST_STATUS through the TAP: done and fail");
-    check(out[23:2] == 22'h1 << 17, $sformatf("BIST_STATUS through the TAP: fail map %06x, expected %06x", out[23:2], 22'h1 << 17));
-    check(out[24 + 9*17 +: 9] == 9'd301, $sformatf("BIST_STATUS through the TAP: first failing address of macro 17 is %0d, expected 301", out[24 + 9*17 +: 9]));
+    address[17] = 301;
+    expect_bist_result(fault_map | 22'h1 << 17, address, {"with bank 1 check symbols failing", fault_text});
+    address[17] = 0;
     pass_line($sformatf("BIST from the TAP: %0d cycles from Update-DR to done", tap_cycles));
-    pass_line("DR-18 failing macro 17 (bank 1 check symbols, row 301): BIST_FAIL_MAP and BIST_FAIL_ADDR over AXI4-Lite, BIST_STATUS through the TAP, done never captured without fail");
+    pass_line($sformatf("DR-18 failing macro 17 (bank 1 check symbols, row 301)%s: BIST_FAIL_MAP and BIST_FAIL_ADDR over AXI4-Lite, BIST_STATUS through the TAP, done never captured without fail", fault_text));
     $display("FIGURE bist_cycles %0d", (axi_cycles > tap_cycles) ? axi_cycles : tap_cycles);
     clear_read_injection();
     axi_write(REG_BIST_FAIL_SELECT, 32'd0);
@@ -1952,18 +1999,13 @@ module sru_tb;
     bist_status_by_tap(BIST_STATUS_BITS, out);
     check(out[BIST_STATUS_BITS-1:0] == '0, "BIST_STATUS through the TAP is not all zero before done of a run that follows a failing one (Test access port)");
     wait_bist_done(start, 7000, done_cycle);
-    check(sts_bist_fail === 1'b0, "sts_bist_fail still high after a passing run that followed a failing one (BIST)");
-    expect_register(REG_BIST_STATUS, 32'h1, 32'h7, "BIST_STATUS after a passing run that followed a failing one");
-    expect_register(REG_BIST_FAIL_MAP, 32'h0, 32'h003F_FFFF, "BIST_FAIL_MAP after a passing run that followed a failing one");
     expect_register(REG_BIST_FAIL_ADDR, 32'h0, 32'h1FF, "BIST_FAIL_ADDR of macro 17 after it passed");
-    bist_status_by_tap(BIST_STATUS_BITS, out);
-    check(out[1:0] == 2'b01 && out[23:2] == '0, $sformatf("BIST_STATUS through the TAP after a passing run that followed a failing one: done %0b fail %0b map %06x", out[0], out[1], out[23:2]));
-    check(out[BIST_STATUS_BITS-1:24] == '0, $sformatf("BIST_STATUS through the TAP after a passing run: first failing address of macro 17 is %0d", out[24 + 9*17 +: 9]));
+    expect_bist_result(fault_map, address, {"after a run with macro 17 passing", fault_text});
     axi_write(REG_BIST_FAIL_SELECT, 32'd0);
     wait_ready(2000, "initialization after the passing run");
     fill_lines(1, 296, 305);
     read_all_lines("after the passing run, lines read zero or their last write");
-    pass_line("BIST after a failing run: done with fail 0, BIST_FAIL_MAP and BIST_FAIL_ADDR zero, BIST_STATUS through the TAP zero while running and clear after done");
+    pass_line($sformatf("BIST after a failing run%s: macro 17 clear in BIST_FAIL_MAP and BIST_FAIL_ADDR, BIST_STATUS through the TAP zero while running and clear after done", fault_text));
   endtask
 
   // registers, error vectors, table entries, address errors, counters

@@ -105,13 +105,13 @@ final-selftest-tap-trst-toggle:
 	$(call planted_run,tap_trst_toggle,toggle-reset-trst,$(NETLIST_MODELS),+test=tap,trst_n alone reached the block)
 
 final-selftest-scan-chain-break: final-selftest-lengths
-	$(call planted_run,scan_chain_break,chain-break,$(NETLIST_MODELS),$(FINAL_SCAN_ARGUMENTS),is -1 flops long in simulation)
+	$(call planted_run,scan_chain_break,chain-break,$(NETLIST_SCAN_MODELS),$(FINAL_SCAN_ARGUMENTS),is -1 flops long in simulation)
 
 final-selftest-scan-test-mode: final-selftest-lengths
-	$(call planted_run,scan_test_mode,scanned-test-mode,$(NETLIST_MODELS),$(FINAL_SCAN_ARGUMENTS),chain 0 is -1 flops long)
+	$(call planted_run,scan_test_mode,scanned-test-mode,$(NETLIST_SCAN_MODELS),$(FINAL_SCAN_ARGUMENTS),chain 0 is -1 flops long)
 
 final-selftest-scan-test-exit: final-selftest-lengths
-	$(call planted_run,scan_test_exit,no-test-exit,$(NETLIST_MODELS),$(FINAL_SCAN_ARGUMENTS),after test mode|of leaving test mode)
+	$(call planted_run,scan_test_exit,no-test-exit,$(NETLIST_SCAN_MODELS),$(FINAL_SCAN_ARGUMENTS),after test mode|of leaving test mode)
 
 # the faulty macro is 14; the bench is told 13, so it must find the real address at 14 through the TAP
 final-selftest-bist-macro:

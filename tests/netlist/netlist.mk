@@ -16,7 +16,10 @@ NETLIST_CELLS := $(NETLIST_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 NETLIST_SRAM_CORE := $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 NETLIST_SRAM_DATA := $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 NETLIST_SRAM_TABLE := $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
-NETLIST_MODELS := $(NETLIST_CELLS) $(NETLIST_SRAM_CORE) $(NETLIST_SRAM_DATA) $(NETLIST_SRAM_TABLE)
+NETLIST_MODELS := $(NETLIST_CELLS) $(NETLIST_SRAM_CORE) tb/models/sram_macros.sv
+# shifting loads the collar registers that drive every macro's BIST pins with the test pattern, so
+# read and write enables can meet there; the scan runs keep the kit's models, which judge no pin use
+NETLIST_SCAN_MODELS := $(NETLIST_CELLS) $(NETLIST_SRAM_CORE) $(NETLIST_SRAM_DATA) $(NETLIST_SRAM_TABLE)
 NETLIST_STUCK_MODELS := $(NETLIST_CELLS) $(NETLIST_SRAM_CORE) tests/netlist/stuck_sram_512x64.sv $(NETLIST_SRAM_TABLE)
 NETLIST_LOG_STUCK_MODELS := $(NETLIST_CELLS) $(NETLIST_SRAM_CORE) $(NETLIST_SRAM_DATA) tests/netlist/stuck_sram_256x32.sv
 NETLIST_BENCH := tests/netlist/bist_monitor.sv tests/netlist/netlist_tb.sv
@@ -67,7 +70,7 @@ netlist-chains: $(NETLIST_SIM_DEPENDS)
 	$(PYTHON) tests/netlist/scan_chains.py $(NETLIST_SIM) --lengths $(NETLIST_BUILD)/chain_lengths.txt
 
 netlist-scan: netlist-chains
-	$(call netlist_run,scan,$(NETLIST_MODELS),+test=scan +cycle_limit=200000 $$(cat $(NETLIST_BUILD)/chain_lengths.txt))
+	$(call netlist_run,scan,$(NETLIST_SCAN_MODELS),+test=scan +cycle_limit=200000 $$(cat $(NETLIST_BUILD)/chain_lengths.txt))
 
 # the tracer must pass the stitched case and report each fault planted in the bad one
 NETLIST_CHAIN_FAULTS := "inverts its data" "without a lockup latch" "take scan enable from 1'b0" "TAP register" "is on no chain" "chain lengths 3 to 4"
