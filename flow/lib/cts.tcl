@@ -44,6 +44,10 @@ foreach root $reset_roots {
 }
 foreach net $held {
   $net setDoNotTouch 1
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    [$driver getInst] setDoNotTouch 1
+  }
 }
 
 # hold margin at the macro inputs, which the kit's views need
@@ -51,6 +55,10 @@ set_clock_uncertainty -hold $macro_hold_margin [get_pins $macro_hold_pins]
 repair_timing -setup -setup_margin $cts_setup_margin
 foreach net $held {
   $net setDoNotTouch 0
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    [$driver getInst] setDoNotTouch 0
+  }
 }
 source flow/lib/port_buffers.tcl
 restore_port_buffers $port_buffer

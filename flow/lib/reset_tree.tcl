@@ -161,7 +161,7 @@ proc build_tree {root loads buffer fanout prefix} {
       lassign [centroid $group] x y
       set name ${prefix}_${level}_$index
       set cell [add_cell $buffer $name $x $y]
-      set net [odb::dbNet_create $layout $name]
+      set net [odb::dbNet_create $layout ${name}_out]
       [output_term $cell] connect $net
       foreach item $group {
         [lindex $item 2] connect $net
@@ -200,7 +200,7 @@ proc rebuild_reset_tree {root buffer inverter fanout} {
     lassign [[$driver getInst] getLocation] x y
     set cell [add_cell $inverter $name $x $y]
     [$cell findITerm A] connect $root
-    set net [odb::dbNet_create $layout $name]
+    set net [odb::dbNet_create $layout ${name}_out]
     [output_term $cell] connect $net
     incr added [build_tree $net $inverted $buffer $fanout ${prefix}_inverted]
   }
@@ -244,7 +244,7 @@ proc rebuild_tie_tree {tie tie_high tie_low fanout} {
       lassign [centroid $group] x y
       set name ${prefix}_$index
       set cell [add_cell [lindex $tie_cell 0] $name $x $y]
-      set net [odb::dbNet_create $layout $name]
+      set net [odb::dbNet_create $layout ${name}_out]
       [$cell findITerm [lindex $tie_cell 1]] connect $net
       foreach item $group {
         [lindex $item 2] connect $net

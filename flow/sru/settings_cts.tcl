@@ -10,7 +10,7 @@ set macro_clock_lead 0.4
 # reset trees of at least this many flops are buffered anew behind the tree
 set reset_pin RESET_B
 set reset_tree_min_loads 32
-set reset_buffer sg13g2_buf_4
+set reset_buffer sg13g2_buf_8
 set reset_inverter sg13g2_inv_2
 set reset_fanout 8
 # loads of one tie cell where repair had put repeaters behind it
