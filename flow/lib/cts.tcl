@@ -29,11 +29,13 @@ report_clock_skew > $build/cts/tree/skew.txt
 
 # reset and constant trees rebuilt, and the reset trees held through setup repair
 source flow/lib/reset_tree.tcl
+set port_count [llength [[ord::get_db_block] getBTerms]]
 set reset_roots [reset_roots $reset_pin $reset_tree_min_loads]
 foreach root $reset_roots {
   rebuild_reset_tree $root $reset_buffer $reset_inverter $reset_fanout
 }
 rebuild_tie_trees $tie_high $tie_low $tie_fanout
+check_ports $port_count
 repair_design -slew_margin $slew_margin
 detailed_placement
 estimate_parasitics -placement

@@ -74,6 +74,12 @@ proc reset_roots {reset_pin min_loads} {
   return $roots
 }
 
+# a port's buffer stays, as a load of the tree
+proc drives_port {inst} {
+  set out [output_term $inst]
+  expr {$out ne "NULL" && [$out getNet] ne "NULL" && [llength [[$out getNet] getBTerms]]}
+}
+
 # the repeaters below a net, taken out, and its loads with their places and inversions on the way
 proc strip_repeaters {root} {
   set repeaters {}
@@ -89,7 +95,7 @@ proc strip_repeaters {root} {
           continue
         }
         set inst [$term getInst]
-        if {[is_repeater $inst] && ![$inst isDoNotTouch]} {
+        if {[is_repeater $inst] && ![$inst isDoNotTouch] && ![drives_port $inst]} {
           lappend repeaters $inst
           set out [[output_term $inst] getNet]
           lappend nets $out
@@ -112,7 +118,9 @@ proc strip_repeaters {root} {
     odb::dbInst_destroy $inst
   }
   foreach net $nets {
-    odb::dbNet_destroy $net
+    if {![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
   }
   return [list [llength $repeaters] $loads]
 }
@@ -210,12 +218,12 @@ proc rebuild_reset_tree {root buffer inverter fanout} {
 # a tie cell whose loads lie behind repeaters gives way to one tie cell for each cluster of loads
 proc rebuild_tie_tree {tie tie_high tie_low fanout} {
   set root [[output_term $tie] getNet]
-  if {$root eq "NULL"} {
+  if {$root eq "NULL" || [llength [$root getBTerms]]} {
     return 0
   }
   set behind 0
   foreach term [$root getITerms] {
-    if {[$term isInputSignal] && [is_repeater [$term getInst]]} {
+    if {[$term isInputSignal] && [is_repeater [$term getInst]] && ![drives_port [$term getInst]]} {
       set behind 1
     }
   }
@@ -286,4 +294,22 @@ proc tree_nets {root} {
     }
   }
   return $nets
+}
+
+# every port stays, with its net, and every output port keeps a driver
+proc check_ports {count} {
+  set ports [[ord::get_db_block] getBTerms]
+  if {[llength $ports] != $count} {
+    error "[expr {$count - [llength $ports]}] of $count ports lost"
+  }
+  set lost {}
+  foreach port $ports {
+    set net [$port getNet]
+    if {$net eq "NULL" || ([$port getIoType] eq "OUTPUT" && [net_driver $net] eq "NULL")} {
+      lappend lost [$port getName]
+    }
+  }
+  if {[llength $lost]} {
+    error "ports without a net or driver: $lost"
+  }
 }
