@@ -34,6 +34,20 @@ foreach clock [all_clocks] {
 }
 close $arrivals
 
+# a name with text after a bracket (the port buffers made behind the clock tree, port_buffer_req_addr[9]11603)
+# is escaped apart in the netlist and in extracted parasitics, which then miss its nets (run 1.4), so
+# its brackets become underscores
+set layout [ord::get_db_block]
+set renamed 0
+foreach object [concat [$layout getInsts] [$layout getNets]] {
+  set name [$object getName]
+  if {[regexp {\][0-9A-Za-z_]} $name]} {
+    $object rename [string map {[ _ ] _} $name]
+    incr renamed
+  }
+}
+puts "names with text after a bracket renamed: $renamed"
+
 # views for sign-off: the DEF before extraction, the netlist
 write_def $build/final/$block.def
 write_verilog $build/final/$block.v
