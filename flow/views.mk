@@ -3,7 +3,7 @@ VIEWS := build/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift capture bist tap
 VIEW_SDC := $(filter-out $(SDC),$(SDC_INPUTS))
-VIEW_ENV := $(FLOW_ENV) FLOW_VIEWS=$(VIEWS) FLOW_FINAL_INPUT=$(BUILD)/$(FINAL_SOURCE)/$(BLOCK).odb \
+VIEW_ENV := $(FLOW_ENV) FLOW_VIEWS=$(VIEWS) FLOW_FINAL_INPUT=$(BUILD)/final/$(BLOCK).odb \
 	FLOW_VIEW_SDC=$(VIEWS)/model_sdc/$(notdir $(SDC))
 VIEW_SOURCES := flow/lib/views.tcl flow/lib/views_corner.tcl scripts/tap_definition.py scripts/views_check.py \
 	scripts/model_timing.py tests/netlist/scan_chains.py rtl/sru_tap.sv rtl/$(BLOCK).sv $(SDC_INPUTS)

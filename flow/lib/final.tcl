@@ -51,3 +51,6 @@ puts "names with text after a bracket renamed: $renamed"
 # views for sign-off: the DEF before extraction, the netlist
 write_def $build/final/$block.def
 write_verilog $build/final/$block.v
+
+# the hand-off views are written from this database, with the same names
+write_db $build/final/$block.odb
