@@ -27,7 +27,7 @@ estimate_parasitics -placement
 report_stage cts/tree
 report_clock_skew > $build/cts/tree/skew.txt
 
-# reset and constant trees rebuilt, and the reset trees held through setup repair
+# reset and constant trees rebuilt
 source flow/lib/reset_tree.tcl
 set port_count [llength [[ord::get_db_block] getBTerms]]
 set reset_roots [reset_roots $reset_pin $reset_tree_min_loads]
@@ -37,13 +37,25 @@ foreach root $reset_roots {
 rebuild_tie_trees $tie_high $tie_low $tie_fanout
 check_ports $port_count
 repair_design -slew_margin $slew_margin
-detailed_placement
-estimate_parasitics -placement
-report_stage cts/reset_tree
+
+# repair_design sizes for slew alone, and it took the tree's upper levels down to drive 1 behind the
+# repeaters that it put on their long wires (run 1.4), so every buffer of the tree gets the tree's size
 set held {}
 foreach root $reset_roots {
   lappend held {*}[tree_nets $root]
 }
+set tree_master [[ord::get_db] findMaster $reset_buffer]
+foreach net $held {
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [regexp {^sg13g2_buf_[12]$} [[[$driver getInst] getMaster] getName]]} {
+    [$driver getInst] swapMaster $tree_master
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+report_stage cts/reset_tree
+
+# the trees are held through both repairs
 foreach net $held {
   $net setDoNotTouch 1
   set driver [net_driver $net]
@@ -55,6 +67,9 @@ foreach net $held {
 # hold margin at the macro inputs, which the kit's views need
 set_clock_uncertainty -hold $macro_hold_margin [get_pins $macro_hold_pins]
 repair_timing -setup -setup_margin $cts_setup_margin
+source flow/lib/port_buffers.tcl
+restore_port_buffers $port_buffer
+repair_timing -hold -hold_margin $cts_hold_margin
 foreach net $held {
   $net setDoNotTouch 0
   set driver [net_driver $net]
@@ -62,9 +77,6 @@ foreach net $held {
     [$driver getInst] setDoNotTouch 0
   }
 }
-source flow/lib/port_buffers.tcl
-restore_port_buffers $port_buffer
-repair_timing -hold -hold_margin $cts_hold_margin
 
 # a clock port that the repairs left driving more cells than the fanout limit (the tree's root buffer
 # taken out) gets buffers in front of its loads, a group of loads each, nearest first along the row

@@ -31,8 +31,9 @@ proc restore_port_buffers {buffer_cell} {
     set core [$layout getCoreArea]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    set base port_buffer_[regsub -all {[^A-Za-z0-9_]} $name _]
     insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
-      -buffer_name port_buffer_$name -net_name port_buffer_$name
+      -buffer_name $base -net_name $base
     lappend restored $name
   }
   puts "port buffers restored: [llength $restored] $restored"
