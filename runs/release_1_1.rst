@@ -24,7 +24,7 @@ Flow
    * - clock tree and repair
      - setup +0.160 ns, hold +0.060 ns, 169,442 cells, 2.586 mm2 (70.0%); tck's 16 loads behind 2 buffers
    * - global route
-     - 101,082 tracks of overflow in the final congestion report, setup -6.050 ns on its estimates
+     - 104,020 tracks of overflow in the final congestion report, setup -6.050 ns on its estimates
    * - detailed route
      - 199,645 violations after the first routing, 11,948 after five iterations from its wires
    * - ECO stage

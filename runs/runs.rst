@@ -722,7 +722,7 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - -6.050
      - -420.6
      - -0.858
-     - 101,082
+     - 104,020
      - 
      - 2.586
      - release_1_1.rst
@@ -762,6 +762,114 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - 41,475
      - 
      - burn_down.rst
+   * - X1
+     - route, release 1.1's placement, reset trees by repair alone, antenna diodes, global-route adjustments 0.65, 0.5 and 0.15
+     - 
+     - 
+     - 
+     - 186,697
+     - 32,803 after its third pass
+     - 
+     - trees.rst
+   * - X3
+     - route, X1 with the flow's adjustments
+     - 
+     - 
+     - 
+     - 103,571
+     - 26,663 after its third pass
+     - 
+     - trees.rst
+   * - X5
+     - clock tree, release 1.1's placement, clustered reset trees held through repair, constants regrouped, port buffers restored, 166,617 cells
+     - -0.003
+     - -0.0
+     - +0.063
+     - 
+     - 
+     - 2.576
+     - trees.rst
+   * - X5
+     - route
+     - -4.113
+     - -421.5
+     - -0.814
+     - 86,028
+     - 2,721
+     - 2.576
+     - trees.rst
+   * - X5
+     - final, extracted, after the ECO stage, 168,913 cells
+     - -2.315
+     - -248.9
+     - +0.031
+     - 
+     - 3,090
+     - 2.596
+     - trees.rst
+   * - X6
+     - final, X5 with no drive-1 buffers in the clock tree, 169,172 cells
+     - -4.040
+     - -526.4
+     - +0.052
+     - 87,507
+     - 2,631
+     - 2.604
+     - trees.rst
+   * - 1.2
+     - clock tree, reset trees unheld, 168,342 cells
+     - +0.065
+     - 0
+     - +0.064
+     - 
+     - 
+     - 2.585
+     - trees.rst
+   * - 1.2
+     - final, extracted, after the ECO stage, 170,291 cells
+     - -5.494
+     - -324.8
+     - +0.058
+     - 88,245
+     - 2,295
+     - 2.605
+     - trees.rst
+   * - 1.4
+     - clock tree, reset trees held through setup repair, ports kept, 167,494 cells
+     - +0.073
+     - 0
+     - +0.066
+     - 
+     - 
+     - 2.590
+     - release_1_2.rst
+   * - 1.4
+     - global route
+     - -5.003
+     - 
+     - -1.003
+     - 92,721
+     - 
+     - 2.590
+     - release_1_2.rst
+   * - 1.4
+     - final, extracted, after the ECO stage, 169,596 cells
+     - -4.326
+     - -483.3
+     - +0.050
+     - 
+     - 3,728
+     - 2.609
+     - release_1_2.rst
+   * - X7
+     - final, 1.4 with the reset tree's buffers kept at their size, 169,310 cells
+     - -1.839
+     - -201.5
+     - +0.024
+     - 89,725
+     - 2,771
+     - 2.609
+     - trees.rst
 
 Synthesis slack is the synthesis tool's timing with ideal clocks and wires by fan-out, and its worst path runs from ``u_clocks.test_history`` to ``s_axi_wready`` in runs E and H. Each run used the RTL as it stood when it started, and run H's synthesis, floorplan, placement, global route and pictures come from one state of it, which run I laid out at CORRECTORS = 1. Every global route stopped after 10 rounds of congestion repair with overflow left, which in run H was 80,535 tracks on Metal2, 46,347 on Metal3, 67,068 on Metal4 and 31,760 on Metal5. Run G is a measurement only, because its 8.728 mm2 outline breaks the limits.
 
@@ -774,3 +882,5 @@ Run 1.0 is the release run of commit 7da5f97, laid out from an empty build folde
 Runs G1 to G3 and C1 were laid out at 5 threads and run ECO1 at 4. The overflow of runs G1 to G3 is the total of the routing stage's final congestion report, which reads 101,082 tracks for the release. Runs G1 and G2 were stopped during detailed routing and G3 during its ECO stage; run C1's setup and hold at the route stage are those that its ECO stage read on extracted wires before its repair.
 
 Run 1.1 is the release run of commit 6bd37b0, laid out from an empty build folder at 8 threads; its figures equal those of run C1, which laid out the same flow at 5 threads from the same placement. Its overflow is that of the routing stage's final congestion report.
+
+Runs X1, X3, X5 and X6 were laid out from release 1.1's stitched placement, X1 and X3 at 4 threads and X5 and X6 at 6; X1 and X3 were stopped during detailed routing. Their overflow, and that of runs 1.2 to 1.4, is the total of the routing stage's final congestion report, and their DRC after the ECO stage is the final stage's check. Run 1.2 is the first release run of this flow (commit fce0a69), whose sign-off run was stopped (runs/trees.rst); run 1.3 (commit bee41d6) laid out the flow of run X5 with equal figures and was stopped in its sign-off run. Run 1.4 is the release run of commit 7442b20, laid out from an empty build folder at 8 threads, and run X7 laid out the flow of commit 6a0a7a1 from run 1.4's stitched placement at 6 threads.
