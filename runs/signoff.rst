@@ -1,6 +1,11 @@
 Sign-off runs
 =============
 
+Release run 1.2
+---------------
+
+The whole sign-off of release 1.2 ran inside ``make signoff SIGNOFF_RECORD=--record`` at commit 7442b20 on run 1.4's layout. About 74 minutes in, with two partial runs of the same session beside it, the machine ran out of memory and killed it, so it printed no verdict and wrote neither report.json nor runs/signoff.csv. Until then lock, size, placement, design, structure, grid, equiv, bench, coverage, crossings, gatesim, macros, corners, mutants and rtl passed; antenna, drc, lvs, slack and electrical stayed open on their pending rows; power and ir stopped, and parasitics failed, on five port buffers whose instance names held text after a bracket. Partial runs on the same layout at commit 501304c, which renames those instances in the final stage, judged parasitics, power and ir, slack, electrical and clocks, and routing, sdc, constrained, exceptions and goals (runs/release_1_2.rst). The record check did not run, and runs/signoff.csv still holds run T's figures. runs/signoff_excerpt.txt holds the lines of these runs.
+
 Release run 1.1
 ---------------
 
