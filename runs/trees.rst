@@ -69,7 +69,7 @@ Run 1.4's sign-off power and ir checks also stopped: the restored port buffers h
 Port buffers
 ------------
 
-buffer_ports gives tdi a buffer (``Buffering input port tdi``), and placement's setup repair takes it out again, since tdi has a tight budget to the TAP's shift register. After its setup repair the clock tree stage now puts a buffer beside the pin of every input port, clocks aside, whose net meets anything but one buffer. Run X4 restored seven: req_addr[5] to req_addr[9], scan_en and tdi.
+buffer_ports gives tdi a buffer (its verbose list names tdi among the buffered inputs), and placement's setup repair takes it out again, since tdi has a tight budget to the TAP's shift register. After its setup repair the clock tree stage now puts a buffer beside the pin of every input port, clocks aside, whose net meets anything but one buffer. Run X4 restored seven: req_addr[5] to req_addr[9], scan_en and tdi.
 
 Hold on A_BIST_ADDR
 -------------------
@@ -79,7 +79,7 @@ The 13 hold misses at sign-off end on A_BIST_ADDR, whose checks run against the 
 Antenna diodes
 --------------
 
-The routing stage repairs antennas on the global routes with sg13g2_antennanp and a ratio margin of 30%, which found 10 and 11 nets in runs X3 and X1. Most antenna misses arise in detailed routing, so the ECO stage also repairs on the detailed routes, with diodes alone, before its nets are routed again. Run AT found 987 nets over the ratio with the margin on release 1.1's routed database and placed 552 diodes, and 99 nets were left (``Unable to repair antennas on 99 net(s), s_axi_rready among them. 3 lead into blocks``).
+The routing stage repairs antennas on the global routes with sg13g2_antennanp and a ratio margin of 30%, which found 10 and 11 nets in runs X3 and X1. Most antenna misses arise in detailed routing, so the ECO stage also repairs on the detailed routes, with diodes alone, before its nets are routed again. Run AT found 987 nets over the ratio with the margin on release 1.1's routed database and placed 552 diodes, and 99 nets were left unrepaired, 3 of them into the macros.
 
 Layer adjustments
 -----------------
