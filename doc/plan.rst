@@ -75,7 +75,7 @@ clk_core enters on the west edge. clk_cfg is clk_core gated on every second cycl
 
 clk_core and clk_cfg are synchronous and timed together. Events cross from clk_core to clk_cfg as counts and sticky status bits kept in clk_core. Strobes from clk_cfg to clk_core are high for one clk_cfg cycle and are taken in clk_core only where cfg_phase is high, so each acts once. tck is asynchronous to both, and every crossing with it passes through sru_sync, apart from the static test controls.
 
-The clock tree reaches the data macros' clock pins about 0.4 ns before the capture registers at their outputs, within 0.1 ns either way. This early clock buys the macro read path the time that its 6.42 ns access needs and eases the macros' input hold.
+The clock tree reaches the data macros' clock pins, A_CLK and the BIST clock A_BIST_CLK alike, about 0.4 ns before the capture registers at their outputs, within 0.1 ns either way. This early clock buys the macro read path the time that its 6.42 ns access needs and eases the macros' input hold, in BIST as in functional use.
 
 Resets
 ------

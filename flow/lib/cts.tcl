@@ -20,6 +20,18 @@ if {![llength $macro_clocks]} {
 set_clock_latency [expr {-$macro_clock_lead}] $macro_clocks
 clock_tree_synthesis -sink_clustering_size $cts_fanout -max_skew $cts_max_skew -max_slew $cts_max_slew -latency_as_skew
 
+# the tree's buffers of drive 1 take the next size: behind them, clock pins in crowded channels reached
+# 181 ps of slew at the typical corner against 150 ps (release 1.2)
+set clock_upsized 0
+set clock_master [[ord::get_db] findMaster $clock_min_buffer]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [[$inst getMaster] getName] in $clock_small_buffers} {
+    $inst swapMaster $clock_master
+    incr clock_upsized
+  }
+}
+puts "clock tree: $clock_upsized buffers of drive 1 set to $clock_min_buffer"
+
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -23,6 +23,30 @@ proc eco_figures {label} {
     [sta::worst_slack -max] [sta::worst_slack -min] $slews $loads]
 }
 
+source flow/lib/reset_tree.tcl
+
+proc reset_tree_nets {} {
+  global reset_pin reset_tree_min_loads
+  set nets {}
+  foreach root [reset_roots $reset_pin $reset_tree_min_loads] {
+    lappend nets {*}[tree_nets $root]
+  }
+  return $nets
+}
+
+proc hold_nets {nets flag} {
+  foreach net $nets {
+    $net setDoNotTouch $flag
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+      [$driver getInst] setDoNotTouch $flag
+    }
+  }
+  if {$flag} {
+    puts "eco: [llength $nets] nets of the reset trees held"
+  }
+}
+
 proc cell_places {layout} {
   set places {}
   foreach inst [$layout getInsts] {
@@ -39,14 +63,22 @@ proc cell_places {layout} {
 # routed again from the incremental global route
 proc eco_round {round} {
   global layout rules fill_cells slew_margin cts_hold_margin route_iterations eco_route_seconds highest_layer
-  global antenna_diode antenna_margin
+  global antenna_diode antenna_margin eco_setup_margin
   extract_for_timing $rules
   eco_figures "round $round before"
   set before [cell_places $layout]
   remove_fillers
   global_route -start_incremental
+  # the reset trees are held through the repairs: on routed wires repair_design strung repeaters along
+  # them again, and recovery from por_n went from +2.233 ns after the clock tree to -1.009 ns (run X7)
+  set held [reset_tree_nets]
+  hold_nets $held 1
   repair_design -slew_margin $slew_margin
+  # setup on the extracted routes, cells held where they stand: after routing, weak drivers sat on long
+  # wires that the router had taken round crowded places (run X7: -3.913 ns before the round)
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again -skip_remap
   repair_timing -hold -hold_margin $cts_hold_margin
+  hold_nets $held 0
 
   # diodes from the detailed routes; their nets are routed again with the rest
   repair_antennas $antenna_diode -diode_only -ratio_margin $antenna_margin

@@ -2,9 +2,13 @@
 set cts_fanout 8
 set cts_max_skew 0.15
 set cts_max_slew 0.2
+set clock_small_buffers {sg13g2_buf_1}
+set clock_min_buffer sg13g2_buf_2
 
 # the data macros take their clock before the capture registers at their outputs
-set macro_clock_pins {u_bank*.u_strip*.u_sram.u_macro/A_CLK}
+# on both clock pins: in BIST the macro runs on A_BIST_CLK, whose inputs missed hold by 0.044 ns at the
+# fast corner with the clock on time (release 1.2, A_BIST_ADDR)
+set macro_clock_pins {u_bank*.u_strip*.u_sram.u_macro/A_CLK u_bank*.u_strip*.u_sram.u_macro/A_BIST_CLK}
 set macro_clock_lead 0.4
 
 # reset trees of at least this many flops are buffered anew behind the tree

@@ -18,5 +18,7 @@ set route_seconds 3600
 
 # repair of limits and hold on the routed design; at 4 threads the route after one round needed more
 # than 1,200 s for its five iterations (run ECO1)
-set eco_rounds 1
+# setup margin of the ECO stage's repair; a second round repairs what the first round's routing moved
+set eco_rounds 2
+set eco_setup_margin 0.0
 set eco_route_seconds 2400
