@@ -50,7 +50,7 @@ $(foreach unit,$(UNITS),$(eval $(call unit_rule,$(unit))))
 
 # layout stages, each from the database of the one before
 FLOW_ENV := FLOW_BLOCK=$(BLOCK) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_BUILD=$(BUILD)
-FLOW_COMMON := tools/layout_hooks.tcl flow/lib/setup.tcl flow/lib/report.tcl flow/lib/supplies.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/settings.tcl
+FLOW_COMMON := tools/layout_hooks.tcl flow/lib/setup.tcl flow/lib/lef_resistance.tcl flow/lib/report.tcl flow/lib/supplies.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/settings.tcl
 
 FLOORPLAN_HASH := $(call hash,$(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/lib/pdn.tcl flow/lib/scan.tcl flow/$(BLOCK)/floorplan.tcl,$(SYNTH_HASH) $(LAYOUT_VERSION))
 PLACE_HASH := $(call hash,$(FLOW_COMMON) flow/lib/place.tcl flow/$(BLOCK)/settings_place.tcl $(wildcard flow/$(BLOCK)/anchors.tcl),$(FLOORPLAN_HASH))

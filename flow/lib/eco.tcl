@@ -64,7 +64,7 @@ proc cell_places {layout} {
 proc eco_round {round} {
   global layout rules fill_cells slew_margin cts_hold_margin route_iterations eco_route_seconds highest_layer
   global antenna_diode antenna_margin eco_setup_margin
-  extract_for_timing $rules
+  extract_on_lef_resistance $rules
   eco_figures "round $round before"
   set before [cell_places $layout]
   remove_fillers
@@ -126,6 +126,6 @@ proc eco_round {round} {
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   eco_round $round
 }
-extract_for_timing $rules
+extract_on_lef_resistance $rules
 eco_figures "after"
 write_db $build/eco/$block.odb

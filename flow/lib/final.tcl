@@ -9,7 +9,7 @@ source $rc_file
 source flow/lib/supplies.tcl
 
 # timing on extracted wires
-extract_for_timing $platform/rcx_patterns.rules
+extract_on_lef_resistance $platform/rcx_patterns.rules
 report_stage final
 report_clock_skew > $build/final/skew.txt
 drt::check_drc -output_file $build/final/drc.rpt

@@ -9,6 +9,8 @@ source $::env(FLOW_HOOKS)
 foreach lef $lef_files {
   read_lef $lef
 }
+
+source flow/lib/lef_resistance.tcl
 # stages from the clock tree on time and repair the slow and fast corners together
 if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
   define_corners {*}$::env(FLOW_CORNERS)

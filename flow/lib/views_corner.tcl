@@ -15,6 +15,7 @@ foreach macro $macros {
 foreach lef $lef_files {
   read_lef $lef
 }
+source flow/lib/lef_resistance.tcl
 define_corners $corner
 foreach liberty [dict get $corner_liberty $corner] {
   read_liberty -corner $corner $liberty
@@ -25,7 +26,7 @@ read_sdc $::env(FLOW_VIEW_SDC)
 source $rc_file
 
 # faults of the layout warn here instead of stopping the extraction, as in the final stage
-extract_for_timing $platform/rcx_patterns.rules
+extract_on_lef_resistance $platform/rcx_patterns.rules
 write_spef $views/spef/${block}_$corner.spef
 
 # the model is written from the parasitics as handed over, not from the extraction in memory
