@@ -897,6 +897,33 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - 1,776
      - 2.604
      - eco_rounds.rst
+   * - 1.5
+     - final, release run of commit 0496982 (the flow of X7), 169,310 cells
+     - -1.839
+     - -201.5
+     - +0.024
+     - 89,725
+     - 2,771
+     - 2.609
+     - release_1_3.rst
+   * - 1.6
+     - final, release run of commit a56b586 (the flow of X9), 170,076 cells
+     - -1.039
+     - -104.8
+     - +0.061
+     - 87,076
+     - 1,776
+     - 2.604
+     - release_1_3.rst
+   * - X11
+     - final, X9's routed database through ECO and final with the LEF's via resistance, 171,097 cells
+     - -3.212
+     - -399.6
+     - +0.040
+     - 
+     - 3,903
+     - 2.615
+     - release_1_3.rst
 
 Synthesis slack is the synthesis tool's timing with ideal clocks and wires by fan-out, and its worst path runs from ``u_clocks.test_history`` to ``s_axi_wready`` in runs E and H. Each run used the RTL as it stood when it started, and run H's synthesis, floorplan, placement, global route and pictures come from one state of it, which run I laid out at CORRECTORS = 1. Every global route stopped after 10 rounds of congestion repair with overflow left, which in run H was 80,535 tracks on Metal2, 46,347 on Metal3, 67,068 on Metal4 and 31,760 on Metal5. Run G is a measurement only, because its 8.728 mm2 outline breaks the limits.
 
@@ -913,3 +940,6 @@ Run 1.1 is the release run of commit 6bd37b0, laid out from an empty build folde
 Runs X1, X3, X5 and X6 were laid out from release 1.1's stitched placement, X1 and X3 at 4 threads and X5 and X6 at 6; X1 and X3 were stopped during detailed routing. Their overflow, and that of runs 1.2 to 1.4, is the total of the routing stage's final congestion report, and their DRC after the ECO stage is the final stage's check. Run 1.2 is the first release run of this flow (commit fce0a69), whose sign-off run was stopped (runs/trees.rst); run 1.3 (commit bee41d6) laid out the flow of run X5 with equal figures and was stopped in its sign-off run. Run 1.4 is the release run of commit 7442b20, laid out from an empty build folder at 8 threads, and run X7 laid out the flow of commit 6a0a7a1 from run 1.4's stitched placement at 6 threads.
 
 Runs X8 and X9 were laid out from release 1.1's stitched placement at 6 threads; X8 was stopped in routing, since its recovery after the clock tree was already worse than X7's. Run X10 read X9's routed database and ran the ECO stage at 4 threads with a higher price of area in setup repair; it was stopped after its first round's repair, which equalled X9's (runs/eco_rounds.rst).
+
+
+Runs 1.5 and 1.6 are release runs, laid out from an empty build folder at 8 threads; their flow figures equal those of runs X7 and X9. Run X11 read X9's routed database and ran the ECO and final stages of commit 9234b33 at 6 threads.

@@ -1,6 +1,11 @@
 Sign-off runs
 =============
 
+Release run 1.3
+---------------
+
+The whole sign-off of release 1.3 ran inside ``make signoff SIGNOFF_RECORD=--record`` at commit a56b586 on run 1.6's layout, in a fresh clone with the locked limits beside it, and ended ``SIGNOFF OPEN``: 22 checks passed; routing, antenna, drc, lvs, slack, clocks and electrical stayed open on their pending rows; record wrote runs/signoff.csv, which later whole runs are held to within 2%. runs/release_1_3.rst gives every check's figures, and runs/signoff_excerpt.txt holds the run's lines. Run 1.5 (commit 0496982) ended the same way earlier in the session; its figures are in the same record.
+
 Release run 1.2
 ---------------
 
