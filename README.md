@@ -10,7 +10,7 @@ Release 1.3 is the layout of commit a56b586, built and judged by one `make signo
 
 Release 1.3 keeps the synthesis, floorplan and placement of releases 1.0 to 1.2. The clock tree stage keeps the reset trees' buffers at their size and holds the trees through its repairs; the ECO stage holds them through its own repairs, repairs setup on the extracted routes with the cells held in place, and runs two rounds; the clock tree's drive-1 buffers take drive 2; and both clock pins of each data macro (A_CLK and A_BIST_CLK) get the early macro clock (runs/trees.rst, runs/eco_rounds.rst). Against release 1.2: recovery closed in the functional modes (one endpoint at -0.227 ns in shift and capture, was -4.887 ns on 352), setup at the slow corner -3.225 ns (was -6.370 ns), the A_BIST_ADDR hold misses are gone, clock pin slew 154 ps on 4 pins (was 181 ps on 24), electrical 33 slew and 4 load misses (was 70 and 18), DRC 458 (was 975), LVS shorts 103 (was 296), router violations 1,776 at the final check (was 3,728), antenna 71 nets (was 73). The macro clock lead got worse (0.247 to 0.717 ns, failing the own check).
 
-Later commits: 9234b33 makes the flow's extraction take the technology LEF's via resistance (20 ohm), which the platform's RC settings had overwritten with 0.002 ohm; the flow's timing had therefore read better than sign-off's (setup -1.039 against -3.225 ns, hold +0.087 against -0.115 ns on the path checked). With it, the flow's final timing on release 1.3's routed database reads setup -3.212 ns, and its larger repair left 3,903 router violations (run X11); it is not signed off. The rest change records and documents only.
+Later commits: 9234b33 makes the flow's extraction take the technology LEF's via resistance (20 ohm), which the platform's RC settings had overwritten with 0.002 ohm; the flow's timing had therefore read better than sign-off's (setup -1.039 against -3.225 ns, hold +0.087 against -0.115 ns on the path checked). With it, the flow's final timing on release 1.3's routed database reads setup -3.212 ns, and its larger repair left 3,903 router violations (run X11); it is not signed off, and the continuous integration of the current commit runs this flow, whose routing check reads against the pending list. The rest change records and documents only.
 
 ## Status
 
