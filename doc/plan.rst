@@ -271,7 +271,7 @@ The macros stand in slice rows, so that the bits of a line never travel vertical
      - strip 7
      - MX
 
-The four table and log macros are wider than the two columns, so bank 1's pair stands against the east edge and bank 0's pair west of it, 40 um apart, so that bank 0's table starts 118 um west of bank 0's column, in the west strip. The columns stand 50 um apart. The rows between them take only repair buffers and carry bank 1's vertical signals (row address, control, the partial syndromes, clock, reset and scan). The 40 um slot between the two pairs, just west of the rows between the columns, lets these signals pass the table and log row; without it they had no way through, and the router's violations gathered there (run R1). The 19 um of rows under the last macro row, and any rows over the first, take no cells beside the columns, because wires could reach such cells only round the macros' ends. The west strip, 622 um wide, holds the response places and request registers of each slice at the height of its row, the encoder's registers, the corrector at mid-height beside the middle channel, and the configuration, counters, BIST and TAP logic.
+The four table and log macros are wider than the two columns, so bank 1's pair stands against the east edge and bank 0's pair west of it, 40 um apart, so that bank 0's table starts 118 um west of bank 0's column, in the west strip. The columns stand 50 um apart. The rows between them take only repair buffers and carry bank 1's vertical signals (row address, control, the partial syndromes, clock, reset and scan). The 40 um slot between the two pairs, just west of the rows between the columns, lets these signals pass the table and log row; without it they had no way through, and the router's violations gathered there (run R1). The slot and the seam under it, where the signals from the rows between the columns turn west into the slot, take only repair buffers too: filled with logic, the slot held most of the router's violations (run X12). The 19 um of rows under the last macro row, and any rows over the first, take no cells beside the columns, because wires could reach such cells only round the macros' ends. The west strip, 622 um wide, holds the response places and request registers of each slice at the height of its row, the encoder's registers, the corrector at mid-height beside the middle channel, and the configuration, counters, BIST and TAP logic.
 
 The request and response data pins follow their slices down the west edge in bit order, 128 pins over the height of strip k's row and the half of its channel on the pin side for bits 64k to 64k+63. The control pins of both ports, the core resets and clk_core sit at mid-height, between the bottom of the table and log row and the top of the check strip's row. The AXI4-Lite, interrupt and status pins are on the north edge and the TAP and scan pins on the south edge, over the west strip.
 

@@ -216,6 +216,17 @@ set gap_blockage [odb::dbBlockage_create $layout [expr {round(($west_x + $macro_
   [expr {round($core_ly * $dbu)}] [expr {round(($east_x - $halo_back) * $dbu)}] [expr {round($core_uy * $dbu)}]]
 $gap_blockage setSoft
 
+# the slot through the table and log row and the seam under it, where the gap's signals turn west into
+# the slot, take repair buffers only as well: the placer had filled the slot with 386 cells, 236 of them
+# logic, and the router's violations gathered there (release 1.3: 1,265 of 1,776 in the gap and the slot);
+# with the slot kept for buffers the routing stage left 597 violations against 2,459 (runs X13 and X12)
+set slot_west [expr {[[[$layout findInst [dict get $entries 0 log]] getBBox] xMax] / double($dbu) + $halo_back}]
+lassign [dict get $row_spans entries] entries_low entries_high
+set slot_blockage [odb::dbBlockage_create $layout [expr {round($slot_west * $dbu)}] \
+  [expr {round(($entries_low - $entry_seam) * $dbu)}] [expr {round(($east_x - $halo_back) * $dbu)}] \
+  [expr {round($entries_high * $dbu)}]]
+$slot_blockage setSoft
+
 # each strip's own registers in a band along its macro's pins, filled to strip_band_fill
 if {$strip_band_fill > 0} {
   set members {}
