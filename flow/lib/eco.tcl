@@ -63,7 +63,7 @@ proc cell_places {layout} {
 # routed again from the incremental global route
 proc eco_round {round} {
   global layout rules fill_cells slew_margin cts_hold_margin route_iterations eco_route_seconds highest_layer
-  global antenna_diode antenna_margin eco_setup_margin
+  global antenna_diode antenna_margin eco_setup_margin eco_slew_margin
   extract_on_lef_resistance $rules
   eco_figures "round $round before"
   set before [cell_places $layout]
@@ -73,7 +73,7 @@ proc eco_round {round} {
   # them again, and recovery from por_n went from +2.233 ns after the clock tree to -1.009 ns (run X7)
   set held [reset_tree_nets]
   hold_nets $held 1
-  repair_design -slew_margin $slew_margin
+  repair_design -slew_margin $eco_slew_margin
   # setup on the extracted routes, cells held where they stand: after routing, weak drivers sat on long
   # wires that the router had taken round crowded places (run X7: -3.913 ns before the round)
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again -skip_remap

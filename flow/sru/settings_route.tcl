@@ -20,5 +20,11 @@ set route_seconds 3600
 # than 1,200 s for its five iterations (run ECO1)
 # setup margin of the ECO stage's repair; a second round repairs what the first round's routing moved
 set eco_rounds 2
+# slew margin of the ECO stage's repair_design: on extracted routes the estimate's uncertainty, which the
+# placement's half of the limit held in hand, is gone, and at that margin the repair changed 2,114 cells on
+# routed wires in the first round (1,372 slews under half the limit; 104 over the limit itself), whose
+# nets were all routed again (the flow of commit 9234b33 from scratch: 3,903 router violations after the
+# ECO stage against 2,459 before it)
+set eco_slew_margin 10
 set eco_setup_margin 0.0
 set eco_route_seconds 2400
