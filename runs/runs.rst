@@ -924,6 +924,60 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - 3,903
      - 2.615
      - release_1_3.rst
+   * - X12
+     - final, the flow of commit 9234b33 from an empty build folder, 171,097 cells
+     - -3.212
+     - -399.6
+     - +0.040
+     - 87,076
+     - 3,903
+     - 2.615
+     - slot_eco.rst
+   * - X13
+     - final, the slot and the seam under it kept for repair buffers, 171,176 cells
+     - -5.775
+     - -654.1
+     - +0.016
+     - 78,730
+     - 1,133
+     - 2.624
+     - slot_eco.rst
+   * - X14
+     - final, X13's routed database through the ECO stage at 10% slew margin, 169,378 cells
+     - -1.761
+     - -264.1
+     - +0.018
+     - 78,730
+     - 238
+     - 2.607
+     - slot_eco.rst
+   * - X15
+     - routing, the channels' mouths kept for repair buffers as well, stopped
+     - 
+     - 
+     - 
+     - 97,996
+     - 11,328
+     - 
+     - slot_eco.rst
+   * - X16
+     - final, clock nets on Metal4 and Metal5, 166,959 cells
+     - -1.904
+     - -448.0
+     - +0.005
+     - 82,549
+     - 426
+     - 2.574
+     - slot_eco.rst
+   * - 1.7
+     - final, release run of commit 28fc41e (the flow of X14), 169,378 cells
+     - -1.761
+     - -264.1
+     - +0.018
+     - 78,730
+     - 238
+     - 2.607
+     - release_1_4.rst
 
 Synthesis slack is the synthesis tool's timing with ideal clocks and wires by fan-out, and its worst path runs from ``u_clocks.test_history`` to ``s_axi_wready`` in runs E and H. Each run used the RTL as it stood when it started, and run H's synthesis, floorplan, placement, global route and pictures come from one state of it, which run I laid out at CORRECTORS = 1. Every global route stopped after 10 rounds of congestion repair with overflow left, which in run H was 80,535 tracks on Metal2, 46,347 on Metal3, 67,068 on Metal4 and 31,760 on Metal5. Run G is a measurement only, because its 8.728 mm2 outline breaks the limits.
 
@@ -943,3 +997,5 @@ Runs X8 and X9 were laid out from release 1.1's stitched placement at 6 threads;
 
 
 Runs 1.5 and 1.6 are release runs, laid out from an empty build folder at 8 threads; their flow figures equal those of runs X7 and X9. Run X11 read X9's routed database and ran the ECO and final stages of commit 9234b33 at 6 threads.
+
+Runs X12 to X16 and 1.7 time the final stage on the extraction with the LEF's via resistance (commit 9234b33). X12 and run 1.7 were laid out from an empty build folder at 8 threads, X13, X15 and X16 from X12's synthesis at 6 threads, and X14 read X13's routed database; their overflow is the total of the routing stage's final congestion report, and X15 was stopped after routing (runs/slot_eco.rst). Run 1.7 is the release run of commit 28fc41e, whose flow figures equal X14's.

@@ -15,17 +15,17 @@ sru,bench_stuck_column_lines_per_kcycle,636
 sru,bench_traffic_end_ns,47541
 sru,bench_traffic_start_ns,5941
 sru,bench_window_wait_cycles,1036
-sru,cell_area_um2,2.60429e+06
+sru,cell_area_um2,2.6074e+06
 sru,core_area_um2,6.5963e+06
 sru,die_area_um2,6.70688e+06
 sru,die_aspect,1.29947
-sru,excepted_endpoints,14732
+sru,excepted_endpoints,14742
 sru,exceptions,26
-sru,hold_slack_ns,-0.056023
+sru,hold_slack_ns,0.033297
 sru,max_delays_ns,8
 sru,period_ns,8
-sru,power_mw,284.737
-sru,setup_slack_ns,-3.2249
+sru,power_mw,287.729
+sru,setup_slack_ns,-2.41409
 sru,synth_cells,137044
-sru,timed_endpoints,204296
-sru,wire_length_um,1.81144e+07
+sru,timed_endpoints,204301
+sru,wire_length_um,1.79495e+07

@@ -1,6 +1,11 @@
 Sign-off runs
 =============
 
+Release run 1.4
+---------------
+
+The whole sign-off of release 1.4 ran inside ``make signoff SIGNOFF_RECORD=--record`` at commit 28fc41e on run 1.7's layout, in a fresh clone with the locked limits beside it, and ended ``SIGNOFF FAIL``: 22 checks passed; routing, antenna, drc, lvs, slack and electrical stayed open on their pending rows; clocks failed on its pending row alone, under which nothing failed any more (all 52 measured items passed), and the row was removed after the run; record wrote runs/signoff.csv. runs/release_1_4.rst gives every check's figures, and runs/signoff_excerpt.txt holds the run's lines.
+
 Release run 1.3
 ---------------
 
@@ -61,7 +66,7 @@ The widened TopMetal1 straps bring the drop within its limit, and the port buffe
 
 .. image:: pictures/sru_ir_drop.png
 
-The drop map above is run T's, drawn by scripts/ir_map.py from the command's voltage tables (VDD left, VSS right, blue no drop, red the worst 12.1 mV); its worst figures equal the command's. The drop is worst along the center line, the point farthest from the twelve taps on the north and south edges, as DR-23 foresaw.
+The drop map above (the picture file now holds the map of release 1.4) was run T's, drawn by scripts/ir_map.py from the command's voltage tables (VDD left, VSS right, blue no drop, red the worst 12.1 mV); its worst figures equal the command's. The drop is worst along the center line, the point farthest from the twelve taps on the north and south edges, as DR-23 foresaw.
 
 Run Q
 -----
