@@ -77,6 +77,7 @@ What release 1.4 changed and what it found
 - Slack: setup at the slow corner improved from -3.225 to -2.414 ns; the worst paths now end at bank 0's A_ADDR pins, from the remap table's capture registers through the translation logic and a buffer tree over bank 0's column. Recovery and hold close in every mode. The BIST status output sts_bist_fail misses its output budget by 0.555 ns.
 - Electrical: the slew misses are on the inject registers of bank 1's strips 4 and 5 and their neighbours, whose nets run long; the load misses are on collar and repair-buffer outputs.
 - Antenna: 85 nets, more than release 1.3's 71; 3 of them are input-port nets (req_addr[1], s_axi_wstrb[0] and [1]) and 82 internal nets, a clock net and scan hops among them. The ECO stage's diode repair reported 74 and 73 nets in its two rounds that it could not mend.
+- Port timing on rsp_ready (DR-28): the sign-off command's slack tables of this run (timing/func/slow and fast, one row per endpoint with the start of its worst path) name rsp_ready at 16 endpoints at the slow corner, worst setup +0.056 ns to u_rsp_queue.rsp_tag[7], and at 23 at the fast corner, worst hold +0.247 ns to u_rsp_queue.rsp_rdata[266]. Paths from rsp_ready to endpoints whose worst path starts elsewhere are not in these tables and were not read.
 - Macro clock lead: closer to its target than release 1.3 but still outside for bank 0's strips 0 to 4, whose macro branches arrive late on the extracted routes (runs/slot_eco.rst).
 
 Pictures: runs/pictures/sru_routed.png and sru_violations.png are drawn by ``make pictures-routed`` from this run's final layout (238 violations drawn), and sru_ir_drop.png by scripts/ir_map.py from this run's voltage tables (VDD left, VSS right, blue no drop, red the worst 12.3 mV); the drop is worst at mid-height in the west strip and along the middle channel.

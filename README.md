@@ -30,7 +30,7 @@ signoff/pending lists each open item with its figure and cause, and runs/ holds 
 | clk_core 125 MHz, setup at the slow corner | slack >= 0 in every mode after routing | -2.414 ns in func, capture, bist and tap (1,638 of 37,329 endpoints, u_remap0.u_table.captured[2] to bank 0 strip 0's A_ADDR[7]); met in shift; +0.815 ns at typical, +1.337 ns at fast; -1.761 ns by the flow's own extraction; output setup -0.555 ns on sts_bist_fail (2 endpoints) | sign-off slack; open |
 | hold at slow, typical and fast | slack >= 0 | +0.033 ns at fast, +0.075 ns at typical, +0.121 ns at slow; +0.018 ns by the flow's own extraction | sign-off slack |
 | recovery and removal | slack >= 0 | met in every mode and corner: recovery +1.830 ns in func, bist and tap and +1.254 ns in shift and capture at the slow corner; removal +0.589 ns at fast | sign-off slack |
-| port timing on rsp_ready (DR-24, DR-28) | slack >= 0 | +0.29 ns setup at slow, +0.36 ns hold at fast, on the views of release 1.0; not read on releases 1.1 to 1.4 | a timing session on the views (runs/release.rst) |
+| port timing on rsp_ready (DR-24, DR-28) | slack >= 0 | +0.056 ns setup at slow (to u_rsp_queue.rsp_tag[7]) and +0.247 ns hold at fast (to u_rsp_queue.rsp_rdata[266]), read from run 1.7's slack tables in func, where rsp_ready starts the worst path of 16 endpoints at slow and 23 at fast; paths from rsp_ready to endpoints whose worst path starts elsewhere are not read | sign-off slack tables of run 1.7 |
 | static IR drop at the BIST power | 1.6% per rail | 1.010% on VDD, 1.024% on VSS at 287.7 mW over the BIST window | sign-off ir, power |
 | scan chains | lengths within 1% | 2,117 to 2,118 flops in 8 chains (0.05%), 16 lockup latches, from the scan insertion of the same netlist as release 1.2; the final checks' chain item and scan shift through the TAP pass on release 1.4's final netlist | final checks, hand-over simulations |
 | hold buffers | under 2% of cell area | 50,359 um2, 1.93% | final checks |
