@@ -3,7 +3,7 @@ Release 1.4 (run 1.7)
 
 Release 1.4 is the layout of commit 28fc41e, built and judged by one ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone with no uncommitted changes, an empty build folder and the locked limits beside it, at 8 threads (run 1.7, 19:17 to about 20:50). The flow took 26 minutes from synthesis to the GDS and equals run X14's (runs/slot_eco.rst): the same 169,378 cells, setup -1.761 ns and 238 router violations at the final stage. The sign-off command ended ``SIGNOFF FAIL sru (not signed off): 22 passed; failed: clocks; open: routing, antenna, drc, lvs, slack, electrical``, and wrote runs/signoff.csv (record: 30 figures written, not compared). runs/signoff_excerpt.txt holds the run's lines.
 
-The clocks check failed on its pending row alone: all 52 of its measured items passed (clock pin slew at the typical corner 138 ps on the worst of 17,190 pins against 150 ps; port skew within its limits), so the row of release 1.3 had nothing left under it, and the command asks for its removal. The row is removed in the records commit after the run.
+The clocks check failed on its pending row alone: all 52 of its measured items passed (clock pin slew at the typical corner 138 ps on the worst of 17,190 pins against 150 ps; port skew within its limits), so the row of release 1.3 had nothing left under it, and the command asks for its removal. The row is removed in the records commit after the run (e00e248), and a partial run at that commit on the same layout (``signoff run signoff/sru.toml --only clocks -j 8 --out build/signoff_clocks`` in the release clone, 21:16 to 21:54) ended ``PASS  clocks  52 of 52 items passed``. In the same clone, the floorplan check (23 passed, region density open and listed), the placed-layout check (placement, grid, macros) and the early check (lock, exceptions, constrained, sdc) of continuous integration passed.
 
 Release 1.4 changes two things against release 1.3, both found on runs from the current flow: the slot through the table and log row and the seam under it take repair buffers only (commit e4d292c), and the ECO stage's repair of slew and load keeps 10% of the limit in hand instead of half (commit 28fc41e). Commit 9234b33 before them makes the flow's extraction take the LEF's via resistance, so the flow's final timing and sign-off's now differ by the sign-off command's own parasitics only (-1.761 against -2.414 ns).
 

@@ -969,6 +969,15 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - 426
      - 2.574
      - slot_eco.rst
+   * - X17
+     - final, the channels' mouths free of cells after global placement, 169,303 cells
+     - -9.315
+     - -558.1
+     - -0.009
+     - 79,281
+     - 3,520
+     - 2.614
+     - slot_eco.rst
    * - 1.7
      - final, release run of commit 28fc41e (the flow of X14), 169,378 cells
      - -1.761
@@ -998,4 +1007,4 @@ Runs X8 and X9 were laid out from release 1.1's stitched placement at 6 threads;
 
 Runs 1.5 and 1.6 are release runs, laid out from an empty build folder at 8 threads; their flow figures equal those of runs X7 and X9. Run X11 read X9's routed database and ran the ECO and final stages of commit 9234b33 at 6 threads.
 
-Runs X12 to X16 and 1.7 time the final stage on the extraction with the LEF's via resistance (commit 9234b33). X12 and run 1.7 were laid out from an empty build folder at 8 threads, X13, X15 and X16 from X12's synthesis at 6 threads, and X14 read X13's routed database; their overflow is the total of the routing stage's final congestion report, and X15 was stopped after routing (runs/slot_eco.rst). Run 1.7 is the release run of commit 28fc41e, whose flow figures equal X14's.
+Runs X12 to X17 and 1.7 time the final stage on the extraction with the LEF's via resistance (commit 9234b33). X12 and run 1.7 were laid out from an empty build folder at 8 threads, X13, X15, X16 and X17 from X12's synthesis at 6 threads, and X14 read X13's routed database; their overflow is the total of the routing stage's final congestion report, and X15 was stopped after routing (runs/slot_eco.rst). Run 1.7 is the release run of commit 28fc41e, whose flow figures equal X14's.

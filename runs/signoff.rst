@@ -4,7 +4,7 @@ Sign-off runs
 Release run 1.4
 ---------------
 
-The whole sign-off of release 1.4 ran inside ``make signoff SIGNOFF_RECORD=--record`` at commit 28fc41e on run 1.7's layout, in a fresh clone with the locked limits beside it, and ended ``SIGNOFF FAIL``: 22 checks passed; routing, antenna, drc, lvs, slack and electrical stayed open on their pending rows; clocks failed on its pending row alone, under which nothing failed any more (all 52 measured items passed), and the row was removed after the run; record wrote runs/signoff.csv. runs/release_1_4.rst gives every check's figures, and runs/signoff_excerpt.txt holds the run's lines.
+The whole sign-off of release 1.4 ran inside ``make signoff SIGNOFF_RECORD=--record`` at commit 28fc41e on run 1.7's layout, in a fresh clone with the locked limits beside it, and ended ``SIGNOFF FAIL``: 22 checks passed; routing, antenna, drc, lvs, slack and electrical stayed open on their pending rows; clocks failed on its pending row alone, under which nothing failed any more (all 52 measured items passed), and the row was removed after the run, after which a partial run at commit e00e248 on the same layout passed clocks with 52 of 52 items; record wrote runs/signoff.csv. runs/release_1_4.rst gives every check's figures, and runs/signoff_excerpt.txt holds the run's lines.
 
 Release run 1.3
 ---------------

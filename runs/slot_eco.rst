@@ -79,10 +79,12 @@ The macro clock lead
 
 On the clock tree stage's estimates of X12 the own check passes (0.325 to 0.452 ns, mean 0.400 ns). On the final stage's extraction the capture registers arrive 0.22 ns later on average, and the macros' clock pins by 0.04 to 0.38 ns; in X14 the registers arrive within 2.26 to 2.41 ns while bank 0's macros of strips 0 to 4 arrive at 2.06 to 2.18 ns and the others at 1.80 to 1.94 ns, so the lead ranges from 0.166 ns (bank 0, strip 4) to 0.511 ns. The branches to bank 0's northern macros run long wires behind drive-2 buffers of the tree. The tree is balanced on estimates that do not foresee these routes; this is not repaired yet.
 
-Two attempts that were not kept
--------------------------------
+Three attempts that were not kept
+---------------------------------
 
 Run X15 kept the mouth of each channel in the west strip for repair buffers as well (20 um beside bank 0's column, over the channel's height and 30 um beyond it), where X14's violations gathered (149 of 238). The placement moved enough logic that the gap and the slot filled again: the routing stage's final report counted 97,996 tracks of overflow against 78,730, and the routing stage left 11,328 violations against 597, 1,393 of them at (1,400, 1,000) um and 1,162 at (1,400, 1,200) um. It was stopped after routing, and the blockage is not kept.
+
+Run X17 kept the same mouths free of cells only after global placement, with hard blockages set just before legalization, so that the placement moved only the cells that stood there. The routing stage improved on X14: 352 violations against 597 (in its report, 48 and 38 at the two mouths against 187 and 154, and 162 in the gap and the slot), with 79,281 tracks of overflow. The ECO stage then fell apart: its first round's routing ended at 1,064 violations, the second round started from setup -12.842 ns and changed 4,944 cells, and the final check read 3,520 violations, setup -9.315 ns, hold -0.009 ns and 109 slew misses, and the macro clock lead -0.136 to 0.429 ns. Why the ECO stage diverged on this routing was not traced; the blockage is not kept, and the ECO stage's routing of the nets that it changes, the clock nets of resized registers among them, is the next place to look.
 
 Run X16 routed the clock nets on Metal4 and Metal5 alone, above the crowded lower layers, to give the tree's branches shorter and more even routes. It made the lead worse: 0.211 to 1.012 ns (mean 0.709 ns), all 18 data macros outside, with 426 router violations at the final check and setup -1.904 ns. The cause was not traced: on these layers every leaf reaches its registers' clock pins through via stacks from Metal4 down, at 20 ohm a cut on the LEF's values, which may account for it. The setting is not kept.
 
@@ -93,27 +95,34 @@ Run X16 routed the clock nets on Metal4 and Metal5 alone, above the crowded lowe
      - X14
      - X15
      - X16
+     - X17
    * - router violations, routing stage
      - 597
      - 11,328
      - 645
+     - 352
    * - overflow, routing stage's final report
      - 78,730
      - 97,996
      - 82,549
+     - 79,281
    * - setup, final (ns)
      - -1.761
      -
      - -1.904
+     - -9.315
    * - router violations, final check
      - 238
      -
      - 426
+     - 3,520
    * - antenna nets, final check
      - 88
      -
      - 100
+     - 115
    * - macro clock lead, own check (ns)
      - 0.166 to 0.511, 7 of 18 outside
      -
      - 0.211 to 1.012, 18 of 18 outside
+     - -0.136 to 0.429
