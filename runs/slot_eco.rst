@@ -77,7 +77,7 @@ Setup before the ECO stage moves with the detours that the router takes round cr
 The macro clock lead
 --------------------
 
-On the clock tree stage's estimates of X12 the own check passes (0.325 to 0.452 ns, mean 0.400 ns). On the final stage's extraction the capture registers arrive 0.22 ns later on average, and the macros' clock pins by 0.04 to 0.38 ns; in X14 the registers arrive within 2.26 to 2.41 ns while bank 0's macros of strips 0 to 4 arrive at 2.06 to 2.18 ns and the others at 1.80 to 1.94 ns, so the lead ranges from 0.166 ns (bank 0, strip 4) to 0.511 ns. The branches to bank 0's northern macros run long wires behind drive-2 buffers of the tree. The tree is balanced on estimates that do not foresee these routes; this is not repaired yet.
+On the clock tree stage's estimates of X12 the own check passes (0.325 to 0.452 ns, mean 0.400 ns). On the final stage's extraction the capture registers arrive 0.22 ns later on average, and the macros' clock pins by 0.04 to 0.38 ns; in X14 the registers arrive within 2.26 to 2.41 ns while bank 0's macros of strips 0 to 4 arrive at 2.06 to 2.18 ns and the others at 1.80 to 1.94 ns, so the lead ranges from 0.166 ns (bank 0, strip 4) to 0.511 ns. The branches to bank 0's northern macros run long wires behind drive-2 buffers of the tree. On X14's routed database before the ECO stage, extracted the same way, the lead already reads 0.168 to 0.518 ns (7 of 18 outside), so the routing of the tree's branches, not the ECO stage, moves it. The tree is balanced on estimates that do not foresee these routes; this is not repaired yet. A trim of the macro branches' buffers on the routed database, sized to each macro's measured lead, is the next step planned.
 
 Three attempts that were not kept
 ---------------------------------
