@@ -18,7 +18,7 @@ The slice-row floorplan (strip k of both banks in one macro row, with the line l
 
 - Routing: the router leaves 238 violations at the final stage (sign-off routing: 368 rule violations and 167 shorts), 149 of them where the first and the middle channel meet the west strip at bank 0's column, where bank 0's vertical signals turn round the column's west end into a full west strip, and 69 in the gap and the slot under the table and log row. The routing stage's final congestion report counts 78,730 tracks of overflow, and 176 of 384 regions of 100 um are above 80% placed density at the end. DRC (63 on 5 rules), LVS (53 shorts) and the antenna nets follow from these wires in part.
 - Setup after routing: -2.414 ns at the slow corner in func, capture, bist and tap (1,638 endpoints), worst from the remap table's capture registers `u_remap0.u_table.captured[2]` to bank 0 strip 0's `A_ADDR[7]`, through the translation logic and a buffer tree with long wires over bank 0's column; met at typical and fast. The output budget of sts_bist_fail misses by 0.555 ns at the slow corner.
-- Antenna: 85 nets over the ratio (3 input ports, 82 internal nets), which the ECO stage's diode repair could not mend.
+- Antenna: 85 nets over the ratio (3 input ports, 82 internal nets); the ECO stage's diode repair reported 73 nets in its last round that it could not mend.
 - Clocks: the data macros lead their capture registers by 0.166 to 0.511 ns (mean 0.383 ns) against 0.4 +- 0.1 ns, 7 of 18 outside; the tree is balanced on estimates, and on the extracted routes bank 0's macros of strips 0 to 4 arrive late behind long branch wires. Clock pin slew and port skew pass.
 - Electrical: 9 pins over their slew limit (worst 4.094 ns at the inject registers of bank 1's strips 4 and 5) and 14 over their load limit (worst 329.4 fF) at the slow corner; fanout passes and every port is buffered.
 - Timing models: model-timing differs on the 4 scan_en arcs at the slow corner and 3 at the fast one.
@@ -65,7 +65,7 @@ The testbench runs on a project model of the two SRAM macro types (tb/models/sra
 
 RTL freeze: the RTL was frozen at commit 40f92d0. One change was made under the freeze, with run T's congestion report as its reason: commit d05dc81 builds the encoder's check terms and the strips' partial syndromes by slice, chained toward the middle row. At CORRECTORS = 1 the RTL now synthesizes to 137,036 cells, with 2.312 mm2 of standard cells in the scan-inserted netlist, 62.5% of the frozen outline of 2271.84 x 2952.18 um (runs/synthesis.rst).
 
-What is closed: the specification (doc/), the reference model and its known vectors, the Murphi models, the RTL of every unit at full size, the testbench with its runs and full line and branch coverage, the regression at CORRECTORS = 2 and 3, the mutation check, the constraints of the five modes, the slice-row floorplan and its check, the flow from synthesis to a routed and merged GDS with the scripted ECO stage, clock-domain crossings, buffered ports, equivalence of the routed netlist with the RTL, the own checks of the final netlist, the hand-off views with their consistency check, and the integration notes.
+What is closed: the specification (doc/), the reference model and its known vectors, the Murphi models, the RTL of every unit at full size, the testbench with its runs and full line and branch coverage, the regression at CORRECTORS = 2 and 3, the mutation check, the constraints of the five modes, the slice-row floorplan and its check, the flow from synthesis to a routed and merged GDS with the scripted ECO stage, clock-domain crossings, buffered ports, equivalence of the routed netlist with the RTL, recovery, removal and hold in every mode and corner and the clocks check (clock pin slew and port skew) since release 1.4, the own checks of the final netlist, the hand-off views with their consistency check, and the integration notes.
 
 ![violations left by the router in release 1.4](runs/pictures/sru_violations.png)
 
