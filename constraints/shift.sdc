@@ -6,8 +6,8 @@ source [file join $sdc_dir clocks.sdc]
 # test_mode comes from a TAP register and reaches the core and cfg domains without a synchronizer.
 # it changes only with the block idle and scan_en low, so it is static and held at the register output.
 set_case_analysis 1 [get_pins u_tap.test_mode*/Q]
-# scan_en is high for the whole shift
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high for the whole shift, but it is left free here so that its paths to the scan
+# enables and to the cfg gate's test enable are timed against its input budget
 
 source [file join $sdc_dir common.sdc]
 source [file join $sdc_dir ports_core.sdc]

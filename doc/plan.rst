@@ -111,7 +111,7 @@ Modes
      - test_mode 0, scan_en 0
    * - shift
      - clk_core 50 ns, tck 50 ns
-     - test_mode 1, scan_en 1
+     - test_mode 1 (scan_en is left free, so that its paths are timed)
    * - capture
      - clk_core 8 ns, clk_cfg 16 ns, tck 50 ns
      - test_mode 1, scan_en 0
