@@ -128,9 +128,9 @@ Resets
      - tck
      - Resets the TAP asynchronously and clears test_mode. It has no other effect on the block.
 
-rst_core_n and rst_cfg_n can be asserted and released at any time while clk_core runs. The initialization writes all 512 rows, the tables and the fault logs in 512 cycles. Counting the first clk_core edge at which por_n is high as edge 0, sts_ready and req_ready are high after edge 516, and a request waiting with req_valid high is accepted at edge 517. Counted in the same way from the release of rst_core_n, the figures are 514 and 515. An AXI4-Lite access to the table or log window that arrives during a core reset is held and completes after the initialization.
+rst_core_n and rst_cfg_n can be asserted and released at any time while clk_core runs. rst_core_n must be low across at least two rising edges of clk_core, and rst_cfg_n across at least two rising edges of clk_cfg (32 ns). A shorter pulse may be ignored. The initialization writes all 512 rows, the tables and the fault logs in 512 cycles. Counting the first clk_core edge at which por_n is high as edge 0, sts_ready and req_ready are high after edge 516, and a request waiting with req_valid high is accepted at edge 517. Counted in the same way from the release of rst_core_n, the figures are 514 and 515. An AXI4-Lite access to the table or log window that arrives during a core reset is held and completes after the initialization.
 
-In test mode the core and cfg resets come straight from por_n, as described under Production test.
+In test mode the asynchronous core and cfg resets come straight from por_n, as described under Production test, and rst_core_n and rst_cfg_n act as outside it.
 
 Port budgets
 ------------
@@ -357,7 +357,7 @@ A scan test runs as follows.
 #. Lower scan_en for capture. Capture is timed at 125 MHz with clk_cfg at half that rate, and scan_in must be held still outside shift.
 #. To leave test mode, lower scan_en with the block idle and load SCAN_SETUP with a 0, or reset the TAP. The block then holds the core and cfg domains in reset for 8 clk_core cycles and runs the initialization. In the scan simulation of release 1.0 sts_ready rose 518 cycles after test mode ended.
 
-In test mode the core and cfg resets come straight from por_n, and the tester must change por_n only with the clocks stopped. Test-Logic-Reset, trst_n and por_n clear test_mode. The TAP must therefore stay out of Test-Logic-Reset during a scan test. Inside the block scan_en acts only in test mode. Run T's scan simulation showed that scan_en high outside test mode changes no line, register or scan_out.
+In test mode the asynchronous core and cfg resets come straight from por_n, and the tester must change por_n only with the clocks stopped. Test-Logic-Reset, trst_n and por_n clear test_mode. The TAP must therefore stay out of Test-Logic-Reset during a scan test. Inside the block scan_en acts only in test mode. Run T's scan simulation showed that scan_en high outside test mode changes no line, register or scan_out.
 
 Test access port
 ~~~~~~~~~~~~~~~~

@@ -169,7 +169,7 @@ After initialization, table entry L maps line L to row L with valid set, the log
 Requests and responses
 ----------------------
 
-req_ready never depends on req_valid or on the request's fields. It is low while a reset, the initialization, a BIST run, a remap or a one-cycle port closure is in progress (a scrubber that has completed no row for 1,024 cycles, or a table or log window access that has waited 1,024 cycles for a free cycle of its macro, closes the port for one cycle), and while the requests in flight plus the responses held in the block reach the number of response places (10). A request accepted while req_ready is high always gets exactly one response, whatever rsp_ready does.
+req_ready never depends on req_valid or on the request's fields. It is low while a reset, the initialization, a BIST run, a remap or a one-cycle port closure is in progress (a scrubber that has had a row due for 1,024 cycles without completing it, or a table or log window access that has waited 1,024 cycles for a free cycle of its macro, closes the port for one cycle), and while the requests in flight plus the responses held in the block reach the number of response places (10). A request accepted while req_ready is high always gets exactly one response, whatever rsp_ready does.
 
 Every request gets one response carrying its tag. Writes, address errors and reads whose line is clean complete in the order of acceptance. A read that needs correction completes later, so responses leave in completion order, which can differ from request order. rsp_valid stays high, with every response field stable, until the edge where rsp_ready is high.
 
@@ -248,6 +248,8 @@ Requests and other users of a memory meet as follows.
      - the remap closes the request port, waits until no accepted request of that bank has yet to reach its data-macro access, copies the line and rewrites the table entry, then reopens the port; every request accepted before the closure is served from the old row, every later one from the spare
    * - AXI4-Lite table or log access against traffic
      - the access takes a free cycle of the table or log macro; its order with requests in flight is free. A table write that changes a mapping while requests to that line are in flight is the software's responsibility
+   * - scrub update of a fault-log entry against a window write of that entry
+     - the scrubber writes the whole entry, formed from the entry as read at the row's visit (in the count clear after a column report, as read just before) or set outright by a remap or a repair, so it can overwrite a window write made since
    * - BIST start against traffic
      - the port closes, accepted requests complete into their response places, scrub work and any remap not yet at its table write are abandoned, BIST runs, then the initialization; every line then reads as zero
    * - two responses ready in one cycle
@@ -258,7 +260,7 @@ Requests and other users of a memory meet as follows.
 Register map
 ------------
 
-Registers are 32 bits wide at word-aligned byte offsets. Reads of unmapped offsets return zero, writes to them and to read-only fields are ignored, and every response is OKAY. A write takes effect only on the bytes that s_axi_wstrb enables, except where a register says otherwise. Registers marked cfg are reset by por_n and rst_cfg_n and keep their values through a core reset. Registers marked core are reset by por_n and rst_core_n.
+Registers are 32 bits wide at word-aligned byte offsets. Reads of unmapped offsets return zero, writes to them and to read-only fields are ignored, and every response is OKAY. The write-only registers (BIST_CTRL, COUNTER_CLEAR) read as zero. A write takes effect only on the bytes that s_axi_wstrb enables, except where a register says otherwise. Registers marked cfg are reset by por_n and rst_cfg_n and keep their values through a core reset. Registers marked core are reset by por_n and rst_core_n.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +290,7 @@ Registers are 32 bits wide at word-aligned byte offsets. Reads of unmapped offse
      - SCRUB_INTERVAL
      - RW cfg
      - 256
-     - [15:0] cycles between scrub row reads of a bank; values below 4 act as 4
+     - [15:0] the least number of cycles between scrub row reads of a bank; a row that is corrected can take longer. A write below 4 is stored as 4.
    * - 0x010
      - REMAP_THRESHOLD
      - RW cfg
@@ -333,7 +335,7 @@ Registers are 32 bits wide at word-aligned byte offsets. Reads of unmapped offse
      - BIST_FAIL_SELECT
      - RW cfg
      - 0
-     - [4:0] macro whose first failing address BIST_FAIL_ADDR shows
+     - [4:0] macro whose first failing address BIST_FAIL_ADDR shows; values above 21 make BIST_FAIL_ADDR read 0
    * - 0x034
      - BIST_FAIL_ADDR
      - RO core
@@ -343,7 +345,7 @@ Registers are 32 bits wide at word-aligned byte offsets. Reads of unmapped offse
      - SPARES
      - RO core
      - 0
-     - [4:0] spares used in bank 0, [20:16] in bank 1
+     - [4:0] spares used or retired in bank 0, [20:16] in bank 1
    * - 0x044
      - COLUMN_FAULT_0_LO
      - RO core
@@ -373,7 +375,7 @@ Registers are 32 bits wide at word-aligned byte offsets. Reads of unmapped offse
      - COUNTER_CLEAR
      - WO
      -
-     - a write of any value clears every counter
+     - any write clears every counter, whatever its value and byte strobes
    * - 0x084 to 0x0BC
      - counters
      - RO core
@@ -383,7 +385,7 @@ Registers are 32 bits wide at word-aligned byte offsets. Reads of unmapped offse
      - INJ_CTRL
      - RW cfg
      - 0
-     - [0] arm write injection (write 1; reads as armed), [1] read injection on, [2] read injection on every row of the bank, [3] read injection bank, [20:12] read injection row
+     - [0] arm write injection (write 1; reads as armed; a write of 0 leaves a pending arm in place), [1] read injection on, [2] read injection on every row of the bank, [3] read injection bank, [20:12] read injection row
    * - 0x104
      - INJ_WRITE_VALUE
      - RW cfg
@@ -415,7 +417,7 @@ Registers are 32 bits wide at word-aligned byte offsets. Reads of unmapped offse
      -
      - the selected word, read or written raw, check bits included
 
-IRQ_STATUS bits: [0] uncorrectable host read, [1] uncorrectable table entry, [2] column fault reported, [3] spares exhausted, [4] remap refused, [5] remap done, [6] fault-log parity error repaired, [7] BIST done. Each is set in the clk_core cycle of its event and stays set until a write of 1 to it, a configuration reset or a core reset.
+IRQ_STATUS bits: [0] host read of an uncorrectable line, [1] uncorrectable table entry, [2] column fault reported, [3] spares exhausted (the bank's last spare used or retired), [4] remap refused, [5] remap done, [6] fault-log parity error repaired, [7] BIST done. Each is set in the clk_core cycle of its event and stays set until a write of 1 to it, a configuration reset or a core reset. An event in the cycle in which the write of 1 acts leaves the bit set.
 
 Counters are 32 bits, wrap at 2^32, count events in clk_core and are cleared by a core reset or COUNTER_CLEAR.
 
@@ -427,11 +429,11 @@ Counters are 32 bits, wrap at 2^32, count events in clk_core and are cleared by 
    * - 0x084
      - host reads with corrected symbols
    * - 0x088
-     - host reads uncorrectable
+     - host reads of uncorrectable lines; a host access refused for its table entry counts under 0x0AC and IRQ_STATUS[1] alone
    * - 0x08C
      - symbols corrected in host reads
    * - 0x090
-     - scrub rows corrected and written back
+     - scrub rows written back, spare and retired rows included; a write-back cancelled by another write is not counted
    * - 0x094
      - scrub rows uncorrectable
    * - 0x098
@@ -443,7 +445,7 @@ Counters are 32 bits, wrap at 2^32, count events in clk_core and are cleared by 
    * - 0x0A4
      - remaps refused
    * - 0x0A8
-     - table entries corrected (host access or scrub)
+     - table entries corrected (host access or scrub); a host access corrects the entry it reads without writing it back, and counts here at every such access
    * - 0x0AC
      - table entries uncorrectable (host access or scrub)
    * - 0x0B0
@@ -458,7 +460,7 @@ Counters are 32 bits, wrap at 2^32, count events in clk_core and are cleared by 
 Error injection
 ---------------
 
-Write injection corrupts the next accepted host write. A write of 1 to INJ_CTRL[0] arms it. The next write request that is accepted afterwards, other than an address error, stores its codeword with INJ_WRITE_VALUE XORed into each symbol chosen by INJ_WRITE_MASK, and the arm then clears. The arm is held in clk_core, so a core reset clears it and a configuration reset does not. A write whose table entry is uncorrectable also uses it up. The stored errors are seen by later reads and by the scrubber like any upset, and are corrected by a scrub write-back or overwritten by the next host write.
+Write injection corrupts the next accepted host write. A write of 1 to INJ_CTRL[0] arms it. The next write request that is accepted afterwards, other than an address error, stores its codeword with INJ_WRITE_VALUE XORed into each symbol chosen by INJ_WRITE_MASK, and the arm then clears. INJ_WRITE_VALUE and INJ_WRITE_MASK are taken as they stand just after the edge that accepts the write, not at the arm. The arm is held in clk_core, so a core reset clears it and a configuration reset does not. A write whose table entry is uncorrectable also uses it up. The stored errors are seen by later reads and by the scrubber like any upset, and are corrected by a scrub write-back or overwritten by the next host write.
 
 Read injection corrupts every read of the data macros of bank INJ_CTRL[3], at the row INJ_CTRL[20:12] or, with INJ_CTRL[2] set, at every row, as long as INJ_CTRL[1] is set. INJ_READ_VALUE is XORed into each symbol chosen by INJ_READ_MASK as the data leaves the macros, before the syndromes are formed, so host reads, scrub reads, remap copies and BIST reads all see it, and a write-back cannot remove it. It emulates a weak row or a stuck column. BIST compares after the injection, so a read injection makes the corrupted macros fail BIST.
 
@@ -472,13 +474,13 @@ The access is carried out in a free cycle of the macro. The AXI4-Lite response w
 Scrub, classification and remap
 -------------------------------
 
-Each bank's scrubber reads one physical row every SCRUB_INTERVAL cycles, in a cycle in which no request uses the bank's data macros, walking rows 0 to 511 in turn. A clean row advances the pointer. A row with one to four symbol errors is corrected and written back in a later free cycle, unless a write to that row comes first. A scrub line that finds every corrector taken by host reads is dropped and its row read again. When a bank's scrubber has completed no row for 1,024 cycles, the request port closes for one cycle so that it can. Alongside the rows, the scrubber reads one table word for every two rows and writes back a corrected entry.
+Each bank's scrubber reads one physical row at a time, at least SCRUB_INTERVAL cycles after its previous row read, in a cycle in which no request uses the bank's data macros, walking rows 0 to 511 in turn. A clean row advances the pointer. A row with one to four symbol errors is corrected and written back in a later free cycle, unless a write to that row comes first. A scrub line that finds every corrector taken by host reads is dropped and its row read again. When a bank's scrubber has had a row due for 1,024 cycles without completing it, the request port closes for one cycle so that it can. The count runs only while scrub is enabled and a row is due, so a scrubber that has no row due, or that is turned off before its count is full, closes nothing. Alongside the rows, the scrubber reads one table word for every two rows and writes back a corrected entry.
 
 The fault-log entry of a row counts the symbols corrected there outside the positions already reported as column faults. An uncorrectable scrub read sets the count to 63. Each bank counts, for each of the 72 positions, the rows of the current pass with an error in that position. At the end of a pass, each position whose count reaches COLUMN_THRESHOLD and that is not yet reported is reported once in COLUMN_FAULT, sets IRQ_STATUS[2] and is left out of the row counts from then on. When a pass reports a new position, the bank's row counts are all set to zero before the next pass starts.
 
-When the scrubber reaches a row whose count, as it stood before this visit, is at or above REMAP_THRESHOLD and whose owner is a logical line L, it reads table entry L. If the entry does not map L to that row, the remap is refused and IRQ_STATUS[4] set; the row is then scrubbed as usual, and the refusal is reported again at every pass while the mismatch lasts. Otherwise the row is copied to the next unused spare of the bank: the port closes, the copy read waits until no accepted request of the bank has yet to reach its data-macro access, the line is read (read again, with the port still closed, if it finds no corrector), corrected if it can be (an uncorrectable line is copied as stored), written to the spare and read back. If the word read back differs from the word written in any symbol outside the reported positions, the spare's log entry becomes owner 510 (retired) and the next spare is tried. Otherwise table entry L is rewritten to the spare with moved set, the old row's log entry becomes owner 510 with count 0, the spare's log entry becomes owner L with count 0, IRQ_STATUS[5] is set and the port reopens. When no spare is left, IRQ_STATUS[3] is set once and no more remaps are tried in that bank until the next initialization. Every initialization restarts the scrub pointers, the per-position counters, COLUMN_FAULT and SPARES, because the memory contents and the spare rows start afresh. Rows with owner 510 or 511 are neither counted nor copied.
+When the scrubber reaches a row whose count, as it stood before this visit, is at or above REMAP_THRESHOLD and whose owner is a logical line L, it reads table entry L. If the entry is uncorrectable or does not map L to that row, the remap is refused and IRQ_STATUS[4] set; the row is then scrubbed as usual, and the refusal is reported again at every pass while the mismatch lasts. Otherwise the row is copied to the next unused spare of the bank: the port closes, the copy read waits until no accepted request of the bank has yet to reach its data-macro access, the line is read (read again, with the port still closed, if it finds no corrector), corrected if it can be (an uncorrectable line is copied as stored), written to the spare and read back. If the word read back differs from the word written in any symbol outside the reported positions, the spare's log entry becomes owner 510 (retired) and the next spare is tried. Otherwise table entry L is rewritten to the spare with moved set, the old row's log entry becomes owner 510 with count 0, the spare's log entry becomes owner L with count 0, IRQ_STATUS[5] is set and the port reopens. When no spare is left, IRQ_STATUS[3] is set once and no more remaps are tried in that bank until the next initialization. Every initialization restarts the scrub pointers, the per-position counters, COLUMN_FAULT and SPARES, because the memory contents and the spare rows start afresh. Rows with owner 510 or 511 are neither counted nor copied.
 
-A fault-log entry with a parity error is repaired: the scrubber searches the bank's table for the entry that maps to the row and rewrites the log entry with that line as owner, or 511 if none maps there, and count 0. IRQ_STATUS[6] is set.
+A fault-log entry with a parity error is repaired: the scrubber searches the table entries of lines 0 to 495 for the entry that maps to the row and rewrites the log entry with that line as owner, or 511 if none maps there, and count 0. IRQ_STATUS[6] is set.
 
 BIST
 ----
@@ -501,7 +503,7 @@ The TAP follows IEEE 1149.1 for its state machine, instruction register and data
      - 32 bits, the parameter IDCODE (default 0x15352001), selected after reset
    * - BIST_CTRL
      - 1000
-     - 1 bit; Update-DR with 1 starts a BIST run
+     - 1 bit, captures 0; Update-DR with 1 starts a BIST run
    * - BIST_STATUS
      - 1001
      - 222 bits, captured: [0] done, [1] fail, [23:2] fail bit of macros 0 to 21, then the first failing addresses of macros 0 to 21, 9 bits each from bit 24 on; all zero until done
@@ -517,7 +519,7 @@ The instruction register captures 0101. The IDCODE default carries a manufacture
 Test mode
 ---------
 
-test_mode, set through SCAN_SETUP, enables scan_en inside the block, opens the clk_cfg gate while scan_en is high and takes the core and cfg resets straight from por_n. Test mode is entered and left only with the block idle and scan_en low. Leaving it holds the core and cfg domains in reset for 8 clk_core cycles, and the initialization then runs.
+test_mode, set through SCAN_SETUP, enables scan_en inside the block, opens the clk_cfg gate while scan_en is high and takes the asynchronous core and cfg resets straight from por_n. rst_core_n and rst_cfg_n act in test mode as outside it. Test mode is entered and left only with the block idle and scan_en low. Leaving it holds the core and cfg domains in reset for 8 clk_core cycles, and the initialization then runs.
 
 Resets
 ------
@@ -531,9 +533,9 @@ Resets
    * - por_n
      - every domain, asynchronously; the initialization then runs
    * - rst_core_n
-     - after two clk_core cycles of synchronization, the datapath, queues, counters, scrubber, BIST, IRQ_STATUS and the core registers; responses held are lost; the initialization then runs and memory contents are lost; req_ready and sts_ready stay low until it ends; configuration registers keep their values; an AXI4-Lite access to the table or log window waits and completes after the initialization
+     - after two clk_core cycles of synchronization, the datapath, queues, counters, scrubber, BIST, IRQ_STATUS and the core registers; responses held are lost; the initialization then runs and memory contents are lost; req_ready and sts_ready stay low until it ends; configuration registers keep their values; an AXI4-Lite access to the table or log window waits and completes after the initialization; rst_core_n must be low across at least two rising edges of clk_core, and a shorter pulse may be ignored
    * - rst_cfg_n
-     - after two clk_cfg cycles of synchronization, the AXI4-Lite slave, the configuration registers and IRQ_STATUS; an access in progress is lost; the datapath goes on with the reset values
+     - after two clk_cfg cycles of synchronization, the AXI4-Lite slave, the configuration registers and IRQ_STATUS; an access in progress is lost; the datapath goes on with the reset values; rst_cfg_n must be low across at least two rising edges of clk_cfg (32 ns), and a shorter pulse may be ignored
    * - trst_n
      - the TAP only, asynchronously; test_mode clears
 

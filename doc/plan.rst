@@ -80,7 +80,7 @@ The clock tree reaches the data macros' clock pins, A_CLK and the BIST clock A_B
 Resets
 ------
 
-Each domain is reset on its own. por_n is the only reset that acts asynchronously in functional mode. It is released on clk_core and on clk_cfg through sru_reset_sync. rst_core_n and rst_cfg_n each pass through a two-flop synchronizer for both assertion and release and act as synchronous resets, so that a reset of one domain never changes a register of the other inside its setup or hold window. In test mode the asynchronous resets come straight from por_n.
+Each domain is reset on its own. por_n is the only reset that acts asynchronously in functional mode. It is released on clk_core and on clk_cfg through sru_reset_sync. rst_core_n and rst_cfg_n each pass through a two-flop synchronizer for both assertion and release and act as synchronous resets, so that a reset of one domain never changes a register of the other inside its setup or hold window. In test mode the asynchronous resets come straight from por_n, and rst_core_n and rst_cfg_n act as outside it.
 
 .. list-table::
    :header-rows: 1
