@@ -96,7 +96,7 @@ Moderate findings
    * - DR-14
      - A stream to one bank starved that bank's scrubber.
      - moderate
-     - When a bank's scrubber has completed no row for 1,024 cycles, the port closes for one cycle.
+     - When a bank's scrubber has had a row due for 1,024 cycles without completing it, the port closes for one cycle.
      - bench test=scrub (all traffic to bank 0, pass counters checked)
    * - DR-15
      - Column faults and exhausted spares raised the interrupt on every pass.
