@@ -295,7 +295,7 @@ Production test
 Scan
 ~~~~
 
-Full scan covers the clk_core and clk_cfg registers in eight chains. Chain i runs from scan_in[i] to scan_out[i]. The TAP, its registers and the test controls that they drive are left off the chains, because they hold the test setup. The chains are stitched in placement order after global placement, with lengths within one flop of each other.
+Full scan covers the clk_core and clk_cfg registers in eight chains. Chain i runs from scan_in[i] to scan_out[i]. The TAP, its registers and the test controls that they drive are left off the chains, because they hold the test setup. The 8-bit test exit history and the two stages of the core and cfg reset synchronizers are left off as well. They fill with ones in test mode, so that the reset after test mode does not depend on the load. The chains are stitched in placement order after global placement, with lengths within one flop of each other.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +346,7 @@ Full scan covers the clk_core and clk_cfg registers in eight chains. Chain i run
      - 2,117
      - 2
 
-Run T's netlist holds 16,938 scan flops on the chains and 236 TAP registers off them. A load of the longest chain takes 2,118 clk_core cycles, which is 105.9 us at 20 MHz.
+Run T's netlist holds 16,938 scan flops on the chains and 236 TAP registers off them. With the 12 flops of the test exit reset off the chains as well, stitching the current netlist gives 16,926 scan flops in chains of 2,115 and 2,116, and a load of the longest chain takes 2,116 clk_core cycles, which is 105.8 us at 20 MHz.
 
 Each chain holds one section of clk_cfg flops between two stretches of clk_core flops. A negative-level lockup latch (sg13g2_dllrq_1, RESET_B tied high) is placed at each of the two points where the chain passes between the clk_core and clk_cfg trees. The latch is clocked by the launching flop's clock and is transparent while that clock is low, so it adds no shift cycle. scan_out[i] is the last flop of the chain gated by the internal scan enable (scan_en and test_mode). It follows the chain only in test mode with scan_en high and is low otherwise.
 
@@ -355,7 +355,7 @@ A scan test runs as follows.
 #. With the block idle and scan_en low, load SCAN_SETUP (1010) into the instruction register and shift a 1 into its data register. Update-DR sets test_mode.
 #. Raise scan_en and shift on clk_core at up to 20 MHz. The clk_cfg gate is held open while scan_en is high, so both domains shift together. The request and AXI4-Lite inputs must be held still during shift.
 #. Lower scan_en for capture. Capture is timed at 125 MHz with clk_cfg at half that rate, and scan_in must be held still outside shift.
-#. To leave test mode, lower scan_en with the block idle and load SCAN_SETUP with a 0, or reset the TAP. The block then holds the core and cfg domains in reset for 8 clk_core cycles and runs the initialization. In the scan simulation of release 1.0 sts_ready rose 518 cycles after test mode ended.
+#. To leave test mode, lower scan_en with the block idle and load SCAN_SETUP with a 0, or reset the TAP. Test mode must have lasted at least 8 clk_core cycles, which every load does, because the test exit history fills with ones only on clk_core edges. The block then holds the core and cfg domains in reset for 8 clk_core cycles and runs the initialization. clk_core may be stopped while test mode is left, and the reset then starts at its first edge. In the scan simulation of release 1.0 sts_ready rose 518 cycles after test mode ended.
 
 In test mode the core and cfg resets come straight from por_n, and the tester must change por_n only with the clocks stopped. Test-Logic-Reset, trst_n and por_n clear test_mode. The TAP must therefore stay out of Test-Logic-Reset during a scan test. Inside the block scan_en acts only in test mode. Run T's scan simulation showed that scan_en high outside test mode changes no line, register or scan_out.
 

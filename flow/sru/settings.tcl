@@ -58,5 +58,7 @@ set macro_strap_width 2.0
 set macro_strap_pitch 40.0
 
 # scan
-set scan_exclude {u_tap.*}
+# keep the test exit history and the reset synchronizers off the chains, because a load left in them
+# would shorten or skip the reset after test mode
+set scan_exclude {u_tap.* u_clocks.test_history* u_clocks.u_core_reset.* u_clocks.u_cfg_reset.*}
 set scan_enable_gate u_clocks.*

@@ -6,12 +6,12 @@ FINAL_BUILD := build/netlist_final
 FINAL_ROWS := build/own/pending_rows.txt
 FINAL_SETTINGS := flow/$(or $(BLOCK),sru)/settings.tcl
 
-FINAL_CHECKS := chains scan x tap bist hold-buffers clock-tree floorplan
+FINAL_CHECKS := chains scan scan-exit x tap bist hold-buffers clock-tree floorplan
 
-.PHONY: final-checks final-chains final-scan final-x final-tap final-bist final-hold-buffers final-clock-tree final-floorplan
+.PHONY: final-checks final-chains final-scan final-scan-exit final-x final-tap final-bist final-hold-buffers final-clock-tree final-floorplan
 
 # simulations of the final netlist, with the benches of the synthesized one
-final-chains final-scan final-x final-tap final-bist:
+final-chains final-scan final-scan-exit final-x final-tap final-bist:
 	$(MAKE) --no-print-directory $(patsubst final-%,netlist-%,$@) NETLIST_SIM=$(FINAL_NETLIST) NETLIST_BUILD=$(FINAL_BUILD)
 
 final-hold-buffers:
@@ -37,7 +37,7 @@ final-checks:
 
 # hand-over simulations of the final netlist, one after another, with a summary of their output lines
 HANDOVER_BUILD ?= build/handover
-HANDOVER_RUNS := chains scan tap bist-clean bist-data bist-log
+HANDOVER_RUNS := chains scan scan-exit tap bist-clean bist-data bist-log
 
 .PHONY: handover-sims
 handover-sims:
@@ -78,7 +78,8 @@ endef
 
 final-selftest-lengths:
 	@mkdir -p $(FINAL_SELFTEST)
-	$(PYTHON) tests/netlist/scan_chains.py $(FINAL_NETLIST) --lengths $(FINAL_SELFTEST)/chain_lengths.txt > $(FINAL_SELFTEST)/chains.txt
+	$(PYTHON) tests/netlist/scan_chains.py $(FINAL_NETLIST) --settings $(FINAL_SETTINGS) --lengths $(FINAL_SELFTEST)/chain_lengths.txt \
+	  > $(FINAL_SELFTEST)/chains.txt
 
 FINAL_SCAN_ARGUMENTS = +test=scan +cycle_limit=200000 $$(cat $(FINAL_SELFTEST)/chain_lengths.txt)
 

@@ -9,6 +9,7 @@ import sys
 WHAT = {
     "chains": "scan chains of the final netlist",
     "scan": "scan shift through the TAP and the reset after test mode, final netlist",
+    "scan-exit": "reset after test mode left with clk_core stopped, final netlist",
     "x": "control outputs after reset, four-state run of the final netlist",
     "tap": "TAP instructions on the final netlist",
     "bist": "BIST from the TAP and AXI4-Lite, clean and with a faulty data macro and a faulty log macro, final netlist",

@@ -10,6 +10,7 @@ import sys
 WHAT = {
     "chains": "scan chains traced in the netlist",
     "scan": "scan shift through all 8 chains in test mode set through the TAP, then the reset and initialization",
+    "scan-exit": "loads of zeros and of a working block's state, clk_core stopped while test mode is left, then 8 reset cycles and the initialization",
     "tap": "every TAP instruction, IDCODE after reset, BYPASS, tdo and tdo_en on the falling edge of tck, trst_n and por_n",
     "bist-clean": "BIST from AXI4-Lite and from the TAP with every macro sound",
     "bist-data": "BIST from AXI4-Lite and from the TAP with a stuck bit in data macro 14",

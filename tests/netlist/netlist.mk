@@ -6,6 +6,7 @@ PYTHON ?= python3
 NETLIST_SIM ?= $(or $(NETLIST),build/flow/synth-c1/sru.v)
 NETLIST_BUILD := build/netlist
 NETLIST_TIMEOUT ?= 600
+NETLIST_SETTINGS ?= flow/$(or $(BLOCK),sru)/settings.tcl
 
 # the flow's own netlist is synthesized first
 NETLIST_SIM_DEPENDS := $(if $(and $(NETLIST),$(filter $(NETLIST),$(NETLIST_SIM))),$(STAMPS)/synth-c$(CORRECTORS))
@@ -44,7 +45,7 @@ timeout $(NETLIST_TIMEOUT) $(call SIM4_NETLIST,netlist_tb,$(NETLIST_BUILD)/$(1).
 endef
 
 .PHONY: netlist-x netlist-bist netlist-bist-clean netlist-bist-data netlist-bist-log netlist-tap netlist-chains \
-	netlist-scan netlist-chains-selftest netlist-checks
+	netlist-scan netlist-scan-exit netlist-chains-selftest netlist-checks
 
 netlist-x: $(NETLIST_SIM_DEPENDS)
 	$(call netlist_run,x,$(NETLIST_MODELS),+test=x)
@@ -66,11 +67,17 @@ netlist-tap: $(NETLIST_SIM_DEPENDS)
 netlist-chains: $(NETLIST_SIM_DEPENDS)
 	@mkdir -p $(NETLIST_BUILD)
 	@test -f "$(NETLIST_SIM)" || { echo "no netlist at $(NETLIST_SIM)"; exit 1; }
-	rm -f $(NETLIST_BUILD)/chain_lengths.txt
-	$(PYTHON) tests/netlist/scan_chains.py $(NETLIST_SIM) --lengths $(NETLIST_BUILD)/chain_lengths.txt
+	rm -f $(NETLIST_BUILD)/chain_lengths.txt $(NETLIST_BUILD)/chain_order.txt
+	$(PYTHON) tests/netlist/scan_chains.py $(NETLIST_SIM) --settings $(NETLIST_SETTINGS) \
+	  --lengths $(NETLIST_BUILD)/chain_lengths.txt --order $(NETLIST_BUILD)/chain_order.txt
 
 netlist-scan: netlist-chains
 	$(call netlist_run,scan,$(NETLIST_SCAN_MODELS),+test=scan +cycle_limit=200000 $$(cat $(NETLIST_BUILD)/chain_lengths.txt))
+
+# loads that leave zeros, or a working block's state, in the test exit logic, with clk_core stopped at the exit
+netlist-scan-exit: netlist-chains
+	$(call netlist_run,scan_exit,$(NETLIST_SCAN_MODELS),+test=scan_exit +chain_order=$(NETLIST_BUILD)/chain_order.txt \
+	  $$(cat $(NETLIST_BUILD)/chain_lengths.txt))
 
 # the tracer must pass the stitched case and report each fault planted in the bad one
 NETLIST_CHAIN_FAULTS := "inverts its data" "without a lockup latch" "take scan enable from 1'b0" "TAP register" "is on no chain" "chain lengths 3 to 4"
@@ -84,7 +91,7 @@ netlist-chains-selftest:
 	done
 	@echo "every planted fault is reported"
 
-netlist-checks: netlist-x netlist-tap netlist-bist netlist-scan
+netlist-checks: netlist-x netlist-tap netlist-bist netlist-scan netlist-scan-exit
 
 # checks of the final netlist and layout
 include tests/netlist/final.mk

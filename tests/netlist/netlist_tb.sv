@@ -91,18 +91,21 @@ module netlist_tb;
   longint cycle = 0;
   longint cycle_limit = 60000;
   int     error_count = 0;
+  bit     core_stopped = 1'b0;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
   end
 
-  // clocks; the tck edges stay off the clk_core grid
+  // clocks; the tck edges stay off the clk_core grid, and a stopped clk_core stays low
   initial begin
     #0.1;
     forever begin
       #(core_half_period);
-      clk_core = ~clk_core;
+      if (!core_stopped || clk_core) begin
+        clk_core = ~clk_core;
+      end
     end
   end
 
@@ -1192,6 +1195,171 @@ module netlist_tb;
     note("lines, registers, counters and status outputs at their reset values after test mode");
   endtask
 
+  // scan_exit: a load with clk_core stopped after the last shift, then test mode left through the TAP
+  localparam int EXIT_RESET_CYCLES = 8;
+  localparam int INIT_ROWS = 512;
+
+  // the state of a working block, with one bit of the test exit history set
+  localparam int WORKING_FLOPS = 5;
+  localparam string WORKING_ONES [WORKING_FLOPS] = '{
+    "u_clocks.test_history[7]$", "u_clocks.u_core_reset.", "u_clocks.u_cfg_reset.", "u_clocks.u_core_sync.",
+    "u_clocks.u_cfg_sync."
+  };
+
+  bit load_ones [CHAINS][int];
+
+  task automatic read_working_ones();
+    string file_name;
+    string name;
+    int handle;
+    int chain;
+    int place;
+    int ones;
+    if (!$value$plusargs("chain_order=%s", file_name)) begin
+      fail("no chain order given; the chain tracer writes it");
+      return;
+    end
+    handle = $fopen(file_name, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open the chain order %s", file_name));
+      return;
+    end
+    ones = 0;
+    while ($fscanf(handle, "%d %d %s", chain, place, name) == 3) begin
+      foreach (WORKING_ONES[i]) begin
+        if (name.len() >= WORKING_ONES[i].len() && name.substr(0, WORKING_ONES[i].len() - 1) == WORKING_ONES[i]) begin
+          load_ones[chain][place] = 1'b1;
+          ones++;
+        end
+      end
+    end
+    $fclose(handle);
+    note($sformatf("%0d chained flops of the test exit history and the reset synchronizers load a 1", ones));
+  endtask
+
+  task automatic exit_with_stopped_clock(input bit by_reset, input string what);
+    logic [255:0] out;
+    longint restart;
+    bit cfg_edge_next;
+    bit address_now;
+    bit data_now;
+    int cfg_edges;
+    int taken_edge;
+    int ready_edge;
+    int port_edge;
+    logic [31:0] data;
+
+    // enter test mode with the block idle and scan_en low
+    in_test_mode = 1'b1;
+    tap_instruction(IR_SCAN_SETUP);
+    tap_dr(1, 256'h1, out);
+    @(negedge clk_core);
+    core_half_period = 25.0;
+    step(4);
+    scan_en = 1'b1;
+
+    // the load, then clk_core stops low after the last shift
+    for (int t = 0; t < longest; t++) begin
+      logic [CHAINS-1:0] data_in;
+      logic [CHAINS-1:0] seen;
+      foreach (data_in[i]) begin
+        data_in[i] = load_ones[i].exists(longest - 1 - t);
+      end
+      shift(data_in, seen);
+    end
+    core_stopped = 1'b1;
+    @(negedge clk_core);
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // leave test mode while clk_core is stopped
+    if (by_reset) begin
+      tap_reset_by_tms();
+    end else begin
+      tap_dr(1, 256'h0, out);
+    end
+    repeat (4) @(negedge tck);
+    in_test_mode = 1'b0;
+
+    // a register read waits from the restart on
+    s_axi_araddr = REG_ID;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    data = 'x;
+    restart = cycle;
+    core_half_period = 4.0;
+    core_stopped = 1'b0;
+    cfg_edges = 0;
+    taken_edge = -1;
+    ready_edge = -1;
+    port_edge = -1;
+    while ((ready_edge < 0 || port_edge < 0 || s_axi_rready) && cycle - restart < 1000) begin
+      cfg_edge_next = cfg_phase === 1'b1;
+      address_now = cfg_edge_next && s_axi_arvalid && s_axi_arready === 1'b1;
+      data_now = cfg_edge_next && !s_axi_arvalid && s_axi_rvalid === 1'b1;
+      if (data_now) begin
+        data = s_axi_rdata;
+      end
+      @(posedge clk_core);
+      #(drive_delay);
+      cfg_edges += cfg_edge_next;
+      if (address_now) begin
+        s_axi_arvalid = 1'b0;
+        taken_edge = cfg_edges;
+      end
+      if (data_now) begin
+        s_axi_rready = 1'b0;
+      end
+      if (ready_edge < 0 && sts_ready === 1'b1) begin
+        ready_edge = int'(cycle - restart);
+      end
+      if (port_edge < 0 && req_ready === 1'b1) begin
+        port_edge = int'(cycle - restart);
+      end
+      @(negedge clk_core);
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    note($sformatf("%s: sts_ready high after clk_core edge %0d of the restart, req_ready after %0d, a read waiting from the restart taken at clk_cfg edge %0d",
+                   what, ready_edge, port_edge, taken_edge));
+
+    // 8 reset cycles, then the initialization's rows, then the status register
+    check(ready_edge == EXIT_RESET_CYCLES + INIT_ROWS + 1 && port_edge == ready_edge,
+          $sformatf("%s: sts_ready high after clk_core edge %0d and req_ready after %0d of the restart, expected %0d (%0d reset cycles and %0d rows of initialization)",
+                    what, ready_edge, port_edge, EXIT_RESET_CYCLES + INIT_ROWS + 1, EXIT_RESET_CYCLES, INIT_ROWS));
+    // the exit reset reaches clk_cfg through a register, one clk_cfg edge late, and lasts 4 clk_cfg edges;
+    // the waiting read raises its ready at the next edge and is taken at the one after
+    check(taken_edge == 1 + EXIT_RESET_CYCLES / 2 + 2,
+          $sformatf("%s: a read waiting from the restart taken at clk_cfg edge %0d, expected %0d after %0d clk_cfg edges of reset",
+                    what, taken_edge, 1 + EXIT_RESET_CYCLES / 2 + 2, EXIT_RESET_CYCLES / 2));
+    check(data === ID_VALUE, $sformatf("%s: the read waiting from the restart returned 0x%08x", what, data));
+
+    // registers at their reset values and the block serving
+    expect_register(REG_CTRL, 32'h1, 32'h1);
+    expect_register(REG_SCRUB_INTERVAL, 32'd256, 32'hFFFF);
+    expect_register(REG_REMAP_THRESHOLD, 32'd8, 32'h3F);
+    expect_register(REG_COLUMN_THRESHOLD, 32'd64, 32'h3FF);
+    expect_register(REG_STATUS, 32'h1, 32'h1F);
+    read_line(10'd12, '0, $sformatf("%s: line read after test mode", what));
+    write_line(10'd12, {16{32'h3C5A_96E1}});
+    read_line(10'd12, {16{32'h3C5A_96E1}}, $sformatf("%s: line written after test mode", what));
+  endtask
+
+  task automatic run_scan_exit();
+    longest = 0;
+    foreach (chain_length[i]) begin
+      if (!$value$plusargs($sformatf("chain_length%0d=%%d", i), chain_length[i]) || chain_length[i] < 1) begin
+        fail($sformatf("no length given for chain %0d; the chain tracer writes them", i));
+        return;
+      end
+      longest = chain_length[i] > longest ? chain_length[i] : longest;
+    end
+    startup();
+    exit_with_stopped_clock(1'b0, "zeros in every chained flop, SCAN_SETUP loaded with 0");
+    read_working_ones();
+    exit_with_stopped_clock(1'b1, "a working block's reset synchronizers and test exit history 1000_0000, Test-Logic-Reset");
+  endtask
+
   initial begin
     #1;
     case (test_name)
@@ -1199,6 +1367,7 @@ module netlist_tb;
       "bist": run_bist();
       "tap": run_tap();
       "scan": run_scan();
+      "scan_exit": run_scan_exit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     step(10);

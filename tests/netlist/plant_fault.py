@@ -122,7 +122,7 @@ def main():
         # test_mode reaches the block through two scan flops, which take their neighbour's bit when scan_en rises
         register = instance_named(text, "u_tap.test_mode$")
         mode = connection(text, register, "Q")
-        neighbour = instance_named(text, "u_clocks.test_history[0]$")
+        neighbour = instance_named(text, "u_clocks.u_core_sync.stage2$")
         enable = connection(text, neighbour, "SCE")
         text = reconnect(text, register, "Q", "planted_test_mode_register")
         text = add_cells(text, ["planted_test_mode_register", "planted_test_mode_first"], [

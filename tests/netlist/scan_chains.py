@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
+import tkinter
 from collections import defaultdict
 
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO", "A_DOUT"}
@@ -276,7 +278,15 @@ def main():
     parser.add_argument("--test-clock", default="tck")
     parser.add_argument("--cfg-gate", default="u_cfg_gate", help="name part of the clock gate that makes clk_cfg")
     parser.add_argument("--lengths", help="write the lengths as simulator plusargs to this file")
+    parser.add_argument("--settings", help="flow settings whose scan_exclude names the flops kept off the chains")
+    parser.add_argument("--order", help="write each chained flop as chain, place from scan_in and name to this file")
     arguments = parser.parse_args()
+
+    kept_off = []
+    if arguments.settings:
+        tcl = tkinter.Tcl()
+        tcl.evalfile(arguments.settings)
+        kept_off = tcl.splitlist(tcl.getvar("scan_exclude"))
 
     netlist = Netlist(arguments.netlist)
     problems = []
@@ -324,14 +334,16 @@ def main():
     for name in test_flops:
         if name in on_chain:
             problems.append(f"TAP register {name} is on chain {on_chain[name]}")
-    missing = [name for name in other_flops if name not in on_chain]
+    excluded = [name for name in other_flops if name not in on_chain
+                and any(fnmatch.fnmatchcase(name, pattern) for pattern in kept_off)]
+    missing = [name for name in other_flops if name not in on_chain and name not in excluded]
     if missing and all(found is not None for found in chains):
         for name in missing[:20]:
             problems.append(f"{name} ({domain[name]}) is on no chain")
         if len(missing) > 20:
             problems.append(f"{len(missing) - 20} more flops are on no chain")
-    print(f"flops: {len(other_flops)} of clk_core and clk_cfg, {len(other_flops) - len(missing)} of them on chains; "
-          f"{len(test_flops)} TAP registers")
+    print(f"flops: {len(other_flops)} of clk_core and clk_cfg, {len(other_flops) - len(missing) - len(excluded)} of them "
+          f"on chains and {len(excluded)} kept off by the settings; {len(test_flops)} TAP registers")
 
     lengths = [len(found[0]) for found in chains if found is not None]
     if len(lengths) == arguments.chains:
@@ -346,6 +358,10 @@ def main():
         if arguments.lengths and not problems:
             with open(arguments.lengths, "w") as handle:
                 handle.write(" ".join(f"+chain_length{i}={n}" for i, n in enumerate(lengths)) + "\n")
+        if arguments.order and not problems:
+            with open(arguments.order, "w") as handle:
+                for index, (chain, _) in enumerate(chains):
+                    handle.writelines(f"{index} {place} {name}\n" for place, name in enumerate(chain))
 
     for problem in problems:
         print(f"FAIL {problem}")
