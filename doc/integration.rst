@@ -202,7 +202,7 @@ A budget is the part of the clock period that the constraints leave outside the 
      - sg13g2_buf_2
      -
 
-The block keeps 2.8 ns of each request and response path, from the pin to the first register or from the last register to the pin. The request inputs go into registers beside the west edge, and rsp_ready drives only the response register's load enable and the queue's read pointer. tdo and tdo_en are launched on the falling edge of tck. The reset inputs are asynchronous to the block. Inside it, each is held to 8 ns from the pin to its first register, without hold or removal checks.
+The block keeps 2.8 ns of each request and response path, from the pin to the first register or from the last register to the pin. The request inputs go into registers beside the west edge, and rsp_ready drives only the response register's load enable, the queue's read pointer and the req_ready register. tdo and tdo_en are launched on the falling edge of tck. The reset inputs are asynchronous to the block. Inside it, each is held to 8 ns from the pin to its first register, without hold or removal checks.
 
 Supplies
 --------

@@ -169,7 +169,7 @@ After initialization, table entry L maps line L to row L with valid set, the log
 Requests and responses
 ----------------------
 
-req_ready never depends on req_valid or on the request's fields. It is low while a reset, the initialization, a BIST run, a remap or a one-cycle port closure is in progress (a scrubber that has completed no row for 1,024 cycles, or a table or log window access that has waited 1,024 cycles for a free cycle of its macro, closes the port for one cycle), and while the requests in flight plus the responses held in the block reach the number of response places (10). A request accepted while req_ready is high always gets exactly one response, whatever rsp_ready does.
+req_ready never depends on req_valid or on the request's fields. It is low while a reset, the initialization, a BIST run, a remap or a one-cycle port closure is in progress (a scrubber that has completed no row for 1,024 cycles, or a table or log window access that has waited 1,024 cycles for a free cycle of its macro, closes the port for one cycle), and while the requests in flight plus the responses held in the block reach the number of response places (10). A response taken at an edge frees its place for a request at the next edge. A request accepted while req_ready is high always gets exactly one response, whatever rsp_ready does.
 
 Every request gets one response carrying its tag. Writes, address errors and reads whose line is clean complete in the order of acceptance. A read that needs correction completes later, so responses leave in completion order, which can differ from request order. rsp_valid stays high, with every response field stable, until the edge where rsp_ready is high.
 
@@ -223,7 +223,7 @@ A write whose table entry is uncorrectable is not performed. An error in the che
 
 Latency is counted in clk_core cycles, with rsp_ready high and no other traffic. A request accepted at edge E0 has latency N when rsp_valid first rises after edge E0 + N, so that the response is taken at edge E0 + N + 1. A clean read, a write and an address error take 6 cycles. A read with one to four symbol errors takes at most 21 cycles. The bounds are 7 and 22 cycles.
 
-Throughput is one request per cycle through the port while at most 13% of the reads need correction. With every read corrected, each response place is held for about 21 cycles, and the port admits about 10 requests in 22 cycles. These rates are measured by the testbench and stated in the plan.
+Throughput is one request per cycle through the port while at most 13% of the reads need correction. With every read corrected, each response place is held for about 20 cycles, and the port admits about 10 requests in 21 cycles. These rates are measured by the testbench and stated in the plan.
 
 Ordering
 --------

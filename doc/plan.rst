@@ -160,14 +160,14 @@ A clean read takes 6 cycles against the bound of 7. The nonzero flag is formed f
 Response places
 ---------------
 
-The response queue and the response register form 10 response places. A request is admitted only while the requests in flight plus the occupied places are fewer than 10, so no response is ever dropped whatever rsp_ready does. rsp_ready drives only the response register's load enable and the queue's read pointer.
+The response queue and the response register form 10 response places. A request is admitted only while the requests in flight plus the occupied places are fewer than 10, so no response is ever dropped whatever rsp_ready does. rsp_ready drives only the response register's load enable, the queue's read pointer and the req_ready register. At req_ready it makes the last selection, between the values formed for a response leaving and for one staying.
 
-A place is held for about 7 cycles by a clean request and about 22 by a corrected read. By Little's law N places sustain one line per cycle while 7 + 15p is at most N - 1 for a fraction p of corrected reads, which for 10 places is p up to 13%. A stream in which every read needs correction would need about 23 places, 0.5 mm2 more than the outline can hold, and is admitted at about 10 lines in 22 cycles. With one stuck column in one bank and reads alternating between banks, p is 0.5 and the rate is about 10 lines in 14.5 cycles. These shortfalls are accepted for area and measured by the testbench.
+A place is held for about 7 cycles by a clean request and about 22 by a corrected read. By Little's law N places sustain one line per cycle while 7 + 15p is at most N - 1 for a fraction p of corrected reads, which for 10 places is p up to 13%. A stream in which every read needs correction would need about 23 places, 0.5 mm2 more than the outline can hold, and is admitted at about 10 lines in 21 cycles. With one stuck column in one bank and reads alternating between banks, p is 0.5 and the rate is about 10 lines in 14.5 cycles. These shortfalls are accepted for area and measured by the testbench.
 
 Correctors and completion order
 -------------------------------
 
-A host read that needs correction takes corrector 0 in the cycle after E5, and scrub lines take the correctors that are left, the two banks alternating after each meeting. A corrector carries an identifier: the response place for a host read, the bank for a scrub line. A result arriving for a place that a core reset has freed is ignored. Completion order is kept by a 16-deep queue of place numbers; a line arriving from a bank is ordered after the corrector results of the same cycle. The response register loads whenever it is free, and the error pattern is merged into one XOR mask over the 64 data symbols on the way in, which is possible because the corrector's positions are distinct. rsp_ready drives only the response register's load and the read pointer.
+A host read that needs correction takes corrector 0 in the cycle after E5, and scrub lines take the correctors that are left, the two banks alternating after each meeting. A corrector carries an identifier: the response place for a host read, the bank for a scrub line. A result arriving for a place that a core reset has freed is ignored. Completion order is kept by a 16-deep queue of place numbers. A line arriving from a bank is ordered after the corrector results of the same cycle, unless the queue is empty, in which case it goes ahead of them and straight to the response register. The response register loads whenever it is free, and the error pattern is merged into one XOR mask over the 64 data symbols on the way in, which is possible because the corrector's positions are distinct.
 
 Size and CORRECTORS
 -------------------

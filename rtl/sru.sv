@@ -456,6 +456,7 @@ module sru #(
     .port_open      (port_open),
     .loaded_count   (loaded_count),
     .response_held  (rsp_valid),
+    .response_ready (rsp_ready),
     .inject_arm     (inj_arm_strobe && cfg_phase),
     .inject_value   (inj_write_value),
     .inject_mask    (inj_write_mask),

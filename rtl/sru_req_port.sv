@@ -15,6 +15,7 @@ module sru_req_port (
   input  logic         port_open,
   input  logic [3:0]   loaded_count,
   input  logic         response_held,
+  input  logic         response_ready,
 
   // write injection
   input  logic         inject_arm,
@@ -52,10 +53,10 @@ module sru_req_port (
   logic       accept;
   logic [3:0] accepted_count;
   logic [3:0] accepted_next;
-  logic [3:0] held_if_accept;
-  logic [3:0] held_if_idle;
-  logic       ready_if_accept;
-  logic       ready_if_idle;
+  logic [3:0] unloaded;
+  logic [3:0] held_now;
+  logic       ready_if_leave;
+  logic       ready_if_stay;
   logic       e0_write;
   logic [7:0] e0_tag;
   logic       e0_inject_enable;
@@ -79,12 +80,12 @@ module sru_req_port (
   assign request_addr_err = req_addr[9:5] == 5'b11111;
 
   // admission
-  // a place is held from acceptance until its response leaves the response register
-  // loads and rsp_valid are taken from before the edge, which only overcounts and keeps rsp_ready out of admission
-  assign held_if_idle = accepted_count - loaded_count + 4'(response_held);
-  assign held_if_accept = held_if_idle + 4'd1;
-  assign ready_if_idle = port_open && held_if_idle < 4'(PLACES);
-  assign ready_if_accept = port_open && held_if_accept < 4'(PLACES);
+  // a response leaving at the edge frees its place for the next edge, so the count is formed for both outcomes
+  // and rsp_ready, which arrives late, selects last
+  assign unloaded = accepted_count - loaded_count;
+  assign held_now = unloaded + 4'(response_held);
+  assign ready_if_leave = port_open && (accept ? unloaded < 4'(PLACES - 1) : unloaded < 4'(PLACES));
+  assign ready_if_stay = port_open && (accept ? held_now < 4'(PLACES - 1) : held_now < 4'(PLACES));
   assign accepted_next = accepted_count + 4'(accept);
 
   always_ff @(posedge clk or negedge arst_n) begin
@@ -95,12 +96,12 @@ module sru_req_port (
       req_ready <= 1'b0;
       accepted_count <= 4'd0;
     end else begin
-      req_ready <= accept ? ready_if_accept : ready_if_idle;
+      req_ready <= response_ready ? ready_if_leave : ready_if_stay;
       accepted_count <= accepted_next;
     end
   end
 
-  assert property (@(posedge clk) disable iff (srst) held_if_idle <= 4'(PLACES))
+  assert property (@(posedge clk) disable iff (srst) held_now <= 4'(PLACES))
     else $error("sru_req_port: more requests held than response places");
 
   // write injection arm

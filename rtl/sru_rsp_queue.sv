@@ -80,6 +80,7 @@ module sru_rsp_queue #(
   logic [SOURCES-1:0] push;
   logic [3:0]   push_slot [SOURCES];
   logic [3:0]   push_offset [SOURCES];
+  logic [3:0]   result_total;
   logic [CORRECTORS-1:0] host_result;
   logic [3:0]   data_enable [CORRECTORS];
   logic [23:0]  data_position [CORRECTORS];
@@ -155,7 +156,8 @@ module sru_rsp_queue #(
     end
   end
 
-  // completion order, the arrival after the results because its syndrome flag settles last
+  // completion order, the arrival after the results because its syndrome flag settles last,
+  // but ahead of them into an empty order, which it passes straight through
   always_comb begin
     for (int k = 0; k < CORRECTORS; k++) begin
       push[k] = host_result[k];
@@ -163,10 +165,15 @@ module sru_rsp_queue #(
     end
     push[CORRECTORS] = arrive_complete;
     push_slot[CORRECTORS] = arrive_slot;
-    push_offset[0] = 4'd0;
-    for (int n = 1; n < SOURCES; n++) begin
+    push_offset[0] = 4'(bypass);
+    for (int n = 1; n < CORRECTORS; n++) begin
       push_offset[n] = push_offset[n - 1] + 4'(push[n - 1]);
     end
+    result_total = 4'd0;
+    for (int k = 0; k < CORRECTORS; k++) begin
+      result_total = result_total + 4'(push[k]);
+    end
+    push_offset[CORRECTORS] = bypass ? 4'd0 : result_total;
   end
 
   always_ff @(posedge clk) begin
@@ -193,22 +200,23 @@ module sru_rsp_queue #(
   assign stay_next = head_valid ? order[read_pointer] : first_slot;
   assign pop_next = !head_valid ? second_slot : order_single ? first_slot : order[read_pointer + 4'd1];
 
+  // an arrival into an empty order is the head, and the first result behind it the next
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      stay_onehot[i] = stay_next == 4'(i);
-      pop_onehot[i] = pop_next == 4'(i);
+      stay_onehot[i] = bypass ? arrive_onehot[i] : stay_next == 4'(i);
+      pop_onehot[i] = bypass ? stay_next == 4'(i) : pop_next == 4'(i);
       arrive_next[i] = free_slot == 4'(i);
     end
   end
 
   // with the order empty, an arriving clean line goes straight from its entry to the response register,
-  // and a result pushed in the same cycle goes ahead of it
+  // ahead of a result of the same cycle
   assign arrive_complete = arrive_valid && !arrive_pending;
-  assign bypass = arrive_complete && host_result == '0;
+  assign bypass = arrive_complete && !head_valid;
   assign present = head_valid || bypass;
   assign take = !rsp_valid || rsp_ready;
 
-  assign write_next = write_pointer + push_offset[SOURCES-1] + 4'(push[SOURCES-1]);
+  assign write_next = write_pointer + result_total + 4'(arrive_complete);
 
   // whether the order holds an entry after the edge, for both outcomes of rsp_ready, which arrives late;
   // the arrival, whose flag settles last, enters at the end

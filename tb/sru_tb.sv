@@ -3061,10 +3061,55 @@ module sru_tb;
     check(req_ready === 1'b0, "req_ready high with every response place taken");
     step(100);
     check(outstanding == PLACES && req_ready === 1'b0, "a request was admitted while every place was taken");
+    freed_place_admission(ids[10], ids[11]);
     response_mode = 0;
     drain();
     clear_read_injection();
     pass_line("req_ready falls when 10 places are taken and stays low until a response leaves");
+    corrected_share_rate();
+  endtask
+
+  // rsp_ready high for one edge with every place taken
+  task automatic freed_place_admission(input int waiting, input int behind);
+    longint taken;
+    longint leave_edge;
+    taken = response_count;
+    @(negedge clk_core);
+    response_mode = 0;
+    @(negedge clk_core);
+    response_mode = 3;
+    step();
+    leave_edge = cycle;
+    check(response_count == taken + 1, $sformatf("%0d responses left in one edge of rsp_ready high, expected 1", response_count - taken));
+    step(20);
+    check(accept_cycle_id.exists(waiting) && accept_cycle_id[waiting] == leave_edge + 1,
+          $sformatf("a response left at edge %0d with every place taken, and the waiting request was accepted at edge %0d, expected %0d (Requests and responses)",
+                    leave_edge, accept_cycle_id.exists(waiting) ? accept_cycle_id[waiting] : -1, leave_edge + 1));
+    check(outstanding == PLACES && !accept_cycle_id.exists(behind) && req_ready === 1'b0, "the freed place admitted more than one request");
+  endtask
+
+  // reads at full rate, every eighth one corrected
+  task automatic corrected_share_rate();
+    int first;
+    int last;
+    int rate;
+    int line;
+    set_scrub(1'b0, 256);
+    for (int j = 0; j < 8; j++) begin
+      arm_write_injection(symbols(3 + 7 * j), 8'h5A, -1, j == 0);
+      write_line(1, 300 + j, random_line());
+    end
+    step(20);
+    first = next_id;
+    for (int i = 0; i < 4000; i++) begin
+      line = (i % 8 == 7) ? 300 + (i / 8) % 8 : 100 + (i / 2) % 150;
+      last = issue(1'b0, {9'(line), 1'(i % 2)});
+    end
+    drain();
+    rate = int'(longint'(last - first) * 1000 / (accept_cycle_id[last] - accept_cycle_id[first]));
+    check(rate >= 1000, $sformatf("reads alternating banks with one in eight corrected admitted %0d per 1000 cycles, the interface states one per cycle up to 13%% (Requests and responses)", rate));
+    set_scrub(1'b1, 256);
+    pass_line($sformatf("4000 reads with one in eight corrected, rsp_ready high: %0d per 1000 cycles", rate));
   endtask
 
   // resets
