@@ -3094,6 +3094,9 @@ module sru_tb;
     int last;
     int rate;
     int line;
+    int corrected;
+    logic [31:0] draw;
+    corrected = 0;
     set_scrub(1'b0, 256);
     for (int j = 0; j < 8; j++) begin
       arm_write_injection(symbols(3 + 7 * j), 8'h5A, -1, j == 0);
@@ -3108,8 +3111,23 @@ module sru_tb;
     drain();
     rate = int'(longint'(last - first) * 1000 / (accept_cycle_id[last] - accept_cycle_id[first]));
     check(rate >= 1000, $sformatf("reads alternating banks with one in eight corrected admitted %0d per 1000 cycles, the interface states one per cycle up to 13%% (Requests and responses)", rate));
-    set_scrub(1'b1, 256);
     pass_line($sformatf("4000 reads with one in eight corrected, rsp_ready high: %0d per 1000 cycles", rate));
+
+    // the same stream with the corrected reads drawn at random, a quarter of the bank 1 reads
+    draw = 32'h2545_f491;
+    first = next_id;
+    for (int i = 0; i < 4000; i++) begin
+      draw ^= draw << 13;
+      draw ^= draw >> 17;
+      draw ^= draw << 5;
+      line = (i % 2 == 1 && draw % 1000 < 260) ? 300 + (i / 8) % 8 : 100 + (i / 2) % 150;
+      if (line >= 300) corrected++;
+      last = issue(1'b0, {9'(line), 1'(i % 2)});
+    end
+    drain();
+    rate = int'(longint'(last - first) * 1000 / (accept_cycle_id[last] - accept_cycle_id[first]));
+    note($sformatf("4000 reads with %0d corrected at random, rsp_ready high: %0d per 1000 cycles", corrected, rate));
+    set_scrub(1'b1, 256);
   endtask
 
   // resets
