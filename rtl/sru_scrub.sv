@@ -190,7 +190,12 @@ module sru_scrub (
   logic [2:0]   outside;
   logic [6:0]   sum;
   logic [71:0]  mismatch;
+  logic [71:0]  copy_errors;
   logic         back_differs;
+  logic         copy_uncorrectable;
+  logic [15:0]  held_copy;
+  logic         held_line;
+  logic         blamed;
   logic         counted;
   logic         remap_wanted;
   logic         remap_due;
@@ -212,6 +217,7 @@ module sru_scrub (
   logic         table_read_1;
   logic         table_valid;
   logic         table_ready;
+  logic         table_hold;
   logic         main_table_request;
   logic         main_table_write;
   logic [7:0]   main_table_word;
@@ -280,6 +286,8 @@ module sru_scrub (
 
   // row classification
   assign counted = owner < RETIRED;
+  assign held_line = pointer[8:4] == 5'b11111 && held_copy[pointer[3:0]];
+  assign blamed = counted && !held_line;
   assign remap_wanted = remap_due && spares_used != SPARES && !refused;
   assign spare_row = {5'b11111, spares_used[3:0]};
   assign exhausting = spares_used == SPARES - 5'd1;
@@ -331,13 +339,14 @@ module sru_scrub (
 
   assign sum = 7'(count) + 7'(outside_count);
 
-  // read-back compare, taken from the capture registers
+  // read-back compare, taken from the capture registers; positions that the copy read corrected are left out, so that
+  // a column failing in every row retires no spare before its report
   for (genvar s = 0; s < 72; s++) begin : g_compare
     assign mismatch[s] = line[8*s +: 8] != buffer[8*s +: 8];
   end
 
   always_ff @(posedge clk) begin
-    back_differs <= (mismatch & ~column_fault) != '0;
+    back_differs <= (mismatch & ~column_fault & ~copy_errors) != '0;
   end
 
   // position counts, read a group of eight at a time
@@ -434,14 +443,16 @@ module sru_scrub (
 
   assign log_wdata = state[CLEAR_WRITE] ? {cleared_high, cleared_low} : {new_entry, new_entry};
 
-  // table port, shared with the table word scrub
+  // table port, shared with the table word scrub, which holds it from its read to the write-back so that no window
+  // write falls between them; the reads of the hold are not counted as accesses
+  assign table_hold = (table_state == TABLE_READ && table_done) || table_state == TABLE_CHECK;
   assign main_table_request = (state[REPAIR_READ] || state[CHECK_READ] || state[TABLE_WRITE]) && !stopped;
   assign main_table_write = state[TABLE_WRITE];
   assign main_table_word = state[REPAIR_READ] ? search_word : remap_line[8:1];
 
   always_comb begin
     if (table_state != TABLE_IDLE) begin
-      table_request = (table_state == TABLE_READ || table_state == TABLE_FIX) && !table_done && !stopped;
+      table_request = (((table_state == TABLE_READ || table_state == TABLE_FIX) && !table_done) || table_hold) && !stopped;
       table_write = table_state == TABLE_FIX;
       table_word = scrub_word;
       table_wdata = fix_data;
@@ -467,7 +478,7 @@ module sru_scrub (
       log_done <= 1'b0;
     end else begin
       data_done <= data_request && data_grant;
-      table_done <= table_request && table_grant;
+      table_done <= table_request && table_grant && !table_hold;
       log_done <= log_request && log_grant;
     end
   end
@@ -490,7 +501,7 @@ module sru_scrub (
     end else begin
       log_read_1 <= log_request && log_grant && !log_write;
       log_valid <= log_read_1;
-      table_read_1 <= table_request && table_grant && !table_write;
+      table_read_1 <= table_request && table_grant && !table_write && !table_hold;
       table_valid <= table_read_1;
       table_ready <= table_valid;
     end
@@ -535,7 +546,7 @@ module sru_scrub (
 
   // row done, and the pass closes after row 511
   assign row_done = (state[LINE] && line_valid && !parity_error && !remap_wanted && !line_nonzero)
-                 || (state[RESULT] && result_valid && result_uncorrectable && !counted)
+                 || (state[RESULT] && result_valid && result_uncorrectable && !blamed)
                  || (state[WRITE_BACK] && (cancelled || wrote_here || data_done) && !log_dirty)
                  || ((state[LOG_WRITE] || state[LOG_SPARE]) && log_done)
                  || (state[RETIRE] && log_done && exhausting);
@@ -574,7 +585,7 @@ module sru_scrub (
       end else if (!result_uncorrectable) begin
         state_next |= go(WRITE_BACK);
       end else begin
-        state_next |= counted ? go(LOG_WRITE) : go(after_row);
+        state_next |= blamed ? go(LOG_WRITE) : go(after_row);
       end
     end
     if (state[WRITE_BACK]) begin
@@ -727,6 +738,23 @@ module sru_scrub (
     end
   end
 
+  // spares holding an uncorrectable line copied as stored; their uncorrectable reads are not counted until the host
+  // writes the row, because the line would otherwise take a new spare at every pass
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      held_copy <= '0;
+    end else if (srst || restart) begin
+      held_copy <= '0;
+    end else begin
+      if (state[TABLE_WRITE] && main_done) begin
+        held_copy[spare_row[3:0]] <= copy_uncorrectable;
+      end
+      if (host_wrote && host_wrote_row[8:4] == 5'b11111) begin
+        held_copy[host_wrote_row[3:0]] <= 1'b0;
+      end
+    end
+  end
+
   // visit registers
   always_ff @(posedge clk) begin
     if (state[LINE] && log_valid) begin
@@ -742,12 +770,20 @@ module sru_scrub (
 
     if (buffer_load) begin
       buffer <= line;
+      copy_errors <= '0;
     end else begin
       for (int s = 0; s < 72; s++) begin
         if (step_symbol[s]) begin
           buffer[8*s +: 8] <= buffer[8*s +: 8] ^ step_value[7:0];
         end
       end
+      copy_errors <= copy_errors | step_symbol;
+    end
+
+    if (buffer_load) begin
+      copy_uncorrectable <= 1'b0;
+    end else if (state[COPY_RESULT] && result_valid) begin
+      copy_uncorrectable <= result_uncorrectable;
     end
 
     // a corrected row writes back before its log entry, so the new count is formed in the write-back
@@ -755,7 +791,7 @@ module sru_scrub (
       outside_count <= outside;
       if (result_uncorrectable) begin
         count_new <= 6'd63;
-        log_dirty <= counted;
+        log_dirty <= blamed;
       end else begin
         log_dirty <= counted && outside != 3'd0;
       end

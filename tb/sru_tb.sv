@@ -2504,6 +2504,54 @@ module sru_tb;
     expect_counter(COUNT_REMAPS_DONE, moves, "remaps done");
   endtask
 
+  // an uncorrectable line left unwritten, then its spare failing after a rewrite
+  task automatic uncorrectable_copy(input int spare);
+    int line;
+    int record;
+    longint taken;
+    longint remaps;
+    bit seen;
+    record = -1;
+    for (int i = 0; i < rs_case_count && record < 0; i++) begin
+      if (case_outcome(i) == 255 && count_ones72(case_mask(i)) == 6) begin
+        record = i;
+      end
+    end
+    check(record >= 0, "no vector with six symbol errors");
+    axi_write(REG_REMAP_THRESHOLD, 32'd8);
+    axi_write(REG_IRQ_STATUS, 32'hFF);
+    read_counter(COUNT_REMAPS_DONE, remaps);
+    pick_row_ahead(0, 40, line);
+    arm_write_injection(case_mask(record), case_value(record), record);
+    write_line(0, line, case_data(record));
+    wait_passes(0, 4, 12000, taken);
+    line_row[0][line] = spare;
+    expect_spares(spare - SPARE_FIRST + 1, 0, "spares after four passes over an uncorrectable line left unwritten");
+    expect_counter(COUNT_REMAPS_DONE, remaps + 1, "remaps of an uncorrectable line left unwritten");
+    expect_entry(1'b0, 0, line, table_entry(spare, 1'b1, 1'b1), "table entry of the uncorrectable line");
+    expect_entry(1'b1, 0, line, log_entry(OWNER_RETIRED, 0), "log entry of the row that first read uncorrectable");
+    expect_entry(1'b1, 0, spare, log_entry(line, 0), "log entry of the spare holding the uncorrectable copy");
+    pass_line($sformatf("uncorrectable line %0d left unwritten for four passes: moved once to spare %0d as stored, the spare not counted for the copied errors", line, spare));
+
+    write_line(0, line, case_data(record));
+    set_read_injection(0, spare, 1'b0, case_mask(record), case_value(record), record);
+    axi_write(REG_IRQ_STATUS, 32'hFF);
+    wait_irq(IRQ_REMAP_DONE, 12000, "remap of a spare that fails after its line was rewritten", seen);
+    line_row[0][line] = spare + 1;
+    line_record[0][line] = record;
+    clear_read_injection();
+    wait_passes(0, 2, 8000, taken);
+    expect_spares(spare - SPARE_FIRST + 2, 0, "spares after the rewritten spare failed and two more passes");
+    expect_counter(COUNT_REMAPS_DONE, remaps + 2, "remaps after the rewritten spare failed");
+    expect_entry(1'b0, 0, line, table_entry(spare + 1, 1'b1, 1'b1), "table entry after the rewritten spare failed");
+    expect_entry(1'b1, 0, spare, log_entry(OWNER_RETIRED, 0), "log entry of the spare that failed after the rewrite");
+    expect_entry(1'b1, 0, spare + 1, log_entry(line, 0), "log entry of the next spare");
+    write_line(0, line, random_line());
+    read_all_lines("after the uncorrectable line was rewritten");
+    axi_write(REG_REMAP_THRESHOLD, 32'd1);
+    pass_line($sformatf("spare %0d failing uncorrectable after its line was rewritten: counted and moved to %0d, which holds the new copy as stored and keeps it", spare, spare + 1));
+  endtask
+
   task automatic test_remap();
     bit covered [8];
     int after_reopen;
@@ -2597,33 +2645,41 @@ module sru_tb;
     pass_line($sformatf("DR-2 owner of row %0d flipped to %0d with parity kept: remap refused and reported, both lines untouched", aliased, aliased ^ 1));
     pass_line($sformatf("owner of row %0d flipped without parity: entry repaired with the owner from the table, IRQ_STATUS[6], counted once", upset));
 
-    // every spare of bank 1 fails its read back
-    axi_write(REG_COLUMN_THRESHOLD, 32'd1023);
+    uncorrectable_copy(SPARE_FIRST + 7);
+
+    // spare 496 of bank 1 fails its read back alone, then fifteen moves use up the bank's spares
     axi_write(REG_IRQ_STATUS, 32'hFF);
-    set_read_injection(1, 0, 1'b1, symbols(9), 8'h01);
-    pick_row_ahead(1, 30, row);
-    write_entry(1'b1, 1, row, log_entry(row, 5));
-    pick_row_ahead(1, 50, line);
-    write_entry(1'b1, 1, line, log_entry(line, 5));
-    pick_row_ahead(1, 56, upset);
-    write_entry(1'b1, 1, upset, log_entry(upset, 5));
+    read_counter(COUNT_REMAPS_DONE, value);
+    set_read_injection(1, SPARE_FIRST, 1'b0, symbols(9), 8'h01);
+    wait_pointer_low(1, 4000);
+    moved.delete();
+    for (int k = 0; k < 15; k++) begin
+      pick_row_ahead(1, 40 + 16 * k, row);
+      write_entry(1'b1, 1, row, log_entry(row, 5));
+      moved.push_back(row);
+    end
+    moved.sort();
     wait_irq(IRQ_SPARES_EXHAUSTED, 8000, "spares exhausted", seen);
-    expect_spares(7, 16, "spares after every spare of bank 1 failed");
+    expect_spares(9, 16, "spares after one failed read back and fifteen moves in bank 1");
+    expect_counter(COUNT_REMAPS_DONE, value + 15, "remaps done in bank 1");
+    expect_entry(1'b1, 1, SPARE_FIRST, log_entry(OWNER_RETIRED, 0), "bank 1 spare after a read back with an error of its own");
+    foreach (moved[i]) begin
+      line_row[1][moved[i]] = SPARE_FIRST + 1 + i;
+      expect_entry(1'b0, 1, moved[i], table_entry(SPARE_FIRST + 1 + i, 1'b1, 1'b1), "table entry of a bank 1 line moved");
+    end
     axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_SPARES_EXHAUSTED);
+    pick_row_ahead(1, 30, upset);
+    write_entry(1'b1, 1, upset, log_entry(upset, 5));
     wait_row_visited(1, upset, 8000);
     expect_register(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SPARES_EXHAUSTED, "IRQ_STATUS[3] at later rows over the threshold (DR-15)");
     wait_passes(1, 2, 60000, taken);
-    expect_register(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SPARES_EXHAUSTED, "IRQ_STATUS[3] in the next pass, every row over the threshold (DR-15)");
-    expect_spares(7, 16, "spares of bank 1 in later passes");
-    expect_counter(COUNT_REMAPS_DONE, 7, "remaps done after bank 1 ran out of spares");
-    expect_entry(1'b0, 1, row, table_entry(row), "table entry of the bank 1 row that ran out of spares");
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SPARES_EXHAUSTED, "IRQ_STATUS[3] in the next two passes (DR-15)");
+    expect_spares(9, 16, "spares of bank 1 in later passes");
+    expect_counter(COUNT_REMAPS_DONE, value + 15, "remaps done after bank 1 ran out of spares");
     expect_entry(1'b0, 1, upset, table_entry(upset), "table entry of a later bank 1 row over the threshold");
-    for (int r = SPARE_FIRST; r < 512; r += 5) begin
-      expect_entry(1'b1, 1, r, log_entry(OWNER_RETIRED, 0), "bank 1 spare after a failed read back");
-    end
     read_all_lines("after bank 1 ran out of spares");
     clear_read_injection();
-    pass_line("DR-15 spares exhausted in bank 1: every failed spare retired, reported once, no remap tried at later rows nor in the next pass");
+    pass_line("DR-15 spare 496 of bank 1 retired for a read-back error that its copy read did not have, fifteen moves then used up the spares: reported once, no remap tried at later rows nor in the next two passes");
   endtask
 
   // column fault
@@ -2633,6 +2689,7 @@ module sru_tb;
     longint reports_before;
     longint taken;
     bit seen;
+    int row;
     set_scrub(1'b1, 4);
     fill_lines(0, 0, 60);
     fill_lines(1, 400, 440);
@@ -2679,6 +2736,31 @@ module sru_tb;
     clear_read_injection();
     pass_line("DR-3 stuck check bit 70 of bank 1 at REMAP_THRESHOLD 1: reported in COLUMN_FAULT_1_HI, no spare used");
 
+    // a column failing in every row, not yet reported, while a row is due for remap
+    axi_write(REG_REMAP_THRESHOLD, 32'd8);
+    axi_write(REG_IRQ_STATUS, 32'hFF);
+    wait_pointer_low(0, 4000);
+    pick_row_ahead(0, 60, row);
+    write_line(0, row, random_line());
+    write_entry(1'b1, 0, row, log_entry(row, 8));
+    set_read_injection(0, 0, 1'b1, symbols(40), 8'h21);
+    wait_row_visited(0, row, 8000);
+    line_row[0][row] = SPARE_FIRST;
+    expect_spares(1, 0, "spares after a remap under a column failing in every row, not yet reported");
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_REMAP_DONE, (32'h1 << IRQ_REMAP_DONE) | (32'h1 << IRQ_SPARES_EXHAUSTED),
+                    "IRQ_STATUS after a remap under a column failing in every row");
+    expect_entry(1'b0, 0, row, table_entry(SPARE_FIRST, 1'b1, 1'b1), "table entry of a row moved under an unreported column");
+    wait_irq(IRQ_COLUMN_FAULT, 20000, "column fault report at symbol 40", seen);
+    expect_register(REG_COLUMN_FAULT_0_LO + 12'h4, 32'h1 << 8, 32'hFFFF_FFFF, "COLUMN_FAULT_0_MID");
+    wait_passes(0, 1, 30000, taken);
+    expect_spares(1, 0, "spares in the pass after the report");
+    expect_counter(COUNT_REMAPS_DONE, 1, "remaps under a column failing in every row");
+    expect_entry(1'b1, 0, SPARE_FIRST, log_entry(row, 0), "log entry of the spare moved into under an unreported column");
+    expect_entry(1'b1, 0, row, log_entry(OWNER_RETIRED, 0), "log entry of the row moved under an unreported column");
+    read_all_lines("with a stuck column at symbol 40 of bank 0");
+    clear_read_injection();
+    pass_line($sformatf("row %0d at count 8 moved to spare 496 while symbol 40 failed in every row of bank 0, not yet reported: no spare retired, symbol 40 reported at the pass end", row));
+
     // every position reported, from four stored symbol errors in each of 18 rows per bank
     axi_write(REG_REMAP_THRESHOLD, 32'd63);
     axi_write(REG_COLUMN_THRESHOLD, 32'd1);
@@ -2697,13 +2779,13 @@ module sru_tb;
       expect_register(REG_COLUMN_FAULT_0_LO + 12'(12 * b + 4), 32'hFFFF_FFFF, 32'hFFFF_FFFF, $sformatf("COLUMN_FAULT_%0d_MID with an error in every position", b));
       expect_register(REG_COLUMN_FAULT_0_LO + 12'(12 * b + 8), 32'hFF, 32'hFF, $sformatf("COLUMN_FAULT_%0d_HI with an error in every position", b));
     end
-    expect_counter(COUNT_COLUMN_FAULTS, reports_before + 142, "column faults with an error in every position of both banks, two reported before");
+    expect_counter(COUNT_COLUMN_FAULTS, reports_before + 141, "column faults with an error in every position of both banks, three reported before");
     expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_COLUMN_FAULT, 32'h1 << IRQ_COLUMN_FAULT, "IRQ_STATUS[2] after every position was reported");
-    expect_spares(0, 0, "spares with every position reported");
+    expect_spares(1, 0, "spares with every position reported");
     read_all_lines("with every position reported");
     axi_write(REG_COLUMN_THRESHOLD, 32'd64);
     axi_write(REG_REMAP_THRESHOLD, 32'd8);
-    pass_line("COLUMN_THRESHOLD 1 with four stored symbol errors in each of 18 rows per bank: all 72 positions of both banks reported, 142 new reports counted");
+    pass_line("COLUMN_THRESHOLD 1 with four stored symbol errors in each of 18 rows per bank: all 72 positions of both banks reported, 141 new reports counted");
   endtask
 
   // spacing of one-cycle closures
@@ -3706,6 +3788,56 @@ module sru_tb;
     end
   endtask
 
+  // window write of a table entry swept across the table word scrub of its word; at SCRUB_INTERVAL 8 a write
+  // launched TABLE_SCRUB_LAUNCH cycles after the initialization reaches the macro just after the scrub read of word 8
+  localparam int TABLE_SCRUB_WORD = 8;
+  localparam int TABLE_SCRUB_LAUNCH = 127;
+
+  task automatic window_against_table_scrub();
+    int line;
+    logic [15:0] entry;
+    longint ready_cycle;
+    longint corrected;
+    int read_first;
+    string after_read;
+    line = 2 * TABLE_SCRUB_WORD + 1;
+    read_first = 0;
+    after_read = "";
+    set_scrub(1'b1, 8);
+    for (int offset = -20; offset <= 20; offset += 2) begin
+      core_reset_pending = 1'b1;
+      rst_core_n = 1'b0;
+      step(2);
+      rst_core_n = 1'b1;
+      while (sts_ready === 1'b1) begin
+        step();
+      end
+      wait_ready(1500, "initialization before a window write against the table scrub");
+      ready_cycle = cycle;
+      write_entry(1'b0, 0, line, table_entry(line) ^ 16'h0001);
+      while (cycle < ready_cycle + longint'(TABLE_SCRUB_LAUNCH + offset)) begin
+        step();
+      end
+      axi_write(REG_MEM_DATA, {table_entry(500, 1'b1, 1'b1), 16'h0000}, 4'b1000);
+      step(100);
+      read_counter(COUNT_ENTRIES_CORRECTED, corrected);
+      if (corrected != 0) begin
+        read_first++;
+        after_read = {after_read, $sformatf(" %0d", offset)};
+      end
+      read_entry(1'b0, 0, line, entry);
+      if (entry !== table_entry(500, 1'b1, 1'b1)) begin
+        fail($sformatf("table entry %0d written through the window at offset %0d from the table scrub read of word %0d reads 0x%04x, expected the written 0x%04x (Ordering, scrub write-back of a table entry against a table write)",
+                       line, offset, TABLE_SCRUB_WORD, entry, table_entry(500, 1'b1, 1'b1)));
+      end
+      expect_entry(1'b0, 0, line - 1, table_entry(line - 1), "the other entry of the word");
+    end
+    check(read_first > 0 && read_first < 21, $sformatf("bench: the table scrub read came first at %0d of 21 offsets, so the sweep does not bracket it", read_first));
+    write_entry(1'b0, 0, line, table_entry(line));
+    pass_line($sformatf("table entry %0d, planted with a single-bit error, written through the window from 20 cycles before to 20 after the table scrub read of its word: the written entry stays at every offset, the scrub read came first at offsets%s",
+                        line, after_read));
+  endtask
+
   // ordering
   task automatic test_ordering();
     logic [31:0] value;
@@ -3745,6 +3877,8 @@ module sru_tb;
     stop_traffic();
     clear_read_injection();
     pass_line("table window reads under full traffic complete with the stored word");
+
+    window_against_table_scrub();
   endtask
 
   // one process per run keeps each compiled process small

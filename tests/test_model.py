@@ -631,7 +631,7 @@ def test_column_fault_is_reported_once():
     assert response.corrected and response.rdata == data
 
 
-def test_spares_retired_until_exhausted():
+def test_column_in_every_row_retires_no_spare():
     model = SruModel()
     model.write_register(Register.REMAP_THRESHOLD, 1)
     model.write_register(Register.COLUMN_THRESHOLD, 1023)
@@ -641,16 +641,67 @@ def test_spares_retired_until_exhausted():
     assert model.read_register(Register.IRQ_STATUS) == 0
     model.scrub_pass(0)
     assert model.read_register(Register.SPARES) == 16
-    assert model.read_register(Register.IRQ_STATUS) == 1 << Irq.SPARES_EXHAUSTED
-    assert model.read_register(Counter.REMAPS_DONE) == 0
+    assert model.read_register(Register.IRQ_STATUS) == 1 << Irq.SPARES_EXHAUSTED | 1 << Irq.REMAP_DONE
+    assert model.read_register(Counter.REMAPS_DONE) == 16
     assert model.read_register(Counter.REMAPS_REFUSED) == 0
-    assert all(log_entry(model, 0, row) == encode_log(510, 0) for row in range(496, 512))
-    assert window(model, 0, 0, 0) & 0xFFFF == encode_entry(0x200)
+    for line in range(16):
+        assert decode_entry(model.banks[0].table[line]).row == 496 + line
+        assert log_entry(model, 0, 496 + line) >> 9 & 0x3F != 0
+        assert log_entry(model, 0, 496 + line) & 0x1FF == line
 
     model.write_register(Register.IRQ_STATUS, 0xFF)
     model.scrub_pass(0)
     assert model.read_register(Register.IRQ_STATUS) == 0
     assert model.read_register(Register.SPARES) == 16
+
+
+def test_spare_failing_alone_is_retired():
+    model = SruModel()
+    set_read_injection(model, 1, [9], 0x01, row=496)
+    window(model, 1, 1, 20, encode_log(40, 10) | encode_log(41, 0) << 16)
+
+    model.scrub_pass(1)
+    assert model.read_register(Register.SPARES) == 2 << 16
+    assert model.read_register(Counter.REMAPS_DONE) == 1
+    assert model.read_register(Register.IRQ_STATUS) == 1 << Irq.REMAP_DONE
+    assert log_entry(model, 1, 496) == encode_log(510, 0)
+    assert log_entry(model, 1, 497) == encode_log(40, 0)
+    assert log_entry(model, 1, 40) == encode_log(510, 0)
+    assert window(model, 1, 0, 20) & 0xFFFF == encode_entry(497 | 0x600)
+
+
+def test_uncorrectable_line_takes_one_spare():
+    rng = random.Random(66)
+    model = SruModel()
+    data = line_data(rng)
+    errors = [1, 9, 17, 25, 33, 41]
+    arm_write_injection(model, errors, 0x5A)
+    model.write(address(0, 30), data)
+    assert model.read(address(0, 30)).uncorrectable
+
+    for _ in range(6):
+        model.scrub_pass(0)
+    assert model.read_register(Register.SPARES) == 1
+    assert model.read_register(Counter.REMAPS_DONE) == 1
+    assert window(model, 0, 0, 15) & 0xFFFF == encode_entry(496 | 0x600)
+    assert log_entry(model, 0, 30) == encode_log(510, 0)
+    assert log_entry(model, 0, 496) == encode_log(30, 0)
+    assert model.read(address(0, 30)).uncorrectable
+
+    # rewritten, the spare is counted and moved as any row
+    model.write(address(0, 30), data)
+    set_read_injection(model, 0, errors, 0x5A, row=496)
+    model.scrub_pass(0)
+    assert log_entry(model, 0, 496) == encode_log(30, 63)
+    model.scrub_pass(0)
+    model.write_register(Register.INJ_CTRL, 0)
+    model.scrub_pass(0)
+    model.scrub_pass(0)
+    assert model.read_register(Register.SPARES) == 2
+    assert model.read_register(Counter.REMAPS_DONE) == 2
+    assert window(model, 0, 0, 15) & 0xFFFF == encode_entry(497 | 0x600)
+    assert log_entry(model, 0, 497) == encode_log(30, 0)
+    assert model.read(address(0, 30)).uncorrectable
 
 
 def test_spares_used_by_moves_until_exhausted():

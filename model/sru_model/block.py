@@ -150,6 +150,8 @@ class Bank:
         self.position_counts = [0] * LINE_SYMBOLS
         self.spares_used = 0
         self.pending_write_back = None
+        # spares holding an uncorrectable line copied as stored, until the host writes them
+        self.held_copies = set()
 
     @property
     def exhausted(self):
@@ -284,6 +286,7 @@ class SruModel:
                 )
                 codeword = inject(codeword, mask, self.config[Register.INJ_WRITE_VALUE])
             self.write_row(bank_index, row, codeword)
+            self.banks[bank_index].held_copies.discard(row)
             return Response(True, tag)
 
         result = decode_line(self.read_row(bank_index, row))
@@ -341,6 +344,8 @@ class SruModel:
             bank.pending_write_back = (row, result.codeword)
 
         if owner >= OWNER_RETIRED:
+            return
+        if result.uncorrectable and row in bank.held_copies:
             return
         if result.uncorrectable:
             count = COUNT_LIMIT
@@ -425,9 +430,11 @@ class SruModel:
             spare = FIRST_SPARE + bank.spares_used
             self.take_spare(bank_index)
             self.write_row(bank_index, spare, copy)
-            if self.read_back_errors(bank_index, spare, copy):
+            if self.read_back_errors(bank_index, spare, copy, source.positions):
                 self.set_log(bank_index, spare, OWNER_RETIRED, 0)
                 continue
+            if source.uncorrectable:
+                bank.held_copies.add(spare)
             bank.table[line] = encode_entry(spare | VALID | MOVED)
             self.set_log(bank_index, row, OWNER_RETIRED, 0)
             self.set_log(bank_index, spare, line, 0)
@@ -442,14 +449,14 @@ class SruModel:
         if bank.exhausted:
             self.raise_irq(Irq.SPARES_EXHAUSTED)
 
-    def read_back_errors(self, bank_index, spare, written):
+    def read_back_errors(self, bank_index, spare, written, copied_errors):
         bank = self.banks[bank_index]
         read = split_symbols(self.read_row(bank_index, spare), LINE_SYMBOLS)
         expected = split_symbols(written, LINE_SYMBOLS)
         return [
             s
             for s in range(LINE_SYMBOLS)
-            if read[s] != expected[s] and not (bank.column_faults >> s) & 1
+            if read[s] != expected[s] and not (bank.column_faults >> s) & 1 and s not in copied_errors
         ]
 
     # bist
