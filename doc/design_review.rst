@@ -33,8 +33,8 @@ Serious findings
    * - DR-4
      - With every read corrected, a place is held for about 22 cycles, so 10 places admit about 10 lines in 22 cycles.
      - serious
-     - Not fully fixed, for area: 10 places keep one line per cycle up to 13% corrected reads. The rates with every read corrected and with one stuck column are stated in the plan and measured; the corrector's one-per-cycle rate is shown by a burst of 10.
-     - bench test=latency (figures all_corrected_lines_per_kcycle, stuck_column_lines_per_kcycle, burst of 10); stays open
+     - Not fully fixed, for area: 10 places keep one line per cycle up to 13% corrected reads spread evenly (one in eight). Corrected reads drawn at random fill the places in bursts, and 13.6% of them admit 944 lines per 1,000 cycles. The rates with every read corrected and with one stuck column are stated in the plan and measured; the corrector's one-per-cycle rate is shown by a burst of 10.
+     - bench test=latency (figures all_corrected_lines_per_kcycle, stuck_column_lines_per_kcycle, burst of 10), test=backpressure (one in eight corrected, and corrected at random); stays open
    * - DR-5
      - With one corrector, a host read and a scrub read that both need correction reach E5 together; the loser waits forever and the port deadlocks after nine such events.
      - serious
@@ -146,7 +146,7 @@ Moderate findings
    * - DR-24
      - rsp_ready driving every queue entry would take about 2 ns of the 2.26 ns left.
      - moderate
-     - rsp_ready drives only the response register's load enable and the queue's read pointer.
+     - rsp_ready drives only the response register's load enable, the queue's read pointer and the req_ready register, where it makes the last selection.
      - sign-off port timing on rsp_ready (runs/signoff.rst)
    * - DR-25
      - One scrub line buffer per bank cannot hold a 4-cycle interval while a column fault makes every other row need correction.
@@ -204,13 +204,13 @@ Second reading
    * - R2-2
      - A row with five stuck symbols reads uncorrectable every pass, its count stays 0 and it is never remapped.
      - serious
-     - An uncorrectable scrub read sets the row's count to 63, so the row is remapped; its line is copied as stored and reads uncorrectable until rewritten.
-     - bench test=scrub (persistent five-symbol row)
+     - An uncorrectable scrub read sets the row's count to 63, so the row is remapped; its line is copied as stored and reads uncorrectable until rewritten, and the spare that holds such a copy is not counted until the host writes it, so the line takes one spare.
+     - bench test=scrub (persistent five-symbol row), test=remap (uncorrectable line left unwritten)
    * - R2-3
      - A remap can copy a good line into a spare that has itself failed, and a failed spare cannot be marked retired in a full log entry.
      - serious
-     - The spare is read back before the table write; errors outside reported positions retire it (owner 510) and the next spare is tried.
-     - model and bench test=remap (open where the bench cannot make a spare fail alone; see the bench's report)
+     - The spare is read back before the table write; errors outside the reported positions and the positions that the copy read corrected retire it (owner 510) and the next spare is tried.
+     - model and bench test=remap (a spare failing alone is retired), test=column (a column failing in every row retires no spare)
    * - R2-4
      - An asynchronous assertion of rst_cfg_n or rst_core_n changes registers that feed the running domain inside its setup window.
      - serious

@@ -223,7 +223,7 @@ A write whose table entry is uncorrectable is not performed. An error in the che
 
 Latency is counted in clk_core cycles, with rsp_ready high and no other traffic. A request accepted at edge E0 has latency N when rsp_valid first rises after edge E0 + N, so that the response is taken at edge E0 + N + 1. A clean read, a write and an address error take 6 cycles. A read with one to four symbol errors takes at most 21 cycles. The bounds are 7 and 22 cycles.
 
-Throughput is one request per cycle through the port while at most 13% of the reads need correction. With every read corrected, each response place is held for about 20 cycles, and the port admits about 10 requests in 21 cycles. These rates are measured by the testbench and stated in the plan.
+Throughput is one request per cycle through the port while at most 13% of the reads need correction and these are spread evenly (one read in eight). Corrected reads at random come in bursts that fill the response places, and with 13.6% of the reads corrected at random the port admits 944 requests per 1,000 cycles. With every read corrected, each response place is held for about 20 cycles, and the port admits about 10 requests in 21 cycles. These rates are measured by the testbench and stated in the plan.
 
 Ordering
 --------

@@ -162,7 +162,7 @@ Response places
 
 The response queue and the response register form 10 response places. A request is admitted only while the requests in flight plus the occupied places are fewer than 10, so no response is ever dropped whatever rsp_ready does. rsp_ready drives only the response register's load enable, the queue's read pointer and the req_ready register. At req_ready it makes the last selection, between the values formed for a response leaving and for one staying.
 
-A place is held for about 7 cycles by a clean request and about 22 by a corrected read. By Little's law N places sustain one line per cycle while 7 + 15p is at most N - 1 for a fraction p of corrected reads, which for 10 places is p up to 13%. A stream in which every read needs correction would need about 23 places, 0.5 mm2 more than the outline can hold, and is admitted at about 10 lines in 21 cycles. With one stuck column in one bank and reads alternating between banks, p is 0.5 and the rate is about 10 lines in 14.5 cycles. These shortfalls are accepted for area and measured by the testbench.
+A place is held for about 7 cycles by a clean request and about 22 by a corrected read. By Little's law N places sustain one line per cycle while 7 + 15p is at most N - 1 for a fraction p of corrected reads, which for 10 places is p up to 13%. The law gives the mean occupancy, so the bound holds for corrected reads spread evenly. Corrected reads drawn at random come in bursts that fill the places, and the testbench admits 944 lines per 1,000 cycles with 13.6% of the reads corrected at random. A stream in which every read needs correction would need about 23 places, 0.5 mm2 more than the outline can hold, and is admitted at about 10 lines in 21 cycles. With one stuck column in one bank and reads alternating between banks, p is 0.5 and the rate is about 10 lines in 14.5 cycles. These shortfalls are accepted for area and measured by the testbench.
 
 Correctors and completion order
 -------------------------------
