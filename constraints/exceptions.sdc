@@ -26,7 +26,8 @@ set_false_path -hold -from [get_clocks tck] -to [get_cells u_bist.u_tap_sync.sta
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $synchronous_clocks] -to [get_cells u_tap.u_done_sync.stage1*]
 set_false_path -hold -from [get_clocks $synchronous_clocks] -to [get_cells u_tap.u_done_sync.stage1*]
 
-# the BIST results are final a core cycle before done rises and stay until the next start, and the
-# TAP captures them only once the synchronized done is high, so they arrive without synchronizers
+# the BIST results are final a core cycle before done rises and clear a core cycle after it falls. The
+# TAP loads them at the tck edge at which its synchronizer samples done and keeps them only if that
+# sample is high, so they arrive without synchronizers, bounded like done to one core period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $synchronous_clocks] -to [get_cells u_tap.shift*]
 set_false_path -hold -from [get_clocks $synchronous_clocks] -to [get_cells u_tap.shift*]

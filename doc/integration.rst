@@ -103,7 +103,7 @@ The setup uncertainty is 3% of the period in each mode. The constraints also app
 
 clk_cfg is clk_core gated on every second cycle by a clock gate inside the block. The gate is enabled by the register that drives cfg_phase, which only por_n resets, so clk_cfg and cfg_phase keep running through core and configuration resets. The block gives the AXI4-Lite master no separate clock. The master must run on clk_core and launch and sample only at the clk_core rising edges at which cfg_phase is sampled high, because these are the rising edges of clk_cfg. irq also belongs to clk_cfg. In shift the gate is held open while scan_en is high, so the clk_cfg registers shift on each clk_core edge.
 
-clk_core and clk_cfg are synchronous and timed together. tck is asynchronous to both. Signals that cross between tck and clk_core pass through two-flop synchronizers, except test_mode, which is static, and the BIST results, which the TAP captures only once the synchronized BIST done is high.
+clk_core and clk_cfg are synchronous and timed together. tck is asynchronous to both. Signals that cross between tck and clk_core pass through two-flop synchronizers, except test_mode, which is static, and the BIST results. The TAP loads the results at the tck edge at which its synchronizer samples BIST done and keeps them only if that sample is high. Because done falls a clk_core cycle before the results clear, the results need no synchronizers of their own.
 
 Resets
 ------

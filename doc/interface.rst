@@ -483,7 +483,7 @@ A fault-log entry with a parity error is repaired: the scrubber searches the ban
 BIST
 ----
 
-A write of 1 to BIST_CTRL[0], or an Update-DR of the TAP's BIST_CTRL register with its bit set, starts a BIST run. A start while a run or the initialization is in progress is ignored. The run closes the port as described under Ordering, discards the results of scrub and copy reads already started (a remap at or past its table write completes its log updates first), then runs March C- on all 22 macros at once, one operation a cycle, compares every read one cycle later, and records for each macro whether it failed and its first failing address. done rises at least one cycle after every result is final and stays until the next start or core reset. The initialization then runs and the port reopens. Macros are numbered 0 to 8 for bank 0's data macros, 9 to 17 for bank 1's, 18 and 19 for the tables of banks 0 and 1, and 20 and 21 for their logs. A run takes under 6,000 clk_core cycles from the start to done.
+A write of 1 to BIST_CTRL[0], or an Update-DR of the TAP's BIST_CTRL register with its bit set, starts a BIST run. A start while a run or the initialization is in progress is ignored. The run closes the port as described under Ordering, discards the results of scrub and copy reads already started (a remap at or past its table write completes its log updates first), then runs March C- on all 22 macros at once, one operation a cycle, compares every read one cycle later, and records for each macro whether it failed and its first failing address. done rises at least one cycle after every result is final and stays until the next start or core reset. Either clears done one cycle before the results. The initialization then runs and the port reopens. Macros are numbered 0 to 8 for bank 0's data macros, 9 to 17 for bank 1's, 18 and 19 for the tables of banks 0 and 1, and 20 and 21 for their logs. A run takes under 6,000 clk_core cycles from the start to done.
 
 Test access port
 ----------------
@@ -511,6 +511,8 @@ The TAP follows IEEE 1149.1 for its state machine, instruction register and data
    * - BYPASS
      - 1111
      - 1 bit; every other code selects it too
+
+BIST_STATUS takes the results at the rising tck edge into Select-DR, and Capture-DR keeps them only if sts_bist_done was high at that edge and at the rising edge two before it. Otherwise it captures all zero. A capture therefore shows either all zero or the whole result of the last run, whether tck runs or stops in between.
 
 The instruction register captures 0101. The IDCODE default carries a manufacturer field of zero, to be replaced by the integrator through the parameter.
 

@@ -122,15 +122,13 @@ module sru_bist (
       bist_en <= 1'b0;
       bist_clear <= 1'b0;
       done <= 1'b0;
-      fail <= 1'b0;
       init_request <= 1'b0;
     end else if (core_srst) begin
       phase <= IDLE;
       step <= 3'd0;
       bist_en <= 1'b0;
-      bist_clear <= 1'b0;
+      bist_clear <= 1'b1;
       done <= 1'b0;
-      fail <= 1'b0;
       init_request <= 1'b0;
     end else begin
       bist_clear <= 1'b0;
@@ -141,7 +139,6 @@ module sru_bist (
             phase <= DRAIN;
             bist_clear <= 1'b1;
             done <= 1'b0;
-            fail <= 1'b0;
           end
         end
         DRAIN: begin
@@ -170,10 +167,6 @@ module sru_bist (
           if (step == 3'd0) begin
             bist_en <= 1'b0;
           end
-          // the last compare has reached the collar results by now
-          if (step == 3'd3) begin
-            fail <= |collar_fail;
-          end
           if (step == FINISH_STEPS) begin
             phase <= IDLE;
             done <= 1'b1;
@@ -184,6 +177,20 @@ module sru_bist (
           phase <= IDLE;
         end
       endcase
+    end
+  end
+
+  // results
+  // a start or a core reset clears fail through bist_clear, an edge after done falls, because the TAP pairs
+  // the results with a synchronized done
+  always_ff @(posedge clk_core or negedge core_arst_n) begin
+    if (!core_arst_n) begin
+      fail <= 1'b0;
+    end else if (bist_clear) begin
+      fail <= 1'b0;
+    end else if (phase == FINISH && step == 3'd3) begin
+      // the last compare has reached the collar results by now
+      fail <= |collar_fail;
     end
   end
 

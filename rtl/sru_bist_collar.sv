@@ -54,6 +54,7 @@ module sru_bist_collar #(
     end
   end
 
+  // a core reset clears the results through clear, an edge after done has fallen
   always_ff @(posedge clk_core or negedge core_arst_n) begin
     if (!core_arst_n) begin
       macro_bist_men <= 1'b0;
@@ -62,7 +63,7 @@ module sru_bist_collar #(
     end else if (core_srst) begin
       macro_bist_men <= 1'b0;
       compare <= 1'b0;
-      clear <= 1'b0;
+      clear <= 1'b1;
     end else begin
       macro_bist_men <= bist_men && in_range;
       compare <= bist_compare;
@@ -90,7 +91,7 @@ module sru_bist_collar #(
     if (!core_arst_n) begin
       fail <= 1'b0;
       fail_address <= '0;
-    end else if (core_srst || clear) begin
+    end else if (clear) begin
       fail <= 1'b0;
       fail_address <= '0;
     end else if (mismatch && !fail) begin

@@ -49,6 +49,8 @@ module sru_tap #(
   logic [STATUS_LENGTH-1:0] shift_next;
   logic [STATUS_LENGTH-1:0] capture_value;
   logic                     done_sync;
+  logic                     results_load;
+  logic                     results_taken;
   logic                     select_idcode;
   logic                     select_bist_ctrl;
   logic                     select_bist_status;
@@ -103,14 +105,27 @@ module sru_tap #(
     .q     (done_sync)
   );
 
-  // results are stable while done is high, so they are captured without synchronizers
+  // bist results
+  // shift takes them at the edge into Select-DR, where the synchronizer samples the done that Capture-DR finds
+  // in done_sync two edges later, with tck stopped in between or not. done falls a core cycle before the
+  // results clear, so a done sampled high vouches for the results taken at the same edge.
+  assign results_load = select_bist_status && next_state == SELECT_DR;
+
+  always_ff @(posedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      results_taken <= 1'b0;
+    end else if (results_load) begin
+      results_taken <= done_sync;
+    end
+  end
+
   always_comb begin
     capture_value = '0;
     if (select_idcode) begin
       capture_value[31:0] = IDCODE;
     end
-    if (select_bist_status && done_sync) begin
-      capture_value = {bist_fail_addr, bist_fail_map, bist_fail, done_sync};
+    if (select_bist_status && done_sync && results_taken) begin
+      capture_value = {shift[STATUS_LENGTH-1:1], 1'b1};
     end
     if (select_scan_setup) begin
       capture_value[0] = test_mode;
@@ -142,6 +157,9 @@ module sru_tap #(
       default: begin
       end
     endcase
+    if (results_load && done_sync) begin
+      shift_next[STATUS_LENGTH-1:1] = {bist_fail_addr, bist_fail_map, bist_fail};
+    end
   end
 
   always_ff @(posedge tck) begin

@@ -105,7 +105,7 @@ reason = "BIST done is a level that stays until the next start or core reset, ta
 scheme = "qualified"
 from = ["u_bist.fail", "u_bank*.u_strip*.u_collar.fail", "u_bank*.u_strip*.u_collar.fail_address", "u_remap*.u_table.u_collar.fail", "u_remap*.u_table.u_collar.fail_address", "u_log*.u_log.u_collar.fail", "u_log*.u_log.u_collar.fail_address"]
 to = ["u_tap.shift"]
-reason = "BIST results are final a core cycle before done rises and hold until the next start, and Capture-DR of BIST_STATUS loads them only once the synchronized done (u_tap.u_done_sync) is high"
+reason = "BIST results are final a core cycle before done rises and clear a core cycle after it falls. The TAP loads them into shift at the edge into Select-DR while the synchronized done (u_tap.u_done_sync) is high, and Capture-DR keeps them only if done, as that synchronizer sampled it at the same edge, is high"
 
 [[crossing]]
 scheme = "static"

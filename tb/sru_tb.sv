@@ -95,9 +95,17 @@ module sru_tb;
     end
   end
 
+  // tck_held stops tck low, as IEEE 1149.1 allows
+  bit tck_held = 1'b0;
+
   initial begin
     #17.3;
-    forever #25.0 tck = ~tck;
+    forever begin
+      #25.0;
+      if (tck || !tck_held) begin
+        tck = ~tck;
+      end
+    end
   end
 
   function automatic void fail(input string message);
@@ -3591,6 +3599,132 @@ module sru_tb;
     tap_move(1'b0);
     tap_read_idcode("after trst_n");
     pass_line("trst_n clears test_mode, block re-initialized");
+
+    status_across_clears();
+  endtask
+
+  // the whole of BIST_STATUS, from Capture-DR
+  task automatic tap_status_from_capture(output logic [255:0] out);
+    bit bit_out;
+    out = '0;
+    tap_move(1'b0);
+    for (int i = 0; i < BIST_STATUS_BITS; i++) begin
+      tap_clock(i == BIST_STATUS_BITS - 1, 1'b0, bit_out);
+      out[i] = bit_out;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // a clear by a start or rst_core_n while the TAP waits in Select-DR, with tck stopped low or running
+  task automatic status_clear_round(input bit by_reset, input int low_cycles, input int resume_cycles, input bit tck_runs,
+                                    input logic [255:0] earlier);
+    logic [255:0] out;
+    string what;
+    longint start;
+    longint done_cycle;
+
+    what = "a BIST start";
+    if (by_reset) begin
+      what = $sformatf("rst_core_n low for %0d cycles", low_cycles);
+    end
+    if (tck_runs) begin
+      what = {what, ", tck running"};
+    end else begin
+      what = {what, $sformatf(", tck stopped in Select-DR until %0d cycles after done fell", resume_cycles)};
+    end
+    tap_instruction(IR_BIST_STATUS);
+    if (tck_runs) begin
+      // rst_core_n falls just ahead of the edge into Select-DR, so that done falls before Capture-DR
+      @(negedge tck);
+      tms = 1'b1;
+      #20;
+      core_reset_pending = 1'b1;
+      reset_label = "rst_core_n under a BIST_STATUS capture";
+      rst_core_n = 1'b0;
+      fork
+        begin
+          step(low_cycles);
+          rst_core_n = 1'b1;
+        end
+        begin
+          @(posedge tck);
+          tap_move(1'b0);
+          tap_status_from_capture(out);
+        end
+      join
+    end else begin
+      tap_move(1'b1);
+      tck_held = 1'b1;
+      if (by_reset) begin
+        core_reset_pending = 1'b1;
+        reset_label = "rst_core_n with tck stopped";
+        rst_core_n = 1'b0;
+        step(low_cycles);
+        rst_core_n = 1'b1;
+      end else begin
+        axi_write(REG_BIST_CTRL, 32'h1);
+      end
+      start = cycle;
+      while (sts_bist_done !== 1'b0 && cycle - start < 100) begin
+        step();
+      end
+      check(sts_bist_done === 1'b0, $sformatf("bench: sts_bist_done still high after %s", what));
+      step(resume_cycles);
+      tms = 1'b0;
+      tck_held = 1'b0;
+      @(posedge tck);
+      tap_status_from_capture(out);
+    end
+    check(out[BIST_STATUS_BITS-1:0] == '0 || out[BIST_STATUS_BITS-1:0] == earlier[BIST_STATUS_BITS-1:0],
+          $sformatf("BIST_STATUS through the TAP after %s: done %0b fail %0b map %06x, first failing address of macro 17 %0d; expected all zero or the earlier result (Test access port)",
+                    what, out[0], out[1], out[23:2], out[24 + 9*17 +: 9]));
+    if (out[BIST_STATUS_BITS-1:0] == earlier[BIST_STATUS_BITS-1:0]) begin
+      note($sformatf("BIST_STATUS through the TAP after %s: the earlier result", what));
+    end else if (out[BIST_STATUS_BITS-1:0] == '0) begin
+      note($sformatf("BIST_STATUS through the TAP after %s: all zero", what));
+    end
+    bist_status_by_tap(BIST_STATUS_BITS, out);
+    check(out[BIST_STATUS_BITS-1:0] == '0, $sformatf("BIST_STATUS through the TAP is not all zero on the second capture after %s (Test access port)", what));
+
+    // a failing run to done for the next round
+    if (by_reset) begin
+      wait_ready(1500, $sformatf("initialization after %s", what));
+      axi_write(REG_BIST_CTRL, 32'h1);
+    end
+    start = cycle;
+    wait_bist_done(start, 7000, done_cycle);
+    wait_ready(1500, $sformatf("initialization after the BIST run that followed %s", what));
+    bist_status_by_tap(BIST_STATUS_BITS, out);
+    check(out[BIST_STATUS_BITS-1:0] == earlier[BIST_STATUS_BITS-1:0], $sformatf("BIST_STATUS through the TAP after the run that followed %s: done %0b fail %0b map %06x (Test access port)",
+                                                                               what, out[0], out[1], out[23:2]));
+  endtask
+
+  // macro 17 failing at row 301 of bank 1
+  task automatic status_across_clears();
+    logic [255:0] earlier;
+    longint start;
+    longint done_cycle;
+
+    earlier = '0;
+    earlier[1:0] = 2'b11;
+    earlier[2 + 17] = 1'b1;
+    earlier[24 + 9*17 +: 9] = 9'd301;
+    set_read_injection(1, 301, 1'b0, symbols(66), 8'h40);
+    axi_write(REG_BIST_CTRL, 32'h1);
+    start = axi_write_cycle;
+    wait_bist_start(start, "AXI4-Lite");
+    wait_bist_done(start, 7000, done_cycle);
+    wait_ready(1500, "initialization after a failing BIST run");
+    status_clear_round(1'b0, 0, 0, 1'b0, earlier);
+    status_clear_round(1'b0, 0, 11, 1'b0, earlier);
+    status_clear_round(1'b1, 1, 0, 1'b0, earlier);
+    status_clear_round(1'b1, 3, 7, 1'b0, earlier);
+    status_clear_round(1'b1, 2, 0, 1'b1, earlier);
+    clear_read_injection();
+    wait_ready(1500, "initialization after the last failing BIST run");
+    read_all_lines("after BIST runs cleared under a BIST_STATUS capture, lines read zero");
+    pass_line("BIST_STATUS through the TAP across a start and rst_core_n for 1 to 3 cycles, tck stopped in Select-DR for 0 to 11 cycles after done fell or running: all zero or the whole earlier result, never done with other results");
   endtask
 
   // corrector collisions
