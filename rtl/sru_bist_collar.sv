@@ -45,13 +45,10 @@ module sru_bist_collar #(
   // a smaller macro takes no operation in the upper half of the address range
   assign in_range = (ADDR_WIDTH == 9) || !bist_addr[8];
 
-  // a reset drops the operation at once, while bist_en follows the cleared broadcast one cycle later
-  always_ff @(posedge clk_core or negedge core_arst_n) begin
-    if (!core_arst_n) begin
-      macro_bist_en <= 1'b0;
-    end else begin
-      macro_bist_en <= bist_en;
-    end
+  // a reset drops the operation at once and bist_en an edge later, after the cleared broadcast. bist_en has
+  // no reset of its own, which would let por_n drop both together.
+  always_ff @(posedge clk_core) begin
+    macro_bist_en <= bist_en;
   end
 
   // a core reset clears the results through clear, an edge after done has fallen

@@ -3460,6 +3460,46 @@ module sru_tb;
       $display("FIGURE core_init_cycles %0d", core_cycles);
       pass_line($sformatf("cycles from the release of a reset to sts_ready%s", listing));
     end
+
+    bist_ended_by_reset();
+  endtask
+
+  // BIST runs ended by rst_core_n or por_n; the macro wrappers' assertions judge every change of bist_en
+  task automatic bist_ended_by_reset();
+    logic [255:0] out;
+    longint start;
+    int offsets [8] = '{100, 900, 1700, 2500, 3300, 4100, 600, 3600};
+
+    for (int round = 0; round < 8; round++) begin
+      axi_write(REG_BIST_CTRL, 32'h1);
+      start = axi_write_cycle;
+      wait_bist_start(start, "AXI4-Lite ahead of a reset");
+      while (cycle < start + offsets[round]) begin
+        step();
+      end
+      core_reset_pending = 1'b1;
+      if (round < 6) begin
+        reset_label = $sformatf("rst_core_n for %0d cycles in a BIST run", round + 1);
+        rst_core_n = 1'b0;
+        step(round + 1);
+        rst_core_n = 1'b1;
+      end else begin
+        #(period_ns * 0.37);
+        por_n = 1'b0;
+        step(3);
+        reset_label = "por_n in a BIST run";
+        por_n = 1'b1;
+        forget_cfg_shadows();
+      end
+      wait_ready(1500, $sformatf("initialization after a reset %0d cycles into a BIST run", offsets[round]));
+      check(sts_bist_done === 1'b0 && sts_bist_fail === 1'b0, $sformatf("sts_bist_done or sts_bist_fail high after a reset ended a BIST run %0d cycles in (BIST)", offsets[round]));
+      expect_register(REG_BIST_STATUS, 32'h0, 32'h7, "BIST_STATUS after a reset ended a BIST run");
+      expect_register(REG_BIST_FAIL_MAP, 32'h0, 32'h003F_FFFF, "BIST_FAIL_MAP after a reset ended a BIST run");
+      bist_status_by_tap(BIST_STATUS_BITS, out);
+      check(out[BIST_STATUS_BITS-1:0] == '0, "BIST_STATUS through the TAP is not all zero after a reset ended a BIST run (Test access port)");
+    end
+    read_all_lines("after BIST runs ended by resets, every line reads zero");
+    pass_line("BIST runs ended by rst_core_n for 1 to 6 cycles and by por_n, 100 to 4,100 cycles after the start: no macro access beside a change of bist_en, results clear, lines zero");
   endtask
 
   // test access port
