@@ -44,7 +44,7 @@ Serious findings
      - A BIST start in mid-traffic switches the macros to their BIST ports while writes are in flight, breaks the data sheet's quiet cycles around A_BIST_EN and lets a half-done remap overwrite the fresh initialization.
      - serious
      - A BIST start is a mode change: the port closes, accepted requests complete, scrub work and any remap before its table write are abandoned, MEN and BIST_MEN are low around every A_BIST_EN change, the initialization runs after BIST, a start during BIST or initialization is ignored.
-     - bench test=bist (started from AXI4-Lite and from the TAP in mid-traffic with scrub at its minimum interval and a remap in flight); assertion in both SRAM wrappers on the data sheet's rule; Murphi models, planted faults on BIST abandoning a remap
+     - bench test=bist (started from AXI4-Lite and from the TAP in mid-traffic with scrub at its minimum interval and a remap in flight), test=resets (runs ended by rst_core_n and por_n); assertion in both SRAM wrappers on the data sheet's rule; Murphi models, planted faults on BIST abandoning a remap
    * - DR-7
      - test_mode taken through a scanned synchronizer picks up a neighbour's scan bit on the first shift clock and drops scan_en, the clk_cfg gate override and the reset bypass.
      - serious
@@ -116,8 +116,8 @@ Moderate findings
    * - DR-18
      - BIST results crossing into tck through per-bit synchronizers could show done with fail still 0.
      - moderate
-     - done rises at least one core cycle after every result is final, and the TAP captures results only with the synchronized done.
-     - bench test=bist (a failing macro made by read injection, read through the TAP); the BIST simulation of the routed netlist with a faulty macro model, its failing address read through the TAP (make final-checks)
+     - done rises at least one core cycle after every result is final and falls a core cycle before they clear; the TAP loads the results at the tck edge at which its synchronizer samples done, and Capture-DR keeps them only if that sample is high.
+     - bench test=bist (a failing macro made by read injection, read through the TAP), test=tap (captures across a start or a core reset, tck stopped and running); the BIST simulation of the routed netlist with a faulty macro model, its failing address read through the TAP (make final-checks)
    * - DR-19
      - After scan the block kept whatever was shifted in.
      - moderate

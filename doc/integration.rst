@@ -128,7 +128,7 @@ Resets
      - tck
      - Resets the TAP asynchronously and clears test_mode. It has no other effect on the block.
 
-rst_core_n and rst_cfg_n can be asserted and released at any time while clk_core runs. rst_core_n must be low across at least two rising edges of clk_core, and rst_cfg_n across at least two rising edges of clk_cfg (32 ns). A shorter pulse may be ignored. The initialization writes all 512 rows, the tables and the fault logs in 512 cycles. Counting the first clk_core edge at which por_n is high as edge 0, sts_ready and req_ready are high after edge 516, and a request waiting with req_valid high is accepted at edge 517. Counted in the same way from the release of rst_core_n, the figures are 514 and 515. An AXI4-Lite access to the table or log window that arrives during a core reset is held and completes after the initialization.
+rst_core_n and rst_cfg_n can be asserted and released at any time while clk_core runs. rst_core_n must be low across at least two rising edges of clk_core, and rst_cfg_n across at least two rising edges of clk_cfg (32 ns). A shorter pulse may be ignored. The initialization writes all 512 rows, the tables and the fault logs in 512 cycles. Counting the first clk_core edge at which por_n is high as edge 0, sts_ready and req_ready are high after edge 516, and a request waiting with req_valid high is accepted at edge 517. Counted in the same way from the release of rst_core_n, the figures are 514 and 515, and 4 - n cycles more when a core reset low across n < 4 rising edges of clk_core ends a BIST run. An AXI4-Lite access to the table or log window that arrives during a core reset is held and completes after the initialization.
 
 In test mode the asynchronous core and cfg resets come straight from por_n, as described under Production test, and rst_core_n and rst_cfg_n act as outside it.
 

@@ -541,4 +541,4 @@ Resets
    * - trst_n
      - the TAP only, asynchronously; test_mode clears
 
-The initialization writes the zero codeword to all 512 rows, the identity table and the initial fault log, one row a cycle, in 512 cycles. It runs after every reset of the core, after every BIST run and after test mode ends. Counting the first clk_core edge at which por_n is high as edge 0, sts_ready and req_ready are high after edge 516, and a request waiting with req_valid high is accepted at edge 517. After rst_core_n the figures are 514 and 515.
+The initialization writes the zero codeword to all 512 rows, the identity table and the initial fault log, one row a cycle, in 512 cycles. It runs after every reset of the core, after every BIST run and after test mode ends. Counting the first clk_core edge at which por_n is high as edge 0, sts_ready and req_ready are high after edge 516, and a request waiting with req_valid high is accepted at edge 517. After rst_core_n the figures are 514 and 515. A core reset that ends a BIST run and is low across n rising edges of clk_core, with n under 4, delays both by 4 - n cycles, because the initialization's macro writes wait until the fourth edge after the reset acts, clear of the change of A_BIST_EN.

@@ -213,7 +213,7 @@ Test
 
 Full scan uses 8 chains stitched in placement order after global placement, with lengths within 1% of each other. Every clk_core and clk_cfg register is on a chain except 12 flops of the clock and reset unit: the 8-bit test exit history and the two stages of each sru_reset_sync. These fill with ones in test mode, so that no load can shorten or skip the reset after test mode. The TAP, its registers and the test controls that they drive are off the chains too, because they hold the test setup. A negative-level lockup latch (sg13g2_dllrq_1) is placed wherever a chain passes between the clk_core and clk_cfg trees. Scan flops replace plain flops after the floorplan. Inside the block scan_en is gated by test_mode, so scan_en alone never disturbs a working block. test_mode is a static test control, used without a synchronizer, because it changes only with the block idle and scan_en low. Leaving test mode after at least 8 clk_core cycles in it holds the core and cfg domains in reset for 8 clk_core cycles, and the initialization then runs.
 
-BIST runs March C- {up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)} on all 22 macros at once through their BIST ports, one operation per clk_core cycle. A 512-word macro needs 10 x 512 = 5,120 operations, so a run ends under 6,000 cycles. Each collar compares a read one cycle after its capture and keeps its pass or fail and its first failing address.
+BIST runs March C- {up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)} on all 22 macros at once through their BIST ports, one operation per clk_core cycle. A 512-word macro needs 10 x 512 = 5,120 operations, so a run ends under 6,000 cycles. Each collar compares a read one cycle after its capture and keeps its pass or fail and its first failing address. A core reset or por_n ends a run: the collars drop A_MEN and A_BIST_MEN at once and A_BIST_EN an edge later, from a register without reset, and the initialization's macro writes wait three edges after the BIST enable falls, so that no access lands beside a change of A_BIST_EN.
 
 Floorplan
 ---------

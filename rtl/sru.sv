@@ -414,12 +414,24 @@ module sru #(
     end
   end
 
+  // initialization hold after bist
+  // a reset that ends a bist run starts the initialization at once, so its macro writes wait three
+  // edges after bist_en falls, clear of the change of A_BIST_EN. The history has no reset, so that
+  // it still follows bist_en through por_n.
+  logic [2:0] bist_en_after;
+  logic       init_hold;
+  always_ff @(posedge clk_core) begin
+    bist_en_after <= {bist_en_after[1:0], bist_en};
+  end
+  assign init_hold = |bist_en_after;
+
   // initialization
   sru_init u_init (
     .clk         (clk_core),
     .arst_n      (core_arst_n),
     .srst        (core_srst),
     .start       (init_request),
+    .hold        (init_hold),
     .active      (init_active),
     .row         (init_row),
     .word_write  (init_word_write),
@@ -523,7 +535,7 @@ module sru #(
     .window_wdata       (window_wdata),
     .window_wentry      (window_wentry),
     .window_grant       (window_grant[0]),
-    .init_write         (init_word_write),
+    .init_write         (init_word_write && !init_hold),
     .init_word          (init_word),
     .init_wdata         (init_table_wdata),
     .read_data          (table_data[0]),
@@ -556,7 +568,7 @@ module sru #(
     .window_wdata   (window_wdata),
     .window_wentry  (window_wentry),
     .window_grant   (window_grant[2]),
-    .init_write     (init_word_write),
+    .init_write     (init_word_write && !init_hold),
     .init_word      (init_word),
     .init_wdata     (init_log_wdata),
     .read_data      (log_data[0]),
@@ -589,7 +601,7 @@ module sru #(
     .scrub_row        (data_row[0]),
     .scrub_wdata      (data_wdata[0]),
     .scrub_grant      (data_grant[0]),
-    .init_write       (init_active),
+    .init_write       (init_active && !init_hold),
     .init_row         (init_row),
     .inject_enable    (inj_read_enable),
     .inject_bank      (inj_read_bank),
@@ -708,7 +720,7 @@ module sru #(
     .window_wdata       (window_wdata),
     .window_wentry      (window_wentry),
     .window_grant       (window_grant[1]),
-    .init_write         (init_word_write),
+    .init_write         (init_word_write && !init_hold),
     .init_word          (init_word),
     .init_wdata         (init_table_wdata),
     .read_data          (table_data[1]),
@@ -741,7 +753,7 @@ module sru #(
     .window_wdata   (window_wdata),
     .window_wentry  (window_wentry),
     .window_grant   (window_grant[3]),
-    .init_write     (init_word_write),
+    .init_write     (init_word_write && !init_hold),
     .init_word      (init_word),
     .init_wdata     (init_log_wdata),
     .read_data      (log_data[1]),
@@ -774,7 +786,7 @@ module sru #(
     .scrub_row        (data_row[1]),
     .scrub_wdata      (data_wdata[1]),
     .scrub_grant      (data_grant[1]),
-    .init_write       (init_active),
+    .init_write       (init_active && !init_hold),
     .init_row         (init_row),
     .inject_enable    (inj_read_enable),
     .inject_bank      (inj_read_bank),

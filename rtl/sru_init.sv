@@ -3,6 +3,7 @@ module sru_init (
   input  logic        arst_n,
   input  logic        srst,
   input  logic        start,
+  input  logic        hold,
 
   output logic        active,
   output logic [8:0]  row,
@@ -35,7 +36,7 @@ module sru_init (
       active <= 1'b1;
       word_write <= 1'b1;
       row <= 9'd0;
-    end else if (active) begin
+    end else if (active && !hold) begin
       row <= row + 9'd1;
       word_write <= row[0] && row != 9'd511;
       if (row == 9'd511) begin

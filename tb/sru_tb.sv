@@ -3613,6 +3613,7 @@ module sru_tb;
   task automatic bist_ended_by_reset();
     logic [255:0] out;
     longint start;
+    longint released;
     int offsets [8] = '{100, 900, 1700, 2500, 3300, 4100, 600, 3600};
 
     for (int round = 0; round < 8; round++) begin
@@ -3636,7 +3637,14 @@ module sru_tb;
         por_n = 1'b1;
         forget_cfg_shadows();
       end
+      released = cycle + 1;
       wait_ready(1500, $sformatf("initialization after a reset %0d cycles into a BIST run", offsets[round]));
+      // the initialization's writes wait until the fourth edge after the reset acts
+      if (round < 6) begin
+        check(cycle - released == CORE_RESET_TO_ACCEPT - 1 + (round < 3 ? 3 - round : 0),
+              $sformatf("rst_core_n for %0d cycles in a BIST run: sts_ready high %0d cycles after the first edge with rst_core_n high, expected %0d (Initialization)",
+                        round + 1, cycle - released, CORE_RESET_TO_ACCEPT - 1 + (round < 3 ? 3 - round : 0)));
+      end
       check(sts_bist_done === 1'b0 && sts_bist_fail === 1'b0, $sformatf("sts_bist_done or sts_bist_fail high after a reset ended a BIST run %0d cycles in (BIST)", offsets[round]));
       expect_register(REG_BIST_STATUS, 32'h0, 32'h7, "BIST_STATUS after a reset ended a BIST run");
       expect_register(REG_BIST_FAIL_MAP, 32'h0, 32'h003F_FFFF, "BIST_FAIL_MAP after a reset ended a BIST run");
