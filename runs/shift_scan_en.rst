@@ -21,6 +21,6 @@ Run Y1 rebuilt release 1.4's layout from an empty build folder at commit e1d09c1
      - +7.501 ns (scan_out[1])
      - +0.277 ns (scan_out[3])
 
-The worst hold slack of the whole shift mode is +0.033 ns at the fast corner, on a path that does not start at scan_en. The test enable of the clk_cfg gate has +24.024 ns of setup at the slow corner. A partial run of the crossings check on the same layout (``--only crossings,constrained,exceptions,sdc``) passed crossings with 19 of 19 items, against 17 of 17 in release 1.4, because the shift mode is now searched as well.
+The worst hold slack of the whole shift mode is +0.033 ns at the fast corner, on a path that does not start at scan_en. The test enable of the clk_cfg gate has +24.024 ns of setup at the slow corner. A partial run of the crossings check on the same layout (``--only crossings,constrained,exceptions,sdc``) passed all four: crossings with 19 of 19 items, against 17 of 17 in release 1.4, because the shift mode is now searched as well, constrained (40 of 40), exceptions (3 of 3) and sdc (48 of 48).
 
 The next layout is judged with these constraints by its release run.
