@@ -2515,6 +2515,7 @@ module sru_tb;
   // an uncorrectable line left unwritten, then its spare failing after a rewrite
   task automatic uncorrectable_copy(input int spare);
     int line;
+    int other;
     int record;
     longint taken;
     longint remaps;
@@ -2541,23 +2542,39 @@ module sru_tb;
     expect_entry(1'b1, 0, spare, log_entry(line, 0), "log entry of the spare holding the uncorrectable copy");
     pass_line($sformatf("uncorrectable line %0d left unwritten for four passes: moved once to spare %0d as stored, the spare not counted for the copied errors", line, spare));
 
+    // an ordinary row at the held spare's place among 16 rows is counted as any row
+    scrub_pointer(0, other);
+    other = (other + 40) % 512;
+    while (other < 2 || other >= LINES - 2 || row_taken[0][other] || line_row[0][other] != other || other % 16 != (spare - SPARE_FIRST) % 16) begin
+      other = (other + 1) % 512;
+    end
+    row_taken[0][other] = 1'b1;
+    arm_write_injection(case_mask(record), case_value(record), record);
+    write_line(0, other, case_data(record));
+    wait_passes(0, 4, 12000, taken);
+    line_row[0][other] = spare + 1;
+    expect_spares(spare - SPARE_FIRST + 2, 0, $sformatf("spares after row %0d read uncorrectable beside the held spare %0d", other, spare));
+    expect_entry(1'b0, 0, other, table_entry(spare + 1, 1'b1, 1'b1), "table entry of an uncorrectable line beside the held spare");
+    expect_entry(1'b1, 0, spare, log_entry(line, 0), "log entry of the held spare after the row beside it moved");
+    pass_line($sformatf("uncorrectable row %0d, at spare %0d's place among 16 rows, counted and moved to %0d while the spare is held", other, spare, spare + 1));
+
     write_line(0, line, case_data(record));
     set_read_injection(0, spare, 1'b0, case_mask(record), case_value(record), record);
     axi_write(REG_IRQ_STATUS, 32'hFF);
     wait_irq(IRQ_REMAP_DONE, 12000, "remap of a spare that fails after its line was rewritten", seen);
-    line_row[0][line] = spare + 1;
+    line_row[0][line] = spare + 2;
     line_record[0][line] = record;
     clear_read_injection();
     wait_passes(0, 2, 8000, taken);
-    expect_spares(spare - SPARE_FIRST + 2, 0, "spares after the rewritten spare failed and two more passes");
-    expect_counter(COUNT_REMAPS_DONE, remaps + 2, "remaps after the rewritten spare failed");
-    expect_entry(1'b0, 0, line, table_entry(spare + 1, 1'b1, 1'b1), "table entry after the rewritten spare failed");
+    expect_spares(spare - SPARE_FIRST + 3, 0, "spares after the rewritten spare failed and two more passes");
+    expect_counter(COUNT_REMAPS_DONE, remaps + 3, "remaps after the rewritten spare failed");
+    expect_entry(1'b0, 0, line, table_entry(spare + 2, 1'b1, 1'b1), "table entry after the rewritten spare failed");
     expect_entry(1'b1, 0, spare, log_entry(OWNER_RETIRED, 0), "log entry of the spare that failed after the rewrite");
-    expect_entry(1'b1, 0, spare + 1, log_entry(line, 0), "log entry of the next spare");
+    expect_entry(1'b1, 0, spare + 2, log_entry(line, 0), "log entry of the next spare");
     write_line(0, line, random_line());
     read_all_lines("after the uncorrectable line was rewritten");
     axi_write(REG_REMAP_THRESHOLD, 32'd1);
-    pass_line($sformatf("spare %0d failing uncorrectable after its line was rewritten: counted and moved to %0d, which holds the new copy as stored and keeps it", spare, spare + 1));
+    pass_line($sformatf("spare %0d failing uncorrectable after its line was rewritten: counted and moved to %0d, which holds the new copy as stored and keeps it", spare, spare + 2));
   endtask
 
   task automatic test_remap();
@@ -2668,7 +2685,7 @@ module sru_tb;
     end
     moved.sort();
     wait_irq(IRQ_SPARES_EXHAUSTED, 8000, "spares exhausted", seen);
-    expect_spares(9, 16, "spares after one failed read back and fifteen moves in bank 1");
+    expect_spares(10, 16, "spares after one failed read back and fifteen moves in bank 1");
     expect_counter(COUNT_REMAPS_DONE, value + 15, "remaps done in bank 1");
     expect_entry(1'b1, 1, SPARE_FIRST, log_entry(OWNER_RETIRED, 0), "bank 1 spare after a read back with an error of its own");
     foreach (moved[i]) begin
@@ -2682,7 +2699,7 @@ module sru_tb;
     expect_register(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SPARES_EXHAUSTED, "IRQ_STATUS[3] at later rows over the threshold (DR-15)");
     wait_passes(1, 2, 60000, taken);
     expect_register(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SPARES_EXHAUSTED, "IRQ_STATUS[3] in the next two passes (DR-15)");
-    expect_spares(9, 16, "spares of bank 1 in later passes");
+    expect_spares(10, 16, "spares of bank 1 in later passes");
     expect_counter(COUNT_REMAPS_DONE, value + 15, "remaps done after bank 1 ran out of spares");
     expect_entry(1'b0, 1, upset, table_entry(upset), "table entry of a later bank 1 row over the threshold");
     read_all_lines("after bank 1 ran out of spares");
