@@ -37,6 +37,30 @@ def fields(signals, sizes, bit=0):
     return placed
 
 
+def captured_fields(parts, sizes, tap, bit=0):
+    # a part of the shift register itself holds what an earlier state loaded into those bits, and a
+    # sized literal is a constant
+    placed = []
+    for part in reversed(parts):
+        held = re.fullmatch(r"shift\[[^\]:]+:(\d+)\]", part)
+        if held:
+            low = int(held.group(1))
+            if low != bit:
+                raise SystemExit(f"tap definition: {part} captured at bit {bit}")
+            load = find(rf"shift_next\[[^\]:]+:{low}\]\s*=\s*\{{([^}}]*)\}}", tap, f"the load of {part}").group(1)
+            loaded = fields([name.strip() for name in load.split(",")], sizes, bit)
+            placed.extend(loaded)
+            bit = loaded[-1]["high"] + 1
+        elif re.fullmatch(r"\d+'[bhd][0-9a-fA-F_]+", part):
+            width, value = literal(part)
+            placed.append({"constant": value, "low": bit, "high": bit + width - 1})
+            bit += width
+        else:
+            placed.extend(fields([part], sizes, bit))
+            bit += sizes[part]
+    return placed
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the TAP definition of the block from its RTL")
     parser.add_argument("tap", help="the TAP module")
@@ -89,7 +113,7 @@ def main():
     for select, low, value in re.findall(r"if\s*\(\s*select_(\w+)[^)]*\)\s*begin\s*capture_value(?:\[(?:\d+:)?(\d+)\])?\s*=\s*([^;]+);", tap):
         value = value.strip()
         signals = [part.strip() for part in value.strip("{}").split(",")] if value.startswith("{") else [value]
-        captures[selects[select]] = fields(signals, sizes, int(low or 0))
+        captures[selects[select]] = captured_fields(signals, sizes, tap, int(low or 0))
     updates = {}
     for select, target, bit in re.findall(r"state\s*==\s*UPDATE_DR\s*&&\s*select_(\w+)\s*\)\s*begin\s*(\w+)\s*<=\s*shift\[(\d+)\]", tap):
         updates.setdefault(selects[select], []).append({"name": target, "low": int(bit), "high": int(bit), "effect": "load"})
