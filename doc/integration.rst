@@ -303,50 +303,50 @@ Full scan covers the clk_core and clk_cfg registers in eight chains. Chain i run
    * - chain
      - scan input
      - scan output
-     - flops (release 1.0)
-     - lockup latches (release 1.0)
+     - flops (release 1.5)
+     - lockup latches (release 1.5)
    * - 0
      - scan_in[0]
      - scan_out[0]
-     - 2,118
+     - 2,139
      - 2
    * - 1
      - scan_in[1]
      - scan_out[1]
-     - 2,118
+     - 2,139
      - 2
    * - 2
      - scan_in[2]
      - scan_out[2]
-     - 2,117
+     - 2,139
      - 2
    * - 3
      - scan_in[3]
      - scan_out[3]
-     - 2,117
+     - 2,138
      - 2
    * - 4
      - scan_in[4]
      - scan_out[4]
-     - 2,117
+     - 2,138
      - 2
    * - 5
      - scan_in[5]
      - scan_out[5]
-     - 2,117
+     - 2,138
      - 2
    * - 6
      - scan_in[6]
      - scan_out[6]
-     - 2,117
+     - 2,138
      - 2
    * - 7
      - scan_in[7]
      - scan_out[7]
-     - 2,117
+     - 2,138
      - 2
 
-Run T's netlist holds 16,938 scan flops on the chains and 236 TAP registers off them. With the 12 flops of the test exit reset off the chains as well, stitching the current netlist gives 16,926 scan flops in chains of 2,115 and 2,116, and a load of the longest chain takes 2,116 clk_core cycles, which is 105.8 us at 20 MHz.
+The netlist of release 1.5 holds 17,107 scan flops on the chains, with the 237 TAP registers and the 12 flops of the test exit reset off them. A load of the longest chain takes 2,139 clk_core cycles, which is 107.0 us at 20 MHz.
 
 Each chain holds one section of clk_cfg flops between two stretches of clk_core flops. A negative-level lockup latch (sg13g2_dllrq_1, RESET_B tied high) is placed at each of the two points where the chain passes between the clk_core and clk_cfg trees. The latch is clocked by the launching flop's clock and is transparent while that clock is low, so it adds no shift cycle. scan_out[i] is the last flop of the chain gated by the internal scan enable (scan_en and test_mode). It follows the chain only in test mode with scan_en high and is low otherwise.
 
