@@ -1028,7 +1028,22 @@ module netlist_tb;
     @(posedge clk_core);
   endtask
 
+  // chain lengths from the chain tracer
+  task automatic read_chain_lengths(output bit given);
+    given = 1'b1;
+    longest = 0;
+    foreach (chain_length[i]) begin
+      if (!$value$plusargs($sformatf("chain_length%0d=%%d", i), chain_length[i]) || chain_length[i] < 1) begin
+        fail($sformatf("no length given for chain %0d; the chain tracer writes them", i));
+        given = 1'b0;
+        return;
+      end
+      longest = chain_length[i] > longest ? chain_length[i] : longest;
+    end
+  endtask
+
   task automatic run_scan();
+    bit given;
     logic [255:0] out;
     logic [CHAINS-1:0] seen;
     logic [CHAINS-1:0] wanted;
@@ -1038,13 +1053,9 @@ module netlist_tb;
     longint exit_cycle;
     bit ready_fell;
 
-    longest = 0;
-    foreach (chain_length[i]) begin
-      if (!$value$plusargs($sformatf("chain_length%0d=%%d", i), chain_length[i]) || chain_length[i] < 1) begin
-        fail($sformatf("no length given for chain %0d; the chain tracer writes them", i));
-        return;
-      end
-      longest = chain_length[i] > longest ? chain_length[i] : longest;
+    read_chain_lengths(given);
+    if (!given) begin
+      return;
     end
     startup();
     write_line(10'd10, {16{32'h0F1E_2D3C}});
@@ -1346,13 +1357,10 @@ module netlist_tb;
   endtask
 
   task automatic run_scan_exit();
-    longest = 0;
-    foreach (chain_length[i]) begin
-      if (!$value$plusargs($sformatf("chain_length%0d=%%d", i), chain_length[i]) || chain_length[i] < 1) begin
-        fail($sformatf("no length given for chain %0d; the chain tracer writes them", i));
-        return;
-      end
-      longest = chain_length[i] > longest ? chain_length[i] : longest;
+    bit given;
+    read_chain_lengths(given);
+    if (!given) begin
+      return;
     end
     startup();
     exit_with_stopped_clock(1'b0, "zeros in every chained flop, SCAN_SETUP loaded with 0");
