@@ -545,13 +545,13 @@ TAP definition
 Not checked
 -----------
 
-The block is not signed off. Its layout does not yet route clean, and the sign-off pending list names the open items. The figures below are those of release 1.4 (commit 28fc41e, run 1.7) unless they name another release.
+The block is not signed off. Its layout does not yet route clean, and the sign-off pending list names the open items. The figures below are those of release 1.5 (the layout of commit 2657fbc, run 1.8) unless they name another release.
 
-- Routing. The router leaves 238 violations after the ECO stage. The routing stage's global route overflows by 78,730 tracks, and 176 of 384 regions of 100 um stay above 80% density at the end. The data macros lead their capture registers by 0.166 to 0.511 ns (mean 0.383 ns) against 0.4 ns plus or minus 0.1 ns, 7 of 18 outside.
-- Sign-off. The sign-off run of release 1.4 ended SIGNOFF FAIL (runs/release_1_4.rst): routing (368 rule violations and 167 shorts), antenna (85 nets), DRC (63 on 5 rules), LVS (53 shorts), slack and electrical (9 slew and 14 load misses at the slow corner, 3 slew misses at typical and at fast) are open, and clocks failed only on a pending row with nothing left under it, since clock pin slew (138 ps at typical) and port skew pass. Setup misses by 2.414 ns at the slow corner in every mode but shift, and the output sts_bist_fail misses its budget by 0.555 ns; recovery, removal and hold are met in every mode and corner. Every port is buffered.
-- Views. The views of release 1.4 come from a routing that still has violations, so its SPEF files describe a layout that is not clean. The extraction rules hold one process model, and the three SPEF files carry the same parasitics.
-- Models. ``make model-timing`` failed at both corners on the views of release 1.4, as on those of releases 1.0 to 1.3, with 4 of 4,764 arcs beyond its 30 ps limit at the slow corner and 3 at the fast one, all setup and hold arcs of scan_en, where the model gives the larger figure (up to 1.044 ns for hold at the slow corner); the cause is not known. Every other arc is within 10 ps of the routed block at the slow corner and 8 ps at the fast one. 46 arcs held by timing exceptions were not compared, and the typical model was not compared at all.
+- Routing. The router leaves 3,015 violations after the ECO stage (release 1.4: 238). The routing stage's global route overflows by 95,614 tracks, and 181 of 384 regions of 100 um stay above 80% density at the end. The data macros lead their capture registers by 0.332 to 0.731 ns (mean 0.494 ns) against 0.4 ns plus or minus 0.1 ns.
+- Sign-off. The sign-off run of release 1.5 ended FAIL (runs/release_1_5.rst): routing (4,733 rule violations and 2,095 shorts), antenna (72 nets), DRC (773 on 6 rules), LVS (297 shorts), slack and electrical (14 load misses at the slow corner) are open, and clocks failed on a clock pin slew of 276 ps at typical on 16 pins. Setup misses by 1.902 ns at the slow corner in every mode but shift, req_valid misses its budget into the req_ready register by 0.165 ns, and the output sts_bist_done misses its budget by 0.053 ns; recovery, removal and hold are met in every mode and corner, hold by 0.005 ns at the fast corner. Every port is buffered.
+- Views. The views of release 1.5 come from a routing that still has violations, so its SPEF files describe a layout that is not clean. The extraction rules hold one process model, and the three SPEF files carry the same parasitics.
+- Models. ``make model-timing`` failed at both corners on the views of release 1.5, with 6 of 4,764 arcs beyond its 30 ps limit at the slow corner and 4 at the fast one: the setup and hold arcs of scan_en, where the model gives the larger figure (by up to 1.18 ns for setup at the slow corner), and at the slow corner the hold arcs of s_axi_awaddr[4] and [5] (40 ps). The cause is not known. The typical model was not compared.
 - Chip use of the views. No chip-level timing run has read the models, no chip floorplan has read the LEF, the supply netlist has not been through LVS, and the GDS was checked only for its top cell and size.
-- Scan. The chain lengths given here are those of release 1.0, and release 1.1's stitching stage wrote the same lengths and lockup latches, with a few flops in another order and a buffer at every scan port. scan_en is held constant in each mode, so its change between shift and capture is not timed by the mode constraints. Capture was not simulated, and no test patterns have been run.
-- Simulations. The hand-over simulations ran on the netlists of releases 1.0 to 1.4, with zero delay and no annotated timing. They show neither the hold margins of the chains and lockup latches nor the settling of tdo against the tester's strobe. The TAP ran at one tck phase against clk_core, BIST started only with the block idle, and the faulty macro models had one stuck bit at one address.
+- Scan. The chain lengths given here are those of release 1.5. scan_en is timed in shift against its budget, with +23.5 ns of setup at the slow corner and +0.36 ns of hold at the fast corner at the worst of its 17,108 scan enables (runs/shift_scan_en.rst for the change), and held constant in the other modes. Capture was not simulated, and no test patterns have been run.
+- Simulations. The hand-over simulations ran on the netlists of releases 1.0 to 1.5, with zero delay and no annotated timing. They show neither the hold margins of the chains and lockup latches nor the settling of tdo against the tester's strobe. The TAP ran at one tck phase against clk_core, BIST started only with the block idle, and the faulty macro models had one stuck bit at one address.
 - Supply drop. The drop was measured on the layout of release 1.0 at the BIST power, and its figure at 1.25 times that power is scaled, not measured. The chip's drop to the taps is not known to the block.

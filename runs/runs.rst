@@ -987,6 +987,69 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - 238
      - 2.607
      - release_1_4.rst
+   * - Y1
+     - final, release 1.4's flow rebuilt at commit e1d09c1, 169,378 cells
+     - -1.761
+     - -264.1
+     - +0.018
+     - 78,730
+     - 238
+     - 2.607
+     - shift_scan_en.rst
+   * - X20
+     - synthesis of the mended RTL (commit 9e1be18), 135,107 cells
+     - -2.40
+     - -179.8
+     -
+     -
+     -
+     - 2.064
+     - release_1_5.rst
+   * - X20
+     - routing stage
+     -
+     -
+     -
+     - 95,614
+     - 6,001
+     -
+     - release_1_5.rst
+   * - X20
+     - final, 168,371 cells
+     - -1.368
+     - -272.9
+     - +0.046
+     - 95,614
+     - 3,015
+     - 2.611
+     - release_1_5.rst
+   * - X21
+     - routing stage, up to 10 routing iterations
+     -
+     -
+     -
+     - 95,614
+     - 2,257
+     -
+     - release_1_5.rst
+   * - X21
+     - final, 168,315 cells
+     - -1.336
+     - -299.0
+     - -0.099
+     - 95,614
+     - 1,530
+     - 2.611
+     - release_1_5.rst
+   * - 1.8
+     - final, release run of commit 2657fbc (the flow of X20), 168,371 cells
+     - -1.368
+     - -272.9
+     - +0.046
+     - 95,614
+     - 3,015
+     - 2.611
+     - release_1_5.rst
 
 Synthesis slack is the synthesis tool's timing with ideal clocks and wires by fan-out, and its worst path runs from ``u_clocks.test_history`` to ``s_axi_wready`` in runs E and H. Each run used the RTL as it stood when it started, and run H's synthesis, floorplan, placement, global route and pictures come from one state of it, which run I laid out at CORRECTORS = 1. Every global route stopped after 10 rounds of congestion repair with overflow left, which in run H was 80,535 tracks on Metal2, 46,347 on Metal3, 67,068 on Metal4 and 31,760 on Metal5. Run G is a measurement only, because its 8.728 mm2 outline breaks the limits.
 
@@ -1008,3 +1071,5 @@ Runs X8 and X9 were laid out from release 1.1's stitched placement at 6 threads;
 Runs 1.5 and 1.6 are release runs, laid out from an empty build folder at 8 threads; their flow figures equal those of runs X7 and X9. Run X11 read X9's routed database and ran the ECO and final stages of commit 9234b33 at 6 threads.
 
 Runs X12 to X17 and 1.7 time the final stage on the extraction with the LEF's via resistance (commit 9234b33). X12 and run 1.7 were laid out from an empty build folder at 8 threads, X13, X15, X16 and X17 from X12's synthesis at 6 threads, and X14 read X13's routed database; their overflow is the total of the routing stage's final congestion report, and X15 was stopped after routing (runs/slot_eco.rst). Run 1.7 is the release run of commit 28fc41e, whose flow figures equal X14's.
+
+Run Y1 rebuilt release 1.4's layout from an empty build folder at 6 threads, and its figures equal run 1.7's. Run X20 laid out the mended RTL of release 1.5 in a fresh clone at 8 threads, and run 1.8, the release run, equals it stage by stage. Run X21 read X20's clock tree stage and ran the routing, ECO and final stages at 6 threads with up to 10 routing iterations instead of 5 (runs/release_1_5.rst).

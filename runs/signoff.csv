@@ -1,5 +1,5 @@
 name,figure,value
-sru,bench_all_corrected_lines_per_kcycle,456
+sru,bench_all_corrected_lines_per_kcycle,476
 sru,bench_bist_cycles,5219
 sru,bench_bist_end_ns,96741
 sru,bench_bist_start_ns,55621
@@ -11,21 +11,21 @@ sru,bench_cycles,13609
 sru,bench_init_cycles,517
 sru,bench_lines_per_kcycle,1000
 sru,bench_starved_closure_spacing,1033
-sru,bench_stuck_column_lines_per_kcycle,636
+sru,bench_stuck_column_lines_per_kcycle,666
 sru,bench_traffic_end_ns,47541
 sru,bench_traffic_start_ns,5941
 sru,bench_window_wait_cycles,1036
-sru,cell_area_um2,2.6074e+06
+sru,cell_area_um2,2.61147e+06
 sru,core_area_um2,6.5963e+06
 sru,die_area_um2,6.70688e+06
 sru,die_aspect,1.29947
-sru,excepted_endpoints,14742
-sru,exceptions,26
-sru,hold_slack_ns,0.033297
+sru,excepted_endpoints,14796
+sru,exceptions,25
+sru,hold_slack_ns,0.005417
 sru,max_delays_ns,8
 sru,period_ns,8
-sru,power_mw,287.729
-sru,setup_slack_ns,-2.41409
-sru,synth_cells,137044
-sru,timed_endpoints,204301
-sru,wire_length_um,1.79495e+07
+sru,power_mw,288.509
+sru,setup_slack_ns,-1.90148
+sru,synth_cells,135115
+sru,timed_endpoints,223216
+sru,wire_length_um,1.80925e+07

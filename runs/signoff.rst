@@ -1,6 +1,11 @@
 Sign-off runs
 =============
 
+Release run 1.5
+---------------
+
+The whole sign-off of release 1.5 ran on run 1.8's layout of commit 2657fbc, in the release clone at commit 33c9960 after the target ``make signoff SIGNOFF_RECORD=--record`` had built the flow and stopped at the views. It ended with the verdict FAIL: 22 checks passed; routing, antenna, drc, lvs, slack and electrical stayed open on their pending rows; clocks failed on a clock pin slew of 276 ps that no row listed, and the records commit adds its row; record wrote runs/signoff.csv. runs/release_1_5.rst gives every check's figures, and runs/signoff_excerpt.txt holds lines written from the run's report. Release 1.4's run is in runs/release_1_4.rst.
+
 Release run 1.4
 ---------------
 
@@ -66,7 +71,7 @@ The widened TopMetal1 straps bring the drop within its limit, and the port buffe
 
 .. image:: pictures/sru_ir_drop.png
 
-The drop map above (the picture file now holds the map of release 1.4) was run T's, drawn by scripts/ir_map.py from the command's voltage tables (VDD left, VSS right, blue no drop, red the worst 12.1 mV); its worst figures equal the command's. The drop is worst along the center line, the point farthest from the twelve taps on the north and south edges, as DR-23 foresaw.
+The drop map above (the picture file now holds the map of release 1.5) was run T's, drawn by scripts/ir_map.py from the command's voltage tables (VDD left, VSS right, blue no drop, red the worst 12.1 mV); its worst figures equal the command's. The drop is worst along the center line, the point farthest from the twelve taps on the north and south edges, as DR-23 foresaw.
 
 Run Q
 -----
