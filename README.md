@@ -68,7 +68,7 @@ DR-4 stays open as stated: with every read corrected, the 10 response places adm
 
 The testbench runs on a project model of the two SRAM macro types (tb/models/sram_macros.sv, named in the sign-off configuration), built round the kit's behavioral core. The model reports a BIST access with both read and write enables, and under its own plusargs it reads a stuck bit on BIST reads from its second BIST session on; the bist run makes bank 0's log macro faulty that way and reads the fail map, status and addresses through AXI4-Lite and the TAP. The bench reaches nowhere inside the design, and the design check passes. The two mutants that survived release 1.1's mutation check (a BIST read enable stuck high during BIST writes, a log macro's BIST compare stuck at equal) are planted faults that the bench catches, and run 1.4's mutation check passed both of its items; its counts were lost with its report, and a partial run on the same testbench caught 30 of 30 and 20 of 20. The early release of the core reset after por_n, the third survivor before release 1.0, is caught by the bench's check of the first accepting edge.
 
-RTL freeze: the RTL was frozen at commit 40f92d0. One change was made under the freeze, with run T's congestion report as its reason: commit d05dc81 builds the encoder's check terms and the strips' partial syndromes by slice, chained toward the middle row. The mends of release 1.5 change the RTL after the freeze for faults found at its ports, as the issue that reported them asks, and add 182 registers. At CORRECTORS = 1 the RTL now synthesizes to 135,107 cells, with 2.316 mm2 of standard cells in the scan-inserted netlist, 62.57% of the frozen outline of 2271.84 x 2952.18 um by the floorplan check's count (run 1.8).
+RTL freeze: the RTL was frozen at commit 40f92d0. One change was made under the freeze, with run T's congestion report as its reason: commit d05dc81 builds the encoder's check terms and the strips' partial syndromes by slice, chained toward the middle row. The mends of release 1.5 change the RTL after the freeze for faults found at its ports, as the issue that reported them asks, and add 182 registers. At CORRECTORS = 1 the RTL now synthesizes to 135,107 cells, with 2.316 mm2 of standard cells in the scan-inserted netlist by the project's count (62.7% of the frozen outline of 2271.84 x 2952.18 um outside the macros); the floorplan check reads 2.313 mm2 in the floorplan's netlist, 62.57% (run 1.8).
 
 What is closed: the specification (doc/), the reference model and its known vectors, the Murphi models, the RTL of every unit at full size, the testbench with its runs and full line and branch coverage, the regression at CORRECTORS = 2 and 3, the mutation check, the constraints of the five modes, the slice-row floorplan and its check, the flow from synthesis to a routed and merged GDS with the scripted ECO stage, clock-domain crossings, buffered ports, equivalence of the routed netlist with the RTL, recovery, removal and hold in every mode and corner, the own checks of the final netlist, the hand-off views with their consistency check, and the integration notes. Since release 1.5 the faults found by simulation of the RTL at its ports are mended, each with a test in the testbench or the netlist runs that fails before the mend: the port admits a request at the edge after a response frees its place and passes a clean line ahead of corrector results into an empty completion order, an uncorrectable line takes one spare, a column failing in every row retires no spare, a window write of a table entry is not undone by the table scrub, a reset during BIST keeps the data sheet's quiet cycles around A_BIST_EN, the TAP captures BIST_STATUS as all zero or the whole last result, leaving test mode always resets for 8 cycles, and scan_en is timed in shift (runs/shift_scan_en.rst). The documents state the minimum reset pulse and the outcomes that the interface had left open.
 
