@@ -2513,7 +2513,11 @@ module sru_tb;
   endtask
 
   // an uncorrectable line left unwritten, then its spare failing after a rewrite
-  task automatic uncorrectable_copy(input int spare);
+  task automatic expect_bank_spares(input int bank, input int count, input int other_bank, input string what);
+    expect_spares(bank == 0 ? count : other_bank, bank == 0 ? other_bank : count, what);
+  endtask
+
+  task automatic uncorrectable_copy(input int bank, input int spare, input int other_bank_spares, input bit rewrite);
     int line;
     int other;
     int record;
@@ -2530,48 +2534,52 @@ module sru_tb;
     axi_write(REG_REMAP_THRESHOLD, 32'd8);
     axi_write(REG_IRQ_STATUS, 32'hFF);
     read_counter(COUNT_REMAPS_DONE, remaps);
-    pick_row_ahead(0, 40, line);
+    pick_row_ahead(bank, 40, line);
     arm_write_injection(case_mask(record), case_value(record), record);
-    write_line(0, line, case_data(record));
-    wait_passes(0, 4, 12000, taken);
-    line_row[0][line] = spare;
-    expect_spares(spare - SPARE_FIRST + 1, 0, "spares after four passes over an uncorrectable line left unwritten");
+    write_line(bank, line, case_data(record));
+    wait_passes(bank, 4, 12000, taken);
+    line_row[bank][line] = spare;
+    expect_bank_spares(bank, spare - SPARE_FIRST + 1, other_bank_spares, "spares after four passes over an uncorrectable line left unwritten");
     expect_counter(COUNT_REMAPS_DONE, remaps + 1, "remaps of an uncorrectable line left unwritten");
-    expect_entry(1'b0, 0, line, table_entry(spare, 1'b1, 1'b1), "table entry of the uncorrectable line");
-    expect_entry(1'b1, 0, line, log_entry(OWNER_RETIRED, 0), "log entry of the row that first read uncorrectable");
-    expect_entry(1'b1, 0, spare, log_entry(line, 0), "log entry of the spare holding the uncorrectable copy");
-    pass_line($sformatf("uncorrectable line %0d left unwritten for four passes: moved once to spare %0d as stored, the spare not counted for the copied errors", line, spare));
+    expect_entry(1'b0, bank, line, table_entry(spare, 1'b1, 1'b1), "table entry of the uncorrectable line");
+    expect_entry(1'b1, bank, line, log_entry(OWNER_RETIRED, 0), "log entry of the row that first read uncorrectable");
+    expect_entry(1'b1, bank, spare, log_entry(line, 0), "log entry of the spare holding the uncorrectable copy");
+    pass_line($sformatf("bank %0d: uncorrectable line %0d left unwritten for four passes: moved once to spare %0d as stored, the spare not counted for the copied errors", bank, line, spare));
 
     // an ordinary row at the held spare's place among 16 rows is counted as any row
-    scrub_pointer(0, other);
+    scrub_pointer(bank, other);
     other = (other + 40) % 512;
-    while (other < 2 || other >= LINES - 2 || row_taken[0][other] || line_row[0][other] != other || other % 16 != (spare - SPARE_FIRST) % 16) begin
+    while (other < 2 || other >= LINES - 2 || row_taken[bank][other] || line_row[bank][other] != other || other % 16 != (spare - SPARE_FIRST) % 16) begin
       other = (other + 1) % 512;
     end
-    row_taken[0][other] = 1'b1;
+    row_taken[bank][other] = 1'b1;
     arm_write_injection(case_mask(record), case_value(record), record);
-    write_line(0, other, case_data(record));
-    wait_passes(0, 4, 12000, taken);
-    line_row[0][other] = spare + 1;
-    expect_spares(spare - SPARE_FIRST + 2, 0, $sformatf("spares after row %0d read uncorrectable beside the held spare %0d", other, spare));
-    expect_entry(1'b0, 0, other, table_entry(spare + 1, 1'b1, 1'b1), "table entry of an uncorrectable line beside the held spare");
-    expect_entry(1'b1, 0, spare, log_entry(line, 0), "log entry of the held spare after the row beside it moved");
-    pass_line($sformatf("uncorrectable row %0d, at spare %0d's place among 16 rows, counted and moved to %0d while the spare is held", other, spare, spare + 1));
+    write_line(bank, other, case_data(record));
+    wait_passes(bank, 4, 12000, taken);
+    line_row[bank][other] = spare + 1;
+    expect_bank_spares(bank, spare - SPARE_FIRST + 2, other_bank_spares, $sformatf("spares after row %0d read uncorrectable beside the held spare %0d", other, spare));
+    expect_entry(1'b0, bank, other, table_entry(spare + 1, 1'b1, 1'b1), "table entry of an uncorrectable line beside the held spare");
+    expect_entry(1'b1, bank, spare, log_entry(line, 0), "log entry of the held spare after the row beside it moved");
+    pass_line($sformatf("bank %0d: uncorrectable row %0d, at spare %0d's place among 16 rows, counted and moved to %0d while the spare is held", bank, other, spare, spare + 1));
+    if (!rewrite) begin
+      axi_write(REG_REMAP_THRESHOLD, 32'd1);
+      return;
+    end
 
-    write_line(0, line, case_data(record));
-    set_read_injection(0, spare, 1'b0, case_mask(record), case_value(record), record);
+    write_line(bank, line, case_data(record));
+    set_read_injection(bank, spare, 1'b0, case_mask(record), case_value(record), record);
     axi_write(REG_IRQ_STATUS, 32'hFF);
     wait_irq(IRQ_REMAP_DONE, 12000, "remap of a spare that fails after its line was rewritten", seen);
-    line_row[0][line] = spare + 2;
-    line_record[0][line] = record;
+    line_row[bank][line] = spare + 2;
+    line_record[bank][line] = record;
     clear_read_injection();
-    wait_passes(0, 2, 8000, taken);
-    expect_spares(spare - SPARE_FIRST + 3, 0, "spares after the rewritten spare failed and two more passes");
+    wait_passes(bank, 2, 8000, taken);
+    expect_bank_spares(bank, spare - SPARE_FIRST + 3, other_bank_spares, "spares after the rewritten spare failed and two more passes");
     expect_counter(COUNT_REMAPS_DONE, remaps + 3, "remaps after the rewritten spare failed");
-    expect_entry(1'b0, 0, line, table_entry(spare + 2, 1'b1, 1'b1), "table entry after the rewritten spare failed");
-    expect_entry(1'b1, 0, spare, log_entry(OWNER_RETIRED, 0), "log entry of the spare that failed after the rewrite");
-    expect_entry(1'b1, 0, spare + 2, log_entry(line, 0), "log entry of the next spare");
-    write_line(0, line, random_line());
+    expect_entry(1'b0, bank, line, table_entry(spare + 2, 1'b1, 1'b1), "table entry after the rewritten spare failed");
+    expect_entry(1'b1, bank, spare, log_entry(OWNER_RETIRED, 0), "log entry of the spare that failed after the rewrite");
+    expect_entry(1'b1, bank, spare + 2, log_entry(line, 0), "log entry of the next spare");
+    write_line(bank, line, random_line());
     read_all_lines("after the uncorrectable line was rewritten");
     axi_write(REG_REMAP_THRESHOLD, 32'd1);
     pass_line($sformatf("spare %0d failing uncorrectable after its line was rewritten: counted and moved to %0d, which holds the new copy as stored and keeps it", spare, spare + 2));
@@ -2670,27 +2678,28 @@ module sru_tb;
     pass_line($sformatf("DR-2 owner of row %0d flipped to %0d with parity kept: remap refused and reported, both lines untouched", aliased, aliased ^ 1));
     pass_line($sformatf("owner of row %0d flipped without parity: entry repaired with the owner from the table, IRQ_STATUS[6], counted once", upset));
 
-    uncorrectable_copy(SPARE_FIRST + 7);
+    uncorrectable_copy(0, SPARE_FIRST + 7, 0, 1'b1);
+    uncorrectable_copy(1, SPARE_FIRST, 10, 1'b0);
 
-    // spare 496 of bank 1 fails its read back alone, then fifteen moves use up the bank's spares
+    // spare 498 of bank 1 fails its read back alone, then thirteen moves use up the bank's spares
     axi_write(REG_IRQ_STATUS, 32'hFF);
     read_counter(COUNT_REMAPS_DONE, value);
-    set_read_injection(1, SPARE_FIRST, 1'b0, symbols(9), 8'h01);
+    set_read_injection(1, SPARE_FIRST + 2, 1'b0, symbols(9), 8'h01);
     wait_pointer_low(1, 4000);
     moved.delete();
-    for (int k = 0; k < 15; k++) begin
+    for (int k = 0; k < 13; k++) begin
       pick_row_ahead(1, 40 + 16 * k, row);
       write_entry(1'b1, 1, row, log_entry(row, 5));
       moved.push_back(row);
     end
     moved.sort();
     wait_irq(IRQ_SPARES_EXHAUSTED, 8000, "spares exhausted", seen);
-    expect_spares(10, 16, "spares after one failed read back and fifteen moves in bank 1");
-    expect_counter(COUNT_REMAPS_DONE, value + 15, "remaps done in bank 1");
-    expect_entry(1'b1, 1, SPARE_FIRST, log_entry(OWNER_RETIRED, 0), "bank 1 spare after a read back with an error of its own");
+    expect_spares(10, 16, "spares after two moves, one failed read back and thirteen moves in bank 1");
+    expect_counter(COUNT_REMAPS_DONE, value + 13, "remaps done in bank 1");
+    expect_entry(1'b1, 1, SPARE_FIRST + 2, log_entry(OWNER_RETIRED, 0), "bank 1 spare after a read back with an error of its own");
     foreach (moved[i]) begin
-      line_row[1][moved[i]] = SPARE_FIRST + 1 + i;
-      expect_entry(1'b0, 1, moved[i], table_entry(SPARE_FIRST + 1 + i, 1'b1, 1'b1), "table entry of a bank 1 line moved");
+      line_row[1][moved[i]] = SPARE_FIRST + 3 + i;
+      expect_entry(1'b0, 1, moved[i], table_entry(SPARE_FIRST + 3 + i, 1'b1, 1'b1), "table entry of a bank 1 line moved");
     end
     axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_SPARES_EXHAUSTED);
     pick_row_ahead(1, 30, upset);
@@ -2700,11 +2709,11 @@ module sru_tb;
     wait_passes(1, 2, 60000, taken);
     expect_register(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SPARES_EXHAUSTED, "IRQ_STATUS[3] in the next two passes (DR-15)");
     expect_spares(10, 16, "spares of bank 1 in later passes");
-    expect_counter(COUNT_REMAPS_DONE, value + 15, "remaps done after bank 1 ran out of spares");
+    expect_counter(COUNT_REMAPS_DONE, value + 13, "remaps done after bank 1 ran out of spares");
     expect_entry(1'b0, 1, upset, table_entry(upset), "table entry of a later bank 1 row over the threshold");
     read_all_lines("after bank 1 ran out of spares");
     clear_read_injection();
-    pass_line("DR-15 spare 496 of bank 1 retired for a read-back error that its copy read did not have, fifteen moves then used up the spares: reported once, no remap tried at later rows nor in the next two passes");
+    pass_line("DR-15 spare 498 of bank 1 retired for a read-back error that its copy read did not have, thirteen moves then used up the spares: reported once, no remap tried at later rows nor in the next two passes");
   endtask
 
   // column fault

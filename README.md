@@ -23,7 +23,7 @@ The slice-row floorplan (strip k of both banks in one macro row, with the line l
 - Antenna: 72 nets over the ratio (2 input ports among them).
 - Utilization: the mended RTL's scan-inserted netlist fills 62.57% of the frozen core outside the macros against 62% +- 0.5%.
 - Timing models: model-timing differs on the 4 scan_en arcs at both corners and on the hold arcs of s_axi_awaddr[4] and [5] at the slow corner (40 ps).
-- Mutation: survivor 100 of the control draw, the spare-row test of the held flag stuck at 1 in bank 1's scrubber, is caught in bank 0 by the remap run but not yet in bank 1.
+- Mutation: run 1.8's draw left survivor 100, the spare-row test of the held flag stuck at 1 in bank 1's scrubber. Since the release the remap run checks an ordinary row beside a held spare in both banks, and with that mutant planted in bank 1's scrubber alone it fails on the spare count; the mutation check has not been run again.
 - Port rate: with the corrected reads spread evenly (one in eight) the port carries 1,000 lines per 1,000 cycles, but with 13.6% of the reads corrected at random it carries 944 (backpressure run), because bursts of corrected reads fill the 10 response places.
 - Spare rows: a row holding an uncorrectable line that is due for remap while a column fails in every row, not yet reported, can still retire the bank's spares, because its copy read corrects no position that the read-back compare could leave out.
 
@@ -58,7 +58,7 @@ signoff/pending lists each open sign-off item with its figure and cause, and run
 | cells | about 105,000 planned, at most 1.5 times that | 135,115 at CORRECTORS = 1 by the sign-off command (126,690 without buffers and ties), 135,107 by the project's own count; 168,371 after the ECO stage | sign-off size; the plan's estimate corrected in doc/plan.rst |
 | testbench | every run ends BENCH PASS | 16 of 16 items | sign-off bench |
 | coverage | 90% of lines and branches | 5 of 5 items passed, 100% of lines and branches, two unreachable default arms excluded with their reasons | sign-off coverage |
-| mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 19 of 20; survivor 100 (bank 1's held-spare flag) listed under Status | sign-off mutants |
+| mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 19 of 20 in run 1.8; survivor 100 (bank 1's held-spare flag) has a test since the release (see Status) | sign-off mutants |
 | equivalence of the routed netlist | proved | proved by the sign-off command's equiv and rtl checks (17,356 registers) and by the project's own proof (scan held off) | sign-off, make equiv |
 | clock-domain crossings | every crossing by a listed scheme | 19 of 19 crossing items, the shift mode searched since scan_en is timed there | sign-off crossings |
 | hand-off views | built by make, each agreeing with the others | 17 files, every view check passes | make views, views-check |
