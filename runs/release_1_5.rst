@@ -73,7 +73,7 @@ Release 1.5 lays out the mends of the RTL and constraints: admission of a freed 
 
 Of the own checks, route-check (3,015 router violations and setup -1.368 ns, both listed; hold +0.046 ns), power-sources-check, equiv, handover-sims (7 of 7, scan_exit among them) and views-check passed. final-checks passed chains, scan, scan-exit, x, tap, bist and hold buffers and failed on the macro clock lead, the region density and the utilization rule; with the rows of the records commit, all three are listed. model-timing failed on 6 of 4,764 arcs at the slow corner (the four scan_en arcs, and the hold arcs of s_axi_awaddr[4] and [5], 40 ps apart) and on the four scan_en arcs at the fast corner.
 
-The mutation check passed with 30 of 30 and 19 of 20. Its survivor is mutant 100, which holds the spare-row test of the held flag at 1 in bank 1's scrubber. The remap run of commit 2657fbc killed the same mutant in bank 0 only. Since the release it checks an ordinary row beside a held spare in bank 1 too, before the bank's spares are used up, and with the mutant planted in bank 1's scrubber alone the run fails on the spare count (``register 0x040 reads 0x0001000a, expected 0x0002000a``). The mutation check has not been run again.
+The mutation check passed with 30 of 30 and 19 of 20. Its survivor is mutant 100, which holds the spare-row test of the held flag at 1 in bank 1's scrubber. The remap run of commit 2657fbc killed the same mutant in bank 0 only. Since the release it checks an ordinary row beside a held spare in bank 1 too, before the bank's spares are used up, and with the mutant planted in bank 1's scrubber alone the run fails on the spare count (``register 0x040 reads 0x0001000a, expected 0x0002000a``). A partial run of the sign-off command at commit 49ca283 (``--only lock,design,bench,coverage,mutants``) then caught 30 of 30 and 20 of 20.
 
 What release 1.5 found
 ----------------------

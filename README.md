@@ -23,7 +23,7 @@ The slice-row floorplan (strip k of both banks in one macro row, with the line l
 - Antenna: 72 nets over the ratio (2 input ports among them).
 - Utilization: the mended RTL's scan-inserted netlist fills 62.57% of the frozen core outside the macros against 62% +- 0.5%.
 - Timing models: model-timing differs on the 4 scan_en arcs at both corners and on the hold arcs of s_axi_awaddr[4] and [5] at the slow corner (40 ps).
-- Mutation: run 1.8's draw left survivor 100, the spare-row test of the held flag stuck at 1 in bank 1's scrubber. Since the release the remap run checks an ordinary row beside a held spare in both banks, and with that mutant planted in bank 1's scrubber alone it fails on the spare count; the mutation check has not been run again.
+- Mutation: run 1.8's draw left survivor 100, the spare-row test of the held flag stuck at 1 in bank 1's scrubber. Since the release the remap run checks an ordinary row beside a held spare in both banks, and with that mutant planted in bank 1's scrubber alone it fails on the spare count. A partial run of the sign-off command at commit 49ca283 (lock, design, bench, coverage, mutants) caught 30 of 30 and 20 of 20.
 - Port rate: with the corrected reads spread evenly (one in eight) the port carries 1,000 lines per 1,000 cycles, but with 13.6% of the reads corrected at random it carries 944 (backpressure run), because bursts of corrected reads fill the 10 response places.
 - Spare rows: a row holding an uncorrectable line that is due for remap while a column fails in every row, not yet reported, can still retire the bank's spares, because its copy read corrects no position that the read-back compare could leave out.
 
