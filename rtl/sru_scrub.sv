@@ -340,7 +340,9 @@ module sru_scrub (
   assign sum = 7'(count) + 7'(outside_count);
 
   // read-back compare, taken from the capture registers; positions that the copy read corrected are left out, so that
-  // a column failing in every row retires no spare before its report
+  // a column failing in every row retires no spare before its report. A copy that read uncorrectable is not judged by
+  // its read-back (BACK_LINE): its written word cannot be told from a correct line, and the spare's own faults are
+  // found by the scrubber once the host rewrites the line
   for (genvar s = 0; s < 72; s++) begin : g_compare
     assign mismatch[s] = line[8*s +: 8] != buffer[8*s +: 8];
   end
@@ -668,7 +670,7 @@ module sru_scrub (
       if (!line_valid) begin
         state_next |= go(BACK_LINE);
       end else begin
-        state_next |= back_differs ? go(RETIRE) : go(TABLE_WRITE);
+        state_next |= (back_differs && !copy_uncorrectable) ? go(RETIRE) : go(TABLE_WRITE);
       end
     end
     if (state[RETIRE]) begin

@@ -2820,6 +2820,99 @@ module sru_tb;
     axi_write(REG_COLUMN_THRESHOLD, 32'd64);
     axi_write(REG_REMAP_THRESHOLD, 32'd8);
     pass_line("COLUMN_THRESHOLD 1 with four stored symbol errors in each of 18 rows per bank: all 72 positions of both banks reported, 141 new reports counted");
+
+    uncorrectable_under_column(0, 0, 60, 66);
+    uncorrectable_under_column(1, 1, 250, 69);
+    uncorrectable_under_column(2, 0, 40, 45);
+  endtask
+
+  // core reset with the bench's model wiped, waiting for the initialization to end
+  task automatic core_reset_and_wait(input string what);
+    core_reset_pending = 1'b1;
+    rst_core_n = 1'b0;
+    step(2);
+    rst_core_n = 1'b1;
+    while (sts_ready === 1'b1) begin
+      step();
+    end
+    wait_ready(1500, what);
+  endtask
+
+  // an uncorrectable line due for remap while a column fails in every row of its bank, not yet reported: the line
+  // takes one spare, since a copy that reads uncorrectable is not judged by its read-back (Scrub, classification and
+  // remap). kind 0: count 63 planted in the row's log entry; kind 1: no planted count, the first pass reads the row
+  // uncorrectable and the column starts failing after the pointer wraps; kind 2: a weak row at count 8 with four stored
+  // symbol errors that the column makes five
+  task automatic uncorrectable_under_column(input int kind, input int bank, input int row, input int column);
+    int record;
+    logic [2:0] flags;
+    logic [15:0] entry;
+    longint taken;
+    longint passes;
+    string label;
+    label = (kind == 0) ? "count 63 planted" : (kind == 1) ? "count 63 from the first pass" : "weak row at count 8";
+    set_scrub(1'b0, 4);
+    core_reset_and_wait($sformatf("initialization before an uncorrectable row under a column (%s)", label));
+    axi_write(REG_REMAP_THRESHOLD, 32'd8);
+    axi_write(REG_COLUMN_THRESHOLD, 32'd64);
+    record = -1;
+    if (kind < 2) begin
+      for (int i = 0; i < rs_case_count && record < 0; i++) begin
+        if (case_outcome(i) == 255 && count_ones72(case_mask(i)) == 6 && !case_mask(i)[column]) begin
+          record = i;
+        end
+      end
+      check(record >= 0, "bench: no vector with six symbol errors outside the column");
+      arm_write_injection(case_mask(record), case_value(record), record);
+      write_line(bank, row, case_data(record));
+      read_line(bank, row, flags);
+      check(flags == 3'b010, $sformatf("bank %0d line %0d written with six symbol errors read back with flags %b, expected uncorrectable", bank, row, flags));
+    end else begin
+      // the reference model decodes these four errors as correctable and, with the column's error added, as
+      // uncorrectable (tests/test_model.py)
+      arm_write_injection(symbols(3, 11, 19, 27), 8'h21);
+      write_line(bank, row, random_line());
+    end
+    if (kind != 1) begin
+      write_entry(1'b1, bank, row, log_entry(row, kind == 0 ? 63 : 8));
+      set_read_injection(bank, 0, 1'b1, symbols(column), 8'h80);
+    end
+    axi_write(REG_IRQ_STATUS, 32'hFF);
+    set_scrub(1'b1, 4);
+    if (kind == 1) begin
+      wait_passes(bank, 1, 20000, taken);
+      wait_pointer_low(bank, 4000);
+      set_read_injection(bank, 0, 1'b1, symbols(column), 8'h80);
+      expect_entry(1'b1, bank, row, log_entry(row, 63), "log entry of a row that read uncorrectable in the first pass");
+      wait_passes(bank, 1, 20000, taken);
+    end else begin
+      wait_passes(bank, 2, 40000, taken);
+    end
+    read_counter(bank == 0 ? COUNT_PASSES_0 : COUNT_PASSES_1, passes);
+    line_row[bank][row] = SPARE_FIRST;
+    expect_bank_spares(bank, 1, 0, $sformatf("spares after an uncorrectable row under a column not yet reported (%s)", label));
+    expect_register(REG_IRQ_STATUS, (32'h1 << IRQ_COLUMN_FAULT) | (32'h1 << IRQ_REMAP_DONE),
+                    (32'h1 << IRQ_COLUMN_FAULT) | (32'h1 << IRQ_REMAP_DONE) | (32'h1 << IRQ_SPARES_EXHAUSTED),
+                    $sformatf("IRQ_STATUS after an uncorrectable row under a column not yet reported (%s)", label));
+    expect_register(REG_COLUMN_FAULT_0_LO + 12'(12 * bank + 4 * (column / 32)), 32'h1 << (column % 32), 32'hFFFF_FFFF,
+                    $sformatf("COLUMN_FAULT of bank %0d after an uncorrectable row under a column (%s)", bank, label));
+    expect_counter(COUNT_REMAPS_DONE, 1, $sformatf("remaps of an uncorrectable row under a column (%s)", label));
+    expect_entry(1'b0, bank, row, table_entry(SPARE_FIRST, 1'b1, 1'b1), $sformatf("table entry of an uncorrectable row moved under a column (%s)", label));
+    expect_entry(1'b1, bank, row, log_entry(OWNER_RETIRED, 0), $sformatf("log entry of an uncorrectable row moved under a column (%s)", label));
+    expect_entry(1'b1, bank, SPARE_FIRST, log_entry(row, 0), $sformatf("log entry of the spare holding the uncorrectable copy (%s)", label));
+    read_entry(1'b1, bank, SPARE_FIRST + 1, entry);
+    check(entry[8:0] != OWNER_RETIRED, $sformatf("spare %0d of bank %0d retired after an uncorrectable row was moved under a column (%s)", SPARE_FIRST + 1, bank, label));
+    clear_read_injection();
+    if (kind < 2) begin
+      // the column is a check symbol, so the copy's data symbols are the stored line's
+      read_line(bank, row, flags);
+      check(flags == 3'b010, $sformatf("bank %0d line %0d read from spare %0d with flags %b, expected uncorrectable", bank, row, SPARE_FIRST, flags));
+    end else begin
+      write_line(bank, row, random_line());
+    end
+    read_all_lines($sformatf("after an uncorrectable row was moved under a column (%s)", label));
+    pass_line($sformatf("bank %0d row %0d holding an uncorrectable line due for remap (%s) while symbol %0d failed in every row, not yet reported: moved once to spare %0d as stored, no spare retired, symbol %0d reported, %0d passes",
+                        bank, row, label, column, SPARE_FIRST, column, passes));
   endtask
 
   // spacing of one-cycle closures
@@ -4076,14 +4169,7 @@ module sru_tb;
     after_read = "";
     set_scrub(1'b1, 8);
     for (int offset = -20; offset <= 20; offset += 2) begin
-      core_reset_pending = 1'b1;
-      rst_core_n = 1'b0;
-      step(2);
-      rst_core_n = 1'b1;
-      while (sts_ready === 1'b1) begin
-        step();
-      end
-      wait_ready(1500, "initialization before a window write against the table scrub");
+      core_reset_and_wait("initialization before a window write against the table scrub");
       ready_cycle = cycle;
       write_entry(1'b0, 0, line, table_entry(line) ^ 16'h0001);
       while (cycle < ready_cycle + longint'(TABLE_SCRUB_LAUNCH + offset)) begin

@@ -42,14 +42,14 @@ $(BENCH_DIR)/sources.f: $(BENCH_SOURCES)
 bench-4state: $(BENCH_DIR)/sources.f
 	$(call run_bench,$(BENCH_DIR)/4state-logs,$(BENCH_RUNS),$(call SIM4_BENCH,$(BENCH_DIR)/sources.f,$(BENCH_DIR)/4state-cache))
 
-# the collisions and latency runs at CORRECTORS = 1 and 3
+# the collisions and latency runs at CORRECTORS = 2 and 3, and the column run at 3
 $(CORRECTORS_DIR)%/obj/sru_tb: $(BENCH_SOURCES)
 	mkdir -p $(CORRECTORS_DIR)$*
 	$(VERILATOR_BENCH) +define+SRU_TB_CORRECTORS=$* -Mdir $(CORRECTORS_DIR)$*/obj -o sru_tb $(BENCH_SOURCES) > $(CORRECTORS_DIR)$*/build.log 2>&1 || { grep -m 20 '%Error' $(CORRECTORS_DIR)$*/build.log; exit 1; }
 
 bench-correctors: $(CORRECTORS_DIR)2/obj/sru_tb $(CORRECTORS_DIR)3/obj/sru_tb
 	$(call run_bench,$(CORRECTORS_DIR)2/logs,collisions latency,$(CORRECTORS_DIR)2/obj/sru_tb)
-	$(call run_bench,$(CORRECTORS_DIR)3/logs,collisions latency,$(CORRECTORS_DIR)3/obj/sru_tb)
+	$(call run_bench,$(CORRECTORS_DIR)3/logs,collisions latency column,$(CORRECTORS_DIR)3/obj/sru_tb)
 
 # planted faults in a copy of the RTL, each of which must fail its run with its own message
 BENCH_FAULTS := bist_write_through core_reset_early bist_read_stuck_high log_compare_stuck_low

@@ -670,6 +670,57 @@ def test_spare_failing_alone_is_retired():
     assert window(model, 1, 0, 20) & 0xFFFF == encode_entry(497 | 0x600)
 
 
+def test_five_error_pattern_of_the_bench_is_uncorrectable():
+    # the column run's weak row: four stored errors of 0x21 in symbols 3, 11, 19 and 27 are corrected, and with the
+    # column's 0x80 in symbol 45 they read uncorrectable
+    stored = inject(encode_line(0), mask_of([3, 11, 19, 27]), 0x21)
+    assert decode_line(stored).positions == (3, 11, 19, 27)
+    assert decode_line(inject(stored, mask_of([45]), 0x80)).uncorrectable
+
+
+@pytest.mark.parametrize("kind", ["planted", "first pass", "weak row"])
+def test_uncorrectable_row_under_unreported_column_takes_one_spare(kind):
+    rng = random.Random(67)
+    model = SruModel()
+    row = 250 if kind == "first pass" else 60
+    column = 45 if kind == "weak row" else 66
+    if kind == "weak row":
+        arm_write_injection(model, [3, 11, 19, 27], 0x21)
+    else:
+        arm_write_injection(model, [1, 9, 17, 25, 33, 41], 0x5A)
+    data = line_data(rng)
+    model.write(address(0, row), data)
+    if kind == "first pass":
+        model.scrub_pass(0)
+        assert log_entry(model, 0, row) == encode_log(row, 63)
+    else:
+        entries = window(model, 0, 1, row // 2)
+        planted = encode_log(row, 63 if kind == "planted" else 8)
+        window(model, 0, 1, row // 2, (entries & 0xFFFF0000) | planted)
+    set_read_injection(model, 0, [column], 0x80)
+    model.write_register(Register.IRQ_STATUS, 0xFF)
+
+    model.scrub_pass(0)
+    assert model.read_register(Register.SPARES) == 1
+    assert model.read_register(Counter.REMAPS_DONE) == 1
+    assert window(model, 0, 0, row // 2) & 0xFFFF == encode_entry(496 | 0x600)
+    assert log_entry(model, 0, row) == encode_log(510, 0)
+    assert log_entry(model, 0, 496) == encode_log(row, 0)
+    assert model.read_register(Register.COLUMN_FAULT_0_LO + 4 * (column // 32)) == 1 << (column % 32)
+    if kind != "first pass":
+        model.scrub_pass(0)
+    assert model.read_register(Register.SPARES) == 1
+    assert model.read_register(Register.IRQ_STATUS) == 1 << Irq.COLUMN_FAULT | 1 << Irq.REMAP_DONE
+    model.write_register(Register.INJ_CTRL, 0)
+    response = model.read(address(0, row))
+    if kind == "weak row":
+        # with the column's error, the copy read back in the next pass holds four errors and is written back corrected
+        assert not response.uncorrectable and not response.corrected and response.rdata == data
+    else:
+        # the spare holds the copy as read, the column's error included
+        assert response.uncorrectable
+
+
 def test_uncorrectable_line_takes_one_spare():
     rng = random.Random(66)
     model = SruModel()

@@ -430,7 +430,8 @@ class SruModel:
             spare = FIRST_SPARE + bank.spares_used
             self.take_spare(bank_index)
             self.write_row(bank_index, spare, copy)
-            if self.read_back_errors(bank_index, spare, copy, source.positions):
+            # a copy that read uncorrectable is not judged by its read-back
+            if not source.uncorrectable and self.read_back_errors(bank_index, spare, copy, source.positions):
                 self.set_log(bank_index, spare, OWNER_RETIRED, 0)
                 continue
             if source.uncorrectable:
