@@ -25,7 +25,6 @@ The slice-row floorplan (strip k of both banks in one macro row, with the line l
 - Timing models: model-timing differs on the 4 scan_en arcs at both corners and on the hold arcs of s_axi_awaddr[4] and [5] at the slow corner (40 ps).
 - Mutation: run 1.8's draw left survivor 100, the spare-row test of the held flag stuck at 1 in bank 1's scrubber. Since the release the remap run checks an ordinary row beside a held spare in both banks, and with that mutant planted in bank 1's scrubber alone it fails on the spare count. A partial run of the sign-off command at commit 49ca283 (lock, design, bench, coverage, mutants) caught 30 of 30 and 20 of 20.
 - Port rate: with the corrected reads spread evenly (one in eight) the port carries 1,000 lines per 1,000 cycles, but with 13.6% of the reads corrected at random it carries 944 (backpressure run), because bursts of corrected reads fill the 10 response places.
-- Spare rows: a row holding an uncorrectable line that is due for remap while a column fails in every row, not yet reported, can still retire the bank's spares, because its copy read corrects no position that the read-back compare could leave out.
 
 signoff/pending lists each open sign-off item with its figure and cause, and runs/ holds the records of the attempts made.
 
@@ -64,7 +63,7 @@ signoff/pending lists each open sign-off item with its figure and cause, and run
 | hand-off views | built by make, each agreeing with the others | 17 files, every view check passes | make views, views-check |
 | timing models against the routed block | within a few tens of picoseconds | 6 of 4,764 arcs at the slow corner and 4 at the fast one differ by more than 30 ps: the scan_en arcs, where the model is the larger (by up to 0.77 ns of hold and 1.18 ns of setup at slow), and the hold arcs of s_axi_awaddr[4] and [5] at slow (40 ps); open | make model-timing |
 
-DR-4 stays open as stated: with every read corrected, the 10 response places admit 476 lines per 1,000 cycles, and 666 with one stuck column (456 and 636 before a freed place was admitted at the next edge); the port rate of 1,000 lines per 1,000 cycles holds for clean reads and for one read in eight corrected, and falls to 944 with 13.6% corrected at random.
+DR-4 stays open as stated: with every read corrected, the 10 response places admit 476 lines per 1,000 cycles, and 666 with one stuck column; the port rate of 1,000 lines per 1,000 cycles holds for clean reads and for one read in eight corrected, and falls to 944 with 13.6% corrected at random.
 
 The testbench runs on a project model of the two SRAM macro types (tb/models/sram_macros.sv, named in the sign-off configuration), built round the kit's behavioral core. The model reports a BIST access with both read and write enables, and under its own plusargs it reads a stuck bit on BIST reads from its second BIST session on; the bist run makes bank 0's log macro faulty that way and reads the fail map, status and addresses through AXI4-Lite and the TAP. The bench reaches nowhere inside the design, and the design check passes. The two mutants that survived release 1.1's mutation check (a BIST read enable stuck high during BIST writes, a log macro's BIST compare stuck at equal) are planted faults that the bench catches, and run 1.4's mutation check passed both of its items; its counts were lost with its report, and a partial run on the same testbench caught 30 of 30 and 20 of 20. The early release of the core reset after por_n, the third survivor before release 1.0, is caught by the bench's check of the first accepting edge.
 
