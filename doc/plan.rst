@@ -172,7 +172,7 @@ A host read that needs correction takes corrector 0 in the cycle after E5, and s
 Size and CORRECTORS
 -------------------
 
-The first full synthesis, with registers kept as written, gave 154,548 cells at CORRECTORS = 1, 183,706 at 2 and 213,415 at 3. The value 1 comes nearest the planned 105,000 cells and is set. The planned figure under-counted the encoder, the partial syndromes and the response places, so the estimate is corrected here to about 133,000 cells. At CORRECTORS = 1 the cell area was then 2.55 mm2 with scan flops, which needed an outline just over 7 mm2 at 62%. The RTL was made smaller without losing function: the banks' E5 line registers were removed, the scrubber's position counters share one incrementer, and the error patterns are applied one symbol a cycle in the scrubber and as one merged mask in the response queue. The whole design then synthesizes to 132,785 cells and 16,531 registers, 2.26 mm2 with scan flops, for an outline of about 6.5 mm2. The per-unit areas are recorded in the synthesis run record. At RTL freeze (commit 40f92d0) the design synthesizes to 134,359 cells, 123,224 without buffers, and 17,166 registers, with 2.297 mm2 of cells in the scan-inserted netlist, which gives an outline of 2271.84 x 2952.18 um (6.707 mm2) at 62%. The one change under the freeze, which builds the encoder and the syndromes by slice for the slice-row floorplan, brings the netlist to 137,036 cells (128,290 without buffers) and 2.312 mm2 of scan-inserted cells, 62.5% of the frozen outline. The RTL mends of release 1.5 add 182 registers and bring the netlist to 135,107 cells (126,684 without buffers), 17,348 registers and 2.316 mm2 of scan-inserted cells, 62.7% of the frozen outline, so the estimate stands corrected to about 135,000 cells.
+The first full synthesis, with registers kept as written, gave 154,548 cells at CORRECTORS = 1, 183,706 at 2 and 213,415 at 3. The value 1 comes nearest the planned 105,000 cells and is set. The planned figure under-counted the encoder, the partial syndromes and the response places, so the estimate is corrected here to about 133,000 cells. At CORRECTORS = 1 the cell area was then 2.55 mm2 with scan flops, which needed an outline just over 7 mm2 at 62%. The RTL was made smaller without losing function: the banks' E5 line registers were removed, the scrubber's position counters share one incrementer, and the error patterns are applied one symbol a cycle in the scrubber and as one merged mask in the response queue. The whole design then synthesizes to 132,785 cells and 16,531 registers, 2.26 mm2 with scan flops, for an outline of about 6.5 mm2. The per-unit areas are recorded in the synthesis run record. At RTL freeze (commit 40f92d0) the design synthesizes to 134,359 cells, 123,224 without buffers, and 17,166 registers, with 2.297 mm2 of cells in the scan-inserted netlist, which gives an outline of 2271.84 x 2952.18 um (6.707 mm2) at 62%. The one change under the freeze, which builds the encoder and the syndromes by slice for the slice-row floorplan, brings the netlist to 137,036 cells (128,290 without buffers) and 2.312 mm2 of scan-inserted cells, 62.5% of the frozen outline. The RTL mends since then add 182 registers, and the present RTL synthesizes to 138,292 cells (129,450 without buffers), 17,348 registers and 2.332 mm2 of scan-inserted cells by the project's count, 63.1% of the frozen outline (62.99% by the floorplan check), so the estimate stands corrected to about 138,000 cells.
 
 Memories
 --------

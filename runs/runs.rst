@@ -1050,6 +1050,42 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - 3,015
      - 2.611
      - release_1_5.rst
+   * - 1.9
+     - synthesis of commit 74611d1, 138,292 cells
+     - -2.31
+     - -133.9
+     -
+     -
+     -
+     - 2.080
+     - release_1_6.rst
+   * - 1.9
+     - clock tree, 169,140 cells
+     - -0.035
+     - -0.149
+     - +0.004
+     -
+     -
+     - 2.614
+     - release_1_6.rst
+   * - 1.9
+     - routing stage
+     -
+     -
+     -
+     - 78,668
+     - 9,262
+     -
+     - release_1_6.rst
+   * - 1.9
+     - final, release run of commit 74611d1 (the flow of 1.8), 171,665 cells
+     - -2.309
+     - -660.6
+     - -0.018
+     - 78,668
+     - 3,236
+     - 2.648
+     - release_1_6.rst
 
 Synthesis slack is the synthesis tool's timing with ideal clocks and wires by fan-out, and its worst path runs from ``u_clocks.test_history`` to ``s_axi_wready`` in runs E and H. Each run used the RTL as it stood when it started, and run H's synthesis, floorplan, placement, global route and pictures come from one state of it, which run I laid out at CORRECTORS = 1. Every global route stopped after 10 rounds of congestion repair with overflow left, which in run H was 80,535 tracks on Metal2, 46,347 on Metal3, 67,068 on Metal4 and 31,760 on Metal5. Run G is a measurement only, because its 8.728 mm2 outline breaks the limits.
 
@@ -1073,3 +1109,5 @@ Runs 1.5 and 1.6 are release runs, laid out from an empty build folder at 8 thre
 Runs X12 to X17 and 1.7 time the final stage on the extraction with the LEF's via resistance (commit 9234b33). X12 and run 1.7 were laid out from an empty build folder at 8 threads, X13, X15, X16 and X17 from X12's synthesis at 6 threads, and X14 read X13's routed database; their overflow is the total of the routing stage's final congestion report, and X15 was stopped after routing (runs/slot_eco.rst). Run 1.7 is the release run of commit 28fc41e, whose flow figures equal X14's.
 
 Run Y1 rebuilt release 1.4's layout from an empty build folder at 6 threads, and its figures equal run 1.7's. Run X20 laid out the mended RTL of release 1.5 in a fresh clone at 8 threads, and run 1.8, the release run, equals it stage by stage. Run X21 read X20's clock tree stage and ran the routing, ECO and final stages at 6 threads with up to 10 routing iterations instead of 5 (runs/release_1_5.rst).
+
+Run 1.9 is the release run of commit 74611d1, laid out from an empty build folder in a fresh clone at 8 threads with the flow of run 1.8 (runs/release_1_6.rst).
