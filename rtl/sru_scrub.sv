@@ -193,6 +193,7 @@ module sru_scrub (
   logic [71:0]  copy_errors;
   logic         back_differs;
   logic         copy_uncorrectable;
+  logic         recopied;
   logic [15:0]  held_copy;
   logic         held_line;
   logic         blamed;
@@ -342,7 +343,8 @@ module sru_scrub (
   // read-back compare, taken from the capture registers; positions that the copy read corrected are left out, so that
   // a column failing in every row retires no spare before its report. A copy that read uncorrectable is not judged by
   // its read-back (BACK_LINE): its written word cannot be told from a correct line, and the spare's own faults are
-  // found by the scrubber once the host rewrites the line
+  // found by the scrubber once the host rewrites the line. A spare whose read-back differs is copied again before it
+  // is retired, because a column that starts failing after the copy read shows in the read-back of every spare
   for (genvar s = 0; s < 72; s++) begin : g_compare
     assign mismatch[s] = line[8*s +: 8] != buffer[8*s +: 8];
   end
@@ -670,7 +672,11 @@ module sru_scrub (
       if (!line_valid) begin
         state_next |= go(BACK_LINE);
       end else begin
-        state_next |= (back_differs && !copy_uncorrectable) ? go(RETIRE) : go(TABLE_WRITE);
+        if (back_differs && !copy_uncorrectable) begin
+          state_next |= recopied ? go(RETIRE) : go(COPY_READ);
+        end else begin
+          state_next |= go(TABLE_WRITE);
+        end
       end
     end
     if (state[RETIRE]) begin
@@ -780,6 +786,13 @@ module sru_scrub (
         end
       end
       copy_errors <= copy_errors | step_symbol;
+    end
+
+    // one fresh copy read for each spare
+    if (state[CLOSE] || state[RETIRE]) begin
+      recopied <= 1'b0;
+    end else if (state[BACK_LINE] && state_next[COPY_READ]) begin
+      recopied <= 1'b1;
     end
 
     if (buffer_load) begin

@@ -129,6 +129,10 @@ module sru_tb;
 
   // watchdog
   initial begin
+    // the column run sweeps a column's start over every clk_cfg edge of three remaps
+    if ($test$plusargs("test=column")) begin
+      watchdog_cycles = 400000;
+    end
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     wait (cycle >= watchdog_cycles);
     fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
@@ -2714,6 +2718,25 @@ module sru_tb;
     read_all_lines("after bank 1 ran out of spares");
     clear_read_injection();
     pass_line("DR-15 spare 498 of bank 1 retired for a read-back error that its copy read did not have, thirteen moves then used up the spares: reported once, no remap tried at later rows nor in the next two passes");
+
+    // a bank 0 spare failing its read-back alone fails the second copy's read-back too, so it is retired and the line
+    // takes the next spare
+    axi_write(REG_IRQ_STATUS, 32'hFF);
+    read_counter(COUNT_REMAPS_DONE, value);
+    set_read_injection(0, SPARE_FIRST + 10, 1'b0, symbols(9), 8'h01);
+    pick_row_ahead(0, 40, row);
+    write_entry(1'b1, 0, row, log_entry(row, 5));
+    wait_irq(IRQ_REMAP_DONE, 8000, "remap of a bank 0 row into a spare that fails its read-back", seen);
+    line_row[0][row] = SPARE_FIRST + 11;
+    expect_spares(12, 16, "spares after a bank 0 spare failed its read-back");
+    expect_counter(COUNT_REMAPS_DONE, value + 1, "remaps done into the spare after a failed one in bank 0");
+    expect_entry(1'b1, 0, SPARE_FIRST + 10, log_entry(OWNER_RETIRED, 0), "bank 0 spare after a read-back with an error of its own");
+    expect_entry(1'b1, 0, SPARE_FIRST + 11, log_entry(row, 0), "log entry of the bank 0 spare taken after a failed one");
+    expect_entry(1'b0, 0, row, table_entry(SPARE_FIRST + 11, 1'b1, 1'b1), "table entry of a bank 0 line moved past a failed spare");
+    read_all_lines("after a bank 0 spare failed its read-back");
+    clear_read_injection();
+    pass_line($sformatf("spare %0d of bank 0 retired for a read-back error of its own, after its second copy: row %0d moved to spare %0d",
+                        SPARE_FIRST + 10, row, SPARE_FIRST + 11));
   endtask
 
   // column fault
@@ -2824,6 +2847,9 @@ module sru_tb;
     uncorrectable_under_column(0, 0, 60, 66);
     uncorrectable_under_column(1, 1, 250, 69);
     uncorrectable_under_column(2, 0, 40, 45);
+    column_during_remap_sweep(0, 12, 1'b1, 50);
+    column_during_remap_sweep(1, 9, 1'b1, 63);
+    column_during_remap_sweep(0, 30, 1'b0, 33);
   endtask
 
   // core reset with the bench's model wiped, waiting for the initialization to end
@@ -2913,6 +2939,161 @@ module sru_tb;
     read_all_lines($sformatf("after an uncorrectable row was moved under a column (%s)", label));
     pass_line($sformatf("bank %0d row %0d holding an uncorrectable line due for remap (%s) while symbol %0d failed in every row, not yet reported: moved once to spare %0d as stored, no spare retired, symbol %0d reported, %0d passes",
                         bank, row, label, column, SPARE_FIRST, column, passes));
+  endtask
+
+  // a column that starts failing in every row of the bank while a remap copies a weak row (Scrub, classification and
+  // remap): the remap must end in the first spare with no spare retired, wherever the column starts. The stored error
+  // sends the copy read through a corrector, while a clean row goes straight to the spare write. offset is the number
+  // of core cycles from the scrubber's enable to the launch of the INJ_CTRL write, none for a negative offset; close is
+  // the closure's cycle after the enable, and response the INJ_CTRL response's cycle after the closure
+  task automatic column_during_remap(input int bank, input int row, input bit stored_error, input int column, input int offset,
+                                     output int close, output int response, output int closed);
+    logic [31:0] control;
+    logic [15:0] entry;
+    logic [2:0] flags;
+    longint enable_cycle;
+    longint close_cycle;
+    longint response_cycle;
+    string kind;
+    string label;
+    kind = "clean row";
+    if (stored_error) begin
+      kind = "one stored error";
+    end
+    label = $sformatf("bank %0d row %0d, %s, INJ_CTRL launched %0d cycles after the scrubber's enable", bank, row, kind, offset);
+    set_scrub(1'b0, 4);
+    core_reset_and_wait($sformatf("initialization before a column that starts during a remap (%s)", label));
+    if (read_inject_on) begin
+      clear_read_injection();
+    end
+    if (stored_error) begin
+      arm_write_injection(symbols(row % 32), 8'h5A);
+    end
+    write_line(bank, row, random_line());
+    write_entry(1'b1, bank, row, log_entry(row, 8));
+    axi_write(REG_INJ_READ_VALUE, 32'h80);
+    axi_write(REG_INJ_READ_MASK_LO, symbols(column)[31:0]);
+    axi_write(REG_INJ_READ_MASK_LO + 12'h4, symbols(column)[63:32]);
+    axi_write(REG_INJ_READ_MASK_LO + 12'h8, {24'd0, symbols(column)[71:64]});
+    axi_write(REG_IRQ_STATUS, 32'hFF);
+    control = (inject_control & ~32'h001F_F00E) | {28'd0, 1'(bank), 1'b1, 1'b1, 1'b0};
+    set_scrub(1'b1, 4);
+    enable_cycle = cycle;
+
+    close_cycle = -1;
+    response_cycle = -1;
+    closed = -1;
+    fork
+      if (offset >= 0) begin
+        step(offset);
+        axi_write(REG_INJ_CTRL, control);
+        response_cycle = cycle;
+      end
+      begin
+        while (req_ready !== 1'b0 && cycle - enable_cycle < 4000) begin
+          step();
+        end
+        if (req_ready === 1'b0) begin
+          close_cycle = cycle;
+          while (req_ready !== 1'b1 && cycle - close_cycle < 2000) begin
+            step();
+          end
+          if (req_ready === 1'b1) begin
+            closed = int'(cycle - close_cycle);
+          end
+        end
+      end
+    join
+    check(close_cycle >= 0, $sformatf("the port did not close for the remap (%s)", label));
+    check(closed > 0, $sformatf("the port did not reopen within 2000 cycles of the remap's closure (%s)", label));
+    close = int'(close_cycle - enable_cycle);
+    response = int'(response_cycle - close_cycle);
+    if (offset >= 0) begin
+      inject_control = control;
+      read_inject_on = 1'b1;
+      read_inject_all = 1'b1;
+      read_inject_bank = bank;
+      read_inject_row = 0;
+      read_inject_mask = symbols(column);
+      read_inject_value = 8'h80;
+      read_inject_record = -1;
+    end
+    step(8);
+
+    // the spare holds the corrected copy
+    line_row[bank][row] = SPARE_FIRST;
+    line_stored[bank][row] = 0;
+    expect_bank_spares(bank, 1, 0, $sformatf("spares after a column started during a remap (%s)", label));
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_REMAP_DONE, (32'h1 << IRQ_REMAP_DONE) | (32'h1 << IRQ_SPARES_EXHAUSTED),
+                    $sformatf("IRQ_STATUS after a column started during a remap (%s)", label));
+    expect_counter(COUNT_REMAPS_DONE, 1, $sformatf("remaps with a column started during the remap (%s)", label));
+    expect_entry(1'b0, bank, row, table_entry(SPARE_FIRST, 1'b1, 1'b1), $sformatf("table entry of a row moved as a column started (%s)", label));
+    expect_entry(1'b1, bank, row, log_entry(OWNER_RETIRED, 0), $sformatf("log entry of a row moved as a column started (%s)", label));
+    expect_entry(1'b1, bank, SPARE_FIRST, log_entry(row, 0), $sformatf("log entry of the spare moved into as a column started (%s)", label));
+    read_entry(1'b1, bank, SPARE_FIRST + 1, entry);
+    check(entry[8:0] == OWNER_NONE, $sformatf("spare %0d of bank %0d has owner %0d after a column started during a remap, expected %0d (%s)",
+                                              SPARE_FIRST + 1, bank, entry[8:0], OWNER_NONE, label));
+    read_line(bank, row, flags);
+    check(flags == (offset >= 0 ? 3'b001 : 3'b000), $sformatf("bank %0d line %0d read from spare %0d with flags %b (%s)", bank, row, SPARE_FIRST, flags, label));
+    if (offset >= 0) begin
+      clear_read_injection();
+    end
+  endtask
+
+  // the closure's cycle is found by a remap with no column, and the INJ_CTRL write is then swept in steps of two core
+  // cycles, one clk_cfg cycle, from a response before the closure until one after the port reopens. So the column
+  // starts before the copy read, between the copy read and every read-back, and after the last one. The responses
+  // after the closure must come at every clk_cfg edge, and the longest closure must exceed the shortest, to show that
+  // some timings reached the spare's second copy
+  task automatic column_during_remap_sweep(input int bank, input int row, input bit stored_error, input int column);
+    int close;
+    int response;
+    int closed;
+    int first_response;
+    int last_response;
+    int shortest;
+    int longest;
+    int offset;
+    int timings;
+    int errors_before;
+    int first_after;
+    int widest_gap;
+    string kind;
+    kind = "clean row";
+    if (stored_error) begin
+      kind = "one stored error";
+    end
+    errors_before = error_count;
+    column_during_remap(bank, row, stored_error, column, -1, close, response, closed);
+    shortest = closed;
+    longest = closed;
+    first_response = 0;
+    last_response = -1 << 30;
+    timings = 0;
+    first_after = -1;
+    widest_gap = 0;
+    offset = (close > 14) ? close - 14 : 0;
+    while (last_response <= longest && timings < 200 && error_count == errors_before) begin
+      column_during_remap(bank, row, stored_error, column, offset, close, response, closed);
+      first_response = (timings == 0) ? response : first_response;
+      if (response >= 0 && first_after < 0) begin
+        first_after = response;
+      end else if (response >= 0 && response - last_response > widest_gap) begin
+        widest_gap = response - last_response;
+      end
+      last_response = response;
+      shortest = (closed < shortest) ? closed : shortest;
+      longest = (closed > longest) ? closed : longest;
+      offset += 2;
+      timings++;
+    end
+    check(first_response < 0, $sformatf("the first INJ_CTRL response came %0d cycles after the closure, not before it", first_response));
+    check(longest > shortest, $sformatf("bank %0d row %0d: every closure took %0d cycles, so no timing reached the second copy", bank, row, longest));
+    check(first_after >= 0 && first_after <= 2 && widest_gap <= 2,
+          $sformatf("INJ_CTRL responses after the closure start at %0d cycles with gaps up to %0d, not at every clk_cfg edge", first_after, widest_gap));
+    pass_line($sformatf("bank %0d row %0d (%s) due for remap while symbol %0d started failing in every row, INJ_CTRL answered %0d to %0d cycles after the closure in %0d timings: moved to spare %0d each time, no spare retired, closures of %0d to %0d cycles",
+                        bank, row, kind, column, first_response, last_response, timings,
+                        SPARE_FIRST, shortest, longest));
   endtask
 
   // spacing of one-cycle closures

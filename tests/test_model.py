@@ -670,6 +670,39 @@ def test_spare_failing_alone_is_retired():
     assert window(model, 1, 0, 20) & 0xFFFF == encode_entry(497 | 0x600)
 
 
+@pytest.mark.parametrize("stored_error", [True, False])
+def test_column_starting_after_the_copy_read_retires_no_spare(stored_error):
+    rng = random.Random(26)
+    model = SruModel()
+    row = 12
+    if stored_error:
+        arm_write_injection(model, [row], 0x5A)
+    data = line_data(rng)
+    model.write(address(1, row), data)
+    entries = window(model, 1, 1, row // 2)
+    window(model, 1, 1, row // 2, (entries & 0xFFFF0000) | encode_log(row, 8))
+
+    # the column starts with the first spare write, after the copy read and before the read-back
+    write_row = model.write_row
+
+    def write_and_start_column(bank_index, written_row, codeword):
+        if written_row >= 496 and not model.config[Register.INJ_CTRL] & 0x2:
+            set_read_injection(model, 1, [50], 0x80)
+        write_row(bank_index, written_row, codeword)
+
+    model.write_row = write_and_start_column
+    model.scrub_pass(1)
+    assert model.read_register(Register.SPARES) == 1 << 16
+    assert model.read_register(Counter.REMAPS_DONE) == 1
+    assert model.read_register(Register.IRQ_STATUS) & (1 << Irq.SPARES_EXHAUSTED) == 0
+    assert window(model, 1, 0, row // 2) & 0xFFFF == encode_entry(496 | 0x600)
+    assert log_entry(model, 1, row) == encode_log(510, 0)
+    assert log_entry(model, 1, 496) == encode_log(row, 0)
+    assert log_entry(model, 1, 497) == encode_log(511, 0)
+    response = model.read(address(1, row))
+    assert response.corrected and not response.uncorrectable and response.rdata == data
+
+
 def test_five_error_pattern_of_the_bench_is_uncorrectable():
     # the column run's weak row: four stored errors of 0x21 in symbols 3, 11, 19 and 27 are corrected, and with the
     # column's 0x80 in symbol 45 they read uncorrectable

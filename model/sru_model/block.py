@@ -430,10 +430,15 @@ class SruModel:
             spare = FIRST_SPARE + bank.spares_used
             self.take_spare(bank_index)
             self.write_row(bank_index, spare, copy)
-            # a copy that read uncorrectable is not judged by its read-back
+            # a copy that read uncorrectable is not judged by its read-back, and a spare that reads back wrong is copied
+            # again before it is retired, since a column may have started failing after the copy read
             if not source.uncorrectable and self.read_back_errors(bank_index, spare, copy, source.positions):
-                self.set_log(bank_index, spare, OWNER_RETIRED, 0)
-                continue
+                source = decode_line(self.read_row(bank_index, row))
+                copy = source.codeword
+                self.write_row(bank_index, spare, copy)
+                if not source.uncorrectable and self.read_back_errors(bank_index, spare, copy, source.positions):
+                    self.set_log(bank_index, spare, OWNER_RETIRED, 0)
+                    continue
             if source.uncorrectable:
                 bank.held_copies.add(spare)
             bank.table[line] = encode_entry(spare | VALID | MOVED)
