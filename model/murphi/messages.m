@@ -110,6 +110,7 @@ var
     spare: row_t;
     data: value_t;
     abandoning: boolean;
+    recopied: boolean;
   end;
 
   bist: record
@@ -687,6 +688,7 @@ ruleset source: agent_t do
           remap.row := message.row;
           remap.line := message.line;
           remap.spare := next_spare;
+          remap.recopied := false;
           remap.state := RemapWaitDrain;
           Send(Port, Remap, Close);
         end;
@@ -744,8 +746,14 @@ ruleset source: agent_t do
           RemapAbandon();
         elsif !message.errored then
           remap.state := RemapTableWrite;
+        elsif !remap.recopied then
+          -- the row is copied again before the spare is judged
+          cover "spare copied again after its read-back" true;
+          remap.recopied := true;
+          RemapCopyRead();
         else
           cover "spare retired at read-back" true;
+          remap.recopied := false;
           owner[remap.spare] := RETIRED;
           if FAULT != FAULT_RETIRED_SPARE_REUSED then
             next_spare := next_spare + 1;

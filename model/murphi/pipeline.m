@@ -108,6 +108,7 @@ var
     logical: line_t;
     spare: row_t;
     data: value_t;
+    recopied: boolean;
   end;
 
   bist: bist_state_t;
@@ -306,6 +307,7 @@ end;
 procedure RetireSpare();
 begin
   cover "spare retired at read-back" true;
+  remap.recopied := false;
   owner[remap.spare] := RETIRED;
   if FAULT != FAULT_RETIRED_SPARE_REUSED then
     next_spare := next_spare + 1;
@@ -373,6 +375,12 @@ begin
   case ReadBackLine:
     if entry.outcome = Clean then
       remap.state := RemapTableWrite;
+    elsif !remap.recopied then
+      -- the row is copied again before the spare is judged
+      cover "spare copied again after its read-back" true;
+      remap.recopied := true;
+      undefine remap.data;
+      remap.state := RemapDrain;
     else
       RetireSpare();
     end;
@@ -492,6 +500,7 @@ begin
   remap.row := row;
   remap.logical := owner[row];
   remap.spare := next_spare;
+  remap.recopied := false;
   scrub.state := ScrubWaitRemap;
 end;
 
