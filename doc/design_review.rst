@@ -209,8 +209,8 @@ Second reading
    * - R2-3
      - A remap can copy a good line into a spare that has itself failed, and a failed spare cannot be marked retired in a full log entry.
      - serious
-     - The spare is read back before the table write; after a correctable copy read, errors outside the reported positions and the positions that the copy read corrected retire it (owner 510) and the next spare is tried. A copy that read uncorrectable is not judged by its read-back, so that a column not yet reported retires no spare under an uncorrectable line either.
-     - model and bench test=remap (a spare failing alone is retired), test=column (a column failing in every row retires no spare, with a correctable copy and with three uncorrectable ones)
+     - The spare is read back before the table write. After a correctable copy read, errors outside the reported positions and the positions that the copy read corrected send the row through a second copy into the same spare, and only errors outside the positions of that second copy read retire it (owner 510), after which the next spare is tried. A copy that read uncorrectable is not judged by its read-back. So a column not yet reported retires no spare, under an uncorrectable line, or when it starts failing during the remap.
+     - model and bench test=remap (a spare failing alone is retired), test=column (a column failing in every row retires no spare, with a correctable copy, with three uncorrectable ones, and starting at every clk_cfg edge of three remaps)
    * - R2-4
      - An asynchronous assertion of rst_cfg_n or rst_core_n changes registers that feed the running domain inside its setup window.
      - serious

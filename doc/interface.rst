@@ -478,7 +478,7 @@ Each bank's scrubber reads one physical row at a time, at least SCRUB_INTERVAL c
 
 The fault-log entry of a row counts the symbols corrected there outside the positions already reported as column faults. An uncorrectable scrub read sets the count to 63, except in a spare that received an uncorrectable line by a remap copy and has not been written by a request since, so that such a line takes one spare at most. Each bank counts, for each of the 72 positions, the rows of the current pass with an error in that position. At the end of a pass, each position whose count reaches COLUMN_THRESHOLD and that is not yet reported is reported once in COLUMN_FAULT, sets IRQ_STATUS[2] and is left out of the row counts from then on. When a pass reports a new position, the bank's row counts are all set to zero before the next pass starts.
 
-When the scrubber reaches a row whose count, as it stood before this visit, is at or above REMAP_THRESHOLD and whose owner is a logical line L, it reads table entry L. If the entry is uncorrectable or does not map L to that row, the remap is refused and IRQ_STATUS[4] set; the row is then scrubbed as usual, and the refusal is reported again at every pass while the mismatch lasts. Otherwise the row is copied to the next unused spare of the bank: the port closes, the copy read waits until no accepted request of the bank has yet to reach its data-macro access, the line is read (read again, with the port still closed, if it finds no corrector), corrected if it can be (an uncorrectable line is copied as stored), written to the spare and read back. If the copy read was correctable and the word read back differs from the word written in any symbol outside the reported positions and the positions that the copy read corrected, the spare's log entry becomes owner 510 (retired) and the next spare is tried. A copy that read uncorrectable is not judged by its read-back, since its written word cannot be told from a correct line; it takes the spare, whose own faults the scrubber finds once the host rewrites the line. Otherwise table entry L is rewritten to the spare with moved set, the old row's log entry becomes owner 510 with count 0, the spare's log entry becomes owner L with count 0, IRQ_STATUS[5] is set and the port reopens. When no spare is left, IRQ_STATUS[3] is set once and no more remaps are tried in that bank until the next initialization. Every initialization restarts the scrub pointers, the per-position counters, COLUMN_FAULT and SPARES, because the memory contents and the spare rows start afresh. Rows with owner 510 or 511 are neither counted nor copied.
+When the scrubber reaches a row whose count, as it stood before this visit, is at or above REMAP_THRESHOLD and whose owner is a logical line L, it reads table entry L. If the entry is uncorrectable or does not map L to that row, the remap is refused and IRQ_STATUS[4] set; the row is then scrubbed as usual, and the refusal is reported again at every pass while the mismatch lasts. Otherwise the row is copied to the next unused spare of the bank: the port closes, the copy read waits until no accepted request of the bank has yet to reach its data-macro access, the line is read (read again, with the port still closed, if it finds no corrector), corrected if it can be (an uncorrectable line is copied as stored), written to the spare and read back. If the copy read was correctable and the word read back differs from the word written in any symbol outside the reported positions and the positions that the copy read corrected, the row is copied to the same spare once more (read, corrected and written) and read back again, with the positions that this second copy read corrected left out instead. Only if that read-back differs too does the spare's log entry become owner 510 (retired), and the next spare is then tried in the same way. So a column failing in every row, not yet reported, retires no spare, whether it failed before the copy read or started during the remap. A copy that read uncorrectable is not judged by its read-back, since its written word cannot be told from a correct line; it takes the spare, whose own faults the scrubber finds once the host rewrites the line. Otherwise table entry L is rewritten to the spare with moved set, the old row's log entry becomes owner 510 with count 0, the spare's log entry becomes owner L with count 0, IRQ_STATUS[5] is set and the port reopens. When no spare is left, IRQ_STATUS[3] is set once and no more remaps are tried in that bank until the next initialization. Every initialization restarts the scrub pointers, the per-position counters, COLUMN_FAULT and SPARES, because the memory contents and the spare rows start afresh. Rows with owner 510 or 511 are neither counted nor copied.
 
 A fault-log entry with a parity error is repaired: the scrubber searches the table entries of lines 0 to 495 for the entry that maps to the row and rewrites the log entry with that line as owner, or 511 if none maps there, and count 0. IRQ_STATUS[6] is set.
 

@@ -206,7 +206,7 @@ The scrubber of each bank reads one physical row at the programmed interval in a
 
 The fault-log entry of a row counts the symbols corrected in it outside the positions already reported as column faults. Each bank keeps 72 per-position counters of 10 bits, counting the rows of one pass with an error in that position. Column faults are reported at the end of a pass, and a pass that reports a new one zeroes the bank's row counts before the next pass, so that a column fault never consumes a spare. Remap decisions use the count as it stood before the row's visit, which holds only counts from completed passes.
 
-A remap is a short mode change. The port closes, the copy read waits until no admitted request of that bank is before its E3, the line is read, corrected if it can be and written to the spare, and the spare is read back. After a correctable copy read, a spare that reads back with errors outside the reported positions and the positions corrected in the copy read is retired and the next one is tried, so that a column that fails in every row retires no spare before it is reported. A copy that read uncorrectable is not judged by its read-back: its written word cannot be told from a correct line, and a column not yet reported would otherwise retire every spare of the bank. It takes the spare, and the spare's own faults are found by the scrubber once the host rewrites the line. The table entry is then rewritten, the log entries of both rows are updated and the port reopens. An uncorrectable row is copied as stored, so that it still reads uncorrectable until the host rewrites it. The scrubber keeps a flag for each spare that holds such a copy, set by the table rewrite and cleared by a host write to the row or an initialization, and does not count the spare's uncorrectable reads while it is set.
+A remap is a short mode change. The port closes, the copy read waits until no admitted request of that bank is before its E3, the line is read, corrected if it can be and written to the spare, and the spare is read back. After a correctable copy read, a spare that reads back with errors outside the reported positions and the positions corrected in the copy read gets a second copy: the row is read, corrected and written to the spare again, and the spare is read back with the positions of the second copy read left out. Only a spare that fails this second read-back as well is retired, and the next spare is tried in the same way. A column that fails in every row therefore retires no spare before it is reported, including a column that starts failing after the first copy read, which the second copy read corrects. The port stays closed for the second copy, so such a remap holds the port about 25 cycles longer (the column run of the testbench). A copy that read uncorrectable is not judged by its read-back: its written word cannot be told from a correct line, and a column not yet reported would otherwise retire every spare of the bank. It takes the spare, and the spare's own faults are found by the scrubber once the host rewrites the line. The table entry is then rewritten, the log entries of both rows are updated and the port reopens. An uncorrectable row is copied as stored, so that it still reads uncorrectable until the host rewrites it. The scrubber keeps a flag for each spare that holds such a copy, set by the table rewrite and cleared by a host write to the row or an initialization, and does not count the spare's uncorrectable reads while it is set.
 
 Test
 ----
