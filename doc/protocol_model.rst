@@ -23,7 +23,7 @@ Every agent holds a state and one single-place channel from each other agent. A 
    * - scrubber
      - visits rows, reads and corrects them, hands the write-back to the arbiter and starts a remap when the row's count is at the threshold. It forwards a BIST abandon to a remap it is waiting for.
    * - remap engine
-     - checks the table entry, closes the port, waits for drained, copies the row (reading again after a drop), writes the spare, reads it back, rewrites the table entry, updates both log entries and reopens the port.
+     - checks the table entry, closes the port, waits for drained, copies the row (reading again after a drop), writes the spare and reads it back, copies the row into the same spare once more when that read-back finds errors, retires the spare only when the second read-back finds errors too, rewrites the table entry, updates both log entries and reopens the port.
    * - BIST controller
      - closes the port, abandons scrub work, waits until every accepted request is in a response place and the scrubber has given up its work, then runs BIST and the initialization and reopens the port.
 
@@ -116,7 +116,7 @@ The pipeline and the corrector move on every edge, so in the pipeline model only
 Results
 -------
 
-Each run used two threads. rumur 2025.02.02, from the Debian package, generated the checkers, and they were compiled with ``cc -O2 -mcx16``. The times are from the last run of ``make model``. Earlier runs of the same models, on a machine shared with other jobs, took between 116 and 125 s for the message model and between 78 and 93 s for the pipeline model.
+Each run used two threads. rumur 2025.02.02, from the Debian package, generated the checkers, and they were compiled with ``cc -O2 -mcx16``. The figures are from the last run of ``make model``, on a machine that ran other jobs beside it.
 
 .. list-table::
    :header-rows: 1
@@ -127,17 +127,17 @@ Each run used two threads. rumur 2025.02.02, from the Debian package, generated 
      - time
      - result
    * - message
-     - 2,580,101
-     - 11,574,754
-     - 116 s
+     - 2,845,569
+     - 12,996,758
+     - 111 s
      - no error, every cover reached
    * - pipeline
-     - 994,436
-     - 3,860,833
-     - 82 s
+     - 999,936
+     - 3,877,633
+     - 66 s
      - no error, every cover reached
 
-In trial runs of an earlier version with two host requests in flight, the message model passed 13 million states in five minutes without finishing. Without BIST it explored 8 million states, but its liveness proof did not end within the five minutes. The message model therefore keeps one request in flight, and requests that overlap each other are checked in the pipeline model. The whole of ``make model``, with the planted-fault runs below, took 16 minutes.
+In trial runs of an earlier version with two host requests in flight, the message model passed 13 million states in five minutes without finishing. Without BIST it explored 8 million states, but its liveness proof did not end within the five minutes. The message model therefore keeps one request in flight, and requests that overlap each other are checked in the pipeline model. The whole of ``make model``, with the planted-fault runs below, took 11 minutes.
 
 Planted faults
 --------------
@@ -191,12 +191,12 @@ Each property was seen to fail on a fault planted in a copy of the model (the co
    * - message and pipeline
      - a retired spare stays the next spare
      - unused spares unowned
-     - The read-back of spare row 2 finds errors. Row 2 is retired but is still the next spare.
+     - The read-back of spare row 2 finds errors after the first copy and again after the second. Row 2 is retired but is still the next spare.
      - test=remap
    * - message
      - the idle remap engine does not expect an abandon
      - unexpected message (remap engine when idle)
-     - The read-back of spare row 2 finds errors, so the remap engine retires it, finds no spare left, reopens the port and replies to the scrubber. A BIST start reaches the scrubber before that reply, and the abandon that the scrubber forwards reaches an idle engine.
+     - A BIST start reaches the scrubber while the remap of row 0 waits for drained, and the scrubber forwards an abandon. The remap engine takes the port's and the arbiter's messages first, copies row 0 to spare row 2, rewrites the table and log entries, reopens the port and replies to the scrubber, and the abandon then reaches an idle engine.
      - test=bist
    * - message
      - a BIST start is taken before the port has seen the last reopen
