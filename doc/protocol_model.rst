@@ -196,7 +196,7 @@ Each property was seen to fail on a fault planted in a copy of the model (the co
    * - message
      - the idle remap engine does not expect an abandon
      - unexpected message (remap engine when idle)
-     - A BIST start reaches the scrubber while the remap of row 0 waits for drained, and the scrubber forwards an abandon. The remap engine takes the port's and the arbiter's messages first, copies row 0 to spare row 2, rewrites the table and log entries, reopens the port and replies to the scrubber, and the abandon then reaches an idle engine.
+     - The remap engine copies row 0 to spare row 2, rewrites the table and log entries, reopens the port and replies to the scrubber. A BIST start reaches the scrubber before that reply, and the abandon that the scrubber forwards reaches an idle engine.
      - test=bist
    * - message
      - a BIST start is taken before the port has seen the last reopen
