@@ -303,8 +303,8 @@ Full scan covers the clk_core and clk_cfg registers in eight chains. Chain i run
    * - chain
      - scan input
      - scan output
-     - flops (release 1.6)
-     - lockup latches (release 1.6)
+     - flops (release 1.7)
+     - lockup latches (release 1.7)
    * - 0
      - scan_in[0]
      - scan_out[0]
@@ -323,12 +323,12 @@ Full scan covers the clk_core and clk_cfg registers in eight chains. Chain i run
    * - 3
      - scan_in[3]
      - scan_out[3]
-     - 2,138
+     - 2,139
      - 2
    * - 4
      - scan_in[4]
      - scan_out[4]
-     - 2,138
+     - 2,139
      - 2
    * - 5
      - scan_in[5]
@@ -346,7 +346,7 @@ Full scan covers the clk_core and clk_cfg registers in eight chains. Chain i run
      - 2,138
      - 2
 
-The netlist of release 1.6 holds 17,107 scan flops on the chains, with the 237 TAP registers and the 12 flops of the test exit reset off them. A load of the longest chain takes 2,139 clk_core cycles, which is 107.0 us at 20 MHz.
+The netlist of release 1.7 holds 17,109 scan flops on the chains, with the 237 TAP registers and the 12 flops of the test exit reset off them. A load of the longest chain takes 2,139 clk_core cycles, which is 107.0 us at 20 MHz.
 
 Each chain holds one section of clk_cfg flops between two stretches of clk_core flops. A negative-level lockup latch (sg13g2_dllrq_1, RESET_B tied high) is placed at each of the two points where the chain passes between the clk_core and clk_cfg trees. The latch is clocked by the launching flop's clock and is transparent while that clock is low, so it adds no shift cycle. scan_out[i] is the last flop of the chain gated by the internal scan enable (scan_en and test_mode). It follows the chain only in test mode with scan_en high and is low otherwise.
 
@@ -545,13 +545,13 @@ TAP definition
 Not checked
 -----------
 
-The block is not signed off. Its layout does not yet route clean, and the sign-off pending list names the open items. The figures below are those of release 1.6 (the layout of commit 74611d1, run 1.9) unless they name another release.
+The block is not signed off. Its layout does not yet route clean, and the sign-off pending list names the open items. The figures below are those of release 1.7 (the layout of commit b40991b, run 1.10) unless they name another release.
 
-- Routing. The router leaves 3,236 violations after the ECO stage. The routing stage's global route overflows by 78,668 tracks, and 182 of 384 regions of 100 um stay above 80% density at the end. The data macros lead their capture registers by 0.529 to 1.403 ns (mean 0.904 ns) against 0.4 ns plus or minus 0.1 ns, and hold buffers take 2.32% of the cell area against under 2%.
-- Sign-off. The sign-off run of release 1.6 ended OPEN (runs/release_1_6.rst): routing (5,246 rule violations and 2,200 shorts), antenna (113 nets), DRC (758 on 5 rules), LVS (224 shorts), slack, clocks (a clock pin slew of 170 ps at typical on 1 pin) and electrical (14 slew and 15 load misses at the slow corner) are open. Setup misses by 2.971 ns at the slow corner in every mode but shift, and 456 of the 570 outputs miss their output budget at the slow corner by up to 0.748 ns (rsp_rdata, through hold delay cells). Hold misses by 0.059 ns at the fast corner on 35 paths from req_wdata into the request port, and in shift the output hold misses by up to 0.213 ns on 25 outputs (worst irq). Recovery and removal are met in every mode and corner. Every port is buffered.
-- Views. The views of release 1.6 come from a routing that still has violations, so its SPEF files describe a layout that is not clean. The extraction rules hold one process model, and the three SPEF files carry the same parasitics.
-- Models. ``make model-timing`` failed at both corners on the views of release 1.6, with 4 of 4,764 arcs beyond its 30 ps limit at each: the setup and hold arcs of scan_en, where the model gives the larger figure (by up to 1.34 ns of hold at the slow corner). The cause is not known. The typical model was not compared.
+- Routing. The router leaves 223 violations after the ECO stage. The routing stage's global route overflows by 75,389 tracks, and 177 of 384 regions of 100 um stay above 80% density at the end. The data macros lead their capture registers by 0.216 to 0.552 ns (mean 0.405 ns) against 0.4 ns plus or minus 0.1 ns. Hold buffers take 1.50% of the cell area.
+- Sign-off. The sign-off run of release 1.7 ended OPEN (runs/release_1_7.rst): routing (343 rule violations and 142 shorts), antenna (69 nets), DRC (48 on 4 rules), LVS (69 shorts), slack and electrical (13 slew and 17 load misses at the slow corner) are open, and every clock item passes. Setup misses by 4.100 ns at the slow corner in every mode but shift, and 4 of the 570 outputs miss their output budget at the slow corner by up to 0.116 ns (rsp_rdata). Hold misses by 0.058 ns at the fast corner on 53 paths from req_wdata into the request port. Recovery misses by 0.478 ns at the slow corner in shift and capture, from por_n to bank 0's table collar, and is met in the other modes; removal is met everywhere. Every port is buffered.
+- Views. The views of release 1.7 come from a routing that still has violations, so its SPEF files describe a layout that is not clean. The extraction rules hold one process model, and the three SPEF files carry the same parasitics.
+- Models. ``make model-timing`` failed at both corners on the views of release 1.7, with 5 of 4,764 arcs beyond its 30 ps limit at the slow corner and 4 at the fast one: the setup and hold arcs of scan_en, where the model gives the larger figure (by up to 0.83 ns of hold at the slow corner), and at the slow corner the hold arc of s_axi_awaddr[8] (41 ps). The cause is not known. The typical model was not compared.
 - Chip use of the views. No chip-level timing run has read the models, no chip floorplan has read the LEF, the supply netlist has not been through LVS, and the GDS was checked only for its top cell and size.
-- Scan. The chain lengths given here are those of release 1.6. scan_en is timed in shift against its budget, with +23.5 ns of setup at the slow corner and +0.36 ns of hold at the fast corner at the worst of its 17,108 scan enables in run Y1, release 1.4's layout rebuilt (runs/shift_scan_en.rst); release 1.6's shift timing is met, and the scan_en figures of its run were not read, and held constant in the other modes. Capture was not simulated, and no test patterns have been run.
-- Simulations. The hand-over simulations ran on the netlists of releases 1.0 to 1.6, with zero delay and no annotated timing. They show neither the hold margins of the chains and lockup latches nor the settling of tdo against the tester's strobe. The TAP ran at one tck phase against clk_core, BIST started only with the block idle, and the faulty macro models had one stuck bit at one address.
+- Scan. The chain lengths given here are those of release 1.7. scan_en is timed in shift against its budget, with +23.5 ns of setup at the slow corner and +0.36 ns of hold at the fast corner at the worst of its 17,108 scan enables in run Y1, release 1.4's layout rebuilt (runs/shift_scan_en.rst); release 1.7's shift setup and hold are met and its recovery from por_n misses as above, and the scan_en figures of its run were not read. scan_en is held constant in the other modes. Capture was not simulated, and no test patterns have been run.
+- Simulations. The hand-over simulations ran on the netlists of releases 1.0 to 1.7, with zero delay and no annotated timing. They show neither the hold margins of the chains and lockup latches nor the settling of tdo against the tester's strobe. The TAP ran at one tck phase against clk_core, BIST started only with the block idle, and the faulty macro models had one stuck bit at one address.
 - Supply drop. The drop was measured on the layout of release 1.0 at the BIST power, and its figure at 1.25 times that power is scaled, not measured. The chip's drop to the taps is not known to the block.

@@ -103,7 +103,7 @@ Sign-off
      - N/A
      - nothing to judge
 
-The drop map of the release layout, drawn by scripts/ir_map.py from the command's voltage tables (VDD left, VSS right, blue no drop, red the worst 12.5 mV), shows the drop worst at mid-height in the west strip, the place farthest from the twelve taps on the north and south edges (the picture file below now holds the map of release 1.6, drawn the same way, red at 12.4 mV):
+The drop map of the release layout, drawn by scripts/ir_map.py from the command's voltage tables (VDD left, VSS right, blue no drop, red the worst 12.5 mV), shows the drop worst at mid-height in the west strip, the place farthest from the twelve taps on the north and south edges (the picture file below now holds the map of release 1.7, drawn the same way, red at 13.3 mV):
 
 .. image:: pictures/sru_ir_drop.png
 

@@ -80,4 +80,4 @@ What release 1.4 changed and what it found
 - Port timing on rsp_ready (DR-28): the sign-off command's slack tables of this run (timing/func/slow and fast, one row per endpoint with the start of its worst path) name rsp_ready at 16 endpoints at the slow corner, worst setup +0.056 ns to u_rsp_queue.rsp_tag[7], and at 23 at the fast corner, worst hold +0.247 ns to u_rsp_queue.rsp_rdata[266]. Paths from rsp_ready to endpoints whose worst path starts elsewhere are not in these tables and were not read.
 - Macro clock lead: closer to its target than release 1.3 but still outside for bank 0's strips 0 to 4, whose macro branches arrive late on the extracted routes (runs/slot_eco.rst).
 
-Pictures (the files now hold release 1.6's, drawn the same way): runs/pictures/sru_routed.png and sru_violations.png were drawn by ``make pictures-routed`` from this run's final layout (238 violations drawn), and sru_ir_drop.png by scripts/ir_map.py from this run's voltage tables (VDD left, VSS right, blue no drop, red the worst 12.3 mV); the drop is worst at mid-height in the west strip and along the middle channel.
+Pictures (the files now hold release 1.7's, drawn the same way): runs/pictures/sru_routed.png and sru_violations.png were drawn by ``make pictures-routed`` from this run's final layout (238 violations drawn), and sru_ir_drop.png by scripts/ir_map.py from this run's voltage tables (VDD left, VSS right, blue no drop, red the worst 12.3 mV); the drop is worst at mid-height in the west strip and along the middle channel.

@@ -90,6 +90,6 @@ What release 1.6 found
 - Slack: the worst setup path runs from bank 0's read-injection flag of strip 0 to the syndrome register; the slack of the scrubber's read-back compare, worst in release 1.5, was not read in this run's reports, which list five paths a group. Hold misses at fast on 35 request inputs into the request port's first stage, and in shift on irq and other outputs.
 - Mutants: survivor 97 holds '!init_write' at 1 in u_log1.scrub_grant of the fault log. By reasoning, not by a proof, no test at the ports can reach it: the scrubber's log request and an initialization write never meet, since an initialization starts only from a reset, which resets the scrubbers at the same edge, or at the end of BIST, which starts only with both scrubbers idle and stopped, and the initialization holds the scrubbers in restart while it runs. The sign-off command did not prove it equivalent.
 
-Pictures: runs/pictures/sru_routed.png and sru_violations.png are drawn by ``make pictures-routed`` from this run's final layout (3,236 violations drawn), and sru_ir_drop.png by scripts/ir_map.py from this run's voltage tables (VDD left, VSS right, blue no drop, red the worst 12.4 mV).
+Pictures (the files now hold release 1.7's, drawn the same way): runs/pictures/sru_routed.png and sru_violations.png were drawn by ``make pictures-routed`` from this run's final layout (3,236 violations drawn), and sru_ir_drop.png by scripts/ir_map.py from this run's voltage tables (VDD left, VSS right, blue no drop, red the worst 12.4 mV).
 
 Not run in this release: the kit's extra DRC rules (left out above 10,000 cells, as in every release).

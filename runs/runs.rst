@@ -1086,6 +1086,42 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - 3,236
      - 2.648
      - release_1_6.rst
+   * - 1.10
+     - synthesis of commit b40991b, 138,372 cells
+     - -2.38
+     - -136.6
+     -
+     -
+     -
+     - 2.080
+     - release_1_7.rst
+   * - 1.10
+     - clock tree, 166,480 cells
+     - +0.147
+     - 0.0
+     - -0.016
+     -
+     -
+     - 2.588
+     - release_1_7.rst
+   * - 1.10
+     - routing stage
+     -
+     -
+     -
+     - 75,389
+     - 787
+     -
+     - release_1_7.rst
+   * - 1.10
+     - final, release run of commit b40991b (the flow of 1.9), 168,858 cells
+     - -3.333
+     - -255.5
+     - +0.050
+     - 75,389
+     - 223
+     - 2.615
+     - release_1_7.rst
 
 Synthesis slack is the synthesis tool's timing with ideal clocks and wires by fan-out, and its worst path runs from ``u_clocks.test_history`` to ``s_axi_wready`` in runs E and H. Each run used the RTL as it stood when it started, and run H's synthesis, floorplan, placement, global route and pictures come from one state of it, which run I laid out at CORRECTORS = 1. Every global route stopped after 10 rounds of congestion repair with overflow left, which in run H was 80,535 tracks on Metal2, 46,347 on Metal3, 67,068 on Metal4 and 31,760 on Metal5. Run G is a measurement only, because its 8.728 mm2 outline breaks the limits.
 
@@ -1111,3 +1147,5 @@ Runs X12 to X17 and 1.7 time the final stage on the extraction with the LEF's vi
 Run Y1 rebuilt release 1.4's layout from an empty build folder at 6 threads, and its figures equal run 1.7's. Run X20 laid out the mended RTL of release 1.5 in a fresh clone at 8 threads, and run 1.8, the release run, equals it stage by stage. Run X21 read X20's clock tree stage and ran the routing, ECO and final stages at 6 threads with up to 10 routing iterations instead of 5 (runs/release_1_5.rst).
 
 Run 1.9 is the release run of commit 74611d1, laid out from an empty build folder in a fresh clone at 8 threads with the flow of run 1.8 (runs/release_1_6.rst).
+
+Run 1.10 is the release run of commit b40991b, laid out the same way with the flow of run 1.9 (runs/release_1_7.rst). Its overflow is that of the routing stage's last global route.

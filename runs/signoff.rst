@@ -1,6 +1,11 @@
 Sign-off runs
 =============
 
+Release run 1.7
+---------------
+
+The whole sign-off of release 1.7 ran inside ``make signoff SIGNOFF_RECORD=--record`` at commit b40991b on run 1.10's layout, in a fresh clone with the locked limits beside it, and ended ``SIGNOFF OPEN``: 23 checks passed, and routing, antenna, drc, lvs, slack and electrical stayed open on their pending rows; record wrote runs/signoff.csv. runs/release_1_7.rst gives every check's figures, and runs/signoff_excerpt.txt holds the command's printed lines.
+
 Release run 1.6
 ---------------
 
@@ -76,7 +81,7 @@ The widened TopMetal1 straps bring the drop within its limit, and the port buffe
 
 .. image:: pictures/sru_ir_drop.png
 
-The drop map above (the picture file now holds the map of release 1.6) was run T's, drawn by scripts/ir_map.py from the command's voltage tables (VDD left, VSS right, blue no drop, red the worst 12.1 mV); its worst figures equal the command's. The drop is worst along the center line, the point farthest from the twelve taps on the north and south edges, as DR-23 foresaw.
+The drop map above (the picture file now holds the map of release 1.7) was run T's, drawn by scripts/ir_map.py from the command's voltage tables (VDD left, VSS right, blue no drop, red the worst 12.1 mV); its worst figures equal the command's. The drop is worst along the center line, the point farthest from the twelve taps on the north and south edges, as DR-23 foresaw.
 
 Run Q
 -----
