@@ -68,7 +68,7 @@ RTL freeze: the RTL was frozen at commit 40f92d0. One change was made under the 
 
 What is closed: the specification (doc/), the reference model and its known vectors, the Murphi models, the RTL of every unit at full size, the testbench with its runs and full line and branch coverage, the regression at CORRECTORS = 2 and 3, the mutation check, the constraints of the five modes, the slice-row floorplan and its check, the flow from synthesis to a routed and merged GDS with the scripted ECO stage, clock-domain crossings, buffered ports, equivalence of the routed netlist with the RTL, removal in every mode and corner, the clock items of the sign-off command, the own checks of the final netlist, the hand-off views with their consistency check, and the integration notes. The faults found by simulation of the RTL at its ports are mended, each with a test in the testbench or the netlist runs that fails before the mend: the port admits a request at the edge after a response frees its place and passes a clean line ahead of corrector results into an empty completion order, an uncorrectable line takes one spare, a column failing in every row retires no spare, whether the copy read of the row being moved is correctable or not and whether the column fails before the copy read or starts during the remap (the column run's last six cases, the last three sweeping the column's start over every clk_cfg edge of a remap, also at CORRECTORS = 3), a window write of a table entry is not undone by the table scrub, a reset during BIST keeps the data sheet's quiet cycles around A_BIST_EN, the TAP captures BIST_STATUS as all zero or the whole last result, leaving test mode always resets for 8 cycles, and scan_en is timed in shift (runs/shift_scan_en.rst). The documents state the minimum reset pulse and the outcomes that the interface had left open.
 
-CI: `make test` passed at commit dec09e6 (14 minutes). `.ci/run` runs at every landing; its result for this release is given in the release record when it has run.
+CI: `.ci/run` of commit 1a254d5, in a fresh clone with an empty build folder and HOME, passed every stage in 71 minutes, and its flow gave the same final-stage figures as run 1.10 (168,858 cells, 223 router violations, setup -3.333 ns, hold +0.050 ns, hold buffers 1.50%).
 
 ![violations left by the router in release 1.7](runs/pictures/sru_violations.png)
 
