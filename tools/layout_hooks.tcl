@@ -7,3 +7,8 @@ proc extract_for_timing {rules} {
 proc route_time_limit {seconds} {
   return [list -droute_time_limit $seconds]
 }
+
+# the router's mending of the markers that detailed routing left on a routed design; returns the count left
+proc finish_routing {} {
+  return [finish_route]
+}
