@@ -2,7 +2,7 @@
 upper = $(if $(filter route,$(1)),ROUTE,ECO)
 LATE_ENV := $(FLOW_ENV) FLOW_CORNERS="slow fast"
 CTS_HASH := $(call hash,$(FLOW_COMMON) flow/lib/cts.tcl flow/lib/reset_tree.tcl flow/lib/port_buffers.tcl flow/$(BLOCK)/settings_place.tcl flow/$(BLOCK)/settings_cts.tcl,$(STITCH_HASH))
-ROUTE_HASH := $(call hash,$(FLOW_COMMON) flow/lib/route.tcl flow/$(BLOCK)/settings_route.tcl,$(CTS_HASH))
+ROUTE_HASH := $(call hash,$(FLOW_COMMON) flow/lib/route.tcl flow/lib/macro_diodes.tcl flow/$(BLOCK)/settings_route.tcl,$(CTS_HASH))
 ECO_HASH := $(call hash,$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/reset_tree.tcl flow/$(BLOCK)/settings_place.tcl flow/$(BLOCK)/settings_cts.tcl flow/$(BLOCK)/settings_route.tcl,$(ROUTE_HASH))
 # the final views come from the ECO stage's database, or from the routed one with FINAL_SOURCE=route
 FINAL_SOURCE ?= eco

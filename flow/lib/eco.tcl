@@ -60,8 +60,9 @@ proc cell_places {layout} {
 }
 
 # the new and resized cells are placed among the old ones, held still, and the nets on their pins are
-# routed again from the incremental global route
-proc eco_round {round} {
+# routed again from the incremental global route; a round of kind "repair" repairs limits, setup and hold
+# and puts diodes on the detailed routes, one of kind "antenna" repairs antennas alone, with diodes and bridges
+proc eco_round {round {kind repair}} {
   global layout rules fill_cells slew_margin cts_hold_margin route_iterations eco_route_seconds highest_layer
   global antenna_diode antenna_margin eco_setup_margin eco_slew_margin
   extract_on_lef_resistance $rules
@@ -69,19 +70,28 @@ proc eco_round {round} {
   set before [cell_places $layout]
   remove_fillers
   global_route -start_incremental
-  # the reset trees are held through the repairs: on routed wires repair_design strung repeaters along
-  # them again, and recovery from por_n went from +2.233 ns after the clock tree to -1.009 ns (run X7)
-  set held [reset_tree_nets]
-  hold_nets $held 1
-  repair_design -slew_margin $eco_slew_margin
-  # setup on the extracted routes, cells held where they stand: after routing, weak drivers sat on long
-  # wires that the router had taken round crowded places (run X7: -3.913 ns before the round)
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again -skip_remap
-  repair_timing -hold -hold_margin $cts_hold_margin
-  hold_nets $held 0
+  if {$kind eq "repair"} {
+    # the reset trees are held through the repairs: on routed wires repair_design strung repeaters along
+    # them again, and recovery from por_n went from +2.233 ns after the clock tree to -1.009 ns (run X7)
+    set held [reset_tree_nets]
+    hold_nets $held 1
+    repair_design -slew_margin $eco_slew_margin
+    # setup on the extracted routes, cells held where they stand: after routing, weak drivers sat on long
+    # wires that the router had taken round crowded places (run X7: -3.913 ns before the round)
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again -skip_remap
+    repair_timing -hold -hold_margin $cts_hold_margin
+    hold_nets $held 0
+  }
 
-  # diodes from the detailed routes; their nets are routed again with the rest
-  repair_antennas $antenna_diode -diode_only -ratio_margin $antenna_margin
+  if {$kind eq "repair"} {
+    # diodes from the detailed routes; their nets are routed again with the rest
+    repair_antennas $antenna_diode -diode_only -ratio_margin $antenna_margin
+  } else {
+    # on the detailed routes, bridges to a higher layer beside the gates as well as diodes: with
+    # diodes alone the repair could not mend 63 of 68 nets (run D1), and with bridges a repair and one
+    # routing left 4 of 74 on release 1.7's layout (run A3)
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  }
   set changed {}
   foreach inst [$layout getInsts] {
     set name [$inst getName]
@@ -126,6 +136,20 @@ proc eco_round {round} {
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   eco_round $round
 }
+# the repair rounds' routing moves wires and leaves nets over the antenna ratio again: antenna rounds on
+# the routed wires, until check_antennas finds none or the rounds run out
+for {set pass 1} {$pass <= $eco_antenna_rounds} {incr pass} {
+  set nets [check_antennas]
+  puts "eco antenna round $pass: $nets nets over the antenna ratio"
+  if {$nets == 0} {
+    break
+  }
+  eco_round "antenna $pass" antenna
+}
+puts "eco: [check_antennas] nets over the antenna ratio after the antenna rounds"
+# the router's own mending of the markers that the last detailed route left
+puts "eco: [finish_routing] router markers left after mending"
+puts "eco: [check_antennas] nets over the antenna ratio after mending"
 extract_on_lef_resistance $rules
 eco_figures "after"
 write_db $build/eco/$block.odb

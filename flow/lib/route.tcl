@@ -14,6 +14,14 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# a diode, or the tie cell that holds it, beside every SRAM input, on free sites among the placed cells,
+# before the nets are routed
+source flow/lib/macro_diodes.tcl
+macro_diodes $antenna_diode macro_diode_
+source flow/lib/supplies.tcl
+detailed_placement
+check_placement -verbose
+
 global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
   -congestion_report_file $build/route/congestion.rpt
 estimate_parasitics -global_routing

@@ -20,6 +20,8 @@ set route_seconds 3600
 # than 1,200 s for its five iterations (run ECO1)
 # setup margin of the ECO stage's repair; a second round repairs what the first round's routing moved
 set eco_rounds 2
+# rounds of diodes alone on the routed wires after the repair rounds, until check_antennas finds none
+set eco_antenna_rounds 3
 # slew margin of the ECO stage's repair_design: on extracted routes the estimate's uncertainty, which the
 # placement's half of the limit held in hand, is gone, and at that margin the repair changed 2,114 cells on
 # routed wires in the first round (1,372 slews under half the limit; 104 over the limit itself), whose
