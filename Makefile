@@ -128,7 +128,7 @@ include tools/equiv.mk
 .PHONY: test ci ci-sources ci-signoff ci-flow
 # checks of the sources alone
 test: model-test vectors-check unit-ecc unit-test-units unit-core bench-correctors bench-faults floorplan-check-selftest \
-  netlist-chains-selftest route-check-selftest views-check-selftest model-timing-selftest
+  netlist-chains-selftest route-check-selftest antenna-strict-selftest views-check-selftest model-timing-selftest
 
 # the testbench, its coverage and its mutants through the sign-off command
 ci-signoff:
@@ -154,7 +154,7 @@ ci: test ci-signoff ci-flow
 .PHONY: signoff
 # the whole sign-off run on the final layout and the own checks, outside CI; every step runs, and any
 # miss fails the target
-SIGNOFF_OWN := route-check power-sources-check final-checks equiv handover-sims views-check model-timing
+SIGNOFF_OWN := route-check power-sources-check final-checks equiv handover-sims views-check model-timing antenna-strict
 # --record renews runs/signoff.csv from the run, after a change that moves the main figures
 SIGNOFF_RECORD ?=
 

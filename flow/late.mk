@@ -70,3 +70,37 @@ power-sources-check: $(STAMPS)/final
 pictures-routed: $(STAMPS)/final
 	mkdir -p runs/pictures
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture_routed.tcl > $(BUILD)/pictures_routed.log 2>&1 || { tail -20 $(BUILD)/pictures_routed.log; exit 1; }
+
+# antennas on the merged GDS by the kit's antenna deck made strict (scripts/antenna_strict_deck.sh): a
+# diode or a driver counts only from the metal layer that joins it, and the SRAMs' own wires and gates
+# count, neither of which the sign-off command's antenna check sees; a ratio up to 220 may stand. It takes
+# about 50 minutes, so it runs with the sign-off, not in CI.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 4
+ANTENNA_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict: $(STAMPS)/final
+	rm -rf $(BUILD)/antenna
+	mkdir -p $(BUILD)/antenna
+	sh scripts/antenna_strict_deck.sh $(ANTENNA_DECKS) $(BUILD)/antenna/strict.drc
+	klayout -b -r $(BUILD)/antenna/strict.drc -rd input=$(BUILD)/final/$(BLOCK).gds -rd topcell=$(BLOCK) \
+	  -rd report=$(BUILD)/antenna/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(BUILD)/antenna/klayout.log 2>&1 \
+	  || { tail -20 $(BUILD)/antenna/klayout.log; exit 1; }
+	$(PYTHON) scripts/antenna_strict.py --lyrdb $(BUILD)/antenna/antenna.lyrdb --def $(BUILD)/final/$(BLOCK).def \
+	  $(foreach lef,$(ANTENNA_LEFS),--lef $(lef)) --pending signoff/pending | tee $(BUILD)/antenna/antenna_strict.txt; \
+	  exit $${PIPESTATUS[0]}
+
+antenna-strict-selftest:
+	mkdir -p $(BUILD)
+	! $(PYTHON) scripts/antenna_strict.py --lyrdb tests/cases/antenna_strict_bad.lyrdb --def tests/cases/antenna_strict.def \
+	  --lef tests/cases/antenna_strict.lef --pending tests/cases/route_pending_none > $(BUILD)/antenna_strict_bad.txt
+	grep -q "^FAIL antenna_strict: 4 markers on 4 cells: 3 over 220" $(BUILD)/antenna_strict_bad.txt
+	grep -q "^MISS gate_over (cell_a) .*250.0 on Metal4" $(BUILD)/antenna_strict_bad.txt
+	grep -q "^MISS macro_b (block_b) .*240.0 on Metal4" $(BUILD)/antenna_strict_bad.txt
+	grep -q "^MISS Ant.d_Via1 gate_over" $(BUILD)/antenna_strict_bad.txt
+	$(PYTHON) scripts/antenna_strict.py --lyrdb tests/cases/antenna_strict_good.lyrdb --def tests/cases/antenna_strict.def \
+	  --lef tests/cases/antenna_strict.lef --pending tests/cases/route_pending_none > $(BUILD)/antenna_strict_good.txt
+	grep -q "^STANDS gate_within (cell_a) .*210.0 on Metal3" $(BUILD)/antenna_strict_good.txt
+	@echo "every planted fault is reported"
