@@ -144,9 +144,10 @@ from = ["por_n"]
 modes = ["capture", "shift"]
 reason = "in test mode the core and cfg resets come straight from por_n, which the tester changes only with the clocks stopped"
 
-# a release leaves the kit's extra rules out above 10,000 cells, and routine runs do the same
+# the kit's extra rules, the minimum metal areas among them, are run on every sign-off run; a release
+# run leaves them out above 10,000 cells
 [decks]
-extra_rules = false
+extra_rules = true
 
 [power]
 workload = "test=workload"
