@@ -14,15 +14,7 @@ import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
-
-def read_pending(path):
-    rows = {}
-    with open(path) as pending:
-        for line in pending:
-            if line.strip() and not line.startswith("#"):
-                key, _, reason = line.strip().partition(" ")
-                rows[key] = reason.strip()
-    return rows
+from pending_list import read_pending
 
 
 def read_sizes(paths):

@@ -5,15 +5,7 @@ import argparse
 import re
 import sys
 
-
-def read_pending(path):
-    rows = {}
-    with open(path) as pending:
-        for line in pending:
-            if line.strip() and not line.startswith("#"):
-                key, _, reason = line.strip().partition(" ")
-                rows[key] = reason.strip()
-    return rows
+from pending_list import read_pending
 
 
 def read_figures(path):
