@@ -169,13 +169,15 @@ proc macro_diodes::region_of {xlo ylo xhi yhi} {
   return ""
 }
 
-proc macro_diodes::place {layout master name net x y} {
+# puts a cell on the free sites nearest (x, y); the legalizer keeps a region's sites for its group's
+# members, so a cell that falls wholly inside a strip's band joins that strip's group, and one across a
+# band's edge is placed again; returns the distance moved from (x, y)
+proc macro_diodes::settle {cell x y} {
   variable site_w
+  set master [$cell getMaster]
   set sites [expr {[$master getWidth] / $site_w}]
   set width [$master getWidth]
   set height [$master getHeight]
-  # the legalizer keeps a region's sites for its group's members: a diode that falls wholly inside a
-  # strip's band joins that strip's group, and one across a band's edge is placed again
   while {1} {
     lassign [claim $x $y $sites] px py orient cost
     set group [region_of $px $py [expr {$px + $width}] [expr {$py + $height}]]
@@ -183,13 +185,23 @@ proc macro_diodes::place {layout master name net x y} {
       break
     }
   }
-  set inst [odb::dbInst_create $layout $master $name]
-  $inst setOrient $orient
-  $inst setLocation $px $py
-  $inst setPlacementStatus PLACED
-  if {$group ne ""} {
-    $group addInst $inst
+  set old [$cell getGroup]
+  if {$old ne "NULL" && $old ne $group} {
+    $old removeInst $cell
   }
+  $cell setOrient $orient
+  $cell setLocation $px $py
+  $cell setPlacementStatus PLACED
+  if {$group ne "" && $old ne $group} {
+    $group addInst $cell
+  }
+  return $cost
+}
+
+# a new diode beside the pin at (x, y), joined to its net
+proc macro_diodes::place {layout master name net x y} {
+  set inst [odb::dbInst_create $layout $master $name]
+  set cost [settle $inst $x $y]
   set pin [$inst findITerm A]
   if {$pin eq "NULL"} {
     error "macro_diodes: [$master getName] has no pin A"
@@ -211,33 +223,6 @@ proc macro_diodes::lone_tie {net} {
     }
   }
   return ""
-}
-
-# a tie cell holding a macro input is itself a driver's diffusion: it moves onto the free sites nearest
-# the pin and serves as the pin's diode
-proc macro_diodes::move {layout cell x y} {
-  variable site_w
-  set master [$cell getMaster]
-  set sites [expr {[$master getWidth] / $site_w}]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  while {1} {
-    lassign [claim $x $y $sites] px py orient cost
-    set group [region_of $px $py [expr {$px + $width}] [expr {$py + $height}]]
-    if {$group ne "part"} {
-      break
-    }
-  }
-  set old [$cell getGroup]
-  if {$old ne "NULL" && $old ne $group} {
-    $old removeInst $cell
-  }
-  $cell setOrient $orient
-  $cell setLocation $px $py
-  if {$group ne "" && $old ne $group} {
-    $group addInst $cell
-  }
-  return $cost
 }
 
 proc macro_diodes {master_name prefix} {
@@ -268,7 +253,8 @@ proc macro_diodes {master_name prefix} {
       lassign $place ok x y
       set tie [macro_diodes::lone_tie $net]
       if {$tie ne ""} {
-        lappend distances [macro_diodes::move $layout $tie $x $y]
+        # the tie cell's output is itself a driver's diffusion: beside the pin it serves as the diode
+        lappend distances [macro_diodes::settle $tie $x $y]
         incr ties
       } else {
         lappend distances [macro_diodes::place $layout $master $prefix$diodes $net $x $y]
