@@ -74,7 +74,8 @@ pictures-routed: $(STAMPS)/final
 # antennas on the merged GDS by the kit's antenna deck made strict (scripts/antenna_strict_deck.sh): a
 # diode or a driver counts only from the metal layer that joins it, and the SRAMs' own wires and gates
 # count, neither of which the sign-off command's antenna check sees; a ratio up to 220 may stand. It takes
-# about 50 minutes, so it runs with the sign-off, not in CI.
+# about 50 minutes, so it runs with the sign-off, not in CI. The deck takes a relative report path from the
+# GDS's folder, so both paths are absolute, and it can end with exit 0 after an error, so its log is read.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 4
 ANTENNA_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -85,9 +86,10 @@ antenna-strict: $(STAMPS)/final
 	rm -rf $(BUILD)/antenna
 	mkdir -p $(BUILD)/antenna
 	sh scripts/antenna_strict_deck.sh $(ANTENNA_DECKS) $(BUILD)/antenna/strict.drc
-	klayout -b -r $(BUILD)/antenna/strict.drc -rd input=$(BUILD)/final/$(BLOCK).gds -rd topcell=$(BLOCK) \
-	  -rd report=$(BUILD)/antenna/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(BUILD)/antenna/klayout.log 2>&1 \
+	klayout -b -r $(BUILD)/antenna/strict.drc -rd input=$(abspath $(BUILD)/final/$(BLOCK).gds) -rd topcell=$(BLOCK) \
+	  -rd report=$(abspath $(BUILD)/antenna/antenna.lyrdb) -rd threads=$(ANTENNA_THREADS) > $(BUILD)/antenna/klayout.log 2>&1 \
 	  || { tail -20 $(BUILD)/antenna/klayout.log; exit 1; }
+	! grep -n "ERROR" $(BUILD)/antenna/klayout.log
 	$(PYTHON) scripts/antenna_strict.py --lyrdb $(BUILD)/antenna/antenna.lyrdb --def $(BUILD)/final/$(BLOCK).def \
 	  $(foreach lef,$(ANTENNA_LEFS),--lef $(lef)) --pending signoff/pending | tee $(BUILD)/antenna/antenna_strict.txt; \
 	  exit $${PIPESTATUS[0]}
