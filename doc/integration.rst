@@ -303,8 +303,8 @@ Full scan covers the clk_core and clk_cfg registers in eight chains. Chain i run
    * - chain
      - scan input
      - scan output
-     - flops (release 1.7)
-     - lockup latches (release 1.7)
+     - flops (release 1.8)
+     - lockup latches (release 1.8)
    * - 0
      - scan_in[0]
      - scan_out[0]
@@ -346,7 +346,7 @@ Full scan covers the clk_core and clk_cfg registers in eight chains. Chain i run
      - 2,138
      - 2
 
-The netlist of release 1.7 holds 17,109 scan flops on the chains, with the 237 TAP registers and the 12 flops of the test exit reset off them. A load of the longest chain takes 2,139 clk_core cycles, which is 107.0 us at 20 MHz.
+The netlist of release 1.8 holds 17,109 scan flops on the chains, with the 237 TAP registers and the 12 flops of the test exit reset off them. A load of the longest chain takes 2,139 clk_core cycles, which is 107.0 us at 20 MHz.
 
 Each chain holds one section of clk_cfg flops between two stretches of clk_core flops. A negative-level lockup latch (sg13g2_dllrq_1, RESET_B tied high) is placed at each of the two points where the chain passes between the clk_core and clk_cfg trees. The latch is clocked by the launching flop's clock and is transparent while that clock is low, so it adds no shift cycle. scan_out[i] is the last flop of the chain gated by the internal scan enable (scan_en and test_mode). It follows the chain only in test mode with scan_en high and is low otherwise.
 
@@ -545,13 +545,14 @@ TAP definition
 Not checked
 -----------
 
-The block is not signed off. Its layout does not yet route clean, and the sign-off pending list names the open items. The figures below are those of release 1.7 (the layout of commit b40991b, run 1.10) unless they name another release.
+The block is not signed off. Its layout does not yet route clean, and the sign-off pending list names the open items. The figures below are those of release 1.8 (the layout of commit 4b1a258, run 1.11) unless they name another release.
 
-- Routing. The router leaves 223 violations after the ECO stage. The routing stage's global route overflows by 75,389 tracks, and 177 of 384 regions of 100 um stay above 80% density at the end. The data macros lead their capture registers by 0.216 to 0.552 ns (mean 0.405 ns) against 0.4 ns plus or minus 0.1 ns. Hold buffers take 1.50% of the cell area.
-- Sign-off. The sign-off run of release 1.7 ended OPEN (runs/release_1_7.rst): routing (343 rule violations and 142 shorts), antenna (69 nets), DRC (48 on 4 rules), LVS (69 shorts), slack and electrical (13 slew and 17 load misses at the slow corner) are open, and every clock item passes. Setup misses by 4.100 ns at the slow corner in every mode but shift, and 4 of the 570 outputs miss their output budget at the slow corner by up to 0.116 ns (rsp_rdata). Hold misses by 0.058 ns at the fast corner on 53 paths from req_wdata into the request port. Recovery misses by 0.478 ns at the slow corner in shift and capture, from por_n to bank 0's table collar, and is met in the other modes; removal is met everywhere. Every port is buffered.
-- Views. The views of release 1.7 come from a routing that still has violations, so its SPEF files describe a layout that is not clean. The extraction rules hold one process model, and the three SPEF files carry the same parasitics.
-- Models. ``make model-timing`` failed at both corners on the views of release 1.7, with 5 of 4,764 arcs beyond its 30 ps limit at the slow corner and 4 at the fast one: the setup and hold arcs of scan_en, where the model gives the larger figure (by up to 0.83 ns of hold at the slow corner), and at the slow corner the hold arc of s_axi_awaddr[8] (41 ps). The cause is not known. The typical model was not compared.
+- Routing. The router leaves 164 violations after the ECO stage, none of them of minimum area. The routing stage's global route overflows by 58,651 tracks, and 179 of 384 regions of 100 um stay above 80% density at the end. The data macros lead their capture registers by 0.112 to 0.512 ns (mean 0.370 ns) against 0.4 ns plus or minus 0.1 ns. Hold buffers take 1.67% of the cell area.
+- Sign-off. The sign-off run of release 1.8 ended OPEN (runs/release_1_8.rst): routing (268 rule violations and 126 shorts), antenna (2 nets), DRC (24 on 4 spacing rules of the kit's main deck; its extra rules, the minimum metal areas among them, find nothing), LVS (42 shorts), slack and electrical (1 slew and 11 load misses at the slow corner) are open, and every clock item passes. Setup misses by 1.531 ns at the slow corner in every mode but shift, and 12 of the 570 outputs miss their output budget at the slow corner by up to 0.083 ns (rsp_rdata). Hold misses by 0.039 ns at the fast corner on 175 paths from req_wdata into the request port. Recovery misses by 0.405 ns at the slow corner in shift and capture, from por_n, and is met in the other modes; removal is met everywhere. Every port is buffered.
+- Antennas. Every SRAM input has a diode, or the tie cell that holds it, within about 24 um of its pin (90% of them; the farthest 58.8 um). The sign-off command's antenna check does not see the SRAMs' own wires and gates; the project's strict antenna check on the merged GDS (``make antenna-strict``) reads two cells over the limit, hold21981 (274.9) and _132911_ (209.6), the same two nets that the antenna check reports, and nothing inside the SRAMs.
+- Views. The views of release 1.8 come from a routing that still has violations, so its SPEF files describe a layout that is not clean. The extraction rules hold one process model, and the three SPEF files carry the same parasitics.
+- Models. ``make model-timing`` failed at both corners on the views of release 1.8, with 5 of 4,764 arcs beyond its 30 ps limit at the slow corner and 4 at the fast one: the setup and hold arcs of scan_en, where the model gives the larger figure (by up to 0.97 ns of hold at the slow corner), and at the slow corner the hold arc of s_axi_awaddr[8] (41 ps). The cause is not known. The typical model was not compared.
 - Chip use of the views. No chip-level timing run has read the models, no chip floorplan has read the LEF, the supply netlist has not been through LVS, and the GDS was checked only for its top cell and size.
-- Scan. The chain lengths given here are those of release 1.7. scan_en is timed in shift against its budget, with +23.5 ns of setup at the slow corner and +0.36 ns of hold at the fast corner at the worst of its 17,108 scan enables in run Y1, release 1.4's layout rebuilt (runs/shift_scan_en.rst); release 1.7's shift setup and hold are met and its recovery from por_n misses as above, and the scan_en figures of its run were not read. scan_en is held constant in the other modes. Capture was not simulated, and no test patterns have been run.
-- Simulations. The hand-over simulations ran on the netlists of releases 1.0 to 1.7, with zero delay and no annotated timing. They show neither the hold margins of the chains and lockup latches nor the settling of tdo against the tester's strobe. The TAP ran at one tck phase against clk_core, BIST started only with the block idle, and the faulty macro models had one stuck bit at one address.
+- Scan. The chain lengths given here are those of release 1.8, equal to release 1.7's. scan_en is timed in shift against its budget, with +23.5 ns of setup at the slow corner and +0.36 ns of hold at the fast corner at the worst of its 17,108 scan enables in run Y1, release 1.4's layout rebuilt (runs/shift_scan_en.rst); release 1.8's shift setup and hold are met and its recovery from por_n misses as above, and the scan_en figures of its run were not read. scan_en is held constant in the other modes. Capture was not simulated, and no test patterns have been run.
+- Simulations. The hand-over simulations ran on the netlists of releases 1.0 to 1.8, with zero delay and no annotated timing. They show neither the hold margins of the chains and lockup latches nor the settling of tdo against the tester's strobe. The TAP ran at one tck phase against clk_core, BIST started only with the block idle, and the faulty macro models had one stuck bit at one address.
 - Supply drop. The drop was measured on the layout of release 1.0 at the BIST power, and its figure at 1.25 times that power is scaled, not measured. The chip's drop to the taps is not known to the block.

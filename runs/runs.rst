@@ -1122,6 +1122,60 @@ Each row is one stage of one run at the slow corner (1.08 V, 125 C) with 5% dera
      - 223
      - 2.615
      - release_1_7.rst
+   * - B0
+     - final, commit ed75bc1 rebuilt (release 1.7's flow), 168,858 cells
+     - -3.333
+     - -255.5
+     - +0.050
+     - 75,389
+     - 223
+     - 2.615
+     - antenna.rst
+   * - D1
+     - routing stage, 6,964 diodes at the SRAMs' inputs and at the gates of their outputs
+     -
+     -
+     -
+     -
+     - 1,857
+     -
+     - antenna.rst
+   * - D2
+     - routing stage, 3,230 diodes and 2,454 tie cells at the SRAMs' inputs
+     -
+     -
+     -
+     - 58,651
+     - 380
+     -
+     - antenna.rst
+   * - D2
+     - final, after three antenna rounds and the router's mending, 172,420 cells
+     - -0.971
+     - -214.1
+     - +0.052
+     - 58,651
+     - 164
+     - 2.637
+     - antenna.rst
+   * - 1.11
+     - routing stage
+     -
+     -
+     -
+     - 58,651
+     - 380
+     -
+     - release_1_8.rst
+   * - 1.11
+     - final, release run of commit 4b1a258 (the flow of D2), 172,420 cells
+     - -0.971
+     - -214.1
+     - +0.052
+     - 58,651
+     - 164
+     - 2.637
+     - release_1_8.rst
 
 Synthesis slack is the synthesis tool's timing with ideal clocks and wires by fan-out, and its worst path runs from ``u_clocks.test_history`` to ``s_axi_wready`` in runs E and H. Each run used the RTL as it stood when it started, and run H's synthesis, floorplan, placement, global route and pictures come from one state of it, which run I laid out at CORRECTORS = 1. Every global route stopped after 10 rounds of congestion repair with overflow left, which in run H was 80,535 tracks on Metal2, 46,347 on Metal3, 67,068 on Metal4 and 31,760 on Metal5. Run G is a measurement only, because its 8.728 mm2 outline breaks the limits.
 
@@ -1149,3 +1203,5 @@ Run Y1 rebuilt release 1.4's layout from an empty build folder at 6 threads, and
 Run 1.9 is the release run of commit 74611d1, laid out from an empty build folder in a fresh clone at 8 threads with the flow of run 1.8 (runs/release_1_6.rst).
 
 Run 1.10 is the release run of commit b40991b, laid out the same way with the flow of run 1.9 (runs/release_1_7.rst). Its overflow is that of the routing stage's last global route.
+
+Run B0 rebuilt commit ed75bc1 from an empty build folder at 8 threads; its figures equal run 1.10's. Run D1 was laid out from B0's clock tree database at 7 threads and stopped in its ECO stage; run D2 laid out commit 5ba3e96's flow from synthesis at 8 threads (runs/antenna.rst). Run 1.11 is the release run of commit 4b1a258, laid out from an empty build folder in a fresh clone at 8 threads with the flow of run D2; its final DEF equals D2's. Their overflow is that of the routing stage's last global route.

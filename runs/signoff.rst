@@ -1,6 +1,11 @@
 Sign-off runs
 =============
 
+Release run 1.8
+---------------
+
+The whole sign-off of release 1.8 ran at commit 4b1a258 on run 1.11's layout, in a fresh clone with the locked limits beside it. The run inside ``make signoff SIGNOFF_RECORD=--record`` was killed by the machine's memory guard about 42 minutes in, with the strict antenna deck running beside it, and printed no verdict; the command was then run again alone in the same clone (``signoff run signoff/sru.toml -j 8 --out build/signoff_full --record``) and ended ``SIGNOFF OPEN``: 23 checks passed, and routing, antenna, drc, lvs, slack and electrical stayed open on their pending rows; record wrote runs/signoff.csv. The kit's extra DRC rules ran for the first time in a release. runs/release_1_8.rst gives every check's figures, and runs/signoff_excerpt.txt holds the command's printed lines.
+
 Release run 1.7
 ---------------
 
